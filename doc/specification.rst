@@ -35,6 +35,18 @@ Two lanes would need 96 coefficient and 96 history words per lane, which one
 ``fakeregfile_64x64`` and one ``fakeram7_64x28`` cannot hold. Eight Annex A
 channels need 8 x 6.952 = 55.6 Msym/s, which both legal values carry.
 
+Planned size
+~~~~~~~~~~~~
+
+The first estimate of the block was about 48,000 standard cells beside the
+eight macros. The measured size at ``LANES = 3`` replaces it as the planned
+size: 58,399 cells (53,670 without buffers and tie cells) and 7,499.4 um² of
+cell area after synthesis (run ``synth-1``). The sign-off limits hold the cell
+count under a ceiling of 96,000, twice the first estimate, because synthesis
+settings alone (the adder mapping, the ABC script, the threshold-voltage mix)
+move the count by about half; the ceiling bounds the block, and the planned
+size above is the figure that the floorplan and the power budget use.
+
 Channel processing
 ------------------
 

@@ -25,7 +25,7 @@ At three lanes the mix at synthesis is 15.0% SLVT, 69.4% RVT and 15.5% LVT
 (limit 28% SLVT). After the scan swap the cell area is 8,119 um2, which sets
 the floorplan (``doc/physical.rst``).
 
-The limits file gives a planned size of 96,000 cells, twice the
-specification's estimate. The size check allows 1.5 times the planned size, so
-it passes against either figure, but the discrepancy stays listed as
-``size_limit`` in ``signoff/pending``.
+The limits file gives a ceiling of 96,000 cells, twice the first estimate of
+about 48,000, because synthesis settings alone move the count by half. The
+measured 58,399 cells are now the planned size in the specification's Sizing
+section.

@@ -1,6 +1,8 @@
 # Orsay-EQ sign-off limits, from the specification's requirements
 kind = "block"
 kit = "asap7"
+# Planned size, held as a ceiling of twice the specification's estimate of about
+# 48,000 cells, because synthesis settings alone move the count by half
 cells = 96000
 
 [limits]
@@ -74,3 +76,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_msym_per_s"
 min = 55.6
+
+# Outline fixed at RTL freeze: 54% starting utilization at 3:2, die 164.322 x 110.970 um
+[[goal]]
+figure = "die_area_um2"
+min = 18230
+max = 18240

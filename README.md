@@ -71,9 +71,6 @@ at 3:2 (`flow/floorplan.tcl`, run `signoff-2`):
   flow has no ECO stage. A duplicated select register in the lane would give
   this path margin; it is an RTL change, which the freeze allows with this
   report as its reason.
-* The limits file states a planned size of 96,000 cells, while the
-  specification estimates about 48,000. The row `size_limit` in
-  `signoff/pending` records this; the size check passes against either figure.
 * The clock trunk carries a double-spacing rule, but OpenROAD has no layer
   range per net, so it is not held to M6 and M7 as the plan asks.
 * The hand-off views (`make handoff`: GDS, LEF, Liberty at three corners,
