@@ -200,7 +200,6 @@ module eq_lane #(
   reg [7:0]  select_count;
   reg        select_mode;
   reg        select_bank;
-  reg        multiply_start;
   reg [15:0] multiply_error;
   reg [3:0]  accumulate_step_ff;
   reg [3:0]  accumulate_step_fb;
@@ -218,10 +217,8 @@ module eq_lane #(
 
   // Pass 0 runs with a zero error, so the update writes the initial coefficients
   always @(posedge clk) begin
-    if (advance & select_valid & (select_tap == 4'd0)) begin
-      multiply_start <= start;
+    if (advance & select_valid & (select_tap == 4'd0))
       multiply_error <= start ? 16'd0 : {error_i, error_q};
-    end
   end
 
   always @(posedge clk) begin
@@ -333,22 +330,23 @@ module eq_lane #(
     .q       (coefficient_word)
   );
 
-  // The even tap of a word follows the odd one by a cycle, and a readback may
-  // reload the word register in between, so its half is kept here.
-  wire [31:0] even_half;
+  // Coefficient of the tap, chosen in the select stage so that the multiplier starts
+  // from a register. The odd tap of a word is taken from the macro output as the word
+  // register loads, and the even tap a cycle later from the word register, before a
+  // readback can reload it.
+  wire [31:0] stored = select_tap[0] ? coefficient_word[63:32] : read_data[31:0];
+  wire        reference = (INDEX == REFERENCE_LANE) && (select_tap == REFERENCE_TAP);
+  wire [31:0] coefficient_next = select_start ? (reference ? {16'd16384, 16'd0} : 32'd0) : stored;
+  wire [31:0] coefficient;
 
-  lane_register #(.WIDTH(32)) u_even_half (
+  lane_register #(.WIDTH(32)) u_coefficient (
     .clk     (clk),
     .rst     (rst),
     .scan_en (scan_en),
-    .enable  (advance & multiply_valid & ~multiply_tap[0]),
-    .d       (coefficient_word[63:32]),
-    .q       (even_half)
+    .enable  (advance & select_valid),
+    .d       (coefficient_next),
+    .q       (coefficient)
   );
-
-  wire [31:0] stored = multiply_tap[0] ? even_half : coefficient_word[31:0];
-  wire        reference = (INDEX == REFERENCE_LANE) && (multiply_tap == REFERENCE_TAP);
-  wire [31:0] coefficient = multiply_start ? (reference ? {16'd16384, 16'd0} : 32'd0) : stored;
 
   // Filter product, top 12 bits of the coefficient
   wire signed [22:0] product_i;
