@@ -1,6 +1,6 @@
 # Antenna check, fill and the final database
 source flow/common.tcl
-load_stage 5_2_detail_route
+load_stage 5_3_eco
 
 # The ASAP7 technology LEF has no antenna rules and the kit has no diode cell, so this only
 # confirms that nothing is found

@@ -1,7 +1,7 @@
 # Physical flow of orsay_eq, ORFS synthesis and then our own OpenROAD stages through placement.
 # Each stage reruns when the content of its inputs changes (flow/stamp.py), never on dates alone.
 FLOW_DIR ?= build/flow
-FLOW_THREADS := 6
+FLOW_THREADS := 8
 PYTHON ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -127,10 +127,11 @@ place-image: $(PLACED_ODB)
 	klayout -zz -rd def_file=$(FLOW_DIR)/3_3_detail_place.def -rd png=runs/placement.png -r flow/place_image.py
 
 # Back end: scan stitching, clock tree, routing, final database and GDS
-.PHONY: scan-stitch cts route final gds
+.PHONY: scan-stitch cts route eco final gds
 scan-stitch: $(FLOW_DIR)/4_1_scan_stitch.odb
 cts: $(FLOW_DIR)/4_2_cts.odb
 route: $(FLOW_DIR)/5_2_detail_route.odb
+eco: $(FLOW_DIR)/5_3_eco.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -154,8 +155,14 @@ $(FLOW_DIR)/stamps/detail_route: FORCE $(FLOW_DIR)/5_1_global_route.odb
 $(FLOW_DIR)/5_2_detail_route.odb: $(FLOW_DIR)/stamps/detail_route
 	$(call OPENROAD_STAGE,detail_route)
 
-$(FLOW_DIR)/stamps/finish: FORCE $(FLOW_DIR)/5_2_detail_route.odb
-	$(STAMP) $(FLOW_DIR)/5_2_detail_route.odb flow/finish.tcl $(CONSTRAINTS) $(STAGE_COMMON)
+# Setup and hold repair on the routed database, as an ECO that routes only the changed nets
+$(FLOW_DIR)/stamps/eco: FORCE $(FLOW_DIR)/5_2_detail_route.odb
+	$(STAMP) $(FLOW_DIR)/5_2_detail_route.odb flow/eco.tcl $(CONSTRAINTS) $(STAGE_COMMON)
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/stamps/eco
+	$(call OPENROAD_STAGE,eco)
+
+$(FLOW_DIR)/stamps/finish: FORCE $(FLOW_DIR)/5_3_eco.odb
+	$(STAMP) $(FLOW_DIR)/5_3_eco.odb flow/finish.tcl $(CONSTRAINTS) $(STAGE_COMMON)
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/finish
 	$(call OPENROAD_STAGE,finish)
 

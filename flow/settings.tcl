@@ -1,7 +1,7 @@
 # Flow settings by stage, shared by the stage scripts and the floorplan check
 
 # Run
-set threads 6
+set threads 8
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 
@@ -40,8 +40,8 @@ set tap_distance 25
 set supply_pin_layer M9
 set rail_width 0.018
 set m5_strap {0.12 2.58 5.4}
-set m6_strap {0.288 2.412 5.4}
-set m7_strap {0.032 2.668 5.4}
+set m6_strap {0.608 0.742 2.7}
+set m7_strap {0.544 0.806 2.7}
 set m8_strap {1.6 1.1 5.4}
 set m9_strap {1.6 9.2 21.6}
 set macro_m5_strap {0.12 0.42 1.08}
@@ -66,9 +66,13 @@ set clock_buffers BUFx12_ASAP7_75t_SL
 set clock_pin_buffer BUFx16f_ASAP7_75t_SL
 set clock_gate_master ICGx4_ASAP7_75t_SL
 
-# Timing repair after the tree, in ps
-set setup_margin 0
+# Timing repair after the tree and after global routing, in ps
+set setup_margin 5
 set hold_margin 10
+
+# ECO on the routed database, in ps, timed on its own extraction
+set eco_setup_margin 3
+set eco_hold_margin 5
 
 # Global routing, with the clock tree kept off M2 and M3 as on the stock platform
 set min_clock_routing_layer M4
