@@ -35,6 +35,7 @@ scan stitching            ``scan_stitch.tcl``         ``4_1_scan_stitch.odb``
 clock tree, repair        ``cts.tcl``                 ``4_2_cts.odb``
 global routing            ``global_route.tcl``        ``5_1_global_route.odb``
 detailed routing          ``detail_route.tcl``        ``5_2_detail_route.odb``
+ECO on the routed design  ``eco.tcl``                 ``5_3_eco.odb``
 antenna check, fill       ``finish.tcl``              ``6_final.odb``
 GDS                       KLayout, in ``flow.mk``     ``6_final.gds``
 ========================  ==========================  ===========================
@@ -44,7 +45,7 @@ point, and ``make flow-ci`` adds the checks below and the early sign-off run.
 ``make cts``, ``make route``, ``make final`` and ``make gds`` carry on from the
 placed design in the same way.
 The settings of every stage are in ``flow/settings.tcl``, grouped by stage, and
-the checks read the same file. Every tool runs with 6 threads, so that a run
+the checks read the same file. Every tool runs with 8 threads, so that a run
 repeats exactly. A stage is rerun when the content of one of its inputs changes
 (its script, the settings, the constraints, the previous database), and not when
 a file is only touched. ``flow/stamp.py`` keeps a digest of the inputs of each
@@ -158,8 +159,8 @@ layer                      straps                       connects to
 =========================  ===========================  ========================================
 M1, M2                     rails on every row, 18 nm    each other, M5
 M5                         0.12 um, a pair every 5.4    M2 below, M6 above
-M6                         0.288 um, a pair every 5.4   M5, M7
-M7                         32 nm, a pair every 5.4      M6, M8
+M6                         0.608 um, a pair every 2.7   M5, M7
+M7                         0.544 um, a pair every 2.7   M6, M8
 M8                         1.6 um, a pair every 5.4     M7, M9
 M9                         1.6 um, a pair every 21.6    M8, block supply pins
 M5 over each macro         0.12 um, a pair every 1.08   the macro's M4 stripes, M6
@@ -168,79 +169,73 @@ M5 over each macro         0.12 um, a pair every 1.08   the macro's M4 stripes, 
 Every M9 strap is a block pin, so a supply enters the block all over its top
 layer. The macros' supplies are M4 stripes under an obstruction, so each macro
 gets its own grid of M5 straps of both nets across those stripes, tied up to
-the M6 straps that pass over it. The ``64x28`` is only 6 um tall, so the
-pairs above M5 are 5.4 um apart, and every macro is crossed by straps of both
-nets. The M6 straps lie under the M8 straps of the same net, and the M7 straps
-cross both, so the path from M8 down to M6 is one short V7 and V6 stack.
+the M6 straps that pass over it. The ``64x28`` is only 6 um tall, and with M6
+pairs every 2.7 um each macro is still crossed by two M6 straps of each net.
 
-The deck's rules set the shapes between M5 and M8. A via stacked straight from
-M5 to M8 left M6 and M7 pads as tall as the M8 strap, which breaks the 640 nm
-limit on M6 and the 11 nm V7 enclosure by M7 (317 markers in ``signoff-1``).
-A V6 must also be exactly as wide as the M7 above it, so the M7 straps have
-the minimum width of 32 nm, each one enclosing its vias along its length. The
-M6 straps are 0.288 um, nine times the minimum width, because an even multiple
-is not allowed. The vias from M6 to M7 are placed at a cut pitch of 78 nm and
-those from M8 to M9 at 114 nm, because the generator's default arrays break
-the deck's V6 and V8 spacing. The deck, run on a 25 um window of the grid,
-then found only the via-width rules that the stock ASAP7 grid breaks too.
+The deck's rules set the shapes between M5 and M8. M6 and M7 may be at most
+640 nm wide and never an even multiple of 32 nm, so the straps are 19 and 17
+times the minimum width. A crossing of an M6 and an M7 strap then holds 56 V6
+cuts at the 78 nm cut pitch that the deck's V6 spacing needs (the generator's
+default is closer), an M7 strap meets an M8 strap with 147 V7 cuts, and an M5
+strap meets an M6 strap with 18 V5 cuts. The wide M7 straps also enclose the
+last V7 cut where they end at the core's edge, which the 32 nm straps of
+``signoff-2`` did not (14 ``V7.M7.EN.1`` markers). A via array under a wide
+strap breaks the rule that a cut be as wide as the metal above it
+(``V6.M7.AUX.2`` and the like), which stock blocks break too and sign-off does
+not judge. Stacked vias from the M5 straps straight to M8 were tried first,
+with arrays held under the M6 limit: they read well on drop, but over the
+macros the generator then gave every V4 an M4 pad as tall as the macro's
+stripe (96 nm, an even multiple of the M4 width), which breaks ``M4.W.3``
+because the fake macros have no layout of their own in the GDS.
 
-Pitches from the IR budget
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Budget
+~~~~~~
 
-The budget is 2% of 0.63 V, 12.6 mV on each rail at SS. We size the grid for
-the power that the placed design reads at SS with an input activity of 0.2 per
-cycle and the ideal clock reaching every flop, 78.3 mW in a core of 17,064 um².
-That is a current density of ``J = 0.0783 / 0.63 / 17,064 = 7.3 uA/um²``. The
-workload's own activity replaces this estimate at sign-off. The resistances are
-the kit's extraction values: 70 and 46 ohm/um for the M1 and M2 rails (28 ohm/um
-together), 3.9 ohm/um for a 0.12 um M5 strap, 0.4 ohm a square on M8 and M9,
-and 17, 17, 12, 12, 8.2, 8.2 and 6.3 ohm for one cut of V2 to V8. The grid
-generator puts three V2 cuts and two V3 and V4 cuts on each rail crossing, and
-20 cuts on each level from M5 to M8.
+The budget is 2% of 0.63 V, 12.6 mV on each rail at SS, on the power that
+sign-off measures: the workload's activity on the final netlist, with each
+macro charged its Liberty power plus the specification's figure. In
+``signoff-2`` that was 51.5 mW, of which the eight macros took 37.1 mW and the
+standard cells 14.4 mW. The macros' 37.1 mW come in over small areas, about
+4.6 mW or 7.4 mA a macro, so the grid is sized at the macros. The kit's
+resistances are 0.4 ohm a square on M8 and M9 and 17, 17, 12, 12, 8.2, 8.2
+and 6.3 ohm for one cut of V2 to V8.
 
-Each segment drops ``i r L² / 8`` along a strap fed at both ends, or ``I R``
-through a via stack.
+A ``64x28`` (14.63 x 6.00 um) is crossed by 13 of its M5 straps of each net
+and by two M6 straps of each net, so each net has 26 crossings of 18 V5 cuts
+(0.03 ohm together), and the M6 straps reach M7 every 2.7 um through 56 V6
+cuts (0.15 ohm a crossing) and M8 through 147 V7 cuts. At 7.4 mA the path
+from the M5 straps to M8 takes about 0.5 mV. With the ``signoff-2`` grid the
+same path had four V6 cuts at each crossing of a 32 nm M7 strap (2 ohm) and
+two V5 bar cuts at each M5 crossing, about 8 mV. The rest of the drop lies in
+the M8 and M9 mesh and in the macros' own M4 stripes, which the grid cannot
+change.
 
-==========================  ============================================  ======
-segment                     figures                                       drop
-==========================  ============================================  ======
-rail between M5 straps      i = J x 0.54 um, r = 28 ohm/um, L = 5.4 um    0.4 mV
-M2 to M5 stack              I = J x 0.54 x 5.4 um², R = 20 ohm            0.4 mV
-M5 strap between M8 straps  i = J x 5.4 um, r = 3.9 ohm/um, L = 5.4 um    0.6 mV
-M5 to M8 stacks             I = J x 5.4 x 5.4 um², R = 8.3 ohm            1.8 mV
-M8 strap between M9 pins    i = J x 5.4 um, r = 0.25 ohm/um, L = 21.6 um  0.6 mV
-==========================  ============================================  ======
+We compared grids with OpenROAD's drop analysis (``analyze_power_grid``) on
+the placed database of the signoff-2 flow, with its grid taken up and each
+variant built in its place. Each macro was charged as sign-off charges it
+(5.0 mW for a ``64x64``, 4.4 mW for a ``64x28`` and 4.3 mW for a ``64x21``,
+about 37 mW in all), and an input activity of 0.03 gave the cells about
+18 mW, 55 mW in total. The worst points lie at the lanes' history macros
+and the resampler macros in every variant.
 
-The sum is 3.8 mV, 30% of the budget at the average density. The stack from
-M5 to M8 is two V5 bar cuts, four V6 cuts and 21 V7 cuts in series, counted at
-the kit's resistance per cut, since a 32 nm M7 strap crossing a 0.288 um M6
-strap holds only four V6 cuts. With the straight stack of ``signoff-1`` (20
-cuts on each level) the same segment took 0.3 mV. The margin is
-wide on purpose, because the current is far from even. OpenROAD's own drop
-analysis of the placed design (``make place-ir``, fed over every M9 pin, with
-the same activity and the macro powers of the specification) put the worst
-point at 9.7 mV (1.54%) on VDD and 9.1 mV (1.44%) on VSS, in dense logic next
-to the lane and resampler macros, with an average near 1 mV. With M5 pairs
-every 10.8 um the same analysis read 14.9 mV (2.4%), so the M5 pitch was
-halved.
+=============================================  ==============  ==============  ================
+grid                                           VDD             VSS             sign-off
+=============================================  ==============  ==============  ================
+M5 to M8 stacks, 20 cuts a level (signoff-1)    3.20%          3.03%           1.67%
+M6 0.288 um, M7 32 nm (signoff-2)               4.92%          4.99%           2.39%, 2.44%
+M6 0.288 um every 5.4, M7 0.544 every 5.4       3.20%          3.21%           not run
+M6 0.608 um every 2.7, M7 0.544 every 5.4       2.09%          1.85%           not run
+M6 0.608 um every 2.7, M7 0.544 every 2.7       1.75%          1.58%           (next run)
+=============================================  ==============  ==============  ================
 
-A ``64x64`` draws 1.2 mW, or 1.9 mA at 0.63 V. Its grid gives each net at least
-85 crossings of two V4 cuts with the macro's stripes and 25 stacks up to M8. The
-stacks and cuts drop 0.25 mV, each M5 strap carries 0.38 mA along 5.4 um
-between M8 straps (0.2 mV), and the M8 straps carry the current on to the
-nearest M9 pins (about 0.5 mV when the macro sits midway between them). The
-macro's own path therefore takes under 1 mV, which adds to the cells' drop in
-that region. The ``64x28`` (0.95 mA, at least 72 crossings and 11 stacks a
-net) and the ``64x21`` (0.79 mA, 65 and 10) take less.
-
-These figures held for the first grid, whose stacks from M5 to M8 had 20 cuts
-a level, and ``signoff-1`` measured 1.67% on the workload. With the present
-grid ``signoff-2`` measured 2.39% on VDD and 2.44% on VSS, the worst points at
-the even resampler macro and at lane 2's history macro. The signoff command
-charges the eight macros with 37.1 mW (their Liberty power plus the
-specification's figures), nearly six times the 6.4 mW assumed above, and over
-a macro the current now has to pass the four-cut V6 stacks of the 32 nm M7
-straps. The next grid needs more of those stacks, at least over the macros.
+This analysis reads about twice what sign-off reads on the same grid, so the
+chosen grid should give about 0.8% at sign-off. The margin is wide on
+purpose, because the ratio between the two analyses was measured on only two
+grids. Global routing of the tree database with the new grid had no overflow
+and used M6 and M7 for signals below 6%, so the wider straps cost no
+routability. The deck was run on five windows of 25 um (the south and north
+edges, the resampler macros and two groups of lane macros) on the grid alone,
+and found only rules that stock blocks also break.
 
 Placement
 ---------
@@ -342,8 +337,8 @@ within M4 to M7 (the clock layers).
 
 Once the tree is in place, ``clock_tree_built`` is set and the functional
 constraints are read again, so that the port budgets count from the mean clock
-arrival. Setup is then repaired at SS, hold at FF with a margin of 10 ps, and
-detailed placement legalizes the repair buffers.
+arrival. Setup is then repaired at SS with a margin of 5 ps, hold at FF with
+a margin of 10 ps, and detailed placement legalizes the repair buffers.
 
 The insertion delay and skew are read over every ``core_clk`` register clock
 pin and every macro clock pin, as the mean of the early and late arrival, with
@@ -375,13 +370,54 @@ ASAP7 capacity adjustment of 0.25 on every layer. Global routing stops the
 flow if any overflow remains, so detailed routing never starts from an
 overflowing solution. The stage then loads SS and FF and repairs with
 global-route parasitics: slew and capacitance first, then setup at SS and hold
-at FF with a margin of 10 ps. After each repair, detailed placement legalizes
+at FF with the margins below. After each repair, detailed placement legalizes
 the new and resized cells and incremental global routing routes their nets
 again. In ``route-1``, which had no such repair, the worst core_clk setup
 slack fell from -0.1 ps after the tree to -76.2 ps at global route; in
 ``route-2`` it was -60.6 ps before the repair and +0.6 ps after it. Detailed routing follows the global-route guides with
 the same layers and writes its violations to
 ``build/flow/reports/5_2_route_drc.rpt``.
+
+Margins
+~~~~~~~
+
+Setup is repaired with a margin of 5 ps at the tree and at global routing.
+The margin covers the difference between the flow's global-route timing and
+sign-off's, measured at the worst endpoint in three runs:
+
+=========  ======================  ==================  ==========
+run        global route, repaired  sign-off            difference
+=========  ======================  ==================  ==========
+route-2    +0.3 ps                 +0.8 ps             +0.5 ps
+signoff-1  +0.3 ps                 -1.9 ps             -2.2 ps
+signoff-2  -16.4 ps                -15.3 ps            +1.1 ps
+=========  ======================  ==================  ==========
+
+Sign-off read at most 2.2 ps worse than global routing, and 5 ps covers that
+with room for a path that global routing estimates less well than these. A
+larger margin only makes repair at global routing, which is slow and moves
+cells under existing routes, work on paths that sign-off would pass. Hold
+keeps its margin of 10 ps at FF, after which sign-off read +2.6 and +3.2 ps.
+
+ECO on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+What the margins leave is repaired on the routed database (``eco.tcl``,
+``5_3_eco.odb``). The stage extracts the wires with OpenRCX, the platform's
+rules and the per-cut via resistances that sign-off sets, and reads the
+constraints after the parasitics, so that the port budgets count from the
+same mean clock arrival as at sign-off. On the routed database of the
+signoff-2 flow it reads -15.3 ps of setup slack and -62.4 ps of total, as
+sign-off did. It then repairs setup with a margin of 3 ps and hold with 5 ps,
+legalizes the new and resized cells with every other cell locked, takes up
+the wires of the nets on those cells, and routes them again with the
+incremental global router and the detailed router. The router can stop on a
+pin that has no access point left, also on a net that was not touched. That
+net's wires are then taken up too and routing starts again, at most three
+times. Where nothing is left to repair, the stage says so, routes nothing and
+writes the database unchanged. The first attempt at this stage (``eco-1``)
+lost the existing wires in detailed routing; its record says what was
+learned.
 
 Final database and GDS
 ----------------------
