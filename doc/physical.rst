@@ -534,7 +534,7 @@ core_clk insertion, skew (own)     295.6 ps, 52.7 ps   294.5 ps, 48.6 ps
 routing markers                    0                   0
 judged DRC markers                 317                 14
 static drop                        1.67%               2.39% VDD, 2.44% VSS
-power on the workload              51.5 mW            51.5 mW
+power on the workload              51.5 mW             51.5 mW
 flow to GDS at 6 threads           about 75 minutes    79 minutes
 =================================  ==================  ==================
 
