@@ -52,7 +52,8 @@
       "+test=lone",
       "+test=burst",
       "+test=constant",
-      "+test=registers"
+      "+test=registers",
+      "+test=stall_sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -138,17 +138,23 @@ run                 case      what it does and checks                       revi
                               calculation, with random back-pressure
 ``registers``       none      reset values, field widths, access rules,
                               pipelined transfers
+``stall_sweep``     restart   readbacks, core resets and decisions taken
+                              at every phase of the slot while the FIFO
+                              is nearly full (see `Mutants`_)
 ==================  ========  ============================================  =====================
 
 Only ``workload`` runs the long ``mixed`` case. The runs with eight channels
 of vectors use the ``restart`` case, which has about 150 symbols per channel,
 because the RTL simulates at about 30 us of simulated time per second and all
-runs together must finish within 40 seconds. They take about 20 seconds.
+runs together must finish within 40 seconds. They take about 20 seconds
+(17.1 seconds of simulation with ``stall_sweep``).
 
 ``design.json`` lists the runs as ``+test=workload``, ``+test=starve
 +seed=1``, ``+test=backpressure``, ``+test=restart``, ``+test=enable``,
 ``+test=core_reset``, ``+test=fabric_reset``, ``+test=lone``,
-``+test=burst``, ``+test=constant`` and ``+test=registers``.
+``+test=burst``, ``+test=constant``, ``+test=registers`` and
+``+test=stall_sweep``. The mutant check takes at most twelve runs, so a new
+test has to join one of these.
 
 Back-pressure and posted readback
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -342,37 +348,107 @@ Mutants
 
 The mutant check of ``signoff`` draws 30 mutants over all modules and 20 more
 in control logic, and the runs must catch at least 26 and 14 of them. The
-eleven runs above catch 28 of the 30 and 17 of the 20. The check's analysis
-of the last survivor below does not always finish in time. When it does, that
-mutant is set aside as one that changes only unused logic, a new one is drawn
-and caught, and the count is 18 of 20. Each survivor acts only on something
-that we found no input sequence at the ports to reach, so none of them has a
-test.
+twelve runs catch 29 of the 30 and 19 of the 20. The check sets two mutants
+aside as changing only unused logic and draws new ones in their place:
+``lane_combiner.v:89`` always, and ``lane_history.v:186`` when its analysis
+finishes in time. When it does not, that mutant counts as a survivor and the
+first figure drops by one.
+
+Where the stall holds
+~~~~~~~~~~~~~~~~~~~~~
+
+Most of the survivors act only while the stall holds the pipeline, so it
+matters where in the slot that can happen. The stall register is loaded with
+the FIFO's ``full_next``, which is high in two cases: a decision is written
+while six entries wait behind a valid output register and none is read, or
+seven wait and none is read. Seven can only be reached through the first case,
+and while the stall holds no decision is written. So the stall rises only in
+the cycle after a decision write. Every register between the issue and the
+FIFO write advances on the same enable as the slot counter, and a core reset
+clears all of them together with it, so with three lanes decisions are
+written in slot cycle 12 and every stall holds the slot counter at 13.
+``dec_ready`` decides whether the stall rises and how long it holds, never
+where. Readback, ``CHAN_EN``, input starvation and the fabric reset change
+what a slot carries or nothing in the core, but not when the slot runs.
+
+We checked this with a probe bound to the design outside the bench (the bench
+itself may not reach inside the design), which counted the stalled cycles at
+each slot value. Over ``backpressure``, ``enable``, ``core_reset`` and
+``stall_sweep`` it saw 12,156 stalled cycles, every one at slot value 13. The
+other eight runs never stall. Note that this includes ``starve``,
+``restart``, ``burst``, ``fabric_reset`` and ``constant``, whose random
+``dec_ready`` drops (1 to 30 cycles, about once in 16 cycles) never let the
+FIFO fill.
+
+``stall_sweep`` was written to move the stall. It runs the ``restart`` case
+and checks every decision and phase error as the other runs do. It drives
+each source in turn:
+
+* up to 300 coefficient readbacks of random channels and taps, a random 0 to
+  7 ``hclk`` cycles apart, while ``dec_ready`` pulses 12 to 28 cycles apart
+  keep the FIFO nearly full and the stall rising in most slots. They stop
+  once three quarters of the case is decided, so that samples are left for
+  the next part;
+* sixteen one-cycle core resets, 0 to 15 cycles after a phase error, so that
+  they fall on every cycle of the slot, alternately with the pipeline running
+  and stalled, each followed by a new configuration and a restart of every
+  channel from sample 0;
+* single decisions taken 1 to 32 cycles apart, three at each spacing, from a
+  full FIFO;
+* ``dec_ready`` high for 1 to 12 cycles, each time after the FIFO has filled
+  again;
+* 3000 cycles of single decisions 12 to 28 cycles apart, then random
+  back-pressure to the end, and all 48 taps of every channel read back.
+
+Disabling a channel during a stall is left to ``enable``. None of this moved
+the stall off slot value 13, but the readbacks do reach the case that catches
+``lane_register.v:29`` below. With seeds 1 to 8 the probe saw it in every
+run, for 11 to 44 stalled cycles each. The readbacks of a running channel are
+checked for done only, since the vectors give final coefficients only. The
+run takes about 3 seconds.
+
+Survivors
+~~~~~~~~~
 
 =========================  ======================================  =============================================
-place                      change                                  why no run catches it
+place                      change                                  what catches it, or why nothing can
 =========================  ======================================  =============================================
-``lane_history.v:186``     lane 1's register that marks an         During a stall the register takes early the
-                           issued history read also loads while    value that it would take at the next advance.
-                           the stall holds                         The two differ only where lane 1's reads of
-                                                                   a pass begin or end, and the stall never
-                                                                   holds the pipeline there, since it always
-                                                                   stops at the same cycle of the slot (see
-                                                                   `Back-pressure and posted readback`_).
-``mem/sample_ram.v:26``    bit 4 of the address held for the odd   The held address is used only while a stall
-                           history macro stuck at 0                repeats a resampler read. The resampler reads
-                                                                   in the first eight cycles of a slot, and the
-                                                                   stall always holds the pipeline at a later
-                                                                   cycle.
-``lane_register.v:29``     the clock gate of the upper half of     The register then follows the macro output,
-                           lane 2's coefficient word always open   which changes only at a read, and its own
-                                                                   load comes in the first cycle that advances
-                                                                   after that read. It holds the same value
-                                                                   whenever it is used, so only power changes.
-``eq_lane.v:407``          lane 2's gradient partial products      The extra loads fall in cycles whose products
-                           loaded in every cycle that advances     are never taken, so only power changes.
-``lane_combiner.v:89``     the channel number beside y loaded in   It then changes only while ``y_valid`` is
-                           every cycle that advances               low, and nothing reads it then.
+``lane_history.v:186``     lane 1's register that marks an         Not reachable. During a stall the register
+                           issued history read also loads while    takes early the value that it would take at
+                           the stall holds                         the next advance, so ``arriving`` gets it a
+                                                                   cycle early. The two differ only when lane
+                                                                   1's reads begin or end at the edge into the
+                                                                   stall, and they do so only at the edges into
+                                                                   slot cycles 0 and 8. The stall always holds
+                                                                   at 13.
+``mem/sample_ram.v:26``    bit 4 of the address held for the odd   Not reachable. The held address reaches the
+                           history macro stuck at 0                macro only while the stall holds and the
+                                                                   last cycle that advanced had a resampler
+                                                                   read. The resampler reads in slot cycles 0
+                                                                   to 7, and that cycle is always 12.
+``lane_register.v:29``     the clock gate of the upper half of     ``stall_sweep``. We had taken this for a
+                           lane 2's coefficient word always open   power-only change, but a readback may read
+                                                                   the macro in slot cycle 12, the free cycle
+                                                                   after the pass has read a word in cycle 11.
+                                                                   If that cycle's decision fills the FIFO, the
+                                                                   pipeline holds with the select stage about
+                                                                   to take the word's second tap from the upper
+                                                                   half of the word register. With the gate
+                                                                   open, that half takes the readback word
+                                                                   during the stall, and the pass filters and
+                                                                   updates with a wrong coefficient.
+``eq_lane.v:405``          lane 2's gradient partial products      Equivalent, power only. The partial products
+                           loaded in every cycle that advances     feed only the product register, which loads
+                                                                   in an advancing cycle with ``product_valid``
+                                                                   set. That flag was set at the previous
+                                                                   advancing edge only if ``multiply_valid``
+                                                                   was set there, and the partial register
+                                                                   loaded at that same edge in the RTL too.
+                                                                   Only stalled edges lie between, where
+                                                                   neither loads, so the products are the same.
+``lane_combiner.v:89``     the channel number beside y loaded in   Set aside by the check. It then changes only
+                           every cycle that advances               while ``y_valid`` is low, and nothing reads
+                                                                   it then.
 =========================  ======================================  =============================================
 
 Not covered

@@ -1397,6 +1397,106 @@ module orsay_eq_tb;
     finish_case(1'b0);
   endtask
 
+  // Stalls from every source at the ports, released and reset at every cycle
+  // offset. The stall only ever rises in the cycle after the decision write
+  // that fills the FIFO, so each part tries to move it off that slot cycle.
+  task automatic run_stall_sweep();
+    bit ok;
+    bit stalled;
+    longint perr_start;
+    int tap;
+    logic [31:0] data;
+    logic [31:0] value;
+    load_case("restart");
+    configure_channels();
+    feed_mode = FEED_ALWAYS;
+    ready_mode = READY_HIGH;
+    start_streams();
+    wait_phase_errors(40);
+
+    // Readbacks at random times while the FIFO stays nearly full. Some of them
+    // take the free read cycle just before a stall, and the macro output then
+    // changes while the pass still needs the word it read before. The data of
+    // a running channel is not known here, so only done is checked, and the
+    // decisions after it must still match.
+    ready_mode = READY_LOW;
+    wait_outputs_quiet(64, 3000, ok);
+    if (!ok) begin
+      fail("pipeline did not stall with dec_ready held low");
+      return;
+    end
+    ready_mode = READY_PULSE;
+    for (int i = 0; i < 300 && !failed && real'(decided_sum()) < 0.75 * real'(expected_sum()); i++) begin
+      repeat ($urandom_range(7)) @(negedge hclk);
+      tap = $urandom_range(23);
+      readback($urandom_range(CHANNELS - 1), $urandom_range(1), tap, value);
+    end
+
+    // One-cycle core resets 0 to 15 cycles after a phase error, so that they
+    // fall on every cycle of the slot, with the pipeline running in even
+    // rounds and stalled in odd ones. Every channel restarts from sample 0.
+    for (int offset = 0; offset < 16 && !failed; offset++) begin
+      stalled = offset % 2 == 1;
+      ready_mode = stalled ? READY_LOW : READY_HIGH;
+      if (stalled) begin
+        wait_outputs_quiet(64, 3000, ok);
+        if (!ok) begin
+          fail("pipeline did not stall with dec_ready held low");
+          return;
+        end
+        ready_pulse = 1'b1;
+      end
+      perr_start = perr_total;
+      while (!failed && perr_total == perr_start) @(core_sample);
+      wait_cycles(offset);
+      @(negedge core_clk);
+      core_reset_begin();
+      core_reset_end();
+      ready_mode = READY_HIGH;
+      read_settled(REG_CHAN_EN, data);
+      configure_channels();
+      start_streams();
+      wait_phase_errors(24);
+    end
+
+    // Single decisions taken 1 to 32 cycles apart
+    ready_mode = READY_LOW;
+    wait_outputs_quiet(64, 3000, ok);
+    if (!ok) begin
+      fail("pipeline did not stall with dec_ready held low");
+      return;
+    end
+    for (int spacing = 1; spacing <= 32 && !failed; spacing++) begin
+      repeat (3) begin
+        ready_pulse = 1'b1;
+        wait_cycles(spacing);
+      end
+    end
+
+    // dec_ready high for 1 to 12 cycles, each time after the FIFO has filled again
+    for (int width = 1; width <= 12 && !failed; width++) begin
+      wait_outputs_quiet(40, 3000, ok);
+      if (!ok) begin
+        fail($sformatf("pipeline did not stall again before a %0d-cycle release", width));
+        return;
+      end
+      ready_mode = READY_HIGH;
+      wait_cycles(width);
+      ready_mode = READY_LOW;
+    end
+
+    ready_mode = READY_PULSE;
+    wait_cycles(3000);
+    ready_mode = READY_RANDOM;
+    finish_case(1'b1);
+  endtask
+
+  task automatic wait_phase_errors(input int count);
+    longint target;
+    target = perr_total + count;
+    while (!failed && perr_total < target) @(core_sample);
+  endtask
+
   // A write of STEP presented in the first hclk cycle after the core reset
   // ends. Either response is allowed, but it must match what was done.
   task automatic first_access_after_core_reset();
@@ -2047,6 +2147,7 @@ module orsay_eq_tb;
         "restart": run_restart();
         "enable": run_enable();
         "core_reset": run_core_reset();
+        "stall_sweep": run_stall_sweep();
         "fabric_reset": run_fabric_reset();
         "lone": run_lone();
         "burst": run_burst();
