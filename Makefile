@@ -5,10 +5,12 @@ CONFIG := signoff/orsay_eq.toml
 
 .PHONY: ci ci-steps model-check vectors bench lanes-check early signoff clean-signoff
 
-# What CI runs on every landing, in order
+# What CI runs on every landing. The testbench under signoff and the flow through placement
+# share no files, so they run side by side, each printing its output when it ends.
 CI_STEPS := model-check lanes-check bench flow-ci
 
-ci: $(CI_STEPS)
+ci:
+	$(MAKE) -j 2 --output-sync=target $(CI_STEPS)
 
 ci-steps:
 	@echo $(CI_STEPS)

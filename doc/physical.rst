@@ -330,10 +330,20 @@ The sign-off model of the port is a ``BUFx2``. In ``route-1`` it drove the whole
 trunk and took 85 ps, with a 199 ps edge into the root. A ``BUFx16f`` (SLVT)
 now stands at the north-east pin and drives the trunk to the tree's root near
 the core's centre, so the port drives a few microns of wire. That net is the
-trunk, and it gets the ``clock_trunk`` rule at double width and double spacing
-on M2 to M7. OpenROAD has no layer range per net, so the trunk is not held to
-M6 and M7 by the router; it takes whatever layers global routing gives it
-within M4 to M7 (the clock layers).
+trunk, and it gets the ``clock_trunk`` rule at double spacing on M2 to M7.
+Double width was tried first, but every routing layer of ASAP7 is
+``RECTONLY`` and the wide trunk met its vias in jogs that the router could not
+clear (``route-1``: 15 Rect Only markers on M5, all on the trunk).
+
+The plan put the trunk on M6 and M7. The tree as built routes it like every
+other clock net, on whatever layers global routing gives it within M4 to M7
+(the clock layers), because OpenROAD sets layer ranges for all clock nets
+together and has no range for a single net. Pre-routing the trunk on M6 and
+M7 would hold it there, but the router cannot work with fixed wires (they
+stall it), and the trunk is a single net from the pin buffer to the root of a
+few tens of microns, whose delay the clock-tree figures below already
+contain. So the trunk stays as built, and the plan's layer choice is not
+met.
 
 Once the tree is in place, ``clock_tree_built`` is set and the functional
 constraints are read again, so that the port budgets count from the mean clock
