@@ -1,5 +1,4 @@
-# Setup and hold repair on the routed database, timed on its own extracted wires, with only
-# the nets of new and changed cells routed again
+# Setup and hold repair on the routed database, timed on its own extracted wires
 source flow/common.tcl
 load_stage 5_2_detail_route
 read_corner_libraries
@@ -99,8 +98,15 @@ if {$changed == 0} {
   puts "ECO: nothing left to repair at margins of $eco_setup_margin ps (setup) and $eco_hold_margin ps (hold), no net routed again"
   global_route -end_incremental
 } else {
-  puts "ECO: $changed cells new or changed, [dict size $touched] nets routed again"
-  destroy_wires [dict values $touched]
+  # The detailed router does not keep the wires of untouched nets beside new routes (eco-1:
+  # 1,067,228 markers in its first pass, here 662,781), so every signal net is routed again
+  # along its guides, which global routing renews only for the touched nets
+  puts "ECO: $changed cells new or changed, [dict size $touched] nets with new guides"
+  set signal_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} { lappend signal_nets $net }
+  }
+  destroy_wires $signal_nets
   global_route -end_incremental
 
   # The router can stop on a pin that has lost its access point (DRT-1231), also on a net
