@@ -465,11 +465,11 @@ Own checks
 ----------
 
 The signoff command leaves a few of the specification's targets to the
-project, and six short scripts in ``tests/own/`` cover them. Each prints its
+project, and seven short scripts in ``tests/own/`` cover them. Each prints its
 items as PASS or FAIL lines, ends with ``NAME: N passed, M failed`` and exits
 non-zero on any failure. A check that cannot run fails too, whether a tool,
 a file or a line of a report is missing or a tool stops early. ``make
-own-checks`` runs all six in turn, goes on after a failure and ends with
+own-checks`` runs all seven in turn, goes on after a failure and ends with
 ``own-checks: N passed, M failed``. The database checks take the latest
 database under ``build/flow`` (the highest stage number) unless a make
 variable names another, and every check prints the file it judged. Each
@@ -485,10 +485,12 @@ target         script             input (make variable)                limit
 ``outline``    ``outline.tcl``    ``OUTLINE_ODB``, ``FLOORPLAN_ODB``   54% within 2 points, aspect 1.5 within 1%
 ``clock-tree`` ``clock_tree.tcl`` ``TREE_ODB``, ``TREE_SPEF``          350 ps insertion delay, 80 ps skew
 ``scan-shift`` ``scan_shift.sh``  ``SCAN_INPUT`` (.v or .odb)          every chain shifts its pattern
+``views``      ``views.sh``       ``VIEWS_ODB``, ``HANDOFF_DIR``       views as the final database, 2 ps
 ============== ================== ==================================== ====================================
 
-``make own-final`` runs all six on the final database, with the clock tree
-judged on the SS parasitics that the signoff command extracted, and also writes
+``make own-final`` runs all seven on the final database, the views check after
+``make handoff``, with the clock tree judged on the SS parasitics that the
+signoff command extracted, and also writes
 the setup and hold paths from the global stall register
 (``build/flow/reports/6_stall_paths.txt``). ``make signoff`` calls it after
 the signoff command. An own check that fails counts as open when
@@ -606,12 +608,64 @@ clocks at 10 ns. Every chain gets its own pseudo-random pattern, and after
 the inversion count is odd, for 200 more cycles. A chain one flop longer or
 shorter fails on the first differing bit.
 
+Hand-off views
+~~~~~~~~~~~~~~
+
+``views.sh`` judges the views that ``make handoff`` wrote from the final
+database, at SS and at FF. For each corner it runs the final database flat
+with the corner's SPEF from the views three times: under the standalone
+constraints of the functional mode, under ``constraints/func.sdc`` as sign-off
+reads it, and under the constraints that the timing model was written from,
+without derates. It then builds an empty top, ``orsay_eq_top``, whose ports
+are wired straight to the pins of one ``orsay_eq`` macro from ``orsay_eq.lef``
+and the corner's model, and times it under the model's constraints. The items
+are:
+
+* the abstract (at SS): its size is the die's, every pin has the database's
+  shapes on the database's layers, ``VDD`` and ``VSS`` lie on M9 only, and every
+  routing layer from the lowest to the highest that a cell, a macro, a supply
+  strap or a pin uses has an obstruction;
+* the SPEF reads without a warning;
+* the standalone constraints give every port the setup and hold slack of
+  ``constraints/func.sdc`` within 0.1 ps, since both count from the same
+  register's clock arrival and the numbers are written to a hundredth of a
+  picosecond;
+* the model's pins have the abstract's names and directions;
+* in the top, the setup slack of every port and the hold slack of every input
+  lie within 2 ps of flat timing;
+* the model's minimum and maximum clock tree path of each clock lie within
+  2 ps of the earliest and latest clock arrival at any of its sinks, the
+  macros' clock pins included.
+
+Model and flat timing read the same parasitics, and the model's setup and hold
+arcs and clock tree paths are taken from exactly these paths, so they agree to
+a hundredth of a picosecond. The 2 ps allow for the clock-to-output arcs. Each
+is a table over the load at the macro pin, where the top puts the port's 10 fF
+as one capacitance, while in the flat design the port buffer drives that load
+through its wire to the pin. ``scan_en`` is left out, because flat timing stops
+at its case analysis while the model keeps its arcs.
+
+A model gives every output one clock-to-output time, the latest, so the hold
+slack of an output in the top is too high, and the check prints by how much
+instead of judging it. Outputs that a combinational path from the stall
+reaches are the worst (``perr_valid``, ``dec_valid`` and ``cin_ready``), and
+the figures are in ``doc/integration.rst``.
+
+On the final database that the flow built from commit ``5f41470``, the check
+passed all 19 items. The standalone constraints gave sign-off's slack to within
+0.005 ps at SS and 0.004 ps at FF, input hold and the clock insertion agreed
+exactly, and the largest setup difference was +1.10 ps at SS at
+``perr_phase[5]``. With the SS model's setup arc of ``dec_ready`` scaled by 1.2
+(``make views-selftest``), it failed as it must, with 18 items passed::
+
+    views: FAIL SS: setup slack at 149 ports within 2.0 ps of flat timing, largest difference -29.96 ps at dec_ready
+
 Failure demonstrations
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``make NAME-selftest`` builds a bad input under ``build/own/selftest`` and
 passes only when the check fails on it with the expected line.
-``make own-selftests`` runs all six.
+``make own-selftests`` runs all seven.
 
 ================== ============================================= ===========================================
 target             bad input                                     expected failure
@@ -628,6 +682,8 @@ target             bad input                                     expected failur
 ``scan-shift``     ``3_3_detail_place.odb``, before stitching,   chain 0 reaches no scan flop, and chain 3
                    and ``4_1_scan_stitch.odb`` with the scan     shifts wrong bits while its trace passes
                    enable of chain 3's first flop tied low
+``views``          the SS model with the setup arc of            setup slack at ``dec_ready`` off flat timing
+                   ``dec_ready`` scaled by 1.2
 ================== ============================================= ===========================================
 
 Limits of the own checks
@@ -637,4 +693,6 @@ The four-state run is short and uses one channel. It injects no unknown on
 the inputs and resets neither domain in mid-traffic. The latency is measured
 on the RTL and the ``lone`` case only. Without a SPEF the clock tree is judged
 on placement estimates at SS, which are no sign-off figures. The scan
-simulation covers shift only, not capture.
+simulation covers shift only, not capture. The views check compares the
+functional mode only, at SS and FF, and judges neither the TT model nor the
+shift-mode constraints, which count from the same clock arrivals.

@@ -185,17 +185,38 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/stamps/gds
 	  -rd seal_file="" -rd config_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/gds.log 2>&1
 
-# Hand-off views for chip integration: GDS, abstract, netlist, parasitics, a timing model at
-# each corner, and the constraints by mode
-HANDOFF_DIR := build/handoff
-.PHONY: handoff
-handoff: $(FLOW_DIR)/6_final.gds
-	mkdir -p $(HANDOFF_DIR)/constraints
-	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/orsay_eq.gds
-	cp $(CONSTRAINTS) $(HANDOFF_DIR)/constraints/
-	HANDOFF_DIR=$(HANDOFF_DIR) $(call OPENROAD_STAGE,handoff)
-	for corner in SS TT FF; do \
-	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash \
-	    -threads $(FLOW_THREADS) -exit -log $(FLOW_DIR)/logs/handoff_liberty_$$corner.log flow/handoff_liberty.tcl || exit 1; \
-	done
+# Hand-off views for chip integration, from the final database: GDS, abstract, netlists,
+# parasitics, standalone constraints of both modes and a timing model at each corner. Each
+# corner gets sessions of its own, so that no view mixes two corners. Nothing is written
+# into the flow's folder, and the views are rebuilt when the content of an input changes.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_SCRIPTS := $(addprefix flow/,handoff.tcl handoff_session.tcl handoff_constraints.tcl handoff_liberty.tcl settings.tcl)
+HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF_DIR) FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -threads 4 -exit \
+  -log $(HANDOFF_DIR)/logs/$(1).log flow/$(2).tcl >/dev/null || { tail -5 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }
 
+.PHONY: handoff update-views
+handoff: $(HANDOFF_DIR)/orsay_eq_FF.lib
+
+$(HANDOFF_DIR)/stamp: FORCE $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(HANDOFF_SCRIPTS) $(CONSTRAINTS)
+
+$(HANDOFF_DIR)/orsay_eq_FF.lib: $(HANDOFF_DIR)/stamp
+	rm -rf $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/work
+	mkdir -p $(HANDOFF_DIR)/logs
+	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/orsay_eq.gds
+	$(call HANDOFF_RUN,handoff,handoff)
+	for corner in $(HANDOFF_CORNERS); do \
+	  export HANDOFF_CORNER=$$corner; \
+	  $(call HANDOFF_RUN,handoff_constraints_$$corner,handoff_constraints); \
+	  $(call HANDOFF_RUN,handoff_liberty_$$corner,handoff_liberty); \
+	done
+	rm -rf $(HANDOFF_DIR)/work
+
+# The abstract and the timing models are committed in views/. The rebuilt check of the
+# signoff command compares them with a fresh build, so make signoff builds the views first.
+update-views: handoff
+	cp $(HANDOFF_DIR)/orsay_eq.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/orsay_eq_$(corner).lib) views/
+
+signoff: handoff

@@ -94,3 +94,12 @@ reason = "held stable by the four-phase handshake while the request or acknowled
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "an AHB-Lite slave treats SEQ as NONSEQ, so htrans[0] is never needed"
+
+# The abstract and the timing models of the hand-off, committed and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/orsay_eq.lef"
+built = "build/handoff/orsay_eq.lef"
+
+[[rebuilt]]
+committed = "views/orsay_eq_*.lib"
+built = "build/handoff/orsay_eq_*.lib"

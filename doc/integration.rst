@@ -1,0 +1,260 @@
+Orsay-EQ integration notes
+==========================
+
+Orsay-EQ (``orsay_eq``) is a hard block in ASAP7 of 164.322 by 110.970 um,
+placed and routed flat with its eight SRAM macros inside. It runs its pipeline
+on ``core_clk`` at 1.0 GHz and its AHB-Lite slave on ``hclk`` at 400 MHz,
+asynchronous to each other, and both clocks shift scan at 100 MHz. Signals
+route on M2 to M7, and M8 and M9 carry only its supply mesh, whose M9 straps
+are the block's supply pins. The chip carries four instances. The ports,
+registers and reset behaviour are in ``interface.rst``, and the layout in
+``physical.rst``.
+
+The design is not signed off yet (``README.md``). Figures marked
+"(release run)" come from the ``make signoff`` run that the views are released
+from, which has not run yet. The other figures name the run they come from.
+
+Views
+-----
+
+``make handoff`` writes every view from the final database into
+``build/handoff``, and the abstract and the three timing models are also
+committed in ``views/`` (``make update-views``). The signoff command checks that
+the committed ones equal a fresh build, and ``make views`` (``doc/verification.rst``)
+holds them against flat timing of the final database at SS and FF.
+
+=======================================  ==============================================
+file                                     contents
+=======================================  ==============================================
+``orsay_eq.gds``                         layout; the macros are empty cells, and their
+                                         GDS comes from the memory provider
+``orsay_eq.lef`` (``views/``)            abstract: size, pins, supply pins on M9, an
+                                         obstruction on every layer that the block
+                                         uses, with each pin and its spacing left free
+``orsay_eq.v``                           netlist without supply pins and without fill,
+                                         decap and tap cells
+``orsay_eq.pg.v``                        netlist with supply pins and every cell, for
+                                         LVS
+``orsay_eq_SS.spef`` (TT, FF)            parasitics as sign-off extracts them
+``constraints/orsay_eq_func_SS.sdc``     standalone constraints of each mode and
+(``shift``, TT, FF)                      corner, every budget resolved to a number
+``orsay_eq_SS.lib`` (TT, FF)             timing model (``views/``)
+``constraints/orsay_eq_model_SS.sdc``    the constraints that each timing model was
+(TT, FF)                                 written from
+=======================================  ==============================================
+
+============  ============================  ==========================
+corner        cells                         macros
+============  ============================  ==========================
+SS            0.63 V, 100 C                 typical view, 0.7 V, 25 C
+TT            0.70 V, 25 C                  typical view
+FF            0.77 V, 0 C                   typical view
+============  ============================  ==========================
+
+The kit ships only a typical Liberty view of the three SRAM macros, and
+sign-off uses it at every corner with a 10% derate in place of 5%. Every
+figure of a path into or out of a macro is therefore an estimate, and so are
+the timing models' arcs that such paths set. The kit has one set of extraction
+rules, so the three SPEF files hold the same parasitics.
+
+The standalone constraints need nothing outside the views and the PDK. Each
+port budget is written as one number that includes the clock arrival it
+counts from (see below), and the file names that arrival in its header. In
+the flat block they give every port the slack that sign-off's constraints give
+it, to within 0.01 ps.
+
+Each timing model is written in an OpenROAD session with one corner loaded.
+It holds no driver's delay: the constraints it is written from give no input a
+driving cell, and each input instead keeps the edge rates that the ``BUFx2``
+gives it. A model also holds no on-chip variation, since the model writer sets
+the derates aside, so the chip applies its own. Setup and hold arcs are single
+numbers for each edge, clock-to-output arcs are tables over the load, and
+``VDD`` and ``VSS`` are supply pins. A pin's capacitance includes the block's
+wire to its port buffer, which the chip's driver then sees as one lumped load.
+``scan_in[6]`` is the largest, at 29 fF.
+
+Each output has one clock-to-output time in a model, the latest. The earliest
+is what counts for hold at the chip, and it comes sooner, most of all at the
+outputs that a combinational path from the stall reaches:
+
+================  ==========  ==========
+output            SS (ps)     FF (ps)
+================  ==========  ==========
+``perr_valid``    202.3       103.1
+``dec_valid``     100.5       47.1
+``cin_ready``     43.3        23.1
+any other         14.1        7.7
+================  ==========  ==========
+
+The chip must check hold on paths from these outputs with that much margin,
+or time them flat with the netlist and SPEF.
+
+Clock tree
+----------
+
+``core_clk`` enters within 3 um of the north-east corner, where the chip's
+clock spine reaches the block. A ``BUFx16f_ASAP7_75t_SL`` stands at the pin
+and drives the trunk to the root of the tree near the centre of the core, so
+the chip's driver sees one short wire. The trunk has a rule of double width and
+spacing and runs on M4 to M7. From the root, balanced trees of
+``BUFx12_ASAP7_75t_SL`` reach 264 clock gates (``ICGx4_ASAP7_75t_SL``, each with
+a small tree of its own below it) and the ungated flops. Each macro has a leaf
+buffer of its own beside its clock pins, fed from the net that feeds the
+nearest register leaf, so that its pins sit at the depth of the flops around
+them. ``hclk`` enters on the south edge and has a small tree of its own for its
+85 flops.
+
+=========  ======  ================  ==============  ==============  ==============
+clock      corner  insertion (ps)    skew (ps)       levels          source
+=========  ======  ================  ==============  ==============  ==============
+core_clk   SS      244.6 to 293.5    48.9                            route-2
+core_clk   FF      164.9 to 193.2    28.4                            route-2
+core_clk   SS      245.9 to 294.5    48.6                            signoff-2
+core_clk   SS      216.7 to 270.5                                    model, estimate
+core_clk   TT      172.7 to 212.3                                    model, estimate
+core_clk   FF      148.7 to 180.3                                    model, estimate
+core_clk   SS      (release run)     (release run)   (release run)   release run
+core_clk   TT      (release run)     (release run)                   release run
+core_clk   FF      (release run)     (release run)                   release run
+hclk       SS      123.6 to 126.5    2.9                             route-2
+hclk       FF      76.1 to 77.9      1.8                             route-2
+hclk       SS      105.5 to 112.7                                    model, estimate
+hclk       TT      80.9 to 86.2                                      model, estimate
+hclk       FF      67.6 to 72.0                                      model, estimate
+=========  ======  ================  ==============  ==============  ==============
+
+The insertion is counted from the clock pin. The ``route-2`` figures are the
+mean of early and late arrival with placement parasitics, and the ``signoff-2``
+figure is the latest late arrival with extracted parasitics and 5% derates
+(``make clock-tree``), both over every register and macro clock pin. The
+timing models' clock tree paths (``views/``) have no derate and no driver. They
+too include the macros' clock pins, whose load comes from the typical view, so
+they are estimates. The specification's limits are 350 ps of insertion and
+80 ps of skew at SS.
+
+The chip's clock spine must deliver ``core_clk`` to the pin with the block's
+insertion in its budget, that is with the min and max clock tree path of the
+timing model at each corner. Every port budget counts from the mean arrival of
+the clock at the block's registers (247.1 ps at SS in ``signoff-2``), and the
+standalone constraints write that reference as a number for each corner. A
+chip register that talks to a port must therefore be clocked at the block's
+mean arrival, or its own skew against it comes out of the budget.
+
+Ports and budgets
+-----------------
+
+Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs see 10 fF. A budget
+is the delay outside the block, from the clock edge at the mean arrival of the
+block's registers to the pin (inputs) or from the pin to the next edge
+(outputs). Every minimum delay is 0, so the block holds its own hold margin.
+
+=========================  ====================================  ========  =======================
+interface                  ports                                 clock     budget, in and out
+=========================  ====================================  ========  =======================
+channelizer samples        ``cin_valid``, ``cin_chan``,          core_clk  400 ps
+(west)                     ``cin_i``, ``cin_q``, ``cin_ready``
+carrier phase error        ``perr_valid``, ``perr_chan``,        core_clk  400 ps
+(west)                     ``perr_phase``
+decisions (east)           ``dec_valid``, ``dec_ready``,         core_clk  500 ps
+                           ``dec_chan``, ``dec_i``, ``dec_q``,
+                           ``dec_lock``
+AHB-Lite slave (south)     ``hsel``, ``haddr``, ``htrans``,      hclk      1.25 ns
+                           ``hwrite``, ``hsize``, ``hwdata``,
+                           ``hready``, ``hreadyout``,
+                           ``hrdata``, ``hresp``, ``hresetn``
+core reset (north-east)    ``core_rst_n``                        core_clk  500 ps
+scan (north)               ``scan_en``, ``scan_in[7:0]``,        core_clk  400 ps, 4 ns in shift
+                           ``scan_out[7:0]``
+scan (north)               ``scan_in[8]``, ``scan_out[8]``       hclk      400 ps, 4 ns in shift
+=========================  ====================================  ========  =======================
+
+The only paths between the two clocks are the AHB handshake, through
+two-flop synchronizers, and the core's reset status. They are bounded to
+1 ns, and their hold checks are off.
+
+Resets
+------
+
+Both resets are active low and synchronous to their own clock.
+
+================  ==========  ==================================================
+reset             clock       what it does alone
+================  ==========  ==================================================
+``core_rst_n``    core_clk    Stretched inside to 4 cycles, it clears the
+                              pipeline, the registers and both FIFOs and
+                              disables every channel. ``cin_ready``,
+                              ``dec_valid`` and ``perr_valid`` stay low, and the
+                              AHB slave answers ERROR until about 20 ``hclk``
+                              cycles after it ends.
+``hresetn``       hclk        It returns the AHB slave to idle and drops an open
+                              access, while the core keeps running. The slave
+                              holds ``hreadyout`` low for 7 ``hclk`` cycles
+                              after it.
+================  ==========  ==================================================
+
+Scan
+----
+
+Full scan has nine chains, all shifted with ``scan_en`` high at 10 ns on both
+clocks. Outside shift ``scan_out`` is 0, because each chain's last flop
+reaches its pin through an AND with ``scan_en``. Every scan flop has only an
+inverted output, so the data inverts at each flop, and the chain file gives the
+count of inversions. The order of every chain, from ``scan_in`` to
+``scan_out``, is in ``build/flow/scan_chains.txt``.
+
+=====  ==========  ======
+chain  clock       flops
+=====  ==========  ======
+0      core_clk    992
+1      core_clk    991
+2      core_clk    991
+3      core_clk    991
+4      core_clk    991
+5      core_clk    992
+6      core_clk    990
+7      core_clk    991
+8      hclk        85
+=====  ==========  ======
+
+Global stall
+------------
+
+The stall rises when the decision FIFO cannot take the decisions that can still
+reach it, and one register in the scheduler (``u_scheduler.stall``) holds it. A
+starved input never stalls. The register's inverse, ``advance``, reaches every
+pipeline clock-gate enable and every macro enable in the next cycle, with no
+multicycle exception, through a buffer tree that the flow builds from the
+register near the centre of the core. ``flow/stall_report.tcl`` reports the
+paths from the register on the final database (``make own-final``, into
+``build/flow/reports/6_stall_paths.txt``).
+
+=====================================  ===============  ===============
+figure                                 signoff-2        release
+=====================================  ===============  ===============
+loads of the stall tree                                 (release run)
+worst setup slack at SS                +258.8 ps        (release run)
+worst hold slack at FF                 +23.5 ps         (release run)
+=====================================  ===============  ===============
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on M9 only, 1.6 um straps running north to south
+over the whole core, a pair every 21.6 um (7 of ``VDD`` and 8 of ``VSS``). The
+chip's grid must connect to every strap. The specification allows 2% of the
+supply (12.6 mV at SS) of static drop, shared between the chip and the block.
+The block's own drop, fed at every M9 strap, takes the share below, and the
+chip's grid has the rest.
+
+==========================  ======================  ===============
+figure                      signoff-2               release
+==========================  ======================  ===============
+block's own drop, VDD       2.39% (15.1 mV)         (release run)
+block's own drop, VSS       2.44% (15.4 mV)         (release run)
+share of the 2% limit       all of it, and over     (release run)
+power on the workload       51.5 mW at SS           (release run)
+==========================  ======================  ===============
+
+The ``signoff-2`` drop is over the limit at two macros and stands in
+``signoff/pending``. Until the release run measures it, the chip can assume
+none of the 2% for its own grid over the block.
