@@ -419,15 +419,18 @@ constraints after the parasitics, so that the port budgets count from the
 same mean clock arrival as at sign-off. On the routed database of the
 signoff-2 flow it reads -15.3 ps of setup slack and -62.4 ps of total, as
 sign-off did. It then repairs setup with a margin of 3 ps and hold with 5 ps,
-legalizes the new and resized cells with every other cell locked, takes up
-the wires of the nets on those cells, and routes them again with the
-incremental global router and the detailed router. The router can stop on a
-pin that has no access point left, also on a net that was not touched. That
-net's wires are then taken up too and routing starts again, at most three
-times. Where nothing is left to repair, the stage says so, routes nothing and
-writes the database unchanged. The first attempt at this stage (``eco-1``)
-lost the existing wires in detailed routing; its record says what was
-learned.
+and legalizes the new and resized cells with every other cell locked.
+Incremental global routing gives the nets of those cells new guides. The
+detailed router does not keep untouched wires beside new routes (``eco-1``,
+and the first try of ``eco-2``: over 600,000 markers in its first pass), so
+every signal net is taken up and routed again along its guides, which takes
+about as long as the flow's own detailed routing. The router can stop on a
+pin that has no access point left. That net's wires are then taken up too and
+routing starts again, at most three times. Where nothing is left to repair,
+the stage says so, routes nothing and writes the database unchanged. On the
+signoff-2 database the stage took setup from -15.3 to +3.1 ps and hold from
++1.0 to +5.4 ps in its own extracted view, with a clean detailed route
+(``eco-2``).
 
 Final database and GDS
 ----------------------
