@@ -21,19 +21,32 @@ route-2        5d3c507    detailed route (3)    +0.8 ps         0            -2.
 signoff-1      afae0f7    sign-off (4)          -1.9 ps         -3.2 ps      +2.6 ps FF     0           317    8,521
 signoff-2      69dfe6b    global route          -16.4 ps        -30.0 ps     +10.0 ps FF    0           n/a    n/a
 signoff-2      69dfe6b    sign-off (4)          -15.3 ps        -62.4 ps     +3.2 ps FF     0           14     8,520
+select-1       a49c7bf    global route (5)      +3.6 ps         0            +10.0 ps FF    0           n/a    about 9,825
+grid-1         5f41470    placement (6)         n/a             n/a          n/a            0           0      n/a
+eco-2          5f41470    ECO, routed (7)       +3.1 ps         0            +5.4 ps FF     0           0      n/a
+signoff-3      e53d4ea    global route          +9.7 ps         0            +10.0 ps FF    0           n/a    n/a
+signoff-3      e53d4ea    sign-off (4)          +20.0 ps        0            +4.7 ps FF     0           0      8,662
 =============  =========  ====================  ==============  ===========  =============  ==========  =====  =============
 
 (1) All paths that miss after the tree start at ``scan_en``, which the flow leaves free; the worst
 core_clk path to a D pin is at -0.1 ps. (2) Stopped after the 4th iteration with 16 violations on M5.
 Insertion delay 349 to 453 ps and skew 104 ps at SS over 7,940 sinks (limits 350 and 80).
 (3) Slack from the signoff command's timing checks on the final database (``--only``), setup at SS.
-(4) ``make signoff`` from a clean checkout; slack and DRC markers as the signoff command reads them,
-the markers all in the power grid's stacked vias. Area is the placed cell area without fill and taps.
+(4) ``make signoff`` from a clean checkout; slack and DRC markers as the signoff command reads them
+(in ``signoff-1`` and ``signoff-2`` all in the power grid). Area is the placed cell area without fill and taps.
+(5) The select-stage coefficient, placed and globally routed in a folder of its own with the signoff-2
+flow, repair at a setup margin of 0; area is the design area after global routing.
+(6) Eleven grids on the rebuilt signoff-2 placement, judged by the flow's drop analysis and the deck on
+25 um windows; overflow is that of global routing with the chosen grid.
+(7) The ECO stage on the rebuilt signoff-2 routed database, slack in the stage's own extracted view.
 
 Records: ``route-2.rst`` (clock tree, repair at global route, clean detailed routing),
 ``signoff-1.rst`` (first whole sign-off), ``eco-1.rst`` (ECO on the routed database, failed),
-``signoff-2.rst`` (whole sign-off with the new power grid). ``signoff.csv`` holds the figures
-that ``signoff-2`` recorded (``--record``), against which later runs are compared.
+``signoff-2.rst`` (whole sign-off with the new power grid), ``grid-1.rst`` (grids compared on the
+placed database), ``eco-2.rst`` (the ECO stage on the routed database), ``signoff-3.rst`` (whole
+sign-off with the select-stage coefficient, the wide-strap grid and the ECO stage), with
+``drop-VDD.png`` and ``drop-VSS.png`` drawn from its voltage files. ``signoff.csv`` holds the figures
+that the last whole run recorded (``--record``), against which later runs are compared.
 ``layout.png`` is the final GDS of ``signoff-2``, drawn by ``flow/layout_image.py``
 (``make layout-image``); ``placement.png`` is the placed design of ``place-1``.
 
@@ -49,6 +62,9 @@ mutants-2    958cd2d  lock, design, bench, mutants     24 of 30 and 17 of 20 cau
 bench-2      6f430ba  lock, design, bench, mutants,    pass, 11 runs, 60.83 Msym/s, 20 s of simulation;
                       coverage                         28 of 30 and 18 of 20 mutants caught; 99.7% lines,
                                                        99.2% branches
+bench-3      aa7c9ee  lock, design, bench, mutants,    pass, 12 runs with ``stall_sweep``, 17.1 s of
+                      coverage                         simulation; 29 of 30 and 19 of 20 mutants caught;
+                                                       99.66% lines, 99.33% branches
 ===========  =======  ===============================  ==============================================
 
 Records: ``synth-1.rst`` (size and lane count), ``place-1.rst``, ``route-1.rst``,
