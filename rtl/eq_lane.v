@@ -374,12 +374,14 @@ module eq_lane #(
   wire [23:0] next_i = (first_tap ? 24'd0 : sum[47:24]) + product_i_wide;
   wire [23:0] next_q = (first_tap ? 24'd0 : sum[23:0]) + product_q_wide;
 
+  // Cleared in reset, since the first-tap mask alone does not keep an unknown sum out of a
+  // four-state simulation of the synthesized adder
   lane_register #(.WIDTH(48)) u_sum (
     .clk     (clk),
     .rst     (rst),
     .scan_en (scan_en),
     .enable  (advance & accumulate_valid),
-    .d       ({next_i, next_q}),
+    .d       (rst ? 48'd0 : {next_i, next_q}),
     .q       (sum)
   );
 
