@@ -65,6 +65,34 @@ hold, with 9 endpoints under the 5 ps hold margin. The stage inserted hold
 buffers on 9 cells and routed every signal net again; its view after that
 read +20.0 ps and +2.9 ps, and sign-off +20.0 ps and +4.7 ps.
 
+Own checks
+----------
+
+::
+
+    own-final: 6 passed, 0 open, 1 failed
+
+Latency (9 cycles), SLVT share (10.4%), outline, clock tree, scan shift (21
+items) and the new views check (19 items) passed. The four-state run of the
+final netlist failed::
+
+    xprop: FAIL cin_ready: unknown at 20911 samples after reset
+    xprop: FAIL dec_valid: unknown at 20876 samples after reset
+    xprop: FAIL traffic: 29 samples, 5 decisions, 5 phase errors, ...
+
+The synthesized netlist of ``a49c7bf`` fails in the same way, and that of
+``958cd2d`` passes. A dump of the run showed the first unknown control value
+at 541 ns, downstream of the equalizer's output, and traced it to bit 30 of
+lane 1's accumulator, which is never known: the accumulator has no reset, and
+the adder that synthesis built for ``(first tap ? 0 : sum) + product`` passes
+the masked sum bit to its output in a four-state simulation (an ``AO21``
+whose other input is 1 feeds the sum bit into an ``XNOR``), although the
+logic masks it. The unknown then spreads through the slicer and the timing
+loop into control. ``8611003`` clears the accumulator in reset; the bench
+passes with the same figures and the four-state run of its synthesized
+netlist passes (10 of 10). The next whole run must show it on the final
+netlist.
+
 Not checked
 -----------
 
