@@ -95,8 +95,8 @@ Clock tree
 ``core_clk`` enters within 3 um of the north-east corner, where the chip's
 clock spine reaches the block. A ``BUFx16f_ASAP7_75t_SL`` stands at the pin
 and drives the trunk to the root of the tree near the centre of the core, so
-the chip's driver sees one short wire. The trunk has a rule of double width and
-spacing and runs on M4 to M7. From the root, balanced trees of
+the chip's driver sees one short wire. The trunk has a rule of double spacing
+and runs on M4 to M7, like every clock net. From the root, balanced trees of
 ``BUFx12_ASAP7_75t_SL`` reach 264 clock gates (``ICGx4_ASAP7_75t_SL``, each with
 a small tree of its own below it) and the ungated flops. Each macro has a leaf
 buffer of its own beside its clock pins, fed from the net that feeds the
