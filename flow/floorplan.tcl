@@ -1,4 +1,4 @@
-# Die and core from the scan netlist's area, rows and routing tracks
+# Die and core of the frozen outline, rows and routing tracks
 source flow/common.tcl
 load_stage 2_1_scan
 
@@ -16,10 +16,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core at the starting utilization, width over height at the aspect ratio, snapped to sites and rows
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $aspect_ratio / $site_width) * $site_width}]
+# The core frozen at the RTL freeze, where 54% of the scan netlist's area at 3:2 gave 395 rows
+# and 2,963 sites; later netlists keep it, and the utilization they reach is reported and checked
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 

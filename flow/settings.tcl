@@ -15,6 +15,8 @@ set scan_enable_port scan_en
 # Floorplan
 set utilization 0.54
 set aspect_ratio 1.5
+set core_rows 395
+set core_sites 2963
 set core_margin 2.16
 set site_width 0.054
 set row_height 0.27
