@@ -10,9 +10,10 @@ are the block's supply pins. The chip carries four instances. The ports,
 registers and reset behaviour are in ``interface.rst``, and the layout in
 ``physical.rst``.
 
-The design is not signed off yet (``README.md``). Figures marked
-"(release run)" come from the ``make signoff`` run that the views are released
-from, which has not run yet. The other figures name the run they come from.
+The views are those of release 1.0 (commit ``3fe5aad``, run ``signoff-4``).
+That release is not signed off: its die is one row and eight sites smaller
+than the outline frozen at the RTL freeze (``README.md``), and every other
+check passed. The figures name the run they come from.
 
 Views
 -----
@@ -110,23 +111,24 @@ clock      corner  insertion (ps)    skew (ps)       levels          source
 core_clk   SS      244.6 to 293.5    48.9                            route-2
 core_clk   FF      164.9 to 193.2    28.4                            route-2
 core_clk   SS      245.9 to 294.5    48.6                            signoff-2
-core_clk   SS      216.7 to 270.5                                    model, estimate
-core_clk   TT      172.7 to 212.3                                    model, estimate
-core_clk   FF      148.7 to 180.3                                    model, estimate
-core_clk   SS      (release run)     (release run)   (release run)   release run
-core_clk   TT      (release run)     (release run)                   release run
-core_clk   FF      (release run)     (release run)                   release run
+core_clk   SS      217.8 to 279.5                                    model, estimate
+core_clk   FF      149.5 to 185.8                                    model, estimate
+core_clk   SS      246.8 to 305.0    58.2            1,230 buffers   signoff-4
+core_clk   TT      197.1 (mean)                                      signoff-4
+core_clk   FF      168.3 (mean)                                      signoff-4
 hclk       SS      123.6 to 126.5    2.9                             route-2
 hclk       FF      76.1 to 77.9      1.8                             route-2
-hclk       SS      105.5 to 112.7                                    model, estimate
-hclk       TT      80.9 to 86.2                                      model, estimate
-hclk       FF      67.6 to 72.0                                      model, estimate
+hclk       SS      104.7 to 110.8                                    model, estimate
+hclk       FF      67.0 to 71.4                                      model, estimate
 =========  ======  ================  ==============  ==============  ==============
 
 The insertion is counted from the clock pin. The ``route-2`` figures are the
 mean of early and late arrival with placement parasitics, and the ``signoff-2``
-figure is the latest late arrival with extracted parasitics and 5% derates
-(``make clock-tree``), both over every register and macro clock pin. The
+and ``signoff-4`` figures at SS are the earliest and latest late arrival with
+extracted parasitics and 5% derates (``make clock-tree``), both over every
+register and macro clock pin. The ``signoff-4`` figures at TT and FF are the
+signoff command's mean arrival at the registers. The model rows are those of
+the ``signoff-4`` views at SS and FF, as ``make views`` read them. The
 timing models' clock tree paths (``views/``) have no derate and no driver. They
 too include the macros' clock pins, whose load comes from the typical view, so
 they are estimates. The specification's limits are 350 ps of insertion and
@@ -135,7 +137,7 @@ they are estimates. The specification's limits are 350 ps of insertion and
 The chip's clock spine must deliver ``core_clk`` to the pin with the block's
 insertion in its budget, that is with the min and max clock tree path of the
 timing model at each corner. Every port budget counts from the mean arrival of
-the clock at the block's registers (247.1 ps at SS in ``signoff-2``), and the
+the clock at the block's registers (250.2 ps at SS in ``signoff-4``), and the
 standalone constraints write that reference as a number for each corner. A
 chip register that talks to a port must therefore be clocked at the block's
 mean arrival, or its own skew against it comes out of the budget.
@@ -229,11 +231,11 @@ paths from the register on the final database (``make own-final``, into
 ``build/flow/reports/6_stall_paths.txt``).
 
 =====================================  ===============  ===============
-figure                                 signoff-2        release
+figure                                 signoff-2        signoff-4
 =====================================  ===============  ===============
-loads of the stall tree                                 (release run)
-worst setup slack at SS                +258.8 ps        (release run)
-worst hold slack at FF                 +23.5 ps         (release run)
+loads of the stall tree                                 648, 19 buffers
+worst setup slack at SS                +258.8 ps        +131.9 ps
+worst hold slack at FF                 +23.5 ps         +28.5 ps
 =====================================  ===============  ===============
 
 Supply
@@ -247,14 +249,15 @@ The block's own drop, fed at every M9 strap, takes the share below, and the
 chip's grid has the rest.
 
 ==========================  ======================  ===============
-figure                      signoff-2               release
+figure                      signoff-2               signoff-4
 ==========================  ======================  ===============
-block's own drop, VDD       2.39% (15.1 mV)         (release run)
-block's own drop, VSS       2.44% (15.4 mV)         (release run)
-share of the 2% limit       all of it, and over     (release run)
-power on the workload       51.5 mW at SS           (release run)
+block's own drop, VDD       2.39% (15.1 mV)         0.83% (5.2 mV)
+block's own drop, VSS       2.44% (15.4 mV)         0.93% (5.9 mV)
+share of the 2% limit       all of it, and over     less than half
+power on the workload       51.5 mW at SS           51.5 mW at SS
 ==========================  ======================  ===============
 
-The ``signoff-2`` drop is over the limit at two macros and stands in
-``signoff/pending``. Until the release run measures it, the chip can assume
-none of the 2% for its own grid over the block.
+With the block's own drop at 0.93% at most, the chip's grid may take up to
+1.07% (6.7 mV at SS) between its bumps and the block's M9 pins. The block's
+drop peaks at the leaf clock buffers of the lanes' coefficient macros on the
+north edge (``runs/drop-VDD.png`` and ``runs/drop-VSS.png``).

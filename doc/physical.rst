@@ -91,8 +91,13 @@ whole rows of 0.27 um (395 rows, 106.65 um) and the width to whole sites of
 0.054 um (2,963 sites, 160.00 um). The die adds a margin of 2.16 um on every
 side for the pins. That is 40 sites and 8 rows, so the core origin stays on
 both grids. The die is then 164.32 by 110.97 um, and cells and macros fill
-53.96% of the core at the floorplan. A later synthesis moves these figures, and
-the floorplan stage derives them afresh each time.
+53.96% of the core at the floorplan. This outline was frozen with the RTL,
+so the floorplan stage keeps 395 rows and 2,963 sites (``core_rows`` and
+``core_sites`` in ``flow/settings.tcl``) and reports the utilization that a
+later netlist reaches in it, which the floorplan check holds to 54% within 2
+points (53.73% for the netlist of ``8611003``). Until ``signoff-4`` the stage
+derived the core afresh from each synthesis, and that run's smaller netlist
+lost a row and eight sites.
 
 Macros
 ~~~~~~
@@ -531,26 +536,31 @@ the specification, not on the workload.
 The back-end stages first ran on that database in ``route-1``, which missed
 both clock limits and left 16 markers on the clock trunk in detailed routing.
 ``route-2`` rebuilt the tree and added the repair after global routing
-(``runs/route-2.rst``), and ``make signoff`` then ran twice from a clean
-checkout, before and after the change of the grid between M5 and M8
-(``runs/signoff-1.rst``, ``runs/signoff-2.rst``). The figures are the signoff
+(``runs/route-2.rst``), and ``make signoff`` then ran four times from a clean
+checkout (``runs/signoff-1.rst`` to ``runs/signoff-4.rst``). Between the
+second and the third, the lane's coefficient moved to the select stage, the
+grid got its wide M6 and M7 straps, and the ECO stage was added; before the
+fourth, the lane's accumulator got its reset. The figures are the signoff
 command's, with extracted parasitics, setup at SS and hold at FF.
 
-=================================  ==================  ==================
-figure                             signoff-1           signoff-2
-=================================  ==================  ==================
-placed cells, cell area            61,229, 8,521 um²   61,207, 8,520 um²
-utilization of the core            56.7%               56.7%
-core_clk setup (func)              -1.9 ps             -15.3 ps
-hold at FF                         +2.6 ps             +3.2 ps
-core_clk insertion, skew (own)     295.6 ps, 52.7 ps   294.5 ps, 48.6 ps
-routing markers                    0                   0
-judged DRC markers                 317                 14
-static drop                        1.67%               2.39% VDD, 2.44% VSS
-power on the workload              51.5 mW             51.5 mW
-flow to GDS at 6 threads           about 75 minutes    79 minutes
-=================================  ==================  ==================
+=================================  ==================  ==================  ==================
+figure                             signoff-2           signoff-3           signoff-4
+=================================  ==================  ==================  ==================
+placed cells, cell area            61,207, 8,520 um²   61,256, 8,662 um²   60,296, 8,440 um²
+utilization of the core            56.7%               57.5%               56.5%
+core_clk setup (func)              -15.3 ps            +20.0 ps            +35.3 ps
+hold at FF                         +3.2 ps             +4.7 ps             +6.2 ps
+core_clk insertion, skew (own)     294.5 ps, 48.6 ps   310.1 ps, 63.4 ps   305.0 ps, 58.2 ps
+routing markers                    0                   0                   0
+judged DRC markers                 14                  0                   0
+static drop, VDD / VSS             2.39%, 2.44%        1.05%, 0.98%        0.83%, 0.93%
+power on the workload              51.5 mW             51.5 mW             51.5 mW
+flow to GDS                        79 min, 6 threads   69 min, 8 threads   58 min, 8 threads
+=================================  ==================  ==================  ==================
 
-The setup misses are on the lanes' tap-select path into the filter
-multiplier, the drop and DRC misses of ``signoff-2`` in the new grid. All three
-stand in ``signoff/pending``.
+``signoff-1`` had the old grid (317 DRC markers in its stacked vias, 1.67% of
+drop) and missed setup by 1.9 ps. In ``signoff-4`` every check passed but the
+locked die area: the floorplan still sized the core from the synthesized
+area, and the smaller netlist after the accumulator reset lost one row and
+eight sites. The floorplan now keeps the frozen core, which no whole run has
+shown yet (``signoff/pending``).

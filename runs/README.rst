@@ -26,6 +26,9 @@ grid-1         5f41470    placement (6)         n/a             n/a          n/a
 eco-2          5f41470    ECO, routed (7)       +3.1 ps         0            +5.4 ps FF     0           0      n/a
 signoff-3      e53d4ea    global route          +9.7 ps         0            +10.0 ps FF    0           n/a    n/a
 signoff-3      e53d4ea    sign-off (4)          +20.0 ps        0            +4.7 ps FF     0           0      8,662
+signoff-4      3fe5aad    global route          +6.9 ps         0            +10.0 ps FF    0           n/a    n/a
+signoff-4      3fe5aad    ECO, routed (7)       +35.3 ps        0            +5.5 ps FF     0           0      n/a
+signoff-4      3fe5aad    sign-off (4)          +35.3 ps        0            +6.2 ps FF     0           0      8,440
 =============  =========  ====================  ==============  ===========  =============  ==========  =====  =============
 
 (1) All paths that miss after the tree start at ``scan_en``, which the flow leaves free; the worst
@@ -38,16 +41,18 @@ Insertion delay 349 to 453 ps and skew 104 ps at SS over 7,940 sinks (limits 350
 flow, repair at a setup margin of 0; area is the design area after global routing.
 (6) Eleven grids on the rebuilt signoff-2 placement, judged by the flow's drop analysis and the deck on
 25 um windows; overflow is that of global routing with the chosen grid.
-(7) The ECO stage on the rebuilt signoff-2 routed database, slack in the stage's own extracted view.
+(7) The ECO stage on the routed database, slack in the stage's own extracted view (``eco-2``: the
+rebuilt signoff-2 database).
 
 Records: ``route-2.rst`` (clock tree, repair at global route, clean detailed routing),
 ``signoff-1.rst`` (first whole sign-off), ``eco-1.rst`` (ECO on the routed database, failed),
 ``signoff-2.rst`` (whole sign-off with the new power grid), ``grid-1.rst`` (grids compared on the
 placed database), ``eco-2.rst`` (the ECO stage on the routed database), ``signoff-3.rst`` (whole
-sign-off with the select-stage coefficient, the wide-strap grid and the ECO stage), with
-``drop-VDD.png`` and ``drop-VSS.png`` drawn from its voltage files. ``signoff.csv`` holds the figures
+sign-off with the select-stage coefficient, the wide-strap grid and the ECO stage),
+``signoff-4.rst`` (release 1.0), with ``drop-VDD.png`` and ``drop-VSS.png`` drawn from its voltage
+files. ``signoff.csv`` holds the figures
 that the last whole run recorded (``--record``), against which later runs are compared.
-``layout.png`` is the final GDS of ``signoff-2``, drawn by ``flow/layout_image.py``
+``layout.png`` is the final GDS of ``signoff-4``, drawn by ``flow/layout_image.py``
 (``make layout-image``); ``placement.png`` is the placed design of ``place-1``.
 
 ``signoff`` runs on the RTL:
