@@ -437,7 +437,7 @@ place                      change                                  what catches 
                                                                    open, that half takes the readback word
                                                                    during the stall, and the pass filters and
                                                                    updates with a wrong coefficient.
-``eq_lane.v:405``          lane 2's gradient partial products      Equivalent, power only. The partial products
+``eq_lane.v:407``          lane 2's gradient partial products      Equivalent, power only. The partial products
                            loaded in every cycle that advances     feed only the product register, which loads
                                                                    in an advancing cycle with ``product_valid``
                                                                    set. That flag was set at the previous

@@ -113,8 +113,9 @@ unless a row names another run.
   so output hold at the top reads up to 202.3 ps too good at `perr_valid`
   (SS). `make views` prints these figures and `doc/integration.rst` gives
   the integrator the margin.
-* Two mutants of the draw cannot be reached from the ports and one changes
-  only power (`doc/verification.rst`, Mutants).
+* Of `signoff-4`'s mutant draw, one survivor cannot be reached from the
+  ports (`sample_ram.v:26`) and one changes only power (`eq_lane.v:407`);
+  `doc/verification.rst` (Mutants) gives the arguments.
 
 ### RTL freeze
 
