@@ -147,9 +147,10 @@ The test command, which CI runs, is
 It checks the model and its vectors and the lane-count guard, and then runs
 two parts side by side: the testbench with its mutants and coverage under
 `signoff` (4.3 minutes, 3 of them the 50 mutant runs) and the flow through
-placement with its checks and the early sign-off run (17 minutes). On a clean
-clone of commit `8611003` with an empty HOME, `make ci` took 17.3 minutes;
-in sequence the steps took 25 to 30. What costs most is global placement
+placement with its checks and the early sign-off run. On clean clones with an
+empty HOME, `make ci` took 17.3 minutes at commit `8611003`, while a whole
+run shared the machine, and 12.9 minutes at `1bca78b`; in sequence the steps
+took 25 to 30. What costs most is global placement
 (8.8 minutes) and synthesis (6.3 minutes while the testbench runs beside it,
 3 alone), and neither can be left out, since CI must place the design.
 
