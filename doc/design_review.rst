@@ -62,30 +62,31 @@ DR-17   After a one-cycle fabric reset, an            high      After ``hresetn`
 Every testbench run above passes on the RTL (``bench-2`` in ``runs/``), and so
 do the floorplan checks of DR-7 (``place-1``, and the outline check on the
 final database of ``signoff-1``). The runs that needed the routed database
-were made in the whole sign-offs from a clean checkout, last in ``signoff-4``
-(release 1.0, ``runs/signoff-4.rst``).
+were made in the whole sign-offs from a clean checkout, last in ``signoff-5``
+(release 1.1, ``runs/signoff-5.rst``, SIGNOFF PASS).
 
 ======  ==============================================================================
 id      result
 ======  ==============================================================================
 DR-1    gate simulation of every run on the synthesized and the final netlist, from
-        three random starts and from all ones, passes in both (24 of 24, ``signoff-4``)
+        three random starts and from all ones, passes in both (24 of 24, ``signoff-5``)
 DR-2    the same gate simulation passes, and the four-state run of the final netlist
         finds no unknown control output after reset (``make own-final``,
-        ``signoff-4``; it failed in ``signoff-3``, fixed by the accumulator reset)
-DR-7    outline 54.02% at 3:2 on the final database of ``signoff-4``; placement and
-        macro checks pass. Its die missed the locked outline by one row and eight
-        sites (``signoff/pending``), since fixed in the floorplan
+        ``signoff-5``; it failed in ``signoff-3``, fixed by the accumulator reset)
+DR-7    starting utilization 53.73% at 3:2 in the frozen 164.322 x 110.970 um die
+        (own outline check, ``signoff-5``), whose goals check passes the locked die area
+        (18,235 um²); placement and macro checks pass. ``signoff-4``'s die had
+        missed it by one row and eight sites, fixed in the floorplan
 DR-8    grid and macro checks pass in every whole run. The static drop on the
-        workload's power is 0.83% (VDD) and 0.93% (VSS) in ``signoff-4`` (limit 2%),
+        workload's power is 0.86% (VDD) and 1.06% (VSS) in ``signoff-5`` (limit 2%),
         with M6 and M7 straps of 0.608 and 0.544 um in pairs every 2.7 um
         (``runs/grid-1.rst``); it was 1.67% in ``signoff-1`` and 2.39% and 2.44% in
         ``signoff-2``, whose 32 nm M7 straps left four V6 cuts at a crossing.
-DR-9    clock checks pass: 40.0 ps of clock slew at TT on the worst register clock
-        pin in ``signoff-4`` (limit 60 ps)
-DR-11   the worst setup path from the stall register has +131.9 ps at SS and the
-        worst hold path +28.5 ps at FF in ``signoff-4``, with extracted parasitics,
+DR-9    clock checks pass: 42.4 ps of clock slew at TT on the worst register clock
+        pin in ``signoff-5`` (limit 60 ps)
+DR-11   the worst setup path from the stall register has +187.9 ps at SS and the
+        worst hold path +20.1 ps at FF in ``signoff-5``, with extracted parasitics,
         through 19 buffers and inverters to 648 loads
-        (``build/flow/reports/6_stall_paths.txt``; +258.8 and +23.5 ps in
-        ``signoff-2``)
+        (``build/flow/reports/6_stall_paths.txt``; +131.9 and +28.5 ps in
+        ``signoff-4``, +258.8 and +23.5 ps in ``signoff-2``)
 ======  ==============================================================================

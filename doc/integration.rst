@@ -10,10 +10,9 @@ are the block's supply pins. The chip carries four instances. The ports,
 registers and reset behaviour are in ``interface.rst``, and the layout in
 ``physical.rst``.
 
-The views are those of release 1.0 (commit ``3fe5aad``, run ``signoff-4``).
-That release is not signed off: its die is one row and eight sites smaller
-than the outline frozen at the RTL freeze (``README.md``), and every other
-check passed. The figures name the run they come from.
+The views are those of release 1.1 (commit ``16f0526``, run ``signoff-5``),
+which the signoff command signed off (SIGNOFF PASS), in the outline frozen at
+the RTL freeze (``README.md``). The figures name the run they come from.
 
 Views
 -----
@@ -72,7 +71,7 @@ the derates aside, so the chip applies its own. Setup and hold arcs are single
 numbers for each edge, clock-to-output arcs are tables over the load, and
 ``VDD`` and ``VSS`` are supply pins. A pin's capacitance includes the block's
 wire to its port buffer, which the chip's driver then sees as one lumped load.
-``scan_in[6]`` is the largest, at 29 fF.
+``scan_in[6]`` is the largest, at 27.9 fF (``signoff-5`` views).
 
 Each output has one clock-to-output time in a model, the latest. The earliest
 is what counts for hold at the chip, and it comes sooner, most of all at the
@@ -81,11 +80,15 @@ outputs that a combinational path from the stall reaches:
 ================  ==========  ==========
 output            SS (ps)     FF (ps)
 ================  ==========  ==========
-``perr_valid``    202.3       103.1
-``dec_valid``     100.5       47.1
-``cin_ready``     43.3        23.1
-any other         14.1        7.7
+``dec_valid``     184.0       103.2
+``perr_valid``    136.1       64.8
+``cin_ready``     50.2        24.6
+any other         15.8        7.7
 ================  ==========  ==========
+
+These are the ``signoff-5`` views: the model's output hold slack less the flat
+block's, per output, in the empty top of ``make views`` (that check prints the
+largest).
 
 The chip must check hold on paths from these outputs with that much margin,
 or time them flat with the netlist and SPEF.
@@ -111,24 +114,24 @@ clock      corner  insertion (ps)    skew (ps)       levels          source
 core_clk   SS      244.6 to 293.5    48.9                            route-2
 core_clk   FF      164.9 to 193.2    28.4                            route-2
 core_clk   SS      245.9 to 294.5    48.6                            signoff-2
-core_clk   SS      217.8 to 279.5                                    model, estimate
-core_clk   FF      149.5 to 185.8                                    model, estimate
-core_clk   SS      246.8 to 305.0    58.2            1,230 buffers   signoff-4
-core_clk   TT      197.1 (mean)                                      signoff-4
-core_clk   FF      168.3 (mean)                                      signoff-4
+core_clk   SS      218.7 to 278.2                                    model, estimate
+core_clk   FF      149.5 to 188.5                                    model, estimate
+core_clk   SS      247.9 to 302.8    54.9            1,232 buffers   signoff-5
+core_clk   TT      196.4 (mean)                                      signoff-5
+core_clk   FF      167.6 (mean)                                      signoff-5
 hclk       SS      123.6 to 126.5    2.9                             route-2
 hclk       FF      76.1 to 77.9      1.8                             route-2
-hclk       SS      104.7 to 110.8                                    model, estimate
-hclk       FF      67.0 to 71.4                                      model, estimate
+hclk       SS      107.2 to 113.0                                    model, estimate
+hclk       FF      68.4 to 72.8                                      model, estimate
 =========  ======  ================  ==============  ==============  ==============
 
 The insertion is counted from the clock pin. The ``route-2`` figures are the
 mean of early and late arrival with placement parasitics, and the ``signoff-2``
-and ``signoff-4`` figures at SS are the earliest and latest late arrival with
+and ``signoff-5`` figures at SS are the earliest and latest late arrival with
 extracted parasitics and 5% derates (``make clock-tree``), both over every
-register and macro clock pin. The ``signoff-4`` figures at TT and FF are the
+register and macro clock pin. The ``signoff-5`` figures at TT and FF are the
 signoff command's mean arrival at the registers. The model rows are those of
-the ``signoff-4`` views at SS and FF, as ``make views`` read them. The
+the ``signoff-5`` views at SS and FF, as ``make views`` read them. The
 timing models' clock tree paths (``views/``) have no derate and no driver. They
 too include the macros' clock pins, whose load comes from the typical view, so
 they are estimates. The specification's limits are 350 ps of insertion and
@@ -137,7 +140,7 @@ they are estimates. The specification's limits are 350 ps of insertion and
 The chip's clock spine must deliver ``core_clk`` to the pin with the block's
 insertion in its budget, that is with the min and max clock tree path of the
 timing model at each corner. Every port budget counts from the mean arrival of
-the clock at the block's registers (250.2 ps at SS in ``signoff-4``), and the
+the clock at the block's registers (249.5 ps at SS in ``signoff-5``), and the
 standalone constraints write that reference as a number for each corner. A
 chip register that talks to a port must therefore be clocked at the block's
 mean arrival, or its own skew against it comes out of the budget.
@@ -231,11 +234,11 @@ paths from the register on the final database (``make own-final``, into
 ``build/flow/reports/6_stall_paths.txt``).
 
 =====================================  ===============  ===============
-figure                                 signoff-2        signoff-4
+figure                                 signoff-2        signoff-5
 =====================================  ===============  ===============
 loads of the stall tree                                 648, 19 buffers
-worst setup slack at SS                +258.8 ps        +131.9 ps
-worst hold slack at FF                 +23.5 ps         +28.5 ps
+worst setup slack at SS                +258.8 ps        +187.9 ps
+worst hold slack at FF                 +23.5 ps         +20.1 ps
 =====================================  ===============  ===============
 
 Supply
@@ -249,15 +252,16 @@ The block's own drop, fed at every M9 strap, takes the share below, and the
 chip's grid has the rest.
 
 ==========================  ======================  ===============
-figure                      signoff-2               signoff-4
+figure                      signoff-2               signoff-5
 ==========================  ======================  ===============
-block's own drop, VDD       2.39% (15.1 mV)         0.83% (5.2 mV)
-block's own drop, VSS       2.44% (15.4 mV)         0.93% (5.9 mV)
-share of the 2% limit       all of it, and over     less than half
+block's own drop, VDD       2.39% (15.1 mV)         0.86% (5.4 mV)
+block's own drop, VSS       2.44% (15.4 mV)         1.06% (6.7 mV)
+share of the 2% limit       all of it, and over     53%
 power on the workload       51.5 mW at SS           51.5 mW at SS
 ==========================  ======================  ===============
 
-With the block's own drop at 0.93% at most, the chip's grid may take up to
-1.07% (6.7 mV at SS) between its bumps and the block's M9 pins. The block's
-drop peaks at the leaf clock buffers of the lanes' coefficient macros on the
-north edge (``runs/drop-VDD.png`` and ``runs/drop-VSS.png``).
+With the block's own drop at 1.06% at most, the chip's grid may take up to
+0.94% (5.9 mV at SS) between its bumps and the block's M9 pins. The block's
+drop peaks on VDD at the even-phase sample macro on the west edge and on VSS
+at the leaf clock buffer of lane 2's coefficient macro on the north edge
+(``runs/drop-VDD.png`` and ``runs/drop-VSS.png``).

@@ -97,7 +97,8 @@ so the floorplan stage keeps 395 rows and 2,963 sites (``core_rows`` and
 later netlist reaches in it, which the floorplan check holds to 54% within 2
 points (53.73% for the netlist of ``8611003``). Until ``signoff-4`` the stage
 derived the core afresh from each synthesis, and that run's smaller netlist
-lost a row and eight sites.
+lost a row and eight sites. ``signoff-5`` is the first whole run with the
+frozen core, and its die is the frozen 164.322 x 110.970 um (18,235 um²).
 
 Macros
 ~~~~~~
@@ -398,21 +399,38 @@ Margins
 
 Setup is repaired with a margin of 5 ps at the tree and at global routing.
 The margin covers the difference between the flow's global-route timing and
-sign-off's, measured at the worst endpoint in three runs:
+the timing of the routed, extracted wires, measured at the worst endpoint.
+Before the ECO stage existed, sign-off read the routed database directly; from
+``signoff-3`` on, the ECO stage's extracted view of the routed database
+(before its repair) is the figure to compare; on the signoff-2 database that
+view read sign-off's -15.3 ps exactly (``eco-2``):
 
-=========  ======================  ==================  ==========
-run        global route, repaired  sign-off            difference
-=========  ======================  ==================  ==========
-route-2    +0.3 ps                 +0.8 ps             +0.5 ps
-signoff-1  +0.3 ps                 -1.9 ps             -2.2 ps
-signoff-2  -16.4 ps                -15.3 ps            +1.1 ps
-=========  ======================  ==================  ==========
+=========  ======================  ====================  ==========
+run        global route, repaired  routed, extracted     difference
+=========  ======================  ====================  ==========
+route-2    +0.3 ps                 +0.8 ps (sign-off)    +0.5 ps
+signoff-1  +0.3 ps                 -1.9 ps (sign-off)    -2.2 ps
+signoff-2  -16.4 ps                -15.3 ps (sign-off)   +1.1 ps
+signoff-3  +9.7 ps                 +21.0 ps              +11.3 ps
+signoff-4  +6.9 ps                 +33.1 ps              +26.2 ps
+signoff-5  +13.7 ps                +4.0 ps               -9.7 ps
+=========  ======================  ====================  ==========
 
-Sign-off read at most 2.2 ps worse than global routing, and 5 ps covers that
-with room for a path that global routing estimates less well than these. A
-larger margin only makes repair at global routing, which is slow and moves
-cells under existing routes, work on paths that sign-off would pass. Hold
-keeps its margin of 10 ps at FF, after which sign-off read +2.6 and +3.2 ps.
+The margin of 5 ps was derived from the first three runs, where the routed
+wires read at most 2.2 ps worse than global routing; it covers that with room
+for a path that global routing estimates less well, and a larger margin only
+makes repair at global routing, which is slow and moves cells under existing
+routes, work on paths that sign-off would pass. ``signoff-5`` is the first run
+in which the routed wires read worse by more than the margin: the register
+file's read path, whose address fans out through a chain of ``BUFx5``
+buffers, lost at least 10 ps to detailed routing. The margin was not raised
+after it, because the ECO stage is the backstop for exactly this: it repairs
+setup on the extracted routed database with its own margin of 3 ps, which the
+path (+4.0 ps) did not need. A run whose routed wires read below 3 ps is
+repaired there, at the cost of the stage's full reroute (``signoff-4`` and
+``signoff-5`` paid it for hold buffers anyway). Hold keeps its margin of
+10 ps at FF, after which sign-off read +2.6 and +3.2 ps before the ECO stage
+and +4.7 to +6.2 ps after it.
 
 ECO on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -536,31 +554,36 @@ the specification, not on the workload.
 The back-end stages first ran on that database in ``route-1``, which missed
 both clock limits and left 16 markers on the clock trunk in detailed routing.
 ``route-2`` rebuilt the tree and added the repair after global routing
-(``runs/route-2.rst``), and ``make signoff`` then ran four times from a clean
-checkout (``runs/signoff-1.rst`` to ``runs/signoff-4.rst``). Between the
+(``runs/route-2.rst``), and ``make signoff`` then ran five times from a clean
+checkout (``runs/signoff-1.rst`` to ``runs/signoff-5.rst``). Between the
 second and the third, the lane's coefficient moved to the select stage, the
 grid got its wide M6 and M7 straps, and the ECO stage was added; before the
-fourth, the lane's accumulator got its reset. The figures are the signoff
-command's, with extracted parasitics, setup at SS and hold at FF.
+fourth, the lane's accumulator got its reset; before the fifth, the floorplan
+kept the frozen core. The figures are the signoff command's, with extracted
+parasitics, setup at SS and hold at FF.
 
-=================================  ==================  ==================  ==================
-figure                             signoff-2           signoff-3           signoff-4
-=================================  ==================  ==================  ==================
-placed cells, cell area            61,207, 8,520 um²   61,256, 8,662 um²   60,296, 8,440 um²
-utilization of the core            56.7%               57.5%               56.5%
-core_clk setup (func)              -15.3 ps            +20.0 ps            +35.3 ps
-hold at FF                         +3.2 ps             +4.7 ps             +6.2 ps
-core_clk insertion, skew (own)     294.5 ps, 48.6 ps   310.1 ps, 63.4 ps   305.0 ps, 58.2 ps
-routing markers                    0                   0                   0
-judged DRC markers                 14                  0                   0
-static drop, VDD / VSS             2.39%, 2.44%        1.05%, 0.98%        0.83%, 0.93%
-power on the workload              51.5 mW             51.5 mW             51.5 mW
-flow to GDS                        79 min, 6 threads   69 min, 8 threads   58 min, 8 threads
-=================================  ==================  ==================  ==================
+=================================  ==================  ==================  ==================  ==================
+figure                             signoff-2           signoff-3           signoff-4           signoff-5
+=================================  ==================  ==================  ==================  ==================
+placed cells, cell area            61,207, 8,520 um²   61,256, 8,662 um²   60,296, 8,440 um²   60,681, 8,596 um²
+utilization of the core            56.7%               57.5%               56.5%               57.1%
+core_clk setup (func)              -15.3 ps            +20.0 ps            +35.3 ps            +14.6 ps
+hold at FF                         +3.2 ps             +4.7 ps             +6.2 ps             +5.6 ps
+core_clk insertion, skew (own)     294.5 ps, 48.6 ps   310.1 ps, 63.4 ps   305.0 ps, 58.2 ps   302.8 ps, 54.9 ps
+routing markers                    0                   0                   0                   0
+judged DRC markers                 14                  0                   0                   0
+static drop, VDD / VSS             2.39%, 2.44%        1.05%, 0.98%        0.83%, 0.93%        0.86%, 1.06%
+power on the workload              51.5 mW             51.5 mW             51.5 mW             51.5 mW
+flow to GDS                        79 min, 6 threads   69 min, 8 threads   58 min, 8 threads   59 min, 8 threads
+verdict                            FAIL: ir, drc,      FAIL: stale rows,   FAIL: die area      PASS
+                                   slack               no views
+=================================  ==================  ==================  ==================  ==================
 
 ``signoff-1`` had the old grid (317 DRC markers in its stacked vias, 1.67% of
 drop) and missed setup by 1.9 ps. In ``signoff-4`` every check passed but the
 locked die area: the floorplan still sized the core from the synthesized
 area, and the smaller netlist after the accumulator reset lost one row and
-eight sites. The floorplan now keeps the frozen core, which no whole run has
-shown yet (``signoff/pending``).
+eight sites (163.890 x 110.700 um). The floorplan now keeps the frozen core,
+and ``signoff-5`` has the frozen 164.322 x 110.970 um die and passes. In
+``signoff-3`` the failures were rows of ``signoff/pending`` with nothing left
+under them, and the views that the clone's flow did not yet build.

@@ -29,6 +29,9 @@ signoff-3      e53d4ea    sign-off (4)          +20.0 ps        0            +4.
 signoff-4      3fe5aad    global route          +6.9 ps         0            +10.0 ps FF    0           n/a    n/a
 signoff-4      3fe5aad    ECO, routed (7)       +35.3 ps        0            +5.5 ps FF     0           0      n/a
 signoff-4      3fe5aad    sign-off (4)          +35.3 ps        0            +6.2 ps FF     0           0      8,440
+signoff-5      16f0526    global route          +13.7 ps        0            +10.0 ps FF    0           n/a    n/a
+signoff-5      16f0526    ECO, routed (7)       +14.6 ps        0            +4.7 ps FF     0           0      n/a
+signoff-5      16f0526    sign-off (4)          +14.6 ps        0            +5.6 ps FF     0           0      8,596
 =============  =========  ====================  ==============  ===========  =============  ==========  =====  =============
 
 (1) All paths that miss after the tree start at ``scan_en``, which the flow leaves free; the worst
@@ -49,10 +52,10 @@ Records: ``route-2.rst`` (clock tree, repair at global route, clean detailed rou
 ``signoff-2.rst`` (whole sign-off with the new power grid), ``grid-1.rst`` (grids compared on the
 placed database), ``eco-2.rst`` (the ECO stage on the routed database), ``signoff-3.rst`` (whole
 sign-off with the select-stage coefficient, the wide-strap grid and the ECO stage),
-``signoff-4.rst`` (release 1.0), with ``drop-VDD.png`` and ``drop-VSS.png`` drawn from its voltage
-files. ``signoff.csv`` holds the figures
+``signoff-4.rst`` (release 1.0, which missed the locked die area), ``signoff-5.rst`` (release 1.1,
+SIGNOFF PASS), with ``drop-VDD.png`` and ``drop-VSS.png`` drawn from its voltage files. ``signoff.csv`` holds the figures
 that the last whole run recorded (``--record``), against which later runs are compared.
-``layout.png`` is the final GDS of ``signoff-4``, drawn by ``flow/layout_image.py``
+``layout.png`` is the final GDS of ``signoff-5``, drawn by ``flow/layout_image.py``
 (``make layout-image``); ``placement.png`` is the placed design of ``place-1``.
 
 ``signoff`` runs on the RTL:

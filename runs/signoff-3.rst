@@ -54,7 +54,7 @@ pairs every 2.7 um (``grid-1``). The drop peaks at 6.59 mV on VDD, at the
 leaf clock buffer of lane 0's coefficient macro on the core's north edge, and
 at 6.15 mV on VSS near the west ports. ``flow/drop_map.py`` draws such maps from a
 run's voltage files (blue is no drop, red 2% of the supply); the committed
-``drop-VDD.png`` and ``drop-VSS.png`` are those of ``signoff-4``.
+``drop-VDD.png`` and ``drop-VSS.png`` are those of ``signoff-5``.
 
 DRC: the wide M7 straps enclose their last V7 where they end at the core's
 edge, so ``V7.M7.EN.1`` is gone, and the deck found no marker in a rule that

@@ -89,8 +89,9 @@ register, the worst setup path has +131.9 ps at SS and the worst hold path
 is lane 1's coefficient register into the filter multiplier (+35.3 ps), and
 the worst hold path a scan input in the slicer (+6.2 ps). The drop peaks at
 the leaf clock buffers of the lanes' coefficient macros on the north edge
-(``drop-VDD.png``, ``drop-VSS.png``, drawn from this run's voltage files by
-``flow/drop_map.py``).
+(drawn from this run's voltage files by ``flow/drop_map.py``; the committed
+``drop-VDD.png``, ``drop-VSS.png`` and ``layout.png`` are now those of
+``signoff-5``).
 
 Not checked
 -----------
