@@ -54,7 +54,7 @@ Release 1.1 is commit `16f0526`, and its run is `signoff-5`. The block is
 **signed off**: the signoff command gave `SIGNOFF PASS orsay_eq: 29 passed`
 (not applicable: frozen, antenna, levels, faults, record), the rebuilt check
 of the committed views and the locked die area among the passes, and all
-seven own checks passed on the final database. `signoff/pending` is empty.
+seven own checks passed on the final database. `signoff/pending` lists nothing.
 The figures in this file come from `signoff-5` unless a row names another run.
 
 Release 1.0 (commit `3fe5aad`, run `signoff-4`) was not signed off: its die
