@@ -77,3 +77,14 @@ bench-3      aa7c9ee  lock, design, bench, mutants,    pass, 12 runs with ``stal
 
 Records: ``synth-1.rst`` (size and lane count), ``place-1.rst``, ``route-1.rst``,
 ``mutants-1.rst``.
+
+``signoff`` runs on a final database:
+
+===========  =======  ===============================  ==============================================
+run          commit   checks                           result
+===========  =======  ===============================  ==============================================
+drc-1        16f0526  drc, seeds 2 to 13, on the       pass in all twelve; with ``signoff-5``'s draw
+                      ``signoff-5`` database           176 of the 204 windows checked, 28 never
+===========  =======  ===============================  ==============================================
+
+Record: ``drc-1.rst``.

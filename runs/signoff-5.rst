@@ -107,7 +107,9 @@ clock buffer of lane 2's coefficient macro on the north edge (6.67 mV)
 Not checked
 -----------
 
-The deck ran on 41 of the die's 204 windows. Timing of every path into or out
+The deck ran on 41 of the die's 204 windows; twelve further draws on this
+database (``drc-1``) brought that to 176, all clean, and 28 windows were
+never checked. Timing of every path into or out
 of a macro rests on the macros' typical-only views and is an estimate. The
 signoff command's RTL-to-netlist comparison rests two of its 24,771 compare
 points (the slicer squarers' ``partial_high[11]``) on 20,000 random cycles

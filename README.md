@@ -41,7 +41,7 @@ where `make signoff` found every stage up to date and ran the checks.
 | clock insertion delay / skew            | 350 ps / 80 ps        | 302.8 ps / 54.9 ps at SS          | `signoff-5` (`make clock-tree`, extracted) |
 | clock slew at TT                        | 60 ps                 | 42.4 ps                           | `signoff-5` |
 | static IR drop per rail                 | 2%                    | 0.86% VDD, 1.06% VSS              | `signoff-5` |
-| DRC, routing, LVS                       | no marker beyond a stock block's | 0 judged DRC markers, routing and LVS clean | `signoff-5` |
+| DRC, routing, LVS                       | no marker beyond a stock block's | 0 judged DRC markers in 41 windows (176 of 204 with `drc-1`), routing and LVS clean | `signoff-5`, `drc-1` |
 | decision latency                        | at most 12 cycles     | 9 cycles                          | `signoff-5` (`make latency`) |
 | scan chains shift at 100 MHz            | every chain           | 9 of 9                            | `signoff-5` (`make scan-shift`) |
 | no control output unknown after reset   | every output          | pass on the final netlist         | `signoff-5` (`make xprop`) |
@@ -103,8 +103,11 @@ frozen core, and `signoff-5` is the first whole run with it.
 * Every path into or out of a macro is timed on the macros' typical-only
   views, and their power is what Liberty and the specification state, so those
   timing, power and drop figures are estimates (the signoff command's notes).
-* The deck ran on 41 of the die's 204 windows (the signoff command's draw);
-  the rest were not checked in this run.
+* The deck ran on 41 of the die's 204 windows in `signoff-5` (the signoff
+  command's draw). Twelve further draws on the same database (`drc-1`,
+  `signoff run --only drc --seed 2` to `13`) found no judged marker and
+  brought the windows checked to 176 (`flow/drc_windows.py` counts them);
+  28 windows were never checked.
 
 ### Noticed and left alone
 
