@@ -123,10 +123,24 @@ proc enable_source {iterm} {
   }
   return [list none $inversions]
 }
+# A spare flop has every input on a tie cell and stays off the chains
+proc tie_driven {iterm} {
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 0 }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [regexp {^TIE} [[[$other getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
 set flops 0
+set tied_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master isBlock] || [regexp {^ICG} [$master getName]]} continue
+  if {[tie_driven [$inst findITerm CLK]] && [tie_driven [$inst findITerm D]] && [tie_driven [$inst findITerm SE]]
+      && [tie_driven [$inst findITerm SI]]} {
+    incr tied_flops
+    continue
+  }
   incr flops
   if {![regexp {^SDFH} [$master getName]]} {
     fail "[$inst getName] is a [$master getName], not a scan flop"
@@ -138,7 +152,36 @@ foreach inst [$block getInsts] {
   }
   if {[[$inst findITerm SI] getNet] eq "NULL"} { fail "scan input of [$inst getName] is floating" }
 }
-puts "checked $flops flops for a scan cell and its enable"
+puts "checked $flops flops for a scan cell and its enable, $tied_flops spare flops aside"
+
+# Spare cells: every input on a tie cell, every output open, the gates dont_touch and the flops
+# free, and the count and grid that the settings ask for
+set spares 0
+set spare_gate_count 0
+foreach {name count} $spare_gates { incr spare_gate_count $count }
+set spare_flop_count 0
+foreach {name count} $spare_flops { incr spare_flop_count $count }
+set groups [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name] || [regexp {_tie[0-9]+$} $name]} continue
+  incr spares
+  dict incr groups [lindex [split $name _] 1]
+  set master [$inst getMaster]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ![tie_driven $iterm]} { fail "spare input $name/[[$iterm getMTerm] getName] is not tied" }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { fail "spare output $name/[[$iterm getMTerm] getName] is connected" }
+  }
+  if {[$master isSequential] == [$inst isDoNotTouch]} {
+    fail "spare $name ([$master getName]) [expr {[$inst isDoNotTouch] ? "is" : "is not"}] dont_touch"
+  }
+}
+set expected [expr {[dict size $groups] * ($spare_gate_count + $spare_flop_count)}]
+if {$spares == 0 || $spares != $expected} { fail "$spares spare cells in [dict size $groups] groups, $expected expected" }
+if {[dict size $groups] > $spare_columns * $spare_rows || [dict size $groups] < $spare_columns * $spare_rows * 3 / 4} {
+  fail "[dict size $groups] spare groups on a $spare_columns x $spare_rows grid"
+}
+puts "checked $spares spare cells in [dict size $groups] groups"
 
 # SLVT on at most 28% of the cells, taps aside
 set slvt 0

@@ -75,8 +75,13 @@ proc report_to {file body} {
 # functional mode it is held at 0, and in the shift mode its paths have the 10 ns shift period,
 # which sign-off times in that mode; repairing them against the 1 ns core clock only lengthened
 # the scan_en buffer tree (route-1: 43 ps short there, on paths that neither mode has).
+#
+# Repair buffers a net only for the library's slew and capacitance limits, which let one BUFx5
+# drive 50 to 78 loads (signoff-5: the register file's address bits, 125 to 157 ps of slew and
+# 430 ps through four buffers). A fanout limit makes it build trees instead (doc/physical.rst).
 proc read_flow_constraints {} {
   read_mode_constraints func
   unset_case_analysis [get_ports $::scan_enable_port]
   set_false_path -setup -from [get_ports $::scan_enable_port]
+  set_max_fanout $::max_fanout [current_design]
 }

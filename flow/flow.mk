@@ -76,7 +76,7 @@ $(FLOW_DIR)/3_1_global_place.odb: $(FLOW_DIR)/stamps/global_place
 	$(call OPENROAD_STAGE,global_place)
 
 $(FLOW_DIR)/stamps/resize: FORCE $(FLOW_DIR)/3_1_global_place.odb
-	$(STAMP) $(FLOW_DIR)/3_1_global_place.odb flow/resize.tcl $(CONSTRAINTS) $(STAGE_COMMON)
+	$(STAMP) $(FLOW_DIR)/3_1_global_place.odb flow/resize.tcl flow/spares.tcl $(CONSTRAINTS) $(STAGE_COMMON)
 $(FLOW_DIR)/3_2_resize.odb: $(FLOW_DIR)/stamps/resize
 	$(call OPENROAD_STAGE,resize)
 

@@ -23,6 +23,19 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $out/orsay_eq.v
 write_verilog -include_pwr_gnd $out/orsay_eq.pg.v
 
+# Spare cells for metal-only changes: instance, master and lower-left corner in um
+set units [$block getDbUnitsPerMicron]
+set stream [open $out/orsay_eq_spares.csv w]
+puts $stream "# $generated"
+puts $stream "instance,master,x_um,y_um,orientation"
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![string match spare_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  puts $stream [format "%s,%s,%.3f,%.3f,%s" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($x) / $units}] [expr {double($y) / $units}] [$inst getOrient]]
+}
+close $stream
+
 # Abstract LEF
 #
 # write_abstract_lef covers every occupied layer with one obstruction the size of the die,

@@ -6,6 +6,8 @@ read_flow_constraints
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+source flow/spares.tcl
+
 # Every port that switches gets a buffer of its own, so that no port meets logic directly
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 

@@ -38,10 +38,10 @@ proc location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Flops by clock domain
+# Flops by clock domain, the spares aside
 set domains [dict create core_clk {} hclk {}]
 foreach inst [$block getInsts] {
-  if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
+  if {![regexp {^SDFH} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set root [clock_root [[$inst findITerm CLK] getNet]]
   if {![dict exists $domains $root]} {
     error "[$inst getName] is clocked from '$root'"

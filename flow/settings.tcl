@@ -55,9 +55,20 @@ set min_routing_layer M2
 set max_routing_layer M7
 set supply_layers {M8 M9}
 
-# Placement
+# Placement, and the fanout that repair buffers to in every stage
 set place_density 0.62
+set max_fanout 16
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFASRHQNx1_ASAP7* DFFLQ* SDFL* ICG* *TIE*}
+
+# Spare cells, a group at each point of a 12 x 8 grid outside the macro halos (doc/physical.rst).
+# The kit has no multiplexer, so the AO22 with an inverter serves as one.
+set spare_columns 12
+set spare_rows 8
+set spare_gates {INVx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1
+  AOI22x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1 BUFx4_ASAP7_75t_R 1}
+set spare_flops {SDFHx1_ASAP7_75t_L 2}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 12
 
 # Clock tree, with wires estimated on M5 where the tree runs. Its buffers and the clock gates
 # are SLVT, and a wider buffer stands at the core_clk pin, so that the port's driver sees one
@@ -68,8 +79,9 @@ set clock_buffers BUFx12_ASAP7_75t_SL
 set clock_pin_buffer BUFx16f_ASAP7_75t_SL
 set clock_gate_master ICGx4_ASAP7_75t_SL
 
-# Timing repair after the tree and after global routing, in ps
-set setup_margin 5
+# Timing repair after the tree and after global routing, in ps. The setup margin is the largest
+# loss from global routing to the routed wires in six runs (9.7 ps) plus the ECO stage's margin.
+set setup_margin 13
 set hold_margin 10
 
 # ECO on the routed database, in ps, timed on its own extraction

@@ -134,12 +134,26 @@ proc clock_source {inst} {
   return none
 }
 
+# A spare flop has every input on a tie cell, and stays off the chains
+proc tied {iterm} {
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 0 }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [regexp {^TIE} [[[$other getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
 # Flops of the design
 set scan_flops 0
+set spare_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master isBlock] || [regexp {^ICG} [$master getName]]} continue
+  if {[tied [$inst findITerm CLK]] && [tied [$inst findITerm D]] && [tied [$inst findITerm SE]] && [tied [$inst findITerm SI]]} {
+    incr spare_flops
+    continue
+  }
   if {[regexp {^SDFH} [$master getName]]} {
     incr scan_flops
   } else {
@@ -147,7 +161,7 @@ foreach inst [$block getInsts] {
   }
 }
 item [expr {[llength $plain_flops] == 0 && $scan_flops > 0}] \
-  "$scan_flops scan flops and [llength $plain_flops] flops without scan[expr {[llength $plain_flops] ? " such as [lindex $plain_flops 0]" : ""}]"
+  "$scan_flops scan flops, $spare_flops spare flops and [llength $plain_flops] flops without scan[expr {[llength $plain_flops] ? " such as [lindex $plain_flops 0]" : ""}]"
 
 # Chains
 set on_chain [dict create]
