@@ -18,7 +18,7 @@ Views
 -----
 
 ``make handoff`` writes every view from the final database into
-``build/handoff``, and the abstract and the three timing models are also
+``build/handoff``, and the abstract and the six timing models are also
 committed in ``views/`` (``make update-views``). The signoff command checks that
 the committed ones equal a fresh build, and ``make views`` (``doc/verification.rst``)
 holds them against flat timing of the final database at SS and FF.
@@ -38,7 +38,8 @@ file                                     contents
 ``orsay_eq_SS.spef`` (TT, FF)            parasitics as sign-off extracts them
 ``constraints/orsay_eq_func_SS.sdc``     standalone constraints of each mode and
 (``shift``, TT, FF)                      corner, every budget resolved to a number
-``orsay_eq_SS.lib`` (TT, FF)             timing model (``views/``)
+``orsay_eq_SS.lib`` (TT, FF)             late timing model (``views/``)
+``orsay_eq_SS_early.lib`` (TT, FF)       early timing model (``views/``)
 ``constraints/orsay_eq_model_SS.sdc``    the constraints that each timing model was
 (TT, FF)                                 written from
 =======================================  ==============================================
@@ -63,19 +64,64 @@ counts from (see below), and the file names that arrival in its header. In
 the flat block they give every port the slack that sign-off's constraints give
 it, to within 0.01 ps.
 
-Each timing model is written in an OpenROAD session with one corner loaded.
-It holds no driver's delay: the constraints it is written from give no input a
-driving cell, and each input instead keeps the edge rates that the ``BUFx2``
-gives it. A model also holds no on-chip variation, since the model writer sets
-the derates aside, so the chip applies its own. Setup and hold arcs are single
-numbers for each edge, clock-to-output arcs are tables over the load, and
-``VDD`` and ``VSS`` are supply pins. A pin's capacitance includes the block's
-wire to its port buffer, which the chip's driver then sees as one lumped load.
-``scan_in[6]`` is the largest, at 27.9 fF (``signoff-5`` views).
+Timing models
+~~~~~~~~~~~~~
 
-Each output has one clock-to-output time in a model, the latest. The earliest
-is what counts for hold at the chip, and it comes sooner, most of all at the
-outputs that a combinational path from the stall reaches:
+Each corner has a late and an early timing model of the cell ``orsay_eq``.
+Both are written in one OpenROAD session with only that corner loaded.
+
+=============================  ========================  ====================
+file                           library                   analysis
+=============================  ========================  ====================
+``orsay_eq_SS.lib``            ``orsay_eq_SS``           max (setup)
+``orsay_eq_SS_early.lib``      ``orsay_eq_SS_early``     min (hold)
+=============================  ========================  ====================
+
+TT and FF follow the same names. The late model is what OpenSTA's
+``write_timing_model`` writes. It holds no driver's delay: the constraints it
+is written from give no input a driving cell, and each input instead keeps the
+edge rates that the ``BUFx2`` gives it. A model also holds no on-chip
+variation, since the model writer sets the derates aside, so the chip applies
+its own. Setup and hold arcs are single numbers for each edge, clock-to-output
+arcs are tables over the load, and ``VDD`` and ``VSS`` are supply pins. A pin's
+capacitance includes the block's wire to its port buffer, which the chip's
+driver then sees as one lumped load. ``scan_in[6]`` is the largest, at 27.9 fF
+(``signoff-5`` views).
+
+The writer gives each output only its latest clock-to-output time. The early
+model is the late one with every output's clock-to-output tables
+(``cell_rise``, ``cell_fall``, ``rise_transition`` and ``fall_transition``)
+rebuilt in the same session. For each load in a table we set that load on the
+port and take the earliest arrival at the port and its fastest slew. Setup and
+hold arcs, pin capacitances and clock tree paths are those of the late model.
+
+A chip's timing run reads the late model for max analysis and the early model
+for min analysis at each corner. In OpenSTA or OpenROAD this is::
+
+    read_liberty -max views/orsay_eq_SS.lib
+    read_liberty -min views/orsay_eq_SS_early.lib
+
+with ``-corner`` added when several corners are loaded. In PrimeTime the early
+model is the ``-min_version`` of the late one in ``set_min_library``. Both
+libraries hold the same cell with the same pins, so the netlist links to
+``orsay_eq`` as before. ``make views`` reads the models this way in its empty
+top and holds every port against flat timing of the ``signoff-5`` database
+(clock-to-output times at the 10 fF load of the constraints):
+
+=========================================  ==========================  ==========================
+figure                                     SS                          FF
+=========================================  ==========================  ==========================
+output hold slack, largest difference      -1.20 ps (``hrdata[0]``)    -1.17 ps (``hrdata[0]``)
+input hold slack, largest difference       0.00 ps                     0.00 ps
+setup slack, largest difference            +1.06 ps (``hrdata[0]``)    +0.95 ps (``hrdata[0]``)
+``dec_valid`` earliest clock-to-output     425.7 ps                    253.8 ps
+``dec_valid`` latest clock-to-output       613.8 ps                    357.9 ps
+=========================================  ==========================  ==========================
+
+Release 1.1 shipped only the late models. A chip run that reads them for min
+analysis too sees the outputs' hold slack better than flat timing by these
+amounts, most of all at the outputs that a combinational path from the stall
+reaches:
 
 ================  ==========  ==========
 output            SS (ps)     FF (ps)
@@ -85,13 +131,6 @@ output            SS (ps)     FF (ps)
 ``cin_ready``     50.2        24.6
 any other         15.8        7.7
 ================  ==========  ==========
-
-These are the ``signoff-5`` views: the model's output hold slack less the flat
-block's, per output, in the empty top of ``make views`` (that check prints the
-largest).
-
-The chip must check hold on paths from these outputs with that much margin,
-or time them flat with the netlist and SPEF.
 
 Clock tree
 ----------

@@ -250,10 +250,82 @@ Global placement is timing-driven and routability-driven at a target density
 of 0.62. The flow reads the functional constraints but leaves ``scan_en`` free
 of its case analysis, so that the placer and the repair buffer and time the
 scan enable tree like any input. Every input and output then gets a ``BUFx4``
-of its own, so that no port meets logic directly. Electrical repair fixes slew, capacitance and
-long wires, and detailed placement legalizes the cells. The placed timing report
+of its own, so that no port meets logic directly. Electrical repair fixes slew, capacitance,
+fanout and long wires, and detailed placement legalizes the cells. The placed timing report
 uses the functional constraints as written, at SS with placement parasitics and
 ideal clocks.
+
+Every stage repairs to a fanout of 16 (``max_fanout`` in ``flow/settings.tcl``,
+set by ``read_flow_constraints``, and not in the sign-off constraints). Up to
+``signoff-5`` no fanout limit was set, so repair only held the library's slew
+limit of 320 ps. The timing-driven placer's repair then took the synthesis
+buffer trees apart and rebuilt the widest nets as chains. The register file's
+address bits (``u_reg_file.request_word``, about 700 loads each across the read
+multiplexer and the decode) ended up on ``BUFx5`` and ``BUFx6f`` buffers of 50
+to 78 loads at 125 to 157 ps of slew, four of them in a row on the worst path,
+which spent 427 ps in them. A tree for 700 loads needs three levels at a
+fanout of 16, with about 16 fF on each buffer, and that keeps each level near
+50 ps. The limit was tried through placement on the ``signoff-5`` netlist
+(``runs/place-2.rst``). The address net became a tree of ``BUFx2`` with 8 to 16
+loads and 36 to 56 ps of slew, and the worst ``request_word`` path at placement
+went from +113.3 to +154.0 ps.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare cells, so that a functional change after tape-out can
+be made in metal and vias alone. ``flow/spares.tcl`` creates them in the resize
+stage, right after global placement, as 85 groups on a grid of 12 by 8 points
+over the core (a pitch of 13.33 um both ways). A point whose group would fall
+into a macro or its halo is left out, which drops 11 of the 96. Each group sits
+in two rows around its point, and detailed placement legalizes it with the rest
+of the design (at most 6.5 um of displacement, on the ``signoff-5`` placement).
+
+=========================  =====  =================================================
+cell                       count  use
+=========================  =====  =================================================
+``INVx2_ASAP7_75t_R``      2      inverters, and the select of a multiplexer
+``NAND2x1_ASAP7_75t_R``    2
+``NOR2x1_ASAP7_75t_R``     2
+``AOI21x1_ASAP7_75t_R``    1
+``OAI21x1_ASAP7_75t_R``    1
+``AOI22x1_ASAP7_75t_R``    1
+``AO22x1_ASAP7_75t_R``     1      2:1 multiplexer with one inverter, since the kit
+                                  has no multiplexer cell
+``BUFx2_ASAP7_75t_R``      1
+``BUFx4_ASAP7_75t_R``      1      drives a longer patch wire
+``SDFHx1_ASAP7_75t_L``     2      register bits, the flop that the design uses
+``TIELOx1_ASAP7_75t_L``    3      ties, at most 12 inputs each
+=========================  =====  =================================================
+
+The gates are RVT at the drive strengths that repair uses, and the flops are the
+design's own scan flop, so a spare register bit can also join a chain later.
+Every input of a spare is tied low through the group's tie cells and every
+output is open, so using a spare changes only metal and vias. The gates and the
+ties are ``dont_touch``, so that repair and the ECO stage neither remove nor
+resize them. The flops are left free, because the clock tree builder stops on a
+``dont_touch`` flop. A spare flop has its clock on a tie cell, so it is on no
+clock net and on no scan chain until a change uses it (scan stitching leaves
+out every ``spare_*`` instance).
+
+The count is about 2% of the block's cells: 1,190 spares and 255 ties for
+58,058 cells in ``signoff-5``. The largest change that we expect after tape-out
+is a register field or a decode term, a few dozen gates and a few flops, and
+2% leaves a group with 12 gates and 2 flops within one pitch of any place in
+the die for it. The spares take 171 um², which raises the utilization after
+placement by 1.0 point (53.9% to 54.9% of the core, cells and macros, on the
+``signoff-5`` placement, ``build/flow/reports/3_2_spares.txt``). The floorplan
+itself and its starting utilization stay as frozen.
+
+The pitch follows from timing. Every register lies within 18 um (Manhattan)
+of the centre of a group (17.95 um at the farthest, on the ``signoff-5``
+placement), so a patch that routes from a register to a spare and back adds at
+most 36 um of wire. At the flow's signal wire estimate (32.3 ohm and 0.173 fF
+per um) that is 6.2 fF and 3.6 ps of wire delay, and the load costs an
+``INVx2`` about 20 ps at SS and a ``BUFx4`` about 10 ps. A patch through one
+spare therefore fits a path with 25 ps of setup slack at SS on top of the
+gate's own delay, which most paths have at 1.0 GHz. ``integration.rst``
+describes how a change uses the spares.
 
 Scan chains
 -----------
@@ -353,7 +425,7 @@ met.
 
 Once the tree is in place, ``clock_tree_built`` is set and the functional
 constraints are read again, so that the port budgets count from the mean clock
-arrival. Setup is then repaired at SS with a margin of 5 ps, hold at FF with
+arrival. Setup is then repaired at SS with a margin of 13 ps, hold at FF with
 a margin of 10 ps, and detailed placement legalizes the repair buffers.
 
 The insertion delay and skew are read over every ``core_clk`` register clock
@@ -397,7 +469,7 @@ the same layers and writes its violations to
 Margins
 ~~~~~~~
 
-Setup is repaired with a margin of 5 ps at the tree and at global routing.
+Setup is repaired with a margin of 13 ps at the tree and at global routing.
 The margin covers the difference between the flow's global-route timing and
 the timing of the routed, extracted wires, measured at the worst endpoint.
 Before the ECO stage existed, sign-off read the routed database directly; from
@@ -416,19 +488,18 @@ signoff-4  +6.9 ps                 +33.1 ps              +26.2 ps
 signoff-5  +13.7 ps                +4.0 ps               -9.7 ps
 =========  ======================  ====================  ==========
 
-The margin of 5 ps was derived from the first three runs, where the routed
-wires read at most 2.2 ps worse than global routing; it covers that with room
-for a path that global routing estimates less well, and a larger margin only
-makes repair at global routing, which is slow and moves cells under existing
-routes, work on paths that sign-off would pass. ``signoff-5`` is the first run
-in which the routed wires read worse by more than the margin: the register
-file's read path, whose address fans out through a chain of ``BUFx5``
-buffers, lost at least 10 ps to detailed routing. The margin was not raised
-after it, because the ECO stage is the backstop for exactly this: it repairs
-setup on the extracted routed database with its own margin of 3 ps, which the
-path (+4.0 ps) did not need. A run whose routed wires read below 3 ps is
-repaired there, at the cost of the stage's full reroute (``signoff-4`` and
-``signoff-5`` paid it for hold buffers anyway). Hold keeps its margin of
+Over the six runs the routed wires read between 9.7 ps worse and 26.2 ps
+better than global routing. The loss is what the margin must cover, and the
+largest one (``signoff-5``, -9.7 ps) is the register file's read path, whose
+address then fanned out through a chain of ``BUFx5`` buffers. The other five
+lost 2.2 ps at most. We take the largest loss and add the ECO stage's own
+setup margin of 3 ps, which gives 13 ps (9.7 + 3, rounded up). A run that
+loses as much as ``signoff-5`` then still reaches the routed database at or
+above the ECO margin, so the ECO stage has no setup to repair, and it only
+pays its full reroute for hold buffers. A wider margin makes repair at global
+routing, which is slow and moves cells under existing routes, work on paths
+that sign-off would pass. Until ``signoff-5`` the margin was 5 ps, derived from
+the first three runs, where the loss was at most 2.2 ps. Hold keeps its margin of
 10 ps at FF, after which sign-off read +2.6 and +3.2 ps before the ECO stage
 and +4.7 to +6.2 ps after it.
 
@@ -499,7 +570,8 @@ check                    script                      fails on
 constraints, per mode    ``check_constraints.tcl``   any warning while the SDC is read, such as a
                                                      name that matches nothing; anything that
                                                      ``check_setup`` reports (unconstrained or
-                                                     unclocked endpoints, missing port delays)
+                                                     unclocked endpoints, missing port delays),
+                                                     spare flops aside
 layout                   ``check_layout.tcl``        a macro that is not fixed, lies outside the
                                                      core, off the grid or over another macro;
                                                      ``check_placement``; ``check_power_grid`` on
@@ -511,9 +583,12 @@ floorplan and scan       ``check_floorplan.tcl``     utilization at the floorpla
                                                      a pin on the wrong edge or layer; a flop
                                                      that is not a scan flop, or whose scan
                                                      enable does not come from ``scan_en``
-                                                     through buffers; signals above M7 or
-                                                     supplies off M8 and M9; settings that differ
-                                                     from these targets
+                                                     through buffers; a spare cell with an
+                                                     input that is not tied, a connected output,
+                                                     or the wrong ``dont_touch``; a spare count
+                                                     or group count other than the settings';
+                                                     signals above M7 or supplies off M8 and M9;
+                                                     settings that differ from these targets
 early sign-off           ``signoff run --early``     the sign-off tool's constraint and tap checks
 =======================  ==========================  ============================================
 
@@ -523,7 +598,11 @@ constraint check therefore holds the flops' own scan enables at 1 instead of
 the port, which leaves the gates open to the timer. The chains are not stitched
 yet, so the floorplan check looks at the scan enable and at a driven scan input
 only, and the layer check covers pins and special wiring only, since nothing is
-routed.
+routed. A spare flop (every input on a tie cell) is not a scan flop on a chain,
+and the timer lists its clock pin as unclocked; both checks count such flops
+and leave them out, and nothing else. The spare part of the floorplan check was
+seen to fail on the ``signoff-5`` placement, which has no spares (``0 spare
+cells in 0 groups``).
 
 What has been run
 -----------------

@@ -631,8 +631,9 @@ are:
   register's clock arrival and the numbers are written to a hundredth of a
   picosecond;
 * the model's pins have the abstract's names and directions;
-* in the top, the setup slack of every port and the hold slack of every input
-  lie within 2 ps of flat timing;
+* in the top, with the late model read for max and the early model for min
+  analysis, the setup slack of every port and the hold slack of every input
+  and every output lie within 2 ps of flat timing;
 * the model's minimum and maximum clock tree path of each clock lie within
   2 ps of the earliest and latest clock arrival at any of its sinks, the
   macros' clock pins included.
@@ -645,11 +646,20 @@ as one capacitance, while in the flat design the port buffer drives that load
 through its wire to the pin. ``scan_en`` is left out, because flat timing stops
 at its case analysis while the model keeps its arcs.
 
-A model gives every output one clock-to-output time, the latest, so the hold
-slack of an output in the top is too high, and the check prints by how much
-instead of judging it. Outputs that a combinational path from the stall
-reaches are the worst (``perr_valid``, ``dec_valid`` and ``cin_ready``), and
-the figures are in ``doc/integration.rst``.
+The writer gives every output one clock-to-output time, the latest, so the
+hand-off adds an early model whose clock-to-output tables hold the earliest
+times (``doc/integration.rst``). With it the hold slack of every output is
+judged like that of the inputs. The check also prints the largest gap between
+an output's earliest and latest clock-to-output time, which is how much a
+chip run that read only the late model would be off (``dec_valid``, where a
+combinational path from the stall ends, is the largest).
+
+On the ``signoff-5`` database with the early models added, the check passed
+all 21 items. Output hold differed from flat timing by -1.20 ps at SS and
+-1.17 ps at FF at most (``hrdata[0]``), and input hold by 0.00 ps. With the SS
+early model's ``cell_rise`` table of ``dec_valid`` scaled by 0.8 it failed at
+that output (output hold -85.76 ps off flat timing), and the first selftest
+case below failed as before.
 
 On the final database that the flow built from commit ``5f41470``, the check
 passed all 19 items. The standalone constraints gave sign-off's slack to within
@@ -684,6 +694,8 @@ target             bad input                                     expected failur
                    enable of chain 3's first flop tied low
 ``views``          the SS model with the setup arc of            setup slack at ``dec_ready`` off flat timing
                    ``dec_ready`` scaled by 1.2
+``views``          the SS early model with the ``cell_rise``     output hold slack at ``dec_valid`` off flat
+                   table of ``dec_valid`` scaled by 0.8          timing
 ================== ============================================= ===========================================
 
 Limits of the own checks

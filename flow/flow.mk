@@ -186,9 +186,10 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/stamps/gds
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/gds.log 2>&1
 
 # Hand-off views for chip integration, from the final database: GDS, abstract, netlists,
-# parasitics, standalone constraints of both modes and a timing model at each corner. Each
-# corner gets sessions of its own, so that no view mixes two corners. Nothing is written
-# into the flow's folder, and the views are rebuilt when the content of an input changes.
+# parasitics, standalone constraints of both modes and a late and an early timing model at
+# each corner. Each corner gets sessions of its own, so that no view mixes two corners. Nothing
+# is written into the flow's folder, and the views are rebuilt when the content of an input
+# changes.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SCRIPTS := $(addprefix flow/,handoff.tcl handoff_session.tcl handoff_constraints.tcl handoff_liberty.tcl settings.tcl)
@@ -196,13 +197,14 @@ HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF_DIR) FLOW_DIR=$(FLOW_DIR) openroad -no_init 
   -log $(HANDOFF_DIR)/logs/$(1).log flow/$(2).tcl >/dev/null || { tail -5 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }
 
 .PHONY: handoff update-views
-handoff: $(HANDOFF_DIR)/orsay_eq_FF.lib
+handoff: $(HANDOFF_DIR)/orsay_eq_FF_early.lib
 
 $(HANDOFF_DIR)/stamp: FORCE $(FLOW_DIR)/6_final.gds
 	@mkdir -p $(HANDOFF_DIR)
 	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(HANDOFF_SCRIPTS) $(CONSTRAINTS)
 
-$(HANDOFF_DIR)/orsay_eq_FF.lib: $(HANDOFF_DIR)/stamp
+# The last corner's early model is the last file written, so it stands for the whole set
+$(HANDOFF_DIR)/orsay_eq_FF_early.lib: $(HANDOFF_DIR)/stamp
 	rm -rf $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/work
 	mkdir -p $(HANDOFF_DIR)/logs
 	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/orsay_eq.gds
@@ -217,6 +219,7 @@ $(HANDOFF_DIR)/orsay_eq_FF.lib: $(HANDOFF_DIR)/stamp
 # The abstract and the timing models are committed in views/. The rebuilt check of the
 # signoff command compares them with a fresh build, so make signoff builds the views first.
 update-views: handoff
-	cp $(HANDOFF_DIR)/orsay_eq.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/orsay_eq_$(corner).lib) views/
+	cp $(HANDOFF_DIR)/orsay_eq.lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/orsay_eq_$(corner).lib $(HANDOFF_DIR)/orsay_eq_$(corner)_early.lib) views/
 
 signoff: handoff

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Hand-off views of the final database against its flat timing, at SS and FF
 # Usage: tests/own/views.sh [FINAL.odb]   (VIEWS_DIR: the views, default build/handoff;
-# VIEWS_LIB_SS, VIEWS_LIB_FF: a model to judge in place of the corner's own)
+# VIEWS_LIB_SS, VIEWS_LIB_FF, VIEWS_EARLY_LIB_SS, VIEWS_EARLY_LIB_FF: a late or early model to
+# judge in place of the corner's own)
 set -u
 cd "$(dirname "$0")/../.."
 check=views
@@ -11,7 +12,8 @@ views=${VIEWS_DIR:-build/handoff}
 work=$OWN_BUILD/views
 mkdir -p "$work"
 need_tool openroad
-need_file "$odb" "$views/orsay_eq.lef" "$views"/orsay_eq_{SS,FF}.{lib,spef} "$views"/constraints/orsay_eq_{func,model}_{SS,FF}.sdc
+need_file "$odb" "$views/orsay_eq.lef" "$views"/orsay_eq_{SS,FF}.{lib,spef} "$views"/orsay_eq_{SS,FF}_early.lib \
+  "$views"/constraints/orsay_eq_{func,model}_{SS,FF}.sdc
 echo "views: $views against $odb"
 
 # One OpenROAD session, logged under the name that the caller sets in log
@@ -21,15 +23,16 @@ session() {
   env "$@" openroad -no_init -no_splash -threads 2 -exit "tests/own/views_$name.tcl" >"$work/$log.log" 2>&1
 }
 
-# The verdict lines of a session, counted here
+# The verdict lines of a session, counted here, and its other findings
 relay() {
   local log=$1 status=$2 line
   while IFS= read -r line; do
     case $line in
       "views: PASS "*) pass "${line#views: PASS }" ;;
       "views: FAIL "*) fail "${line#views: FAIL }" ;;
+      *) echo "$line" ;;
     esac
-  done < <(grep -E "^views: (PASS|FAIL) " "$log")
+  done < <(grep -E "^views: " "$log")
   if [ "$status" -ne 0 ]; then
     tail -3 "$log"
     fail "OpenROAD stopped with status $status (log $log)"
@@ -40,6 +43,7 @@ for corner in SS FF; do
   sdc=$views/constraints/orsay_eq_func_$corner.sdc
   model_sdc=$views/constraints/orsay_eq_model_$corner.sdc
   model_variable=VIEWS_LIB_$corner
+  early_variable=VIEWS_EARLY_LIB_$corner
   lef=0
   [ "$corner" = SS ] && lef=1
 
@@ -86,7 +90,7 @@ for corner in SS FF; do
   relay "$work/nominal_$corner.log" $status
   [ $status -eq 0 ] || continue
   log=top_$corner session top VIEWS_DIR="$views" VIEWS_CORNER=$corner VIEWS_LIB="${!model_variable:-}" \
-    VIEWS_SDC="$model_sdc" VIEWS_FLAT="$work/nominal_$corner.txt" VIEWS_WORK="$work"
+    VIEWS_EARLY_LIB="${!early_variable:-}" VIEWS_SDC="$model_sdc" VIEWS_FLAT="$work/nominal_$corner.txt" VIEWS_WORK="$work"
   relay "$work/top_$corner.log" $?
 done
 finish

@@ -1,44 +1,69 @@
 #!/usr/bin/env bash
-# The views check must fail on a copy of the SS model with the setup arc of dec_ready scaled by 1.2
+# The views check must fail on a bad setup arc in the SS late model and on a bad
+# clock-to-output arc in the SS early model
 # Usage: tests/own/views_selftest.sh [FINAL.odb]   (VIEWS_DIR as for tests/own/views.sh)
 set -u
 cd "$(dirname "$0")/../.."
 check=views-selftest
 source tests/own/common.sh
 views=${VIEWS_DIR:-build/handoff}
-folder=build/own/selftest
+folder=$OWN_BUILD/selftest
 mkdir -p "$folder"
 need_tool tclsh
-need_file "$views/orsay_eq_SS.lib"
+need_file "$views/orsay_eq_SS.lib" "$views/orsay_eq_SS_early.lib"
 
-bad=$folder/orsay_eq_SS_scaled.lib
-tclsh /dev/stdin "$views/orsay_eq_SS.lib" "$bad" <<'EOF' || { fail "the bad model was not built"; finish; }
-lassign $argv source bad
+# A copy of a model with every value of some tables of one arc scaled
+damage() {
+  tclsh /dev/stdin "$@" <<'EOF'
+lassign $argv source bad pin type tables factor
 set stream [open $source]
 set text [read $stream]
 close $stream
-set pattern {pin\("dec_ready"\) \{.*?timing_type : setup_rising;(.*?)\n      \}}
-if {![regexp -indices $pattern $text -> arc]} { error "no setup arc on dec_ready" }
+set pattern "pin\\(\"[string map {[ \\[ ] \\]} $pin]\"\\) \\{(?:(?!\n    \\}).)*?timing_type : $type;(.*?)\n      \\}"
+if {![regexp -indices $pattern $text -> arc]} { error "no $type arc on $pin" }
 set body [string range $text {*}$arc]
-foreach {match old} [regexp -all -inline {values\("([-0-9.]+)"\)} $body] {
-  set new [format %.5f [expr {$old * 1.2}]]
-  puts "dec_ready setup arc: $old ps becomes $new ps"
+set count 0
+foreach {match table old} [regexp -all -inline "\n        ($tables)\\(\\w+\\) \\{\[^\}\]*?values\\(\"(\[^\"\]+)\"\\)" $body] {
+  set new [join [lmap value [split $old ,] { format %.5f [expr {$value * $factor}] }] ,]
+  puts "$pin $type $table: $old becomes $new"
   set body [string map [list "\"$old\"" "\"$new\""] $body]
+  incr count
 }
+if {!$count} { error "no $tables table in the $type arc of $pin" }
 set text [string replace $text {*}$arc $body]
 set stream [open $bad w]
 puts -nonewline $stream $text
 close $stream
 EOF
+}
 
-log=$folder/views_scaled.log
-VIEWS_LIB_SS=$bad tests/own/views.sh "$@" >"$log" 2>&1
-status=$?
-expected="^views: FAIL SS: setup slack .* at dec_ready"
-grep -E ": [0-9]+ passed, [0-9]+ failed$" "$log" | tail -1
-if [ $status -ne 0 ] && grep -qE "$expected" "$log"; then
-  pass "the check fails as it must: $(grep -E "$expected" "$log" | head -1)"
+# Each bad model alone, in a views run of its own
+run() {
+  local name=$1 expected=$2 status
+  shift 2
+  local log=$folder/views_$name.log
+  env "$@" OWN_BUILD="$folder/$name" tests/own/views.sh "${arguments[@]}" >"$log" 2>&1
+  status=$?
+  grep -E ": [0-9]+ passed, [0-9]+ failed$" "$log" | tail -1
+  if [ $status -ne 0 ] && grep -qE "$expected" "$log"; then
+    pass "$name: the check fails as it must: $(grep -E "$expected" "$log" | head -1)"
+  else
+    fail "$name: the check gave status $status without the failure '$expected' (log $log)"
+  fi
+}
+arguments=("$@")
+
+late=$folder/orsay_eq_SS_setup_scaled.lib
+if damage "$views/orsay_eq_SS.lib" "$late" dec_ready setup_rising "rise_constraint|fall_constraint" 1.2; then
+  run late_setup "^views: FAIL SS: setup slack .* at dec_ready" VIEWS_LIB_SS="$late"
 else
-  fail "the check gave status $status without the failure '$expected' (log $log)"
+  fail "the late model with a bad setup arc was not built"
+fi
+
+early=$folder/orsay_eq_SS_early_scaled.lib
+if damage "$views/orsay_eq_SS_early.lib" "$early" dec_valid rising_edge cell_rise 0.8; then
+  run early_output "^views: FAIL SS: output hold slack .* at dec_valid" VIEWS_EARLY_LIB_SS="$early"
+else
+  fail "the early model with a bad clock-to-output arc was not built"
 fi
 finish

@@ -1,18 +1,22 @@
 # The abstract and a timing model as a macro in an empty top, held against flat timing, for
 # tests/own/views.sh
-# Inputs in the environment: VIEWS_DIR, VIEWS_CORNER, VIEWS_LIB (default the corner's model),
-# VIEWS_SDC, VIEWS_FLAT (the flat session's table), VIEWS_WORK
+# Inputs in the environment: VIEWS_DIR, VIEWS_CORNER, VIEWS_LIB and VIEWS_EARLY_LIB (default the
+# corner's late and early model), VIEWS_SDC, VIEWS_FLAT (the flat session's table), VIEWS_WORK
 source flow/settings.tcl
 set_thread_count 2
 set corner $::env(VIEWS_CORNER)
 set views $::env(VIEWS_DIR)
-set model [expr {[info exists ::env(VIEWS_LIB)] && $::env(VIEWS_LIB) ne "" ? $::env(VIEWS_LIB) : "$views/orsay_eq_$corner.lib"}]
+proc input {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+set model [input VIEWS_LIB $views/orsay_eq_$corner.lib]
+set early_model [input VIEWS_EARLY_LIB $views/orsay_eq_${corner}_early.lib]
 
 # Model and flat timing read the same parasitics, and the model's setup and hold arcs and clock
 # tree paths are taken from exactly these paths, so they agree to a hundredth of a picosecond.
 # A clock-to-output arc is a table over the load at the macro pin, where the top puts the
 # port's 10 fF as one capacitance, while the flat port buffer drives it through its wire to
-# the pin; that moves an output's slack by up to about 1.1 ps.
+# the pin; that moves an output's slack by up to about 1.2 ps.
 set tolerance_ps 2.0
 
 proc verdict {ok text} {
@@ -51,7 +55,9 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $views/orsay_eq.lef
 source $platform_dir/liberty_suppressions.tcl
 read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib*]] 0]
-read_liberty $model
+# The late model serves max analysis and the early one min analysis, as in the chip's timing run
+read_liberty -max $model
+read_liberty -min $early_model
 read_verilog $top
 link_design orsay_eq_top
 
@@ -86,8 +92,6 @@ proc finite {value} {
   expr {[string is double -strict $value] && abs($value) < 1e20}
 }
 
-# The model gives each output one clock-to-output time, the latest, so an output's hold is
-# not judged here. Its optimism against flat timing is printed instead.
 proc compare {index ports} {
   set worst 0.0
   set where ""
@@ -120,16 +124,30 @@ foreach port [lsort -dictionary [lmap port [all_inputs -no_clocks] { get_full_na
   if {$port ni $held} { lappend inputs $port }
 }
 set outputs [lsort -dictionary [lmap port [all_outputs] { get_full_name $port }]]
-foreach {side index ports} [list setup 0 [concat $inputs $outputs] hold 1 $inputs] {
+foreach {side index ports} [list setup 0 [concat $inputs $outputs] "input hold" 1 $inputs "output hold" 1 $outputs] {
   lassign [compare $index $ports] compared worst where unmatched
   verdict [expr {$compared > 0 && ![llength $unmatched] && abs($worst) <= $tolerance_ps}] [format \
     "%s: %s slack at %d ports within %.1f ps of flat timing, largest difference %+.2f ps%s%s" $corner $side $compared \
     $tolerance_ps $worst [expr {$where ne "" ? " at $where" : ""}] \
     [expr {[llength $unmatched] ? ", [llength $unmatched] ports timed on one side only, such as [lindex $unmatched 0]" : ""}]]
 }
-lassign [compare 1 $outputs] compared worst where
-puts [format "views: %s: output hold in the model is %+.2f ps off flat timing at worst (%s), over %d outputs" \
-  $corner $worst $where $compared]
+
+# Spread between the two models' clock-to-output times at the top's load, for the record
+set widest {0 ""}
+foreach port $outputs {
+  set arrivals {}
+  foreach side {max min} {
+    set ends [find_timing_paths -to [get_ports $port] -path_delay $side]
+    if {[llength $ends]} { dict set arrivals $side [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]] }
+  }
+  if {[dict size $arrivals] == 2 && [dict get $arrivals max] - [dict get $arrivals min] > [lindex $widest 0]} {
+    set widest [list [expr {[dict get $arrivals max] - [dict get $arrivals min]}] $port [dict get $arrivals min] [dict get $arrivals max]]
+  }
+}
+if {[lindex $widest 1] ne ""} {
+  puts [format "views: %s: the early model is up to %.1f ps ahead of the late one, at %s (%.1f against %.1f ps)" \
+    $corner {*}$widest]
+}
 
 # Clock insertion: the model's clock tree paths against the earliest and latest register
 # clock arrival, counted from the clock port
