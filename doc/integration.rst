@@ -18,8 +18,8 @@ Views
 -----
 
 ``make handoff`` writes every view from the final database into
-``build/handoff``, and the abstract and the six timing models are also
-committed in ``views/`` (``make update-views``). The signoff command checks that
+``build/handoff``, and the abstract, the six timing models and the spare-cell
+list are also committed in ``views/`` (``make update-views``). The signoff command checks that
 the committed ones equal a fresh build, and ``make views`` (``doc/verification.rst``)
 holds them against flat timing of the final database at SS and FF.
 
@@ -42,6 +42,8 @@ file                                     contents
 ``orsay_eq_SS_early.lib`` (TT, FF)       early timing model (``views/``)
 ``constraints/orsay_eq_model_SS.sdc``    the constraints that each timing model was
 (TT, FF)                                 written from
+``orsay_eq_spares.csv`` (``views/``)     spare and tie cells: instance, master and
+                                         place
 =======================================  ==============================================
 
 ============  ============================  ==========================
@@ -304,3 +306,44 @@ With the block's own drop at 1.06% at most, the chip's grid may take up to
 drop peaks on VDD at the even-phase sample macro on the west edge and on VSS
 at the leaf clock buffer of lane 2's coefficient macro on the north edge
 (``runs/drop-VDD.png`` and ``runs/drop-VSS.png``).
+
+Spare cells
+-----------
+
+The block carries 85 groups of spare cells for a functional change after
+tape-out that is made in metal and vias alone (``physical.rst`` gives the mix,
+the grid and its reasons). ``make handoff`` lists every spare and tie cell in
+``orsay_eq_spares.csv``, with its master and the lower-left corner of its
+place in um. The groups are named by grid point (``spare_r3c07_*``, row 3 and
+column 7 from the south-west), cells ``_0`` to ``_13`` in the order of the mix
+and the ties ``_tie0`` to ``_tie2``.
+
+Each group holds two inverters, two NAND2, two NOR2, an AOI21, an OAI21, an
+AOI22, an AO22 (a 2:1 multiplexer with one of the inverters), a ``BUFx2``, a
+``BUFx4`` and two scan flops. Every input is tied low through the group's
+``TIELOx1`` cells and every output is open. A spare flop's clock pin is also
+on a tie cell, so it is on no clock net and on no scan chain.
+
+A metal-only change goes as follows:
+
+#. Rebuild the release database from the release commit (``make final``, at
+   the flow's 8 threads, so that it equals the signed-off one).
+#. Map the change onto spares near the logic it touches. No tool computes the
+   patch. Synthesize the new RTL, compare the changed registers' fan-in cones
+   with the release netlist, and pick gates from the nearest groups.
+#. In an ECO script on a copy of the database, disconnect the chosen spares'
+   inputs from their tie nets, connect them and their outputs to the design's
+   nets, and disconnect what they replace. A spare flop's clock pin goes to the
+   nearest leaf net of its clock's tree (``clknet_*``), which changes that
+   leaf's load and skew, so the tree is timed again. Then take up the wires of
+   every net whose pins changed (``odb::dbWire_destroy``), route them with
+   ``global_route -start_incremental`` and ``-end_incremental`` and
+   ``detailed_route``, and keep every cell where it is.
+#. Sign the patched database off with its own configuration, which has the
+   same limits and a ``[frozen]`` table that starts from the release database
+   and keeps its base layers (every cell in its place, fill too), so that the
+   signoff command's ``frozen`` check confirms a metal-only change.
+
+A patch through one spare adds at most about 36 um of wire to the path it
+joins, which costs 10 to 25 ps at SS (``physical.rst``). A change on a path
+with less setup slack than that needs a second look.

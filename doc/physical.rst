@@ -279,7 +279,7 @@ stage, right after global placement, as 85 groups on a grid of 12 by 8 points
 over the core (a pitch of 13.33 um both ways). A point whose group would fall
 into a macro or its halo is left out, which drops 11 of the 96. Each group sits
 in two rows around its point, and detailed placement legalizes it with the rest
-of the design (at most 6.5 um of displacement, on the ``signoff-5`` placement).
+of the design (at most 9.2 um of displacement in ``signoff-6``).
 
 =========================  =====  =================================================
 cell                       count  use
@@ -309,19 +309,19 @@ clock net and on no scan chain until a change uses it (scan stitching leaves
 out every ``spare_*`` instance).
 
 The count is about 2% of the block's cells: 1,190 spares and 255 ties for
-58,058 cells in ``signoff-5``. The largest change that we expect after tape-out
+58,058 cells at synthesis. The largest change that we expect after tape-out
 is a register field or a decode term, a few dozen gates and a few flops, and
 2% leaves a group with 12 gates and 2 flops within one pitch of any place in
 the die for it. The spares take 171 um², which raises the utilization after
-placement by 1.0 point (53.9% to 54.9% of the core, cells and macros, on the
-``signoff-5`` placement, ``build/flow/reports/3_2_spares.txt``). The floorplan
+global placement by 1.0 point (53.50% to 54.50% of the core, cells and macros,
+in ``signoff-6``, ``build/flow/reports/3_2_spares.txt``). The floorplan
 itself and its starting utilization stay as frozen.
 
-The pitch follows from timing. Every register lies within 18 um (Manhattan)
-of the centre of a group (17.95 um at the farthest, on the ``signoff-5``
-placement), so a patch that routes from a register to a spare and back adds at
-most 36 um of wire. At the flow's signal wire estimate (32.3 ohm and 0.173 fF
-per um) that is 6.2 fF and 3.6 ps of wire delay, and the load costs an
+The pitch follows from timing. Every register lies within about 18 um
+(Manhattan) of the centre of a group (18.14 um at the farthest, after global
+placement in ``signoff-6``), so a patch that routes from a register to a spare
+and back adds about 36 um of wire. At the flow's signal wire estimate (32.3 ohm
+and 0.173 fF per um) that is 6.3 fF and 3.7 ps of wire delay, and the load costs an
 ``INVx2`` about 20 ps at SS and a ``BUFx4`` about 10 ps. A patch through one
 spare therefore fits a path with 25 ps of setup slack at SS on top of the
 gate's own delay, which most paths have at 1.0 GHz. ``integration.rst``

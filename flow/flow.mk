@@ -219,7 +219,7 @@ $(HANDOFF_DIR)/orsay_eq_FF_early.lib: $(HANDOFF_DIR)/stamp
 # The abstract and the timing models are committed in views/. The rebuilt check of the
 # signoff command compares them with a fresh build, so make signoff builds the views first.
 update-views: handoff
-	cp $(HANDOFF_DIR)/orsay_eq.lef \
+	cp $(HANDOFF_DIR)/orsay_eq.lef $(HANDOFF_DIR)/orsay_eq_spares.csv \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/orsay_eq_$(corner).lib $(HANDOFF_DIR)/orsay_eq_$(corner)_early.lib) views/
 
 signoff: handoff

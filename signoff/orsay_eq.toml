@@ -103,3 +103,7 @@ built = "build/handoff/orsay_eq.lef"
 [[rebuilt]]
 committed = "views/orsay_eq_*.lib"
 built = "build/handoff/orsay_eq_*.lib"
+
+[[rebuilt]]
+committed = "views/orsay_eq_spares.csv"
+built = "build/handoff/orsay_eq_spares.csv"
