@@ -72,14 +72,14 @@ set spare_area 0
 foreach group $groups {
   lassign $group label center y
   set left [expr {[$core xMin] + (($center - $row_width / 2 - [$core xMin]) / $site_pitch) * $site_pitch}]
-  set slot 0
   set x $left
   set level 0
   set tie_nets {}
   set tie_insts {}
   for {set i 0} {$i < $ties} {incr i} {
     set tie [odb::dbInst_create $block $tie_master spare_${label}_tie$i]
-    set net [odb::dbNet_create $block spare_${label}_tie$i]
+    # Yosys refuses a net that has the name of a cell
+    set net [odb::dbNet_create $block spare_${label}_low$i]
     [$tie findITerm L] connect $net
     lappend tie_nets $net
     lappend tie_insts $tie
