@@ -68,6 +68,7 @@ for {set row 0} {$row < $spare_rows} {incr row} {
 
 # Each group: gates and ties in the lower row, flops and the remainder in the upper one
 set spare_insts {}
+set untouchable {}
 set spare_area 0
 foreach group $groups {
   lassign $group label center y
@@ -105,9 +106,7 @@ foreach group $groups {
       [$inst findITerm [$mterm getName]] connect [lindex $tie_nets [expr {$load / $spare_tie_fanout}]]
       incr load
     }
-    # Repair and the ECO stage may not resize or remove a spare gate. Flops stay free, because
-    # the clock tree builder stops on a dont_touch flop.
-    if {![$master isSequential]} { $inst setDoNotTouch 1 }
+    if {![$master isSequential]} { lappend untouchable $inst }
     $inst setOrient [lindex [dict get $rows $row_y] 2]
     $inst setLocation $x $row_y
     $inst setPlacementStatus PLACED
@@ -115,10 +114,15 @@ foreach group $groups {
     incr spare_area [expr {[$master getWidth] * [$master getHeight]}]
     lappend spare_insts $inst
   }
-  foreach tie $tie_insts net $tie_nets {
-    $tie setDoNotTouch 1
-    $net setDoNotTouch 1
-  }
+  lappend untouchable {*}$tie_insts {*}$tie_nets
+}
+
+# Repair and the ECO stage may not resize or remove a spare gate or tie. Flops stay free,
+# because the clock tree builder stops on a dont_touch flop. Supply pins come first, since
+# global_connect skips a dont_touch cell.
+global_connect
+foreach object $untouchable {
+  $object setDoNotTouch 1
 }
 
 # Utilization as the floorplan counts it, and the reach of the groups
