@@ -10,9 +10,11 @@ are the block's supply pins. The chip carries four instances. The ports,
 registers and reset behaviour are in ``interface.rst``, and the layout in
 ``physical.rst``.
 
-The views are those of release 1.1 (commit ``16f0526``, run ``signoff-5``),
+The views are those of release 1.2 (commit ``2585b3f``, run ``signoff-7``),
 which the signoff command signed off (SIGNOFF PASS), in the outline frozen at
-the RTL freeze (``README.md``). The figures name the run they come from.
+the RTL freeze (``README.md``). Release 1.1 (``16f0526``, ``signoff-5``) had the
+same outline and ports, without spare cells or early models. The figures name
+the run they come from.
 
 Views
 -----
@@ -87,8 +89,8 @@ variation, since the model writer sets the derates aside, so the chip applies
 its own. Setup and hold arcs are single numbers for each edge, clock-to-output
 arcs are tables over the load, and ``VDD`` and ``VSS`` are supply pins. A pin's
 capacitance includes the block's wire to its port buffer, which the chip's
-driver then sees as one lumped load. ``scan_in[6]`` is the largest, at 27.9 fF
-(``signoff-5`` views).
+driver then sees as one lumped load. ``scan_in[6]`` is the largest, at 28.1 fF
+(``signoff-7`` views).
 
 The writer gives each output only its latest clock-to-output time. The early
 model is the late one with every output's clock-to-output tables
@@ -107,23 +109,23 @@ with ``-corner`` added when several corners are loaded. In PrimeTime the early
 model is the ``-min_version`` of the late one in ``set_min_library``. Both
 libraries hold the same cell with the same pins, so the netlist links to
 ``orsay_eq`` as before. ``make views`` reads the models this way in its empty
-top and holds every port against flat timing of the ``signoff-5`` database
+top and holds every port against flat timing of the ``signoff-7`` database
 (clock-to-output times at the 10 fF load of the constraints):
 
 =========================================  ==========================  ==========================
 figure                                     SS                          FF
 =========================================  ==========================  ==========================
-output hold slack, largest difference      -1.20 ps (``hrdata[0]``)    -1.17 ps (``hrdata[0]``)
+output hold slack, largest difference      -1.30 ps (``hrdata[10]``)   -1.26 ps (``hrdata[10]``)
 input hold slack, largest difference       0.00 ps                     0.00 ps
-setup slack, largest difference            +1.06 ps (``hrdata[0]``)    +0.95 ps (``hrdata[0]``)
-``dec_valid`` earliest clock-to-output     425.7 ps                    253.8 ps
-``dec_valid`` latest clock-to-output       613.8 ps                    357.9 ps
+setup slack, largest difference            +1.19 ps (``hrdata[10]``)   +1.04 ps (``hrdata[10]``)
+``dec_valid`` earliest clock-to-output     439.3 ps                    263.9 ps
+``dec_valid`` latest clock-to-output       550.8 ps                    324.3 ps
 =========================================  ==========================  ==========================
 
-Release 1.1 shipped only the late models. A chip run that reads them for min
-analysis too sees the outputs' hold slack better than flat timing by these
-amounts, most of all at the outputs that a combinational path from the stall
-reaches:
+Release 1.1 shipped only the late models. A chip run that read them for min
+analysis too saw the outputs' hold slack better than flat timing by these
+amounts (``signoff-5`` views), most of all at the outputs that a combinational
+path from the stall reaches:
 
 ================  ==========  ==========
 output            SS (ps)     FF (ps)
@@ -155,24 +157,25 @@ clock      corner  insertion (ps)    skew (ps)       levels          source
 core_clk   SS      244.6 to 293.5    48.9                            route-2
 core_clk   FF      164.9 to 193.2    28.4                            route-2
 core_clk   SS      245.9 to 294.5    48.6                            signoff-2
-core_clk   SS      218.7 to 278.2                                    model, estimate
-core_clk   FF      149.5 to 188.5                                    model, estimate
 core_clk   SS      247.9 to 302.8    54.9            1,232 buffers   signoff-5
-core_clk   TT      196.4 (mean)                                      signoff-5
-core_clk   FF      167.6 (mean)                                      signoff-5
+core_clk   SS      248.0 to 311.6    63.6            1,236 buffers   signoff-7
+core_clk   TT      197.1 (mean)                                      signoff-7
+core_clk   FF      168.0 (mean)                                      signoff-7
+core_clk   SS      219.0 to 286.6                                    model, estimate
+core_clk   FF      148.9 to 190.8                                    model, estimate
 hclk       SS      123.6 to 126.5    2.9                             route-2
 hclk       FF      76.1 to 77.9      1.8                             route-2
-hclk       SS      107.2 to 113.0                                    model, estimate
-hclk       FF      68.4 to 72.8                                      model, estimate
+hclk       SS      104.5 to 113.3                                    model, estimate
+hclk       FF      67.3 to 72.5                                      model, estimate
 =========  ======  ================  ==============  ==============  ==============
 
 The insertion is counted from the clock pin. The ``route-2`` figures are the
-mean of early and late arrival with placement parasitics, and the ``signoff-2``
-and ``signoff-5`` figures at SS are the earliest and latest late arrival with
-extracted parasitics and 5% derates (``make clock-tree``), both over every
-register and macro clock pin. The ``signoff-5`` figures at TT and FF are the
-signoff command's mean arrival at the registers. The model rows are those of
-the ``signoff-5`` views at SS and FF, as ``make views`` read them. The
+mean of early and late arrival with placement parasitics, and the
+``signoff-2``, ``signoff-5`` and ``signoff-7`` figures at SS are the earliest and latest
+late arrival with extracted parasitics and 5% derates (``make clock-tree``),
+all over every register and macro clock pin. The ``signoff-7`` figures at TT
+and FF are the signoff command's mean arrival at the registers. The model rows
+are those of the ``signoff-7`` views at SS and FF, as ``make views`` read them. The
 timing models' clock tree paths (``views/``) have no derate and no driver. They
 too include the macros' clock pins, whose load comes from the typical view, so
 they are estimates. The specification's limits are 350 ps of insertion and
@@ -181,7 +184,7 @@ they are estimates. The specification's limits are 350 ps of insertion and
 The chip's clock spine must deliver ``core_clk`` to the pin with the block's
 insertion in its budget, that is with the min and max clock tree path of the
 timing model at each corner. Every port budget counts from the mean arrival of
-the clock at the block's registers (249.5 ps at SS in ``signoff-5``), and the
+the clock at the block's registers (250.6 ps at SS in ``signoff-7``), and the
 standalone constraints write that reference as a number for each corner. A
 chip register that talks to a port must therefore be clocked at the block's
 mean arrival, or its own skew against it comes out of the budget.
@@ -274,13 +277,13 @@ register near the centre of the core. ``flow/stall_report.tcl`` reports the
 paths from the register on the final database (``make own-final``, into
 ``build/flow/reports/6_stall_paths.txt``).
 
-=====================================  ===============  ===============
-figure                                 signoff-2        signoff-5
-=====================================  ===============  ===============
+=====================================  ===============  ===============  ===============
+figure                                 signoff-2        signoff-5        signoff-7
+=====================================  ===============  ===============  ===============
 loads of the stall tree                                 648, 19 buffers
-worst setup slack at SS                +258.8 ps        +187.9 ps
-worst hold slack at FF                 +23.5 ps         +20.1 ps
-=====================================  ===============  ===============
+worst setup slack at SS                +258.8 ps        +187.9 ps        +162.7 ps
+worst hold slack at FF                 +23.5 ps         +20.1 ps         +23.1 ps
+=====================================  ===============  ===============  ===============
 
 Supply
 ------
@@ -292,20 +295,19 @@ supply (12.6 mV at SS) of static drop, shared between the chip and the block.
 The block's own drop, fed at every M9 strap, takes the share below, and the
 chip's grid has the rest.
 
-==========================  ======================  ===============
-figure                      signoff-2               signoff-5
-==========================  ======================  ===============
-block's own drop, VDD       2.39% (15.1 mV)         0.86% (5.4 mV)
-block's own drop, VSS       2.44% (15.4 mV)         1.06% (6.7 mV)
-share of the 2% limit       all of it, and over     53%
-power on the workload       51.5 mW at SS           51.5 mW at SS
-==========================  ======================  ===============
+==========================  ======================  ===============  ===============
+figure                      signoff-2               signoff-5        signoff-7
+==========================  ======================  ===============  ===============
+block's own drop, VDD       2.39% (15.1 mV)         0.86% (5.4 mV)   0.91% (5.7 mV)
+block's own drop, VSS       2.44% (15.4 mV)         1.06% (6.7 mV)   0.93% (5.9 mV)
+share of the 2% limit       all of it, and over     53%              47%
+power on the workload       51.5 mW at SS           51.5 mW at SS    51.6 mW at SS
+==========================  ======================  ===============  ===============
 
-With the block's own drop at 1.06% at most, the chip's grid may take up to
-0.94% (5.9 mV at SS) between its bumps and the block's M9 pins. The block's
-drop peaks on VDD at the even-phase sample macro on the west edge and on VSS
-at the leaf clock buffer of lane 2's coefficient macro on the north edge
-(``runs/drop-VDD.png`` and ``runs/drop-VSS.png``).
+With the block's own drop at 0.93% at most (``signoff-7``), the chip's grid may
+take up to 1.07% (6.7 mV at SS) between its bumps and the block's M9 pins.
+``runs/drop-VDD.png`` and ``runs/drop-VSS.png`` map the block's drop in that
+run.
 
 Spare cells
 -----------

@@ -263,12 +263,16 @@ buffer trees apart and rebuilt the widest nets as chains. The register file's
 address bits (``u_reg_file.request_word``, about 700 loads each across the read
 multiplexer and the decode) ended up on ``BUFx5`` and ``BUFx6f`` buffers of 50
 to 78 loads at 125 to 157 ps of slew, four of them in a row on the worst path,
-which spent 427 ps in them. A tree for 700 loads needs three levels at a
-fanout of 16, with about 16 fF on each buffer, and that keeps each level near
-50 ps. The limit was tried through placement on the ``signoff-5`` netlist
-(``runs/place-2.rst``). The address net became a tree of ``BUFx2`` with 8 to 16
-loads and 36 to 56 ps of slew, and the worst ``request_word`` path at placement
-went from +113.3 to +154.0 ps.
+which spent 427 ps in them. A net of 700 loads calls for a tree instead, with
+about 16 loads and 16 fF on each buffer, which keeps each level near 50 ps and
+the slew near that of the other data nets. The limit was tried through
+placement on the ``signoff-5`` netlist (``runs/place-2.rst``). The address net
+became a tree of ``BUFx2`` with 8 to 16 loads and 36 to 56 ps of slew, up to
+five levels deep where the loads spread out, and the worst ``request_word``
+path at placement went from +113.3 to +154.0 ps. In ``signoff-7`` the worst
+path from the address has +67.8 ps at SS with extracted parasitics (an
+OpenROAD session of our own on the sign-off SPEF), against +14.6 ps in
+``signoff-5``.
 
 Spare cells
 ~~~~~~~~~~~
@@ -279,7 +283,7 @@ stage, right after global placement, as 85 groups on a grid of 12 by 8 points
 over the core (a pitch of 13.33 um both ways). A point whose group would fall
 into a macro or its halo is left out, which drops 11 of the 96. Each group sits
 in two rows around its point, and detailed placement legalizes it with the rest
-of the design (at most 9.2 um of displacement in ``signoff-6``).
+of the design (at most 9.2 um of displacement in ``signoff-7``).
 
 =========================  =====  =================================================
 cell                       count  use
@@ -314,12 +318,12 @@ is a register field or a decode term, a few dozen gates and a few flops, and
 2% leaves a group with 12 gates and 2 flops within one pitch of any place in
 the die for it. The spares take 171 um², which raises the utilization after
 global placement by 1.0 point (53.50% to 54.50% of the core, cells and macros,
-in ``signoff-6``, ``build/flow/reports/3_2_spares.txt``). The floorplan
+in ``signoff-7``, ``build/flow/reports/3_2_spares.txt``). The floorplan
 itself and its starting utilization stay as frozen.
 
 The pitch follows from timing. Every register lies within about 18 um
 (Manhattan) of the centre of a group (18.14 um at the farthest, after global
-placement in ``signoff-6``), so a patch that routes from a register to a spare
+placement in ``signoff-7``), so a patch that routes from a register to a spare
 and back adds about 36 um of wire. At the flow's signal wire estimate (32.3 ohm
 and 0.173 fF per um) that is 6.3 fF and 3.7 ps of wire delay, and the load costs an
 ``INVx2`` about 20 ps at SS and a ``BUFx4`` about 10 ps. A patch through one
@@ -548,16 +552,17 @@ Hand-off views
 
 ``make handoff`` writes the views that chip integration takes into
 ``build/handoff``: the GDS, an abstract LEF (``write_abstract_lef`` with the
-occupied layers bloated), the netlist without fill, decap and tap cells, the
-SPEF extracted as at sign-off, the constraints of both modes, and a timing
-model at SS, TT and FF (``write_timing_model``). Each timing model is written
-in a session that loads its corner alone, because with several corners loaded
-the fast view takes the slow corner's clock-to-output times. The models are
-written with the functional constraints as they stand, so the ``BUFx2`` that
-they give every input, the clock ports included, is counted into each arc
-(on the database of ``signoff-2`` the clock tree path at SS reads 224.6 ps
-rising). The signoff command does
-not check these views, and no run has compared them with flat timing.
+occupied layers bloated, each pin cut out of its layer's obstruction), the
+netlist without fill, decap and tap cells, the SPEF extracted as at sign-off,
+the constraints of both modes, a late and an early timing model at SS, TT and
+FF, and the spare-cell list. Each corner's models are written in a session
+that loads that corner alone, because with several corners loaded the fast
+view takes the slow corner's clock-to-output times, and from constraints that
+give no input a driving cell. The early model is the late one with its
+clock-to-output tables rebuilt from the earliest arrivals (``integration.rst``).
+The signoff command's ``rebuilt`` check compares the committed LEF, models and
+spare list with a fresh build, and ``make views`` holds them against flat
+timing of the final database (``verification.rst``).
 
 Checks
 ------
@@ -634,29 +639,32 @@ The back-end stages first ran on that database in ``route-1``, which missed
 both clock limits and left 16 markers on the clock trunk in detailed routing.
 ``route-2`` rebuilt the tree and added the repair after global routing
 (``runs/route-2.rst``), and ``make signoff`` then ran five times from a clean
-checkout (``runs/signoff-1.rst`` to ``runs/signoff-5.rst``). Between the
+checkout (``runs/signoff-1.rst`` to ``runs/signoff-5.rst``), and twice more
+for release 1.2 (``signoff-6`` failed on the spare cells' names and supplies,
+``signoff-7`` passed). Between the
 second and the third, the lane's coefficient moved to the select stage, the
 grid got its wide M6 and M7 straps, and the ECO stage was added; before the
 fourth, the lane's accumulator got its reset; before the fifth, the floorplan
-kept the frozen core. The figures are the signoff command's, with extracted
+kept the frozen core; before ``signoff-6``, the spare cells, the fanout limit
+and the 13 ps margin came in. The figures are the signoff command's, with extracted
 parasitics, setup at SS and hold at FF.
 
-=================================  ==================  ==================  ==================  ==================
-figure                             signoff-2           signoff-3           signoff-4           signoff-5
-=================================  ==================  ==================  ==================  ==================
-placed cells, cell area            61,207, 8,520 um²   61,256, 8,662 um²   60,296, 8,440 um²   60,681, 8,596 um²
-utilization of the core            56.7%               57.5%               56.5%               57.1%
-core_clk setup (func)              -15.3 ps            +20.0 ps            +35.3 ps            +14.6 ps
-hold at FF                         +3.2 ps             +4.7 ps             +6.2 ps             +5.6 ps
-core_clk insertion, skew (own)     294.5 ps, 48.6 ps   310.1 ps, 63.4 ps   305.0 ps, 58.2 ps   302.8 ps, 54.9 ps
-routing markers                    0                   0                   0                   0
-judged DRC markers                 14                  0                   0                   0
-static drop, VDD / VSS             2.39%, 2.44%        1.05%, 0.98%        0.83%, 0.93%        0.86%, 1.06%
-power on the workload              51.5 mW             51.5 mW             51.5 mW             51.5 mW
-flow to GDS                        79 min, 6 threads   69 min, 8 threads   58 min, 8 threads   59 min, 8 threads
-verdict                            FAIL: ir, drc,      FAIL: stale rows,   FAIL: die area      PASS
+=================================  ==================  ==================  ==================  ==================  ==================
+figure                             signoff-2           signoff-3           signoff-4           signoff-5           signoff-7
+=================================  ==================  ==================  ==================  ==================  ==================
+placed cells, cell area            61,207, 8,520 um²   61,256, 8,662 um²   60,296, 8,440 um²   60,681, 8,596 um²   63,283, 8,699 um²
+utilization of the core            56.7%               57.5%               56.5%               57.1%               57.8%
+core_clk setup (func)              -15.3 ps            +20.0 ps            +35.3 ps            +14.6 ps            +36.9 ps
+hold at FF                         +3.2 ps             +4.7 ps             +6.2 ps             +5.6 ps             +5.5 ps
+core_clk insertion, skew (own)     294.5 ps, 48.6 ps   310.1 ps, 63.4 ps   305.0 ps, 58.2 ps   302.8 ps, 54.9 ps   311.6 ps, 63.6 ps
+routing markers                    0                   0                   0                   0                   0
+judged DRC markers                 14                  0                   0                   0                   0
+static drop, VDD / VSS             2.39%, 2.44%        1.05%, 0.98%        0.83%, 0.93%        0.86%, 1.06%        0.91%, 0.93%
+power on the workload              51.5 mW             51.5 mW             51.5 mW             51.5 mW             51.6 mW
+flow to GDS                        79 min, 6 threads   69 min, 8 threads   58 min, 8 threads   59 min, 8 threads   62 min, 8 threads
+verdict                            FAIL: ir, drc,      FAIL: stale rows,   FAIL: die area      PASS                PASS
                                    slack               no views
-=================================  ==================  ==================  ==================  ==================
+=================================  ==================  ==================  ==================  ==================  ==================
 
 ``signoff-1`` had the old grid (317 DRC markers in its stacked vias, 1.67% of
 drop) and missed setup by 1.9 ps. In ``signoff-4`` every check passed but the

@@ -32,6 +32,13 @@ signoff-4      3fe5aad    sign-off (4)          +35.3 ps        0            +6.
 signoff-5      16f0526    global route          +13.7 ps        0            +10.0 ps FF    0           n/a    n/a
 signoff-5      16f0526    ECO, routed (7)       +14.6 ps        0            +4.7 ps FF     0           0      n/a
 signoff-5      16f0526    sign-off (4)          +14.6 ps        0            +5.6 ps FF     0           0      8,596
+place-2        a421f48    detailed placement    +66.5 ps (8)    0            +21.1 ps (8)   n/a         n/a    9,144 (8)
+signoff-6      00887f4    global route          +15.6 ps        0            +9.8 ps FF     0           n/a    n/a
+signoff-6      00887f4    ECO, routed (7)       +36.9 ps        0            +4.2 ps FF     0           0      n/a
+signoff-6      00887f4    sign-off (4)          +36.9 ps        0            +5.5 ps FF     0           0      8,699
+signoff-7      425cc94    global route          +15.6 ps        0            +9.8 ps FF     0           n/a    n/a
+signoff-7      425cc94    ECO, routed (7)       +36.9 ps        0            +4.2 ps FF     0           0      n/a
+signoff-7      425cc94    sign-off (4)          +36.9 ps        0            +5.5 ps FF     0           0      8,699
 =============  =========  ====================  ==============  ===========  =============  ==========  =====  =============
 
 (1) All paths that miss after the tree start at ``scan_en``, which the flow leaves free; the worst
@@ -46,6 +53,8 @@ flow, repair at a setup margin of 0; area is the design area after global routin
 25 um windows; overflow is that of global routing with the chosen grid.
 (7) The ECO stage on the routed database, slack in the stage's own extracted view (``eco-2``: the
 rebuilt signoff-2 database).
+(8) The fanout limit of 16 on the signoff-5 floorplan database at 4 threads, ideal clocks; hold with
+ideal clocks; area is the design area of the resize report.
 
 Records: ``route-2.rst`` (clock tree, repair at global route, clean detailed routing),
 ``signoff-1.rst`` (first whole sign-off), ``eco-1.rst`` (ECO on the routed database, failed),
@@ -53,9 +62,12 @@ Records: ``route-2.rst`` (clock tree, repair at global route, clean detailed rou
 placed database), ``eco-2.rst`` (the ECO stage on the routed database), ``signoff-3.rst`` (whole
 sign-off with the select-stage coefficient, the wide-strap grid and the ECO stage),
 ``signoff-4.rst`` (release 1.0, which missed the locked die area), ``signoff-5.rst`` (release 1.1,
-SIGNOFF PASS), with ``drop-VDD.png`` and ``drop-VSS.png`` drawn from its voltage files. ``signoff.csv`` holds the figures
-that the last whole run recorded (``--record``), against which later runs are compared.
-``layout.png`` is the final GDS of ``signoff-5``, drawn by ``flow/layout_image.py``
+SIGNOFF PASS), ``place-2.rst`` (the fanout limit), ``signoff-6.rst`` (the first database with spare
+cells, failed on their names and supplies), ``signoff-7.rst`` (release 1.2, SIGNOFF PASS, and a second
+build that equals it), with ``drop-VDD.png`` and ``drop-VSS.png`` drawn from its voltage files.
+``signoff.csv`` holds the figures that the last whole run (``signoff-7``) recorded (``--record``),
+against which later runs are compared.
+``layout.png`` is the final GDS of ``signoff-7``, drawn by ``flow/layout_image.py``
 (``make layout-image``); ``placement.png`` is the placed design of ``place-1``.
 
 ``signoff`` runs on the RTL:

@@ -10,57 +10,65 @@ AHB-Lite register interface on its own clock. It is implemented flat in ASAP7
 as one level, `orsay_eq`, with eight SRAM macros, in a die of 164.322 x
 110.970 um.
 
-![Layout of release 1.1](runs/layout.png)
+![Layout of release 1.2](runs/layout.png)
 
-The final GDS of run `signoff-5` (`make layout-image`): standard-cell rows in
+The final GDS of run `signoff-7` (`make layout-image`): standard-cell rows in
 grey, the macros in orange, the M5 grid straps in green and the M9 supply
 straps in blue.
 
 ## Targets and results
 
-Every figure comes from run `signoff-5` (`runs/signoff-5.rst`) unless the row
-names another run. It was made in a clean checkout of commit `50c967d`:
+Every figure comes from run `signoff-7` (`runs/signoff-7.rst`) unless the row
+names another run. It was made in a clean checkout of commit `425cc94`:
 `make handoff` built the design and its views, the views were committed
-(`dd66690`), and the checkout was moved on to release 1.1 (commit `16f0526`,
-which removes the last row of `signoff/pending` and changes no flow input),
-where `make signoff` found every stage up to date and ran the checks.
+(`2585b3f`), and the checkout was moved on to them, where `make signoff` found
+every stage up to date and ran the checks. Release 1.2 is the commit that
+records this run (see Status).
 
 | target (the specification's)            | limit                 | measured                          | run |
 |-----------------------------------------|-----------------------|-----------------------------------|-----|
-| throughput, eight channels              | at least 55.6 Msym/s  | 60.83 Msym/s                      | `signoff-5`, bench run `workload` |
-| lone-channel issue interval             | 48 to 64 cycles       | 64 cycles                         | `signoff-5`, bench run `lone` |
-| bit-exact against the model             | every run             | 12 of 12 runs, also in gate simulation | `signoff-5` |
-| mutants caught, all / control           | 85% of 30 / 70% of 20 | 96.7% / 95.0%                     | `signoff-5` |
-| line and branch coverage                | 90% / 90%             | 99.7% / 99.3%                     | `signoff-5`, and CI |
-| cells at synthesis                      | planned 58,399, at most 96,000 | 58,058                   | `signoff-5` |
-| SLVT share                              | at most 28%           | 12.0% of 60,681 cells             | `signoff-5` (`make vt-mix`) |
-| starting utilization, aspect            | 54%, 3:2              | 53.73%, core 160.002 x 106.650 um | `signoff-5` (`make outline`) |
-| outline (locked goal)                   | die 18,230 to 18,240 um² | 18,235 um², 164.322 x 110.970 um | `signoff-5` |
-| core_clk setup at SS, both modes        | slack at least 0      | +14.6 ps (shift +775.7 ps)        | `signoff-5` |
-| hold at FF, both modes                  | slack at least 0      | +5.6 ps                           | `signoff-5` |
-| clock insertion delay / skew            | 350 ps / 80 ps        | 302.8 ps / 54.9 ps at SS          | `signoff-5` (`make clock-tree`, extracted) |
-| clock slew at TT                        | 60 ps                 | 42.4 ps                           | `signoff-5` |
-| static IR drop per rail                 | 2%                    | 0.86% VDD, 1.06% VSS              | `signoff-5` |
-| DRC, routing, LVS                       | no marker beyond a stock block's | 0 judged DRC markers in 41 windows (176 of 204 with `drc-1`), routing and LVS clean | `signoff-5`, `drc-1` |
-| decision latency                        | at most 12 cycles     | 9 cycles                          | `signoff-5` (`make latency`) |
-| scan chains shift at 100 MHz            | every chain           | 9 of 9                            | `signoff-5` (`make scan-shift`) |
-| no control output unknown after reset   | every output          | pass on the final netlist         | `signoff-5` (`make xprop`) |
-| hand-off views against flat timing      | within 2 ps (own)     | 19 of 19 items at SS and FF       | `signoff-5` (`make views`) |
-| power on the workload                   | none                  | 51.5 mW at SS, 37.1 mW in macros  | `signoff-5` |
+| throughput, eight channels              | at least 55.6 Msym/s  | 60.83 Msym/s                      | `signoff-7`, bench run `workload` |
+| lone-channel issue interval             | 48 to 64 cycles       | 64 cycles                         | `signoff-7`, bench run `lone` |
+| bit-exact against the model             | every run             | 12 of 12 runs, also in gate simulation | `signoff-7` |
+| mutants caught, all / control           | 85% of 30 / 70% of 20 | 96.7% / 95.0%                     | `signoff-7` |
+| line and branch coverage                | 90% / 90%             | 99.7% / 99.3%                     | `signoff-7`, and CI |
+| cells at synthesis                      | planned 58,399, at most 96,000 | 58,058                   | `signoff-7` |
+| SLVT share                              | at most 28%           | 11.5% of 63,283 cells             | `signoff-7` (`make vt-mix`) |
+| starting utilization, aspect            | 54%, 3:2              | 53.73%, core 160.002 x 106.650 um | `signoff-7` (`make outline`) |
+| outline (locked goal)                   | die 18,230 to 18,240 um² | 18,235 um², 164.322 x 110.970 um | `signoff-7` |
+| core_clk setup at SS, both modes        | slack at least 0      | +36.9 ps (shift +755.3 ps)        | `signoff-7` |
+| hold at FF, both modes                  | slack at least 0      | +5.5 ps                           | `signoff-7` |
+| clock insertion delay / skew            | 350 ps / 80 ps        | 311.6 ps / 63.6 ps at SS          | `signoff-7` (`make clock-tree`, extracted) |
+| clock slew at TT                        | 60 ps                 | 36.3 ps                           | `signoff-7` |
+| static IR drop per rail                 | 2%                    | 0.91% VDD, 0.93% VSS              | `signoff-7` |
+| DRC, routing, LVS                       | no marker beyond a stock block's | 0 judged DRC markers in 41 windows (see `drc-2` for the rest), routing and LVS clean | `signoff-7`, `drc-2` |
+| decision latency                        | at most 12 cycles     | 9 cycles                          | `signoff-7` (`make latency`) |
+| scan chains shift at 100 MHz            | every chain           | 9 of 9                            | `signoff-7` (`make scan-shift`) |
+| no control output unknown after reset   | every output          | pass on the final netlist         | `signoff-7` (`make xprop`) |
+| hand-off views against flat timing      | within 2 ps (own)     | 21 of 21 items at SS and FF, output hold through the early models | `signoff-7` (`make views`) |
+| spare cells                             | about 2%, every register near a group | 1,190 in 85 groups (2.05% of 58,058), every register within 18.14 um | `signoff-7` (`make handoff`, `flow/spares.tcl`) |
+| power on the workload                   | none                  | 51.6 mW at SS, 37.2 mW in macros  | `signoff-7` |
 
 ## Status
 
-Release 1.1 is commit `16f0526`, and its run is `signoff-5`. The block is
+Release 1.2 is commit `2585b3f`, and its run is `signoff-7`. The block is
 **signed off**: the signoff command gave `SIGNOFF PASS orsay_eq: 29 passed`
 (not applicable: frozen, antenna, levels, faults, record), the rebuilt check
 of the committed views and the locked die area among the passes, and all
-seven own checks passed on the final database. `signoff/pending` lists nothing.
-The figures in this file come from `signoff-5` unless a row names another run.
+seven own checks passed on the final database. `signoff/pending` lists
+nothing. Release 1.2 adds 85 groups of spare cells for metal-only changes,
+early timing models for hold at the chip, a fanout limit of 16 for repair and a
+setup margin of 13 ps derived from six runs. A second build of the same commit
+gave the same database (`runs/signoff-7.rst`, Rebuilding). The figures in this
+file come from `signoff-7` unless a row names another run, and the records
+were committed after it without a change to any flow input.
 
-Release 1.0 (commit `3fe5aad`, run `signoff-4`) was not signed off: its die
-was one row and eight sites smaller than the locked outline, since the
-floorplan still sized the core from the synthesized area. `d46e3fb` keeps the
-frozen core, and `signoff-5` is the first whole run with it.
+Release 1.1 (commit `16f0526`, run `signoff-5`) was signed off too, with the
+same outline and without spare cells; its records stay in `runs/` and it
+still builds from its commit. Release 1.0 (commit `3fe5aad`, run `signoff-4`)
+was not signed off: its die was one row and eight sites smaller than the
+locked outline, since the floorplan still sized the core from the synthesized
+area.
 
 ### Closed
 
@@ -78,7 +86,8 @@ frozen core, and `signoff-5` is the first whole run with it.
   with repair at SS and FF, global routing with repair, detailed routing, the
   ECO on the routed database, fill and GDS.
 * Sign-off: `SIGNOFF PASS` at `orsay_eq` in both modes and at every corner
-  (`signoff-5`), with `runs/signoff.csv` recorded from that run.
+  (`signoff-7`, release 1.2; `signoff-5`, release 1.1), with
+  `runs/signoff.csv` recorded from `signoff-7`.
 * Timing, drop and DRC closed at their causes (`runs/signoff-3.rst`): the
   lane's coefficient is chosen a stage earlier (setup -15.3 to +20.0 ps), the
   grid's M6 and M7 straps are wide (drop 2.44% to 1.05%), and the wide M7
@@ -87,15 +96,32 @@ frozen core, and `signoff-5` is the first whole run with it.
   cin_ready, dec_valid and perr_valid unknown after reset, traced to lane 1's
   accumulator, which had no reset (`8611003` clears it).
 * The locked outline: the floorplan keeps the core of the RTL freeze (395
-  rows and 2,963 sites), and the die is 18,235 um² in `signoff-5`.
+  rows and 2,963 sites), and the die is 18,235 um² in `signoff-5` and
+  `signoff-7`.
 * The review table's findings each have their test or run
   (`doc/design_review.rst`), and the surviving mutants have a better test or
   an argument (`doc/verification.rst`, Mutants).
 * The hand-off views (`make handoff`): GDS, abstract LEF, netlists, SPEF,
-  standalone SDC per mode and corner, and timing models at SS, TT and FF
-  written one corner a session without the port's driving cell. The LEF and
-  the models of `signoff-5`'s database are committed in `views/` and compared
-  with a fresh build by the signoff command's `rebuilt` check.
+  standalone SDC per mode and corner, a late and an early timing model at SS,
+  TT and FF written one corner a session without the port's driving cell, and
+  the spare-cell list. The chip reads the early model as its min library, so
+  output hold at the chip is no longer optimistic; `make views` judges it
+  against flat timing and was seen to fail on a damaged early model. The LEF,
+  the six models and the spare list of `signoff-7`'s database are committed
+  in `views/` and compared with a fresh build by the `rebuilt` check.
+* Spare cells for metal-only changes: 85 groups of 12 gates and 2 flops with
+  their ties, on a 13.33 um grid outside the macro halos, created after global
+  placement, inputs tied low, outputs open, gates `dont_touch`, flops free and
+  on no chain or clock net (`flow/spares.tcl`, `doc/physical.rst` and
+  `doc/integration.rst`). The floorplan check counts them and was seen to
+  fail on a database without them.
+* The setup repair margin is 13 ps, derived from the six runs before it
+  (largest loss from global routing to the routed wires, 9.7 ps, plus the ECO
+  margin), and repair buffers to a fanout of 16, which replaced the chained
+  `BUFx5` buffers on the register file's address (`runs/place-2.rst`,
+  `doc/physical.rst`).
+* The release database rebuilds exactly: two clean builds of `425cc94` gave
+  the same DEF at every stage and the same layout (`runs/signoff-7.rst`).
 
 ### Open
 
@@ -111,20 +137,25 @@ frozen core, and `signoff-5` is the first whole run with it.
 
 ### Noticed and left alone
 
-* In `signoff-5` the routed wires read 9.7 ps worse than global routing at the
-  register file's read path, more than the flow's 5 ps setup margin, which the
-  first three runs had set on differences of -2.2 to +1.1 ps. The ECO stage's
-  own margin (3 ps) is the backstop; the path ended at +14.6 ps after the
-  stage's reroute (`doc/physical.rst`, Margins).
 * The clock trunk carries a double-spacing rule but is not held to M6 and M7
   as the plan asks: OpenROAD sets layer ranges for all clock nets together
   (`doc/physical.rst`, Clock tree).
-* The timing models keep only the latest clock-to-output time of an output,
-  so output hold at the top reads up to 184.0 ps too good at `dec_valid`
-  (SS). `make views` prints the largest and `doc/integration.rst` gives the
-  integrator the margin of each output.
-* Of `signoff-5`'s mutant draw, one survivor cannot be reached from the
-  ports (`sample_ram.v:26`) and one changes only power (`eq_lane.v:407`);
+* The early models' smallest load index (2.88 fF) reads the same delay as
+  any smaller load in the timer, so those entries differ from the late
+  tables' method by up to 1.7 ps. The TT models are built but not judged
+  against flat timing, and a falling-edge clock-to-output arc, which this
+  block does not have, has never been exercised. PrimeTime's reading of the
+  early models is described, not tried.
+* The two builds of the release database differ in the checkout's path, which
+  the synthesized netlist carries into the database's source attributes, and
+  in the GDS date records. Neither is layout.
+* The fanout limit also puts a second buffer behind some lane operand
+  registers, which moved the worst placed path into the lane filters
+  (`runs/place-2.rst`); repair after the tree closes them (+36.9 ps at
+  sign-off).
+* Of the mutant draw (`signoff-5` and `signoff-7`), one survivor cannot be
+  reached from the ports (`sample_ram.v:26`) and one changes only power
+  (`eq_lane.v:407`);
   `doc/verification.rst` (Mutants) gives the arguments.
 * The signoff command's RTL-to-netlist comparison rests 2 of its 24,771
   compare points (the slicer squarers' `partial_high[11]`) on 20,000 random
@@ -168,11 +199,12 @@ steps took 25 to 30. What costs most is global placement
 (8.8 minutes) and synthesis (6.3 minutes while the testbench runs beside it,
 3 alone), and neither can be left out, since CI must place the design.
 
-`make signoff` rebuilds the design from synthesis to the GDS (59 minutes at
-8 threads in `signoff-5`, of which detailed routing took 19 and the ECO
-stage's reroute 22), builds the hand-off views, runs every check of the
-`signoff` command in both modes and at every corner (16 to 18 minutes at 8
-cores), writes the run's figures to `runs/signoff.csv`, and then runs the own
+`make signoff` rebuilds the design from synthesis to the GDS (62 minutes at
+8 threads in `signoff-7`, with a second build beside it, of which detailed
+routing took 21 and the ECO stage's reroute 24), builds the hand-off views
+(8 minutes), runs every check of the `signoff` command in both modes and at
+every corner (20 minutes at 8 cores in `signoff-7`, beside further DRC
+draws), writes the run's figures to `runs/signoff.csv`, and then runs the own
 checks on the final database (`make own-final`). Other targets: `make synth`,
 `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds`,
 `make handoff`, `make update-views`, `make own-checks`, `make views`,
