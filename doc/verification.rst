@@ -659,7 +659,8 @@ all 21 items. Output hold differed from flat timing by -1.20 ps at SS and
 -1.17 ps at FF at most (``hrdata[0]``), and input hold by 0.00 ps. With the SS
 early model's ``cell_rise`` table of ``dec_valid`` scaled by 0.8 it failed at
 that output (output hold -85.76 ps off flat timing), and the first selftest
-case below failed as before.
+case below failed as before. On the release 1.2 database (``signoff-7``) it
+passed all 21 items again, with output hold within 1.30 ps of flat timing.
 
 On the final database that the flow built from commit ``5f41470``, the check
 passed all 19 items. The standalone constraints gave sign-off's slack to within

@@ -97,6 +97,8 @@ run          commit   checks                           result
 ===========  =======  ===============================  ==============================================
 drc-1        16f0526  drc, seeds 2 to 13, on the       pass in all twelve; with ``signoff-5``'s draw
                       ``signoff-5`` database           176 of the 204 windows checked, 28 never
+drc-2        2585b3f  drc, 26 chosen seeds, on the     pass in all 26; with ``signoff-7``'s draw
+                      ``signoff-7`` database           200 of the 204 windows checked, 4 never
 ===========  =======  ===============================  ==============================================
 
-Record: ``drc-1.rst``.
+Records: ``drc-1.rst``, ``drc-2.rst``.

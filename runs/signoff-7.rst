@@ -79,6 +79,7 @@ Not checked
 -----------
 
 The deck ran on the 41 windows of the default draw. Further draws on this
-database are in ``drc-2.rst``. Paths into and out of the macros, and their
+database (``drc-2.rst``) brought the windows checked to 200 of 204, and four
+windows are unchecked. Paths into and out of the macros, and their
 power and drop, rest on the kit's typical-only views and are estimates (the
 command's notes).

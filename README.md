@@ -41,7 +41,7 @@ records this run (see Status).
 | clock insertion delay / skew            | 350 ps / 80 ps        | 311.6 ps / 63.6 ps at SS          | `signoff-7` (`make clock-tree`, extracted) |
 | clock slew at TT                        | 60 ps                 | 36.3 ps                           | `signoff-7` |
 | static IR drop per rail                 | 2%                    | 0.91% VDD, 0.93% VSS              | `signoff-7` |
-| DRC, routing, LVS                       | no marker beyond a stock block's | 0 judged DRC markers in 41 windows (see `drc-2` for the rest), routing and LVS clean | `signoff-7`, `drc-2` |
+| DRC, routing, LVS                       | no marker beyond a stock block's | 0 judged DRC markers in 41 windows, 200 of 204 with `drc-2`; routing and LVS clean | `signoff-7`, `drc-2` |
 | decision latency                        | at most 12 cycles     | 9 cycles                          | `signoff-7` (`make latency`) |
 | scan chains shift at 100 MHz            | every chain           | 9 of 9                            | `signoff-7` (`make scan-shift`) |
 | no control output unknown after reset   | every output          | pass on the final netlist         | `signoff-7` (`make xprop`) |
@@ -129,11 +129,13 @@ area.
 * Every path into or out of a macro is timed on the macros' typical-only
   views, and their power is what Liberty and the specification state, so those
   timing, power and drop figures are estimates (the signoff command's notes).
-* The deck ran on 41 of the die's 204 windows in `signoff-5` (the signoff
-  command's draw). Twelve further draws on the same database (`drc-1`,
-  `signoff run --only drc --seed 2` to `13`) found no judged marker and
-  brought the windows checked to 176 (`flow/drc_windows.py` counts them);
-  28 windows were never checked.
+* DRC windows: the deck runs on 41 of the die's 204 windows in a sign-off
+  run. On the release 1.2 database, 26 further draws (`drc-2`, seeds chosen
+  to reach the windows that earlier draws missed) found no judged marker and
+  brought the windows checked to 200 (`flow/drc_windows.py` counts them).
+  Four windows were never reached by any seed tried and are unchecked: one
+  near the north-west corner, one over the lane 1 and 2 macros, and two on
+  the south edge.
 
 ### Noticed and left alone
 
@@ -193,8 +195,9 @@ two parts side by side: the testbench with its mutants and coverage under
 `signoff` (4.3 minutes, 3 of them the 50 mutant runs) and the flow through
 placement with its checks and the early sign-off run. On clean clones with an
 empty HOME, `make ci` took 17.3 minutes at commit `8611003`, while a whole
-run shared the machine, 12.9 minutes at `1bca78b`, and 13.6 minutes at
-`50c967d` during the synthesis and placement of a whole run; in sequence the
+run shared the machine, 12.9 minutes at `1bca78b`, 13.6 minutes at
+`50c967d` during the synthesis and placement of a whole run, and 16.4 minutes
+at `2585b3f` beside five DRC draws; in sequence the
 steps took 25 to 30. What costs most is global placement
 (8.8 minutes) and synthesis (6.3 minutes while the testbench runs beside it,
 3 alone), and neither can be left out, since CI must place the design.
