@@ -607,7 +607,9 @@ routed. A spare flop (every input on a tie cell) is not a scan flop on a chain,
 and the timer lists its clock pin as unclocked; both checks count such flops
 and leave them out, and nothing else. The spare part of the floorplan check was
 seen to fail on the ``signoff-5`` placement, which has no spares (``0 spare
-cells in 0 groups``).
+cells in 0 groups``), and the constraint check, with the spares left out, on
+a spare database in which one scan flop's clock pin was disconnected
+(``unclocked: u_ahb_slave.ready$_SDFF_PN1_/CLK``).
 
 What has been run
 -----------------

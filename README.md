@@ -64,8 +64,8 @@ file come from `signoff-7` unless a row names another run, and the records
 were committed after it without a change to any flow input.
 
 Release 1.1 (commit `16f0526`, run `signoff-5`) was signed off too, with the
-same outline and without spare cells; its records stay in `runs/` and it
-still builds from its commit. Release 1.0 (commit `3fe5aad`, run `signoff-4`)
+same outline and without spare cells; its commit and its records in `runs/`
+are unchanged. Release 1.0 (commit `3fe5aad`, run `signoff-4`)
 was not signed off: its die was one row and eight sites smaller than the
 locked outline, since the floorplan still sized the core from the synthesized
 area.
