@@ -74,3 +74,4 @@ lanes-check:
 
 -include flow/flow.mk
 -include tests/own/own.mk
+-include eco/freeze/freeze.mk

@@ -133,7 +133,8 @@ Registers
 address     name        access  contents
 ==========  ==========  ======  =================================================
 0x000       ID          RO      0x4F455131
-0x004       CONFIG      RO      7:0 lanes, 15:8 channels (8)
+0x004       CONFIG      RO      7:0 lanes, 15:8 channels (8), 16 the part
+                                has FREEZE (1 on release 1.3, 0 on 1.2)
 0x008       STATUS      RO      7:0 active, 15:8 locked, 23:16 start pending
 0x00C       CHAN_EN     RW      7:0 channel enable
 0x010       RB_CMD      RW      2:0 channel, 12:8 tap (0 to 23), 16 bank
@@ -142,6 +143,10 @@ address     name        access  contents
 0x014       RB_STATUS   RO      0 done
 0x018       RB_DATA     RO      31:16 coefficient I, 15:0 coefficient Q of
                                 the last completed readback (reset 0)
+0x01C       FREEZE      RW      7:0 freeze the adaptation of channel c
+                                (reset 0), 15:8 read only, bit 8+c set once
+                                channel c is frozen and settled (release 1.3;
+                                on 1.2 an access gets ERROR)
 0x100+32c   MODE        RW*     0 set for 256-QAM, clear for 64-QAM (reset 1)
 0x104+32c   STEP        RW*     21:0 samples per symbol, 2.20 (reset 0x266666);
                                 a value below 0x100000 is stored as 0x100000
@@ -188,4 +193,31 @@ channel
 any access during a core reset               ERROR response, nothing written
 any access in the first hclk cycle after     served normally once the crossing's round trip
 hresetn rises                                has passed
+FREEZE bit set while a symbol of the         that symbol completes with its own error and
+channel is in flight                         adapts; the settled bit rises after it retires,
+                                             and every later symbol of the channel is frozen
+FREEZE bit set during the stall              written at once; the symbol in flight is held
+                                             with the pipeline and completes with its own
+                                             error after the stall, and the settled bit waits
+                                             for it
+FREEZE bit set during a readback             order free: the readback returns the value
+                                             before or after the pass in flight, as any
+                                             readback does; readbacks after the settled bit
+                                             return the frozen set
+enable start of a frozen channel             taken; pass 0 writes the initial coefficients,
+                                             which stay until the bit is cleared
+MSE restart due while frozen                 not taken; mse, count and lock go on, and the
+                                             first symbol decided after the clear restarts
+                                             the channel if mse is still above RESTART_THR
+FREEZE bit cleared                           the settled bit falls; the next symbol that
+                                             issues adapts with the latest stored error
+core reset while a channel is frozen         FREEZE and the settled bits clear with every
+                                             other register
+fabric reset while a channel is frozen       FREEZE is kept and the channel stays frozen;
+                                             a FREEZE write that was open may or may not
+                                             have been performed, as for every register
+access to FREEZE in the first core_clk       ERROR response, nothing written, as for every
+cycle after a core reset ends                register until the reset guard has passed
+access to FREEZE in the first hclk cycle     served normally once the crossing's round trip
+after hresetn rises                          has passed, as for every register
 ===========================================  ===============================================

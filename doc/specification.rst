@@ -177,7 +177,8 @@ the number of symbols decided since the channel started (8 bits, saturating at
 2. ``mse = mse + ((pw - mse) >> 5)``;
 3. ``count = min(count + 1, 255)``;
 4. if ``count >= SETTLE`` and ``mse > RESTART_THR``, the channel restarts
-   acquisition (an MSE restart, see `Channel start`_);
+   acquisition (an MSE restart, see `Channel start`_), unless its adaptation
+   is frozen (see `Adaptation freeze`_);
 5. otherwise, if ``count >= SETTLE`` and ``mse < LOCK_THR``, ``lock`` is set.
 
 ``lock`` is cleared only by a channel start. ``dec_lock`` of symbol n is the
@@ -243,6 +244,46 @@ eligible meanwhile. An MSE restart is applied by the retiring symbol itself.
 A core reset clears the state of every channel, and every channel starts
 disabled.
 
+Adaptation freeze
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds a freeze bit per channel (``FREEZE``, see the interface), so
+that software can read a channel's 48 coefficient pairs as one consistent set
+while the channel keeps running. Release 1.2 has no such bit, and its
+``CONFIG`` bit 16 reads 0.
+
+While the bit of channel c is set, every symbol of c that issues carries
+``eu = 0`` on both rails in its broadcast, so its pass writes every
+coefficient back unchanged (``c' = sat16(c + rnd(0, MU)) = c``). The freeze
+acts at the issue, because the next pass of a channel can issue any time later
+under input starvation or a stall. The stored error itself, the filter, the
+decisions, the phase error, the timing loop and the MSE monitor go on as
+before. A symbol that issued before the bit was set completes with its own
+error.
+
+The settled bit of channel c rises once the freeze bit is set and no symbol of
+c that issued before it is still in flight, and falls when the freeze bit is
+cleared. Both follow the freeze bit one ``core_clk`` cycle late, which no bus
+access can see, since two register accesses are always several cycles apart.
+Software therefore needs no fixed wait:
+
+1. read ``CONFIG`` and go on only if bit 16 is set;
+2. set bit c of ``FREEZE``;
+3. poll ``FREEZE`` until bit 8+c is set;
+4. make the 48 readbacks (24 FF and 24 DFE taps) with ``RB_CMD`` and
+   ``RB_DATA``;
+5. clear bit c.
+
+Adaptation resumes with the next symbol of c that issues, from the frozen
+coefficients and the latest stored error.
+
+An MSE restart of a frozen channel is not taken. ``mse``, ``count`` and
+``lock`` are updated as usual, and the channel restarts with the first symbol
+decided after the bit is cleared if ``mse`` is then still above
+``RESTART_THR``. An enable start is still taken: pass 0 writes the initial
+coefficients, which then stay until the bit is cleared. A core reset clears
+``FREEZE``. A fabric reset alone keeps it, so a frozen channel stays frozen.
+
 Pipeline
 --------
 
@@ -280,8 +321,8 @@ round-robin, starting after the channel issued last. A slot with no eligible
 channel stays empty and travels down the pipeline as a bubble.
 
 The issue broadcasts the slot to every unit: channel number, start flag
-(pass 0), symbol count, the channel's stored decision and error, mode and step
-sizes. A symbol is in flight from its issue until the
+(pass 0), symbol count, the channel's stored decision and error (zero while
+its adaptation is frozen), mode and step sizes. A symbol is in flight from its issue until the
 timing loop has stored its decision, error, MSE, integrator and NCO update. A
 lone channel therefore issues at most every second or third slot (48 to 64
 cycles), which is more than twice the fastest DOCSIS symbol rate.

@@ -1,0 +1,481 @@
+# Adaptation freeze on the release 1.2 database, in metal only: spare gates and flops are wired
+# in, nothing is placed, removed or resized. Every net is found by the register or wire that it
+# carries, and every spare is the nearest free one of its type. The patch's wires come later
+# (route_patch.tcl); here the nets whose pins change lose their wires.
+set start $::env(START_ODB)
+set out $::env(ECO_DIR)
+set chains_in $::env(START_CHAINS)
+file mkdir $out
+read_db $start
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Touched nets and the mapping table
+set touched [dict create]
+set mapping {}
+
+proc touch {net} {
+  if {$net ne "NULL"} { dict set ::touched [$net getName] 1 }
+}
+
+proc inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} { error "no instance $name" }
+  return $inst
+}
+
+proc net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} { error "no net $name" }
+  return $net
+}
+
+proc pin_net {inst_name pin} {
+  set net [[[inst $inst_name] findITerm $pin] getNet]
+  if {$net eq "NULL"} { error "$inst_name/$pin is not connected" }
+  return $net
+}
+
+proc where {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc um {point} {
+  return [format "(%.2f, %.2f)" [expr {[lindex $point 0] / double($::dbu)}] [expr {[lindex $point 1] / double($::dbu)}]]
+}
+
+# Register of the release netlist by its RTL name (flops keep their names, with a suffix)
+proc register {name} {
+  set matches {}
+  foreach inst [$::block getInsts] {
+    if {[string first "$name\$" [$inst getName]] == 0} { lappend matches $inst }
+  }
+  if {[llength $matches] != 1} { error "register $name matches [llength $matches] cells" }
+  return [lindex $matches 0]
+}
+
+# Every flop stores its RTL register, so QN carries the complement
+proc complement_of {register_name} {
+  set net [[[register $register_name] findITerm QN] getNet]
+  if {$net eq "NULL"} { error "$register_name has no QN net" }
+  return $net
+}
+
+# Free spares: outputs open
+set free [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {[string match TIE* $master]} continue
+  set used 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set used 1 }
+  }
+  if {!$used} { dict lappend free $master $inst }
+}
+
+proc nearest {master point} {
+  set best ""
+  set best_distance 0
+  foreach inst [expr {[dict exists $::free $master] ? [dict get $::free $master] : {}}] {
+    lassign [where $inst] x y
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+proc take {master point} {
+  set best [lindex [nearest $master $point] 0]
+  if {$best eq ""} { error "no free $master left" }
+  dict set ::free $master [lsearch -all -inline -not -exact [dict get $::free $master] $best]
+  $best setDoNotTouch 0
+  return $best
+}
+
+# Move one pin to a net; the old net (a tie net, or the net that the patch cuts) is touched
+proc hook {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "[$inst getName] has no pin $pin" }
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    touch $old
+    $old setDoNotTouch 0
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+}
+
+set cell_masters [dict create INV INVx2_ASAP7_75t_R NAND2 NAND2x1_ASAP7_75t_R NOR2 NOR2x1_ASAP7_75t_R \
+  AOI21 AOI21x1_ASAP7_75t_R OAI21 OAI21x1_ASAP7_75t_R AOI22 AOI22x1_ASAP7_75t_R AO22 AO22x1_ASAP7_75t_R \
+  BUF BUFx4_ASAP7_75t_R]
+
+# A spare gate near a point: inputs as a list of pin and net, output on a new net
+proc gate {function point inputs output role} {
+  set master [dict get $::cell_masters $function]
+  set inst [take $master $point]
+  foreach {pin net} $inputs {
+    hook $inst $pin $net
+  }
+  set net [odb::dbNet_create $::block $output]
+  if {$net eq "NULL"} { error "net $output exists" }
+  $net setSigType SIGNAL
+  set out_pin [expr {$function in {INV BUF} ? "Y" : "Y"}]
+  hook $inst $out_pin $net
+  set names {}
+  foreach {pin in} $inputs { lappend names "$pin=[$in getName]" }
+  lappend ::mapping [list $role [$inst getName] $master [um [where $inst]] [join $names " "] $output [$inst getName]]
+  return $net
+}
+
+# Buffers are seen through: a signal is its root net and every net that buffers drive from it
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc root {net} {
+  while {[set iterm [driver $net]] ne "" && [is_buffer [$iterm getInst]]} {
+    set net [[[$iterm getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+proc spread {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+      lappend nets {*}[spread [[[$iterm getInst] findITerm Y] getNet]]
+    }
+  }
+  return $nets
+}
+
+# The output of the one cell of a type whose inputs carry exactly the given signals
+proc find_output {pattern signals} {
+  set wanted [lsort [lmap signal $signals {[root $signal] getName}]]
+  set found {}
+  foreach net [spread [root [lindex $signals 0]]] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match $pattern [[$inst getMaster] getName]]} continue
+      set inputs {}
+      set output ""
+      foreach pin [$inst getITerms] {
+        if {[$pin getNet] eq "NULL" || [[$pin getNet] getSigType] in {POWER GROUND}} continue
+        if {[$pin isInputSignal]} { lappend inputs [[root [$pin getNet]] getName] }
+        if {[$pin isOutputSignal]} { set output [$pin getNet] }
+      }
+      if {[lsort $inputs] eq $wanted && [lsearch -exact $found $output] < 0} { lappend found $output }
+    }
+  }
+  if {[llength $found] > 1} { error "[llength $found] cells $pattern of [join $wanted {, }]" }
+  return [lindex $found 0]
+}
+
+# An inverter from the nearest spare that can serve as one, with its inputs joined
+proc inverter {net point name role} {
+  set best ""
+  foreach {function pins} {INV {A} NAND2 {A B} NOR2 {A B} OAI21 {A1 A2 B} AOI21 {A1 A2 B}} {
+    lassign [nearest [dict get $::cell_masters $function] $point] inst distance
+    if {$inst ne "" && ($best eq "" || $distance < $best_distance)} {
+      set best [list $function $pins]
+      set best_distance $distance
+    }
+  }
+  lassign $best function pins
+  return [gate $function $point [concat {*}[lmap pin $pins {list $pin $net}]] $name $role]
+}
+
+# A signal's inverse: the release's own inverter where it has one, a spare one otherwise
+proc inverse {net point name role} {
+  set found [find_output INVx* [list $net]]
+  if {$found ne ""} { return $found }
+  return [inverter $net $point $name $role]
+}
+
+# A flop's D moves to a new net, which a spare gate then drives
+proc cut_d {flop} {
+  set old [[$flop findITerm D] getNet]
+  [$flop findITerm D] disconnect
+  touch $old
+  return $old
+}
+
+# AND of two signals: an AO22 with its pairs equal when one is close, else a NAND (NAND2, or
+# OAI21 with A1 and A2 joined) and an inverter
+proc and2 {a b point name role} {
+  lassign [nearest AO22x1_ASAP7_75t_R $point] ao22 distance
+  if {$ao22 ne "" && $distance <= 8 * $::dbu} {
+    return [gate AO22 $point [list A1 $a A2 $b B1 $a B2 $b] $name $role]
+  }
+  lassign [nearest NAND2x1_ASAP7_75t_R $point] nand nand_distance
+  lassign [nearest OAI21x1_ASAP7_75t_R $point] oai oai_distance
+  if {$nand ne "" && ($oai eq "" || $nand_distance <= $oai_distance)} {
+    set inverted [gate NAND2 $point [list A $a B $b] ${name}_n "$role (inverted)"]
+  } else {
+    set inverted [gate OAI21 $point [list A1 $a A2 $a B $b] ${name}_n "$role (inverted)"]
+  }
+  return [inverter $inverted $point $name $role]
+}
+
+# Freeze and settled registers of each channel in one spare group beside its read-data bit,
+# away from the scheduler, whose issue register needs the groups near it
+for {set c 0} {$c < 8} {incr c} {
+  set freeze_flop($c) [take SDFHx1_ASAP7_75t_L [where [register "u_reg_file.response_data\\\[$c\\\]"]]]
+  set settled_flop($c) [take SDFHx1_ASAP7_75t_L [where $freeze_flop($c)]]
+  set spare_of($c,freeze) [$freeze_flop($c) getName]
+  set spare_of($c,settled) [$settled_flop($c) getName]
+  $freeze_flop($c) rename "u_reg_file.freeze\\\[$c\\\]\$_SDFFE_PP0P_"
+  $settled_flop($c) rename "u_reg_file.settled\\\[$c\\\]\$_DFF_P_"
+  set freeze_n($c) [odb::dbNet_create $block u_reg_file.freeze_n_$c]
+  set settled_n($c) [odb::dbNet_create $block u_reg_file.settled_n_$c]
+  hook $freeze_flop($c) QN $freeze_n($c)
+  hook $settled_flop($c) QN $settled_n($c)
+}
+
+# Release signals, found by the registers and wires that carry them
+for {set bit 0} {$bit < 10} {incr bit} {
+  set word_n($bit) [complement_of "u_reg_file.request_word\\\[$bit\\\]"]
+}
+set word_0 [find_output INVx* [list $word_n(0)]]
+set word_low [find_output AND4* [list $word_n(3) $word_n(4) $word_n(5) $word_n(6)]]
+set global_select [find_output AND4* [list $word_n(7) $word_n(8) $word_n(9) $word_low]]
+set word_12 [find_output NOR2* [list $word_n(1) $word_n(2)]]
+set offset_1 [find_output AND3* [list $word_n(1) $word_n(2) $word_0]]
+set pending_n [complement_of u_reg_file.pending]
+set write_n [complement_of u_reg_file.request_write]
+set reset_n [complement_of "u_core_reset.hold\\\[3\\\]"]
+foreach {label net} [list "request_word\[0\]" $word_0 "request_word\[9:3\] == 0" $global_select \
+    "request_word\[2:1\] == 3" $word_12 "request_word\[2:0\] == 1" $offset_1] {
+  if {$net eq ""} { error "no net found for $label" }
+  puts [format "release signal %-24s %s" $label [$net getName]]
+}
+
+# 0x01C joins the mapped set: the NOR2 that gives ~mapped reads global_select & (offset != 7)
+# from an OA21 on one pin, and that pin now reads global_select
+set request_error [net u_reg_file.request_error]
+set unmapped [[[[driver $request_error] getInst] findITerm B] getNet]
+set unmapped_gate [[driver $unmapped] getInst]
+set moved 0
+foreach iterm [$unmapped_gate getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set source [[driver [$iterm getNet]] getInst]
+  if {[string match OA21* [[$source getMaster] getName]] && [root [[$source findITerm B] getNet]] eq [root $global_select]} {
+    lappend mapping [list "0x01C mapped" [$unmapped_gate getName] [[$unmapped_gate getMaster] getName] \
+      [um [where $unmapped_gate]] "[[$iterm getMTerm] getName]=[$global_select getName] (was [[$iterm getNet] getName])" [$unmapped getName] ""]
+    hook $unmapped_gate [[$iterm getMTerm] getName] $global_select
+    incr moved
+  }
+}
+if {$moved != 1} { error "the mapped decode was not found ($moved pins)" }
+
+# FREEZE select and write enable, beside the decoder
+set decode_point [where [[driver $global_select] getInst]]
+set select_n1 [gate NAND2 $decode_point [list A $global_select B $word_12] u_reg_file.freeze_select_high_n "~(global_select & offset\[2:1\] == 3)"]
+set select [gate NOR2 $decode_point [list A $select_n1 B $word_n(0)] u_reg_file.freeze_select "FREEZE selected"]
+set select_n [inverter $select $decode_point u_reg_file.freeze_select_n "~FREEZE selected"]
+set pending_write [gate NOR2 $decode_point [list A $pending_n B $write_n] u_reg_file.pending_write "pending & request_write"]
+set write_n_net [gate NAND2 $decode_point [list A $select B $pending_write] u_reg_file.freeze_write_n "~FREEZE write"]
+set write_net [inverter $write_n_net $decode_point u_reg_file.freeze_write "FREEZE write"]
+set reset [inverse $reset_n $decode_point u_reg_file.freeze_reset "rst"]
+
+# CONFIG bit 16: the read value also takes global_select & offset == 1
+set config_flop [register "u_reg_file.response_data\\\[16\\\]"]
+set config_old [cut_d $config_flop]
+set config_new [gate AO22 [where $config_flop] [list A1 $global_select A2 $offset_1 B1 $config_old B2 $config_old] \
+  u_reg_file.read_value_16 "CONFIG bit 16 into response_data\[16\]"]
+hook $config_flop D $config_new
+
+# Scan chain links: a flop on a free-running core_clk leaf whose QN feeds the next flop's SI
+set links {}
+foreach candidate [$block getInsts] {
+  if {![string match SDFH* [[$candidate getMaster] getName]] || [string match spare_* [$candidate getName]]} continue
+  set clock [[$candidate findITerm CLK] getNet]
+  if {$clock eq "NULL" || ![string match clknet_leaf_*_core_clk_regs [$clock getName]]} continue
+  set output [[$candidate findITerm QN] getNet]
+  if {$output eq "NULL"} continue
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend links [list $candidate [$iterm getInst]]
+    }
+  }
+}
+set chain_inserts {}
+
+# A new flop joins the chain at the nearest link and takes that link's leaf clock and scan enable
+proc join_chain {flop} {
+  lassign [where $flop] x y
+  set best ""
+  foreach link $::links {
+    lassign [where [lindex $link 0]] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $link
+      set best_distance $distance
+    }
+  }
+  set ::links [lsearch -all -inline -not -exact $::links $best]
+  lassign $best before after
+  hook $flop CLK [[$before findITerm CLK] getNet]
+  hook $flop SE [[$before findITerm SE] getNet]
+  hook $flop SI [[$before findITerm QN] getNet]
+  hook $after SI [[$flop findITerm QN] getNet]
+  lappend ::chain_inserts [list [$before getName] [$flop getName]]
+  lappend ::mapping [list "register on a scan link" [$flop getName] [[$flop getMaster] getName] [um [where $flop]] \
+    "D=[[[$flop findITerm D] getNet] getName] CLK=[[[$flop findITerm CLK] getNet] getName] SI from [$before getName], QN to [$after getName] SI" \
+    [[[$flop findITerm QN] getNet] getName] $::spare_of([$flop getName])]
+}
+
+# An 8:1 multiplexer of the freeze bits: inverting AOI22 stages, an AO22 at the end, so the
+# result is the selected channel's ~freeze
+proc freeze_lookup {select point prefix} {
+  for {set k 0} {$k < 3} {incr k} {
+    set select_n($k) [inverter [lindex $select $k] $point ${prefix}_select_n_$k "~select\[$k\]"]
+  }
+  for {set j 0} {$j < 4} {incr j} {
+    set pair($j) [gate AOI22 $point [list A1 $select_n(0) A2 $::freeze_n([expr {2 * $j}]) \
+      B1 [lindex $select 0] B2 $::freeze_n([expr {2 * $j + 1}])] ${prefix}_pair_$j "freeze of channels [expr {2 * $j}]/[expr {2 * $j + 1}]"]
+  }
+  for {set j 0} {$j < 2} {incr j} {
+    set quad($j) [gate AOI22 $point [list A1 $select_n(1) A2 $pair([expr {2 * $j}]) \
+      B1 [lindex $select 1] B2 $pair([expr {2 * $j + 1}])] ${prefix}_quad_n_$j "~freeze of channels [expr {4 * $j}] to [expr {4 * $j + 3}]"]
+  }
+  return [gate AO22 $point [list A1 $select_n(2) A2 $quad(0) B1 [lindex $select 2] B2 $quad(1)] ${prefix}_active "~freeze of the selected channel"]
+}
+
+# Scheduler: the 16 error bits of the issue register read zero for a frozen channel
+set issue_points {}
+for {set bit 8} {$bit < 24} {incr bit} {
+  lappend issue_points [where [register "u_scheduler.issue_fields_low\\\[$bit\\\]"]]
+}
+set issue_point [list [expr {round([::tcl::mathop::+ {*}[lmap p $issue_points {lindex $p 0}]] / 16.0)}] \
+  [expr {round([::tcl::mathop::+ {*}[lmap p $issue_points {lindex $p 1}]] / 16.0)}]]
+set chosen_chan [lmap k {0 1 2} {net "u_scheduler.chosen_chan\\\[$k\\\]"}]
+set issue_active [freeze_lookup $chosen_chan $issue_point u_scheduler.issue_freeze]
+set issue_active_buffered [gate BUF $issue_point [list A $issue_active] u_scheduler.issue_adapt "~freeze of the chosen channel, buffered"]
+for {set bit 8} {$bit < 24} {incr bit} {
+  set flop [register "u_scheduler.issue_fields_low\\\[$bit\\\]"]
+  set old [cut_d $flop]
+  set new [and2 $old $issue_active_buffered [where $flop] u_scheduler.issue_error_$bit "issue error field $bit gated"]
+  hook $flop D $new
+}
+
+# Per channel: the freeze and settled registers' next state and their two read-data bits
+for {set c 0} {$c < 8} {incr c} {
+  set point [where $freeze_flop($c)]
+
+  # freeze <= rst ? 0 : write ? request_wdata[c] : freeze
+  set data_n [complement_of "u_reg_file.request_wdata\\\[$c\\\]"]
+  set next_n [gate AO22 $point [list A1 $write_net A2 $data_n B1 $write_n_net B2 $freeze_n($c)] \
+    u_reg_file.freeze_next_n_$c "~(write ? request_wdata\[$c\] : freeze\[$c\])"]
+  set next [gate NOR2 $point [list A $next_n B $reset] u_reg_file.freeze_next_$c "freeze\[$c\] next"]
+  hook $freeze_flop($c) D $next
+
+  # settled <= freeze & (settled | ~inflight)
+  set inflight [inverse [complement_of "u_scheduler.channel\\\[$c\\\].inflight"] $point u_scheduler.inflight_$c "inflight\[$c\]"]
+  set settled_next [gate AOI21 $point [list A1 $settled_n($c) A2 $inflight B $freeze_n($c)] \
+    u_reg_file.settled_next_$c "settled\[$c\] next"]
+  hook $settled_flop($c) D $settled_next
+
+  # Read data bits c and 8+c: the release value, or the register when FREEZE is read
+  foreach {bit register_n} [list $c $freeze_n($c) [expr {$c + 8}] $settled_n($c)] {
+    set flop [register "u_reg_file.response_data\\\[$bit\\\]"]
+    set old [cut_d $flop]
+    set old_n [inverter $old [where $flop] u_reg_file.read_value_n_$bit "~release read_value\[$bit\]"]
+    set new [gate OAI21 [where $flop] [list A1 $select_n A2 $register_n B $old_n] u_reg_file.read_value_$bit \
+      "read_value\[$bit\] with FREEZE"]
+    hook $flop D $new
+  }
+}
+
+for {set c 0} {$c < 8} {incr c} {
+  set spare_of([$freeze_flop($c) getName]) $spare_of($c,freeze)
+  set spare_of([$settled_flop($c) getName]) $spare_of($c,settled)
+  join_chain $freeze_flop($c)
+  join_chain $settled_flop($c)
+}
+
+# Slicer: no MSE restart while the deciding channel is frozen
+set decided [lmap k {0 1 2} {complement_of "u_slicer.decided_chan\\\[$k\\\]"}]
+set restart_flop [register u_slicer.monitor_restart]
+set restart [root [[$restart_flop findITerm D] getNet]]
+set restart_point [where [[driver $restart] getInst]]
+set decided_true [lmap k {0 1 2} {inverse [lindex $decided $k] $restart_point u_slicer.decided_chan_$k "decided_chan\[$k\]"}]
+set monitor_active [freeze_lookup $decided_true $restart_point u_slicer.monitor_freeze]
+set restart_loads [lmap iterm [$restart getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set restart_gated [and2 $restart $monitor_active $restart_point u_slicer.restart_gated "restart unless frozen"]
+foreach iterm $restart_loads {
+  hook [$iterm getInst] [[$iterm getMTerm] getName] $restart_gated
+}
+
+# Scan chains with the new flops, in the flow's own format
+set chains [split [string trimright [read [open $chains_in]] "\n"] "\n"]
+set inserted [dict create]
+foreach pair $chain_inserts { dict set inserted [lindex $pair 0] [lindex $pair 1] }
+set lines {}
+set chain_lines {}
+foreach line $chains {
+  if {[regexp {^\s+(\S+)$} $line -> name]} {
+    lappend chain_lines $line
+    if {[dict exists $inserted $name]} {
+      lappend chain_lines "  [dict get $inserted $name]"
+      dict unset inserted $name
+    }
+  } else {
+    if {$chain_lines ne ""} { lappend lines [list $header $chain_lines] }
+    set header $line
+    set chain_lines {}
+  }
+}
+lappend lines [list $header $chain_lines]
+if {[dict size $inserted] != 0} { error "chain links not found in $chains_in: [dict keys $inserted]" }
+set channel [open $out/scan_chains.txt w]
+puts $channel "# written by eco/freeze/eco.tcl from $chains_in, with the freeze and settled flops"
+foreach entry $lines {
+  lassign $entry header body
+  if {[regexp {^chain (\d+) clock (\S+) length (\d+) inversions (\d+)} $header -> id clock length inversions]} {
+    set grown [expr {[llength $body] - $length}]
+    puts $channel "chain $id clock $clock length [llength $body] inversions [expr {$inversions + $grown}]"
+    foreach row $body { puts $channel $row }
+  } elseif {![string match #* $header]} {
+    puts $channel $header
+    foreach row $body { puts $channel $row }
+  }
+}
+close $channel
+
+# Used spares stay dont_touch, as the release left them
+foreach row $mapping {
+  set used [$block findInst [lindex $row 1]]
+  if {$used ne "NULL" && [string match spare_* [lindex $row 1]]} { $used setDoNotTouch 1 }
+}
+
+# Wires of the touched nets go
+dict for {name _} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+set channel [open $out/touched_nets.txt w]
+puts $channel [join [lsort [dict keys $touched]] "\n"]
+close $channel
+set channel [open $out/mapping.csv w]
+puts $channel "function,instance,master,location_um,inputs,output,spare"
+foreach row $mapping {
+  puts $channel [join [lmap field $row {expr {[string match {*[, ]*} $field] ? "\"$field\"" : $field}}] ","]
+}
+close $channel
+puts "patch: [llength $mapping] rows, [dict size $touched] nets touched"
+write_db $out/5_eco_connect.odb
+write_def $out/5_eco_connect.def

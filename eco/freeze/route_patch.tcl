@@ -1,0 +1,430 @@
+# Routing of a metal-only patch: the nets that it touched get new wires on M2 to M5, all others stay
+source flow/settings.tcl
+
+set patched_odb $::env(ECO_ODB)
+set net_file $::env(ECO_NETS)
+set output $::env(ECO_OUT)
+set release_odb [expr {[info exists ::env(RELEASE_ODB)] ? $::env(RELEASE_ODB) : "$flow_dir/6_final.odb"}]
+set patch_layers [list $min_routing_layer M5]
+set started [clock seconds]
+file mkdir [file dirname $output]
+
+# Wire decoding, shared by every step
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set decoder [odb::dbWireDecoder]
+
+# Segments and vias of a wire come from the path iterator, which applies widths and end
+# extensions. It skips the patches (RECT), so those are decoded apart: the decoder gives
+# their layer and point, and the raw opcodes their offsets (opcode 14 and three operands).
+proc wire_items {wire} {
+  set items {}
+  $::path_iterator begin $wire
+  while {[$::path_iterator getNextPath $::path]} {
+    while {[$::path_iterator getNextShape $::path_shape]} {
+      set shape [$::path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        lappend items [list via $via {*}[$shape getViaXY]]
+      } else {
+        lappend items [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  foreach {layer x y offsets} [wire_patches $wire] {
+    lassign $offsets dx1 dy1 dx2 dy2
+    lappend items [list rect $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+  }
+  return $items
+}
+
+proc raw_patches {wire} {
+  set offsets {}
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    if {([$wire getOpcode $i] & 31) == 14} {
+      lappend offsets [list [$wire getData $i] [$wire getData [expr {$i + 1}]] [$wire getData [expr {$i + 2}]] \
+        [$wire getData [expr {$i + 3}]]]
+    }
+  }
+  return $offsets
+}
+
+# Layer, point and offsets of each patch, in wire order
+proc wire_patches {wire} {
+  set offsets [raw_patches $wire]
+  if {[llength $offsets] == 0} { return {} }
+  set patches {}
+  set points [dict create]
+  set decoder $::decoder
+  $decoder begin $wire
+  set index 0
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch $op \
+      $odb::dbWireDecoder_POINT - $odb::dbWireDecoder_POINT_EXT {
+        set point [lrange [$decoder getPoint] 0 1]
+        dict set points [$decoder getJunctionId] $point
+      } $odb::dbWireDecoder_VIA - $odb::dbWireDecoder_TECH_VIA {
+        dict set points [$decoder getJunctionId] $point
+      } $odb::dbWireDecoder_JUNCTION - $odb::dbWireDecoder_SHORT - $odb::dbWireDecoder_VWIRE {
+        set point [dict get $points [$decoder getJunctionValue]]
+      } $odb::dbWireDecoder_RECT {
+        lappend patches [$decoder getLayer] {*}$point [lindex $offsets $index]
+        incr index
+      }
+  }
+  return $patches
+}
+
+proc shape_list {wire} {
+  return [lsort [lmap item [wire_items $wire] {item_text $item}]]
+}
+
+# Routing level of the highest metal that an item reaches
+proc item_level {item} {
+  if {[lindex $item 0] eq "via"} {
+    return [[[lindex $item 1] getTopLayer] getRoutingLevel]
+  }
+  return [[lindex $item 1] getRoutingLevel]
+}
+
+proc item_text {item} {
+  lassign $item kind object
+  return [list [$object getName] {*}[lrange $item 2 end]]
+}
+
+# Names in the list are taken as the database gives them, with or without escaped brackets
+proc find_net {block name} {
+  foreach candidate [list $name [string map {\[ \\\[ \] \\\]} $name] [string map {\\\[ \[ \\\] \]} $name]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} { return $net }
+  }
+  return NULL
+}
+
+# Touched nets
+set touched {}
+set file [open $net_file]
+foreach line [split [read $file] "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match #* $name]} continue
+  lappend touched $name
+}
+close $file
+if {[llength $touched] == 0} { error "route_patch: $net_file lists no net" }
+puts "route_patch: [llength $touched] touched nets in $net_file"
+
+# The sign-off compares every layer above M5 with the release, and the new wires stay on M2 to
+# M5, so a touched net that reached above M5 in the release cannot be routed again. The patch
+# has to tap such a signal elsewhere.
+set release_db [odb::dbDatabase_create]
+odb::read_db $release_db $release_odb
+set release_block [[$release_db getChip] getBlock]
+set upper {}
+foreach name $touched {
+  set net [find_net $release_block $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+  foreach item [wire_items [$net getWire]] {
+    if {[item_level $item] > 5} {
+      lappend upper "$name ([item_text $item])"
+      break
+    }
+  }
+}
+odb::dbDatabase_destroy $release_db
+if {[llength $upper] > 0} {
+  error "route_patch: [llength $upper] touched nets have wires or vias above M5 in $release_odb, which\
+    the patch would cut; choose other taps for them:\n  [join $upper "\n  "]"
+}
+
+# The patched database, kept unchanged until the splice
+set target_db [odb::dbDatabase_create]
+odb::read_db $target_db $patched_odb
+set target [[$target_db getChip] getBlock]
+
+# Scratch session from its DEF and the kit's LEFs. Routed in a session read from the .odb, the
+# router crashes while it writes its pin access points over those that the flow left there.
+set scratch_def $output.scratch.def
+odb::write_def $target $scratch_def
+read_lef $platform_dir/lef/[[$target_db getTech] getName].lef
+foreach lib [$target_db getLibs] {
+  read_lef $platform_dir/lef/[$lib getName].lef
+}
+read_def $scratch_def
+file delete $scratch_def
+set block [ord::get_db_block]
+set routed [dict create]
+foreach name $touched {
+  set net [find_net $block $name]
+  if {$net eq "NULL"} {
+    puts "route_patch: $name is not in $patched_odb, skipped"
+    continue
+  }
+  if {[$net isSpecial]} { error "route_patch: $name is a special net" }
+  dict set routed [$net getName] 1
+  if {[$net getWire] ne "NULL"} {
+    puts "route_patch: $name still has wires in the patched database, they are replaced"
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# Every other net becomes special, with its wires as fixed special shapes of exactly the
+# same geometry, so that the router neither moves them nor routes them again
+set held 0
+set held_shapes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $routed [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set special [odb::dbSWire_create $net FIXED]
+    foreach item [wire_items $wire] {
+      odb::dbSBox_create $special {*}[lrange $item 1 end] NONE
+      incr held_shapes
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+  incr held
+}
+puts "route_patch: $held nets held as $held_shapes special shapes"
+
+# Routing of the touched nets alone
+set_routing_layers -signal [join $patch_layers -] -clock [join $patch_layers -]
+global_route -verbose
+set drc_report $output.drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+set violations 0
+if {[file exists $drc_report]} {
+  set violations [regexp -all -line {^\s*violation type} [exec cat $drc_report]]
+}
+if {$violations > 0} {
+  error "route_patch: detailed routing left $violations violations, see $drc_report"
+}
+
+# New wires of the touched nets, kept as decoder operations for the splice
+set operations [dict create]
+foreach name [dict keys $routed] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} continue
+  set list {}
+  set patches [raw_patches $wire]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch $op \
+      $odb::dbWireDecoder_PATH {
+        lappend list [list path [[$decoder getLayer] getName] [$decoder getWireType]]
+      } $odb::dbWireDecoder_JUNCTION {
+        lappend list [list junction [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
+      } $odb::dbWireDecoder_RULE {
+        # the rule belongs to the path just opened
+        set rule [$decoder getRule]
+        lset list end [concat [lindex $list end] [list [[$rule getNonDefaultRule] getName]]]
+      } $odb::dbWireDecoder_POINT {
+        lappend list [list point [$decoder getJunctionId] {*}[lrange [$decoder getPoint] 0 1]]
+      } $odb::dbWireDecoder_POINT_EXT {
+        lappend list [list point [$decoder getJunctionId] {*}[lrange [$decoder getPoint_ext] 0 2]]
+      } $odb::dbWireDecoder_TECH_VIA {
+        lappend list [list tech_via [$decoder getJunctionId] [[$decoder getTechVia] getName]]
+      } $odb::dbWireDecoder_VIA {
+        lappend list [list via [$decoder getJunctionId] [[$decoder getVia] getName]]
+      } $odb::dbWireDecoder_RECT {
+        lappend list [list rect {*}[lindex $patches 0]]
+        set patches [lrange $patches 1 end]
+      } $odb::dbWireDecoder_ITERM {
+        set iterm [$decoder getITerm]
+        lappend list [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      } $odb::dbWireDecoder_BTERM {
+        lappend list [list bterm [[$decoder getBTerm] getName]]
+      } default {
+        error "route_patch: wire of $name has decoder operation $op, which the splice does not handle"
+      }
+  }
+  dict set operations $name [list [shape_list $wire] $list]
+}
+
+# Splice into the patched database, in which nothing else is written
+set tech [$target_db getTech]
+set encoder [odb::dbWireEncoder]
+foreach name [dict keys $operations] {
+  lassign [dict get $operations $name] shapes list
+  set net [$target findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  $encoder begin [odb::dbWire_create $net]
+  set junctions [dict create]
+  foreach operation $list {
+    set arguments [lassign $operation kind]
+    switch $kind {
+      path - junction {
+        if {$kind eq "path"} {
+          lassign $arguments layer type rule_name
+          set start [$tech findLayer $layer]
+        } else {
+          lassign $arguments old layer type rule_name
+          set start [dict get $junctions $old]
+        }
+        if {$rule_name eq ""} {
+          $encoder newPath $start $type
+        } else {
+          set rule [[$target findNonDefaultRule $rule_name] getLayerRule [$tech findLayer $layer]]
+          $encoder newPath $start $type $rule
+        }
+      }
+      point {
+        set old [lindex $arguments 0]
+        if {[llength $arguments] == 4} {
+          dict set junctions $old [$encoder addPoint {*}[lrange $arguments 1 3] 0]
+        } else {
+          dict set junctions $old [$encoder addPoint {*}[lrange $arguments 1 2]]
+        }
+      }
+      tech_via {
+        lassign $arguments old via_name
+        dict set junctions $old [$encoder addTechVia [$tech findVia $via_name]]
+      }
+      via {
+        lassign $arguments old via_name
+        set via [$target findVia $via_name]
+        if {$via eq "NULL"} { error "route_patch: via $via_name of $name is not in the patched database" }
+        dict set junctions $old [$encoder addVia $via]
+      }
+      rect {
+        $encoder addRect {*}$arguments
+      }
+      iterm {
+        $encoder addITerm [[$target findInst [lindex $arguments 0]] findITerm [lindex $arguments 1]]
+      }
+      bterm {
+        $encoder addBTerm [$target findBTerm [lindex $arguments 0]]
+      }
+    }
+  }
+  $encoder end
+  if {[shape_list [$net getWire]] ne $shapes} {
+    error "route_patch: the spliced wire of $name differs from the routed one"
+  }
+}
+
+# Metal boxes of a net's wires and pins, as pieces that conduct within themselves
+proc net_pieces {net} {
+  set pieces {}
+  if {[$net getWire] ne "NULL"} {
+    foreach item [wire_items [$net getWire]] {
+      lassign $item kind object
+      if {$kind eq "rect"} {
+        lappend pieces [list wire [list [list [$object getRoutingLevel] {*}[lrange $item 2 5]]]]
+        continue
+      }
+      lassign [lrange $item 2 3] x y
+      set boxes {}
+      foreach box [$object getBoxes] {
+        set level [[$box getTechLayer] getRoutingLevel]
+        if {$level == 0} continue
+        lappend boxes [list $level [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] \
+          [expr {$y + [$box yMax]}]]
+      }
+      lappend pieces [list wire $boxes]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set boxes {}
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getRoutingLevel] == 0} continue
+      lappend boxes [list [$layer getRoutingLevel] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+    lappend pieces [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $boxes]
+  }
+  foreach bterm [$net getBTerms] {
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend pieces [list [$bterm getName] $boxes]
+  }
+  return $pieces
+}
+
+proc root {parents i} {
+  while {[lindex $parents $i] != $i} { set i [lindex $parents $i] }
+  return $i
+}
+
+# Groups of pins that the wires join, and the count of wire pieces that reach no pin
+proc connectivity {net} {
+  set pieces [net_pieces $net]
+  set count [llength $pieces]
+  set parents {}
+  set boxes {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend parents $i
+    foreach box [lindex $pieces $i 1] { lappend boxes [list $i {*}$box] }
+  }
+  set boxes [lsort -integer -index 2 $boxes]
+  set total [llength $boxes]
+  for {set a 0} {$a < $total} {incr a} {
+    lassign [lindex $boxes $a] i level x1 y1 x2 y2
+    for {set b [expr {$a + 1}]} {$b < $total} {incr b} {
+      lassign [lindex $boxes $b] j other_level ox1 oy1 ox2 oy2
+      if {$ox1 > $x2} break
+      if {$other_level != $level || $oy1 > $y2 || $oy2 < $y1} continue
+      set ri [root $parents $i]
+      set rj [root $parents $j]
+      if {$ri != $rj} { lset parents $ri $rj }
+    }
+  }
+  set groups [dict create]
+  set floating [dict create]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $pieces $i] label
+    if {$label ne "wire"} { dict lappend groups [root $parents $i] $label }
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    if {[lindex $pieces $i 0] eq "wire" && ![dict exists $groups [root $parents $i]]} {
+      dict set floating [root $parents $i] 1
+    }
+  }
+  return [list [dict values $groups] [dict size $floating]]
+}
+
+# Every touched net must join its pins in one group, with wires on M2 to M5 only
+set opens {}
+set per_layer [dict create]
+foreach name [dict keys $routed] {
+  set net [$target findNet $name]
+  lassign [connectivity $net] groups floating
+  if {[llength $groups] > 1} {
+    lappend opens "$name: [llength $groups] groups ([join [lmap group $groups {join $group { }}] { | }])"
+  }
+  if {$floating > 0} {
+    lappend opens "$name: $floating wire pieces reach no pin"
+  }
+  if {[$net getWire] eq "NULL"} continue
+  foreach item [wire_items [$net getWire]] {
+    lassign $item kind object x1 y1 x2 y2
+    if {[item_level $item] > 5} { error "route_patch: $name has [item_text $item] above M5" }
+    if {$kind eq "rect"} {
+      dict incr per_layer [$object getName] [expr {max($x2 - $x1, $y2 - $y1)}]
+    } else {
+      dict incr per_layer [$object getName]
+    }
+  }
+}
+if {[llength $opens] > 0} {
+  error "route_patch: [llength $opens] touched nets are not fully connected:\n  [join $opens "\n  "]"
+}
+
+odb::write_db $target_db $output.odb
+odb::write_def $target $output.def
+puts "route_patch: [dict size $routed] nets routed with no violation and no open, written to $output.odb and .def"
+foreach layer [lsort [dict keys $per_layer]] {
+  if {[string match M* $layer]} {
+    puts [format "  %-24s %9.3f um" $layer [expr {[dict get $per_layer $layer] / double([$target getDbUnitsPerMicron])}]]
+  } else {
+    puts [format "  %-24s %9d vias" $layer [dict get $per_layer $layer]]
+  }
+}
+puts "route_patch: [expr {[clock seconds] - $started}] s"

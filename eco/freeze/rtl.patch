@@ -1,0 +1,165 @@
+diff -ru a/rtl/orsay_eq.v b/rtl/orsay_eq.v
+--- a/rtl/orsay_eq.v
++++ b/rtl/orsay_eq.v
+@@ -109,6 +109,8 @@
+   wire [63:0]  cfg_settle;
+   wire [7:0]   chan_active;
+   wire [7:0]   chan_locked;
++  wire [7:0]   chan_inflight;
++  wire [7:0]   chan_freeze;
+   wire [7:0]   chan_start_pending;
+   wire [127:0] chan_mse;
+   wire         rb_req;
+@@ -141,6 +143,8 @@
+     .chan_locked        (chan_locked),
+     .chan_start_pending (chan_start_pending),
+     .chan_mse           (chan_mse),
++    .chan_inflight      (chan_inflight),
++    .chan_freeze        (chan_freeze),
+     .rb_req             (rb_req),
+     .rb_chan            (rb_chan),
+     .rb_bank            (rb_bank),
+@@ -221,6 +225,8 @@
+     .cfg_mode           (cfg_mode),
+     .cfg_step           (cfg_step),
+     .cfg_gain           (cfg_gain),
++    .chan_freeze        (chan_freeze),
++    .chan_inflight      (chan_inflight),
+     .chan_active        (chan_active),
+     .chan_start_pending (chan_start_pending),
+     .chan_locked        (chan_locked),
+@@ -417,6 +423,7 @@
+     .lookup_lock      (lookup_lock),
+     .lookup_mse       (lookup_mse),
+     .lookup_count     (lookup_count),
++    .chan_freeze      (chan_freeze),
+     .decided_valid    (decided_valid),
+     .decided_chan     (decided_chan),
+     .decided_mode     (decided_mode),
+diff -ru a/rtl/reg_file.v b/rtl/reg_file.v
+--- a/rtl/reg_file.v
++++ b/rtl/reg_file.v
+@@ -28,6 +28,8 @@
+   input  wire [7:0]        chan_locked,
+   input  wire [7:0]        chan_start_pending,
+   input  wire [8*16-1:0]   chan_mse,
++  input  wire [7:0]        chan_inflight,
++  output wire [7:0]        chan_freeze,
+   output wire              rb_req,
+   output wire [2:0]        rb_chan,
+   output wire              rb_bank,
+@@ -127,7 +129,7 @@
+   wire global_select = (request_word[9:3] == 7'd0);
+   wire channel_select = (request_word[9:6] == 4'd1);
+   wire config_select = channel_select & (offset < 3'd5);
+-  wire mapped = (global_select & (offset != 3'd7)) | (channel_select & (offset < 3'd6));
++  wire mapped = global_select | (channel_select & (offset < 3'd6));
+ 
+   wire [7:0] active = chan_active | chan_enable;
+   wire tap_invalid = global_select & (offset == 3'd4) & (request_wdata[12:8] > 5'd23);
+@@ -156,6 +158,25 @@
+     end
+   end
+ 
++  // Adaptation freeze. A set bit makes every symbol of the channel that issues afterwards carry a
++  // zero error (scheduler), and holds off its MSE restart (slicer). The settled bit rises once no
++  // symbol of the channel that issued before the bit was set is in flight, and falls with it;
++  // both follow the freeze bit one cycle late. It has no reset of its own: the freeze bits
++  // clear in the first cycle of a core reset, and the settled bits in the second.
++  reg [7:0] freeze;
++  reg [7:0] settled;
++
++  always @(posedge clk) begin
++    if (rst)
++      freeze <= 8'd0;
++    else if (global_write & (offset == 3'd7))
++      freeze <= request_wdata[7:0];
++  end
++
++  always @(posedge clk) begin
++    settled <= freeze & (settled | ~chan_inflight);
++  end
++
+   // Coefficient readback
+   reg [2:0] command_channel;
+   reg [4:0] command_tap;
+@@ -305,13 +326,13 @@
+     if (global_select) begin
+       case (offset)
+         3'd0: read_value = BLOCK_ID;
+-        3'd1: read_value = {16'd0, CHANNELS, LANE_COUNT};
++        3'd1: read_value = {15'd0, 1'b1, CHANNELS, LANE_COUNT};
+         3'd2: read_value = {8'd0, chan_start_pending, chan_locked, active};
+         3'd3: read_value = {24'd0, enable};
+         3'd4: read_value = {15'd0, command_bank, 3'd0, command_tap, 5'd0, command_channel};
+         3'd5: read_value = {31'd0, done};
+         3'd6: read_value = readback_data;
+-        default: read_value = 32'd0;
++        default: read_value = {16'd0, settled, freeze};
+       endcase
+     end else if (channel_select) begin
+       case (offset)
+@@ -349,6 +370,7 @@
+   assign hs_error = response_error;
+   assign core_in_reset = in_reset;
+   assign chan_enable = enable;
++  assign chan_freeze = freeze;
+   assign start_request = start;
+   assign rb_req = read_open;
+   assign rb_chan = read_channel;
+diff -ru a/rtl/scheduler.v b/rtl/scheduler.v
+--- a/rtl/scheduler.v
++++ b/rtl/scheduler.v
+@@ -22,6 +22,8 @@
+   input  wire [7:0]   cfg_mode,
+   input  wire [175:0] cfg_step,
+   input  wire [127:0] cfg_gain,
++  input  wire [7:0]   chan_freeze,
++  output wire [7:0]   chan_inflight,
+   output wire [7:0]   chan_active,
+   output wire [7:0]   chan_start_pending,
+   output wire [7:0]   chan_locked,
+@@ -332,6 +334,7 @@
+   assign chan_active = chan_enable | inflight_of | pending_of;
+   assign chan_start_pending = pending_of;
+   assign chan_locked = lock_of;
++  assign chan_inflight = inflight_of;
+ 
+   // Round-robin pick, searching first above the channel issued last
+   reg  [7:0] above_last;
+@@ -394,8 +397,12 @@
+     .gated_clk   (issue_clock_high)
+   );
+ 
++  // A symbol of a frozen channel issues with a zero error on both rails (fields 23:8), so its
++  // pass writes every coefficient back unchanged. The stored error itself is kept.
++  wire chosen_frozen = (chosen & chan_freeze) != 8'd0;
++
+   always @(posedge issue_clock_low) begin
+-    issue_fields_low <= chosen_fields[42:0];
++    issue_fields_low <= {chosen_fields[42:24], chosen_fields[23:8] & {16{~chosen_frozen}}, chosen_fields[7:0]};
+     issue_chan_q <= chosen_chan;
+   end
+ 
+diff -ru a/rtl/slicer.v b/rtl/slicer.v
+--- a/rtl/slicer.v
++++ b/rtl/slicer.v
+@@ -21,6 +21,7 @@
+   input  wire               lookup_lock,
+   input  wire [15:0]        lookup_mse,
+   input  wire [7:0]         lookup_count,
++  input  wire [7:0]         chan_freeze,
+ 
+   // Decided symbol, for the timing loop
+   output reg                decided_valid,
+@@ -359,7 +360,9 @@
+ 
+   // Lock and restart verdict
+   wire settled = (count_next >= settle);
+-  wire restart = settled & (mse_next > restart_threshold);
++  // No MSE restart while the channel's adaptation is frozen; the first symbol decided after the
++  // freeze is cleared restarts the channel if its mse is still above the threshold.
++  wire restart = settled & (mse_next > restart_threshold) & ~chan_freeze[decided_chan];
+   wire locking = settled & (mse_next < lock_threshold);
+ 
+   wire verdict_clock;

@@ -1,0 +1,99 @@
+include = "signoff/orsay_eq.limits.toml"
+name = "orsay_eq_freeze"
+design = "eco/freeze/design.json"
+
+# Release 1.3: release 1.2 with the adaptation freeze, made in metal and vias on the release 1.2
+# database. Flat at about 60,000 cells, so every tool gets twice its usual time.
+patience = 2
+
+# The ECO's folder; another one is given by -D eco=FOLDER
+[vars]
+eco = "build/freeze/eco"
+
+[files]
+synth = "build/freeze/flow/1_synth.v"
+odb = "$eco/6_final.odb"
+gds = "$eco/6_final.gds"
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["build/freeze/src/rtl/mem/model/fakeram7_64x21.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["build/freeze/src/rtl/mem/model/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["build/freeze/src/rtl/mem/model/fakeregfile_64x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Ports that the specification leaves to the implementation
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Shift mode keeps the functional budgets of the other ports
+[[timing.port]]
+name = "cin_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "perr_*"
+modes = ["shift"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "h*"
+modes = ["shift"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after synthesis and stitches the chains after placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request", "u_reg_file.ack", "u_reg_file.in_reset"]
+reason = "the AHB request, its acknowledge and the core's reset status are single levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.write", "u_ahb_slave.address", "u_ahb_slave.wdata", "u_reg_file.response_data", "u_reg_file.response_error"]
+reason = "held stable by the four-phase handshake while the request or acknowledge is high, and taken only after the synchronized strobe"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "an AHB-Lite slave treats SEQ as NONSEQ, so htrans[0] is never needed"
+
