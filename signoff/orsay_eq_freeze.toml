@@ -97,3 +97,28 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "an AHB-Lite slave treats SEQ as NONSEQ, so htrans[0] is never needed"
 
+
+# The patch is metal and vias on M5 and below, on the release 1.2 database rebuilt from its
+# own RTL and scripts: every cell, pin, the outline and every wire and via above M5 stay.
+[frozen]
+start = "build/flow/6_final.odb"
+keep = ["ports", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "release 1.3 changes metal and vias up to M5 only, so the masks above it and every base layer stay those of release 1.2"
+
+# A metal-only change: no cell added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0

@@ -1,6 +1,7 @@
 # Adaptation freeze on the release 1.2 database, in metal only: spare gates and flops are wired
 # in, nothing is placed, removed or resized. Every net is found by the register or wire that it
-# carries, and every spare is the nearest free one of its type. The patch's wires come later
+# carries, and every spare is the nearest free one of its type. Spare flops keep their names,
+# since a new name counts as a cell removed and one added; the table names their registers. The patch's wires come later
 # (route_patch.tcl); here the nets whose pins change lose their wires.
 set start $::env(START_ODB)
 set out $::env(ECO_DIR)
@@ -235,10 +236,6 @@ proc and2 {a b point name role} {
 for {set c 0} {$c < 8} {incr c} {
   set freeze_flop($c) [take SDFHx1_ASAP7_75t_L [where [register "u_reg_file.response_data\\\[$c\\\]"]]]
   set settled_flop($c) [take SDFHx1_ASAP7_75t_L [where $freeze_flop($c)]]
-  set spare_of($c,freeze) [$freeze_flop($c) getName]
-  set spare_of($c,settled) [$settled_flop($c) getName]
-  $freeze_flop($c) rename "u_reg_file.freeze\\\[$c\\\]\$_SDFFE_PP0P_"
-  $settled_flop($c) rename "u_reg_file.settled\\\[$c\\\]\$_DFF_P_"
   set freeze_n($c) [odb::dbNet_create $block u_reg_file.freeze_n_$c]
   set settled_n($c) [odb::dbNet_create $block u_reg_file.settled_n_$c]
   hook $freeze_flop($c) QN $freeze_n($c)
@@ -315,7 +312,7 @@ foreach candidate [$block getInsts] {
 set chain_inserts {}
 
 # A new flop joins the chain at the nearest link and takes that link's leaf clock and scan enable
-proc join_chain {flop} {
+proc join_chain {flop register} {
   lassign [where $flop] x y
   set best ""
   foreach link $::links {
@@ -333,9 +330,9 @@ proc join_chain {flop} {
   hook $flop SI [[$before findITerm QN] getNet]
   hook $after SI [[$flop findITerm QN] getNet]
   lappend ::chain_inserts [list [$before getName] [$flop getName]]
-  lappend ::mapping [list "register on a scan link" [$flop getName] [[$flop getMaster] getName] [um [where $flop]] \
+  lappend ::mapping [list "register $register" [$flop getName] [[$flop getMaster] getName] [um [where $flop]] \
     "D=[[[$flop findITerm D] getNet] getName] CLK=[[[$flop findITerm CLK] getNet] getName] SI from [$before getName], QN to [$after getName] SI" \
-    [[[$flop findITerm QN] getNet] getName] $::spare_of([$flop getName])]
+    [[[$flop findITerm QN] getNet] getName] [$flop getName]]
 }
 
 # An 8:1 multiplexer of the freeze bits: inverting AOI22 stages, an AO22 at the end, so the
@@ -401,10 +398,8 @@ for {set c 0} {$c < 8} {incr c} {
 }
 
 for {set c 0} {$c < 8} {incr c} {
-  set spare_of([$freeze_flop($c) getName]) $spare_of($c,freeze)
-  set spare_of([$settled_flop($c) getName]) $spare_of($c,settled)
-  join_chain $freeze_flop($c)
-  join_chain $settled_flop($c)
+  join_chain $freeze_flop($c) "u_reg_file.freeze\[$c\]"
+  join_chain $settled_flop($c) "u_reg_file.settled\[$c\]"
 }
 
 # Slicer: no MSE restart while the deciding channel is frozen

@@ -273,11 +273,7 @@ foreach name [dict keys $operations] {
       }
       point {
         set old [lindex $arguments 0]
-        if {[llength $arguments] == 4} {
-          dict set junctions $old [$encoder addPoint {*}[lrange $arguments 1 3] 0]
-        } else {
-          dict set junctions $old [$encoder addPoint {*}[lrange $arguments 1 2]]
-        }
+        dict set junctions $old [$encoder addPoint {*}[lrange $arguments 1 end]]
       }
       tech_via {
         lassign $arguments old via_name
