@@ -3,7 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 CONFIG := signoff/orsay_eq.toml
 
-.PHONY: ci ci-steps model-check vectors bench lanes-check early signoff clean-signoff
+.PHONY: ci ci-steps model-check vectors bench lanes-check early signoff signoff-release clean-signoff
 
 # What CI runs on every landing. The testbench under signoff and the flow through placement
 # share no files, so they run side by side, each printing its output when it ends.
@@ -25,14 +25,18 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 8
 
 # The whole sign-off: the design rebuilt to GDS, every check of the signoff command in both
-# modes and every corner, then the project's own scripts on the final database. It fails on a
+# modes and every corner, then the project's own scripts on the final database. Release 1.3
+# follows: the freeze patch on that database and its own sign-off (eco/freeze/freeze.mk). It fails on a
 # verdict of FAIL or ERROR, and on an own check that fails without a row in signoff/pending.
 # The run writes its figures to runs/signoff.csv, which is committed with the run's record.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := build/signoff/orsay_eq
 FINAL_ODB := build/flow/6_final.odb
 
-signoff: gds
+signoff: signoff-release
+	$(MAKE) freeze-signoff
+
+signoff-release: gds
 	@mkdir -p build/reports
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --record 2>&1 | tee build/reports/signoff.txt; \
 	  status=$${PIPESTATUS[0]}; \

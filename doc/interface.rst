@@ -145,8 +145,9 @@ address     name        access  contents
                                 the last completed readback (reset 0)
 0x01C       FREEZE      RW      7:0 freeze the adaptation of channel c
                                 (reset 0), 15:8 read only, bit 8+c set once
-                                channel c is frozen and settled (release 1.3;
-                                on 1.2 an access gets ERROR)
+                                bit c is set and channel c has no symbol in
+                                flight (release 1.3; on 1.2 an access gets
+                                ERROR)
 0x100+32c   MODE        RW*     0 set for 256-QAM, clear for 64-QAM (reset 1)
 0x104+32c   STEP        RW*     21:0 samples per symbol, 2.20 (reset 0x266666);
                                 a value below 0x100000 is stored as 0x100000

@@ -261,11 +261,14 @@ decisions, the phase error, the timing loop and the MSE monitor go on as
 before. A symbol that issued before the bit was set completes with its own
 error.
 
-The settled bit of channel c rises once the freeze bit is set and no symbol of
-c that issued before it is still in flight, and falls when the freeze bit is
-cleared. Both follow the freeze bit one ``core_clk`` cycle late, which no bus
-access can see, since two register accesses are always several cycles apart.
-Software therefore needs no fixed wait:
+The settled bit of channel c rises in the first cycle in which the freeze bit
+is set and channel c has no symbol in flight, so no symbol that issued before
+the bit was set can still move a coefficient. A symbol that issues after the
+bit is set is itself frozen, and it can delay the settled bit by at most one
+pass. The settled bit falls when the freeze bit is cleared. Both follow the
+freeze bit one ``core_clk`` cycle late, which no bus access can see, since two
+register accesses are always several cycles apart. Software therefore needs
+no fixed wait:
 
 1. read ``CONFIG`` and go on only if bit 16 is set;
 2. set bit c of ``FREEZE``;

@@ -222,4 +222,4 @@ update-views: handoff
 	cp $(HANDOFF_DIR)/orsay_eq.lef $(HANDOFF_DIR)/orsay_eq_spares.csv \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/orsay_eq_$(corner).lib $(HANDOFF_DIR)/orsay_eq_$(corner)_early.lib) views/
 
-signoff: handoff
+signoff-release: handoff

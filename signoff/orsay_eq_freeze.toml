@@ -122,3 +122,17 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The abstract, the timing models and the spare list of release 1.3, committed and rebuilt by
+# make freeze-handoff
+[[rebuilt]]
+committed = "views/freeze/orsay_eq.lef"
+built = "build/freeze/handoff/orsay_eq.lef"
+
+[[rebuilt]]
+committed = "views/freeze/orsay_eq_*.lib"
+built = "build/freeze/handoff/orsay_eq_*.lib"
+
+[[rebuilt]]
+committed = "views/freeze/orsay_eq_spares.csv"
+built = "build/freeze/handoff/orsay_eq_spares.csv"

@@ -16,7 +16,11 @@ set touched [dict create]
 set mapping {}
 
 proc touch {net} {
-  if {$net ne "NULL"} { dict set ::touched [$net getName] 1 }
+  if {$net eq "NULL" || [dict exists $::touched [$net getName]]} return
+  if {![dict exists $::new_nets [$net getName]] && [reaches_above_m5 $net]} {
+    error "[$net getName] has wires above M5, so the patch must take its signal elsewhere"
+  }
+  dict set ::touched [$net getName] 1
 }
 
 proc inst {name} {
@@ -98,6 +102,33 @@ proc take {master point} {
   return $best
 }
 
+# Release nets with wires or vias above M5 must not be touched: the patch is routed on M2 to
+# M5, and every layer above stays as released
+set path_iterator [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set new_nets [dict create]
+
+proc reaches_above_m5 {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  $::path_iterator begin $wire
+  while {[$::path_iterator getNextPath $::wire_path]} {
+    while {[$::path_iterator getNextShape $::path_shape]} {
+      set shape [$::path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      if {[$layer getRoutingLevel] > 5} { return 1 }
+    }
+  }
+  return 0
+}
+
 # Move one pin to a net; the old net (a tie net, or the net that the patch cuts) is touched
 proc hook {inst pin net} {
   set iterm [$inst findITerm $pin]
@@ -125,6 +156,7 @@ proc gate {function point inputs output role} {
   }
   set net [odb::dbNet_create $::block $output]
   if {$net eq "NULL"} { error "net $output exists" }
+  dict set ::new_nets $output 1
   $net setSigType SIGNAL
   set out_pin [expr {$function in {INV BUF} ? "Y" : "Y"}]
   hook $inst $out_pin $net
@@ -209,8 +241,8 @@ proc inverse {net point name role} {
 # A flop's D moves to a new net, which a spare gate then drives
 proc cut_d {flop} {
   set old [[$flop findITerm D] getNet]
-  [$flop findITerm D] disconnect
   touch $old
+  [$flop findITerm D] disconnect
   return $old
 }
 
@@ -238,6 +270,8 @@ for {set c 0} {$c < 8} {incr c} {
   set settled_flop($c) [take SDFHx1_ASAP7_75t_L [where $freeze_flop($c)]]
   set freeze_n($c) [odb::dbNet_create $block u_reg_file.freeze_n_$c]
   set settled_n($c) [odb::dbNet_create $block u_reg_file.settled_n_$c]
+  dict set new_nets u_reg_file.freeze_n_$c 1
+  dict set new_nets u_reg_file.settled_n_$c 1
   hook $freeze_flop($c) QN $freeze_n($c)
   hook $settled_flop($c) QN $settled_n($c)
 }
@@ -260,8 +294,18 @@ foreach {label net} [list "request_word\[0\]" $word_0 "request_word\[9:3\] == 0"
   puts [format "release signal %-24s %s" $label [$net getName]]
 }
 
+# The patch reads request_word[9:3] == 0 from a copy of its own where the release net reaches
+# above M5
+set decode_point [where [[driver $global_select] getInst]]
+if {[reaches_above_m5 $global_select]} {
+  set low_n [gate NAND2 $decode_point [list A $word_low B $word_n(7)] u_reg_file.global_select_low_n "~(request_word\[7:3\] == 0)"]
+  set high_n [gate NAND2 $decode_point [list A $word_n(8) B $word_n(9)] u_reg_file.global_select_high_n "~(request_word\[9:8\] == 0)"]
+  set global_select [gate NOR2 $decode_point [list A $low_n B $high_n] u_reg_file.global_select "request_word\[9:3\] == 0"]
+}
+
 # 0x01C joins the mapped set: the NOR2 that gives ~mapped reads global_select & (offset != 7)
 # from an OA21 on one pin, and that pin now reads global_select
+set release_global_select [find_output AND4* [list $word_n(7) $word_n(8) $word_n(9) $word_low]]
 set request_error [net u_reg_file.request_error]
 set unmapped [[[[driver $request_error] getInst] findITerm B] getNet]
 set unmapped_gate [[driver $unmapped] getInst]
@@ -269,7 +313,7 @@ set moved 0
 foreach iterm [$unmapped_gate getITerms] {
   if {![$iterm isInputSignal]} continue
   set source [[driver [$iterm getNet]] getInst]
-  if {[string match OA21* [[$source getMaster] getName]] && [root [[$source findITerm B] getNet]] eq [root $global_select]} {
+  if {[string match OA21* [[$source getMaster] getName]] && [root [[$source findITerm B] getNet]] eq [root $release_global_select]} {
     lappend mapping [list "0x01C mapped" [$unmapped_gate getName] [[$unmapped_gate getMaster] getName] \
       [um [where $unmapped_gate]] "[[$iterm getMTerm] getName]=[$global_select getName] (was [[$iterm getNet] getName])" [$unmapped getName] ""]
     hook $unmapped_gate [[$iterm getMTerm] getName] $global_select
@@ -279,7 +323,6 @@ foreach iterm [$unmapped_gate getITerms] {
 if {$moved != 1} { error "the mapped decode was not found ($moved pins)" }
 
 # FREEZE select and write enable, beside the decoder
-set decode_point [where [[driver $global_select] getInst]]
 set select_n1 [gate NAND2 $decode_point [list A $global_select B $word_12] u_reg_file.freeze_select_high_n "~(global_select & offset\[2:1\] == 3)"]
 set select [gate NOR2 $decode_point [list A $select_n1 B $word_n(0)] u_reg_file.freeze_select "FREEZE selected"]
 set select_n [inverter $select $decode_point u_reg_file.freeze_select_n "~FREEZE selected"]
@@ -380,9 +423,9 @@ for {set c 0} {$c < 8} {incr c} {
   set next [gate NOR2 $point [list A $next_n B $reset] u_reg_file.freeze_next_$c "freeze\[$c\] next"]
   hook $freeze_flop($c) D $next
 
-  # settled <= freeze & (settled | ~inflight)
-  set inflight [inverse [complement_of "u_scheduler.channel\\\[$c\\\].inflight"] $point u_scheduler.inflight_$c "inflight\[$c\]"]
-  set settled_next [gate AOI21 $point [list A1 $settled_n($c) A2 $inflight B $freeze_n($c)] \
+  # settled <= freeze & (settled | ~inflight_next), from the in-flight flag's D net
+  set inflight_next [[[register "u_scheduler.channel\\\[$c\\\].inflight"] findITerm D] getNet]
+  set settled_next [gate AOI21 $point [list A1 $settled_n($c) A2 $inflight_next B $freeze_n($c)] \
     u_reg_file.settled_next_$c "settled\[$c\] next"]
   hook $settled_flop($c) D $settled_next
 

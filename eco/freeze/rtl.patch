@@ -5,7 +5,7 @@ diff -ru a/rtl/orsay_eq.v b/rtl/orsay_eq.v
    wire [63:0]  cfg_settle;
    wire [7:0]   chan_active;
    wire [7:0]   chan_locked;
-+  wire [7:0]   chan_inflight;
++  wire [7:0]   chan_inflight_next;
 +  wire [7:0]   chan_freeze;
    wire [7:0]   chan_start_pending;
    wire [127:0] chan_mse;
@@ -14,7 +14,7 @@ diff -ru a/rtl/orsay_eq.v b/rtl/orsay_eq.v
      .chan_locked        (chan_locked),
      .chan_start_pending (chan_start_pending),
      .chan_mse           (chan_mse),
-+    .chan_inflight      (chan_inflight),
++    .chan_inflight_next (chan_inflight_next),
 +    .chan_freeze        (chan_freeze),
      .rb_req             (rb_req),
      .rb_chan            (rb_chan),
@@ -24,7 +24,7 @@ diff -ru a/rtl/orsay_eq.v b/rtl/orsay_eq.v
      .cfg_step           (cfg_step),
      .cfg_gain           (cfg_gain),
 +    .chan_freeze        (chan_freeze),
-+    .chan_inflight      (chan_inflight),
++    .chan_inflight_next (chan_inflight_next),
      .chan_active        (chan_active),
      .chan_start_pending (chan_start_pending),
      .chan_locked        (chan_locked),
@@ -43,7 +43,7 @@ diff -ru a/rtl/reg_file.v b/rtl/reg_file.v
    input  wire [7:0]        chan_locked,
    input  wire [7:0]        chan_start_pending,
    input  wire [8*16-1:0]   chan_mse,
-+  input  wire [7:0]        chan_inflight,
++  input  wire [7:0]        chan_inflight_next,
 +  output wire [7:0]        chan_freeze,
    output wire              rb_req,
    output wire [2:0]        rb_chan,
@@ -57,15 +57,17 @@ diff -ru a/rtl/reg_file.v b/rtl/reg_file.v
  
    wire [7:0] active = chan_active | chan_enable;
    wire tap_invalid = global_select & (offset == 3'd4) & (request_wdata[12:8] > 5'd23);
-@@ -156,6 +158,25 @@
+@@ -156,6 +158,27 @@
      end
    end
  
 +  // Adaptation freeze. A set bit makes every symbol of the channel that issues afterwards carry a
-+  // zero error (scheduler), and holds off its MSE restart (slicer). The settled bit rises once no
-+  // symbol of the channel that issued before the bit was set is in flight, and falls with it;
-+  // both follow the freeze bit one cycle late. It has no reset of its own: the freeze bits
-+  // clear in the first cycle of a core reset, and the settled bits in the second.
++  // zero error (scheduler), and holds off its MSE restart (slicer). The settled bit rises once the
++  // channel has no symbol in flight with the bit set, and falls with it; both follow the freeze
++  // bit one cycle late. The settled bit reads the in-flight flags' next state, since the flags'
++  // own nets reach M6 in the release layout, which the metal-only change keeps. It has no reset
++  // of its own: the freeze bits clear in the first cycle of a core reset, the settled bits in
++  // the second.
 +  reg [7:0] freeze;
 +  reg [7:0] settled;
 +
@@ -77,13 +79,13 @@ diff -ru a/rtl/reg_file.v b/rtl/reg_file.v
 +  end
 +
 +  always @(posedge clk) begin
-+    settled <= freeze & (settled | ~chan_inflight);
++    settled <= freeze & (settled | ~chan_inflight_next);
 +  end
 +
    // Coefficient readback
    reg [2:0] command_channel;
    reg [4:0] command_tap;
-@@ -305,13 +326,13 @@
+@@ -305,13 +328,13 @@
      if (global_select) begin
        case (offset)
          3'd0: read_value = BLOCK_ID;
@@ -99,7 +101,7 @@ diff -ru a/rtl/reg_file.v b/rtl/reg_file.v
        endcase
      end else if (channel_select) begin
        case (offset)
-@@ -349,6 +370,7 @@
+@@ -349,6 +372,7 @@
    assign hs_error = response_error;
    assign core_in_reset = in_reset;
    assign chan_enable = enable;
@@ -115,19 +117,52 @@ diff -ru a/rtl/scheduler.v b/rtl/scheduler.v
    input  wire [175:0] cfg_step,
    input  wire [127:0] cfg_gain,
 +  input  wire [7:0]   chan_freeze,
-+  output wire [7:0]   chan_inflight,
++  output wire [7:0]   chan_inflight_next,
    output wire [7:0]   chan_active,
    output wire [7:0]   chan_start_pending,
    output wire [7:0]   chan_locked,
-@@ -332,6 +334,7 @@
+@@ -129,6 +131,7 @@
+   // Per-channel state
+   wire [7:0] start_apply;
+   wire [7:0] inflight_of;
++  wire [7:0] inflight_next_of;
+   wire [7:0] pending_of;
+   wire [7:0] lock_of;
+   wire [7:0] eligible;
+@@ -158,13 +161,10 @@
+           pending <= (pending & ~start) | start_request[c];
+       end
+ 
++      wire inflight_next = ~rst & ((issue_load & chosen[c]) | (inflight & ~retire_hit));
++
+       always @(posedge clk) begin
+-        if (rst)
+-          inflight <= 1'b0;
+-        else if (issue_load & chosen[c])
+-          inflight <= 1'b1;
+-        else if (retire_hit)
+-          inflight <= 1'b0;
++        inflight <= inflight_next;
+       end
+ 
+       assign start_apply[c] = pending & ~inflight;
+@@ -296,6 +296,7 @@
+ 
+       assign eligible[c] = eligible_next;
+       assign inflight_of[c] = inflight;
++      assign inflight_next_of[c] = inflight_next;
+       assign pending_of[c] = pending;
+       assign lock_of[c] = lock;
+       assign ring_hold[c] = avail[4] | pending | start_request[c];
+@@ -332,6 +333,7 @@
    assign chan_active = chan_enable | inflight_of | pending_of;
    assign chan_start_pending = pending_of;
    assign chan_locked = lock_of;
-+  assign chan_inflight = inflight_of;
++  assign chan_inflight_next = inflight_next_of;
  
    // Round-robin pick, searching first above the channel issued last
    reg  [7:0] above_last;
-@@ -394,8 +397,12 @@
+@@ -394,8 +396,12 @@
      .gated_clk   (issue_clock_high)
    );
  

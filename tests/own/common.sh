@@ -74,11 +74,11 @@ cell_models() {
   done
 }
 
-# The design's own sources as design.json lists them
+# The design's own sources as design.json (or DESIGN_JSON) lists them
 design_files() {
-  python3 -c '
-import glob, json, sys
-design = json.load(open("design.json"))
+  DESIGN_JSON=${DESIGN_JSON:-design.json} python3 -c '
+import glob, json, os, sys
+design = json.load(open(os.environ["DESIGN_JSON"]))
 if not design.get("files"):
     sys.exit("design.json lists no files")
 for pattern in design["files"]:
