@@ -564,6 +564,44 @@ The signoff command's ``rebuilt`` check compares the committed LEF, models and
 spare list with a fresh build, and ``make views`` holds them against flat
 timing of the final database (``verification.rst``).
 
+Release 1.3: the adaptation freeze in metal
+-------------------------------------------
+
+Release 1.3 adds the ``FREEZE`` register (``specification.rst``) as a change
+in metal and vias on the release 1.2 database, with the spare cells. Release
+1.2 keeps building from its own RTL and scripts. ``eco/freeze/`` holds the
+RTL, model and testbench changes as patches, which ``make freeze-src``
+applies to a copy in ``build/freeze/src``, and the scripts of the change.
+``make signoff`` runs the steps below after release 1.2's own sign-off.
+
+#. The patched RTL goes through the release's own synthesis
+   (``make freeze-synth``, ``flow/config.mk`` unchanged), and its netlist is
+   what the signoff command's ``equiv`` check compares the patched database
+   with.
+#. ``eco/freeze/eco.tcl`` opens the rebuilt release database, finds every net
+   that it needs by the register or wire that carries it (a flop's ``QN`` is
+   the complement of its RTL register), wires in the nearest free spare of each
+   type, and takes up the wires of every net whose pins changed. No cell is
+   placed, removed, moved, resized or renamed. It writes the mapping table
+   (``mapping.csv``), the list of touched nets and the scan chains with the
+   new flops.
+#. ``eco/freeze/route_patch.tcl`` routes the touched nets on M2 to M5 in a
+   scratch session read from the DEF, with every other net made special with
+   exactly its shapes, and splices the new wires into the patched database.
+   The flow's own ECO stage routes every signal net again and moves
+   neighbours and clock trunks, whatever is marked fixed, so it is not used.
+#. The GDS is streamed as in the flow, and ``make freeze-handoff`` writes the
+   release 1.3 views with the release's own scripts.
+
+The patch may not touch a release net that has wires above M5, since those
+layers stay as released and the patch is routed below them. Two nets that the
+first mapping used do: the decode ``request_word[9:3] == 0`` and the
+in-flight flag of channel 7, both with a short M6 jog. The patch builds its
+own copy of the decode from its parts (three gates), and the settled bits read
+the in-flight flags' next state (their flops' ``D`` nets) rather than the
+flags, which the RTL patch says in the same way. ``eco.tcl`` stops on any
+touched net that reaches above M5.
+
 Checks
 ------
 

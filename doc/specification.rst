@@ -178,7 +178,7 @@ the number of symbols decided since the channel started (8 bits, saturating at
 3. ``count = min(count + 1, 255)``;
 4. if ``count >= SETTLE`` and ``mse > RESTART_THR``, the channel restarts
    acquisition (an MSE restart, see `Channel start`_), unless its adaptation
-   is frozen (see `Adaptation freeze`_);
+   is frozen when the symbol is decided (see `Adaptation freeze`_);
 5. otherwise, if ``count >= SETTLE`` and ``mse < LOCK_THR``, ``lock`` is set.
 
 ``lock`` is cleared only by a channel start. ``dec_lock`` of symbol n is the
@@ -280,10 +280,11 @@ no fixed wait:
 Adaptation resumes with the next symbol of c that issues, from the frozen
 coefficients and the latest stored error.
 
-An MSE restart of a frozen channel is not taken. ``mse``, ``count`` and
-``lock`` are updated as usual, and the channel restarts with the first symbol
-decided after the bit is cleared if ``mse`` is then still above
-``RESTART_THR``. An enable start is still taken: pass 0 writes the initial
+An MSE restart of a frozen channel is not taken: a symbol that is decided
+while the bit is set skips step 4 of the MSE monitor, whenever it issued, and
+step 5 applies to it. ``mse``, ``count`` and ``lock`` are updated as usual,
+and the channel restarts with the first symbol decided after the bit is
+cleared if ``mse`` is then still above ``RESTART_THR``. An enable start is still taken: pass 0 writes the initial
 coefficients, which then stay until the bit is cleared. A core reset clears
 ``FREEZE``. A fabric reset alone keeps it, so a frozen channel stays frozen.
 

@@ -500,6 +500,15 @@ foreach row $mapping {
   if {$used ne "NULL" && [string match spare_* [lindex $row 1]]} { $used setDoNotTouch 1 }
 }
 
+# Release nets whose M2 wires cover a pin that the patch uses are routed again with it
+set channel [open eco/freeze/reroute_nets.txt]
+foreach line [split [read $channel] "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match #* $name]} continue
+  touch [net $name]
+}
+close $channel
+
 # Wires of the touched nets go
 dict for {name _} $touched {
   set net [$block findNet $name]

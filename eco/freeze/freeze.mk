@@ -29,7 +29,7 @@ freeze-synth: freeze-src
 
 # The lock, the design and the bench with mutants and coverage on the patched copy
 freeze-bench: freeze-src
-	signoff run $(FREEZE_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/orsay_eq_freeze_bench
+	signoff run $(FREEZE_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/orsay_eq_freeze_bench
 
 # The patch on a copy of the release database: spares wired in (eco.tcl), the touched nets routed
 # with every other wire held (route_patch.tcl), then the GDS as the flow streams it
@@ -42,7 +42,7 @@ freeze-eco: $(FREEZE_ECO)/6_final.odb
 freeze-gds: $(FREEZE_ECO)/6_final.gds
 
 $(FREEZE_ECO)/stamps/connect: FORCE $(FLOW_DIR)/6_final.odb
-	$(FREEZE_STAMP) $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/scan_chains.txt eco/freeze/eco.tcl
+	$(FREEZE_STAMP) $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/scan_chains.txt eco/freeze/eco.tcl eco/freeze/reroute_nets.txt
 $(FREEZE_ECO)/5_eco_connect.odb: $(FREEZE_ECO)/stamps/connect
 	START_ODB=$(FLOW_DIR)/6_final.odb START_CHAINS=$(FLOW_DIR)/scan_chains.txt ECO_DIR=$(FREEZE_ECO) \
 	  openroad -no_init -no_splash -threads 4 -exit -log $(FREEZE_ECO)/logs/connect.log eco/freeze/eco.tcl >/dev/null \
@@ -52,8 +52,8 @@ $(FREEZE_ECO)/5_eco_connect.odb: $(FREEZE_ECO)/stamps/connect
 $(FREEZE_ECO)/stamps/route: FORCE $(FREEZE_ECO)/5_eco_connect.odb
 	$(FREEZE_STAMP) $(FREEZE_ECO)/5_eco_connect.def $(FREEZE_ECO)/touched_nets.txt eco/freeze/route_patch.tcl flow/settings.tcl
 $(FREEZE_ECO)/6_final.odb: $(FREEZE_ECO)/stamps/route
-	ECO_ODB=$(FREEZE_ECO)/5_eco_connect.odb ECO_NETS=$(FREEZE_ECO)/touched_nets.txt ECO_OUT=$@ \
-	  RELEASE_ODB=$(FLOW_DIR)/6_final.odb FLOW_DIR=$(FLOW_DIR) \
+	ECO_ODB=$(FREEZE_ECO)/5_eco_connect.odb ECO_NETS=$(FREEZE_ECO)/touched_nets.txt ECO_OUT=$(FREEZE_ECO)/6_final \
+	  RELEASE_ODB=$(FLOW_DIR)/6_final.odb \
 	  openroad -no_init -no_splash -threads 4 -exit -log $(FREEZE_ECO)/logs/route.log eco/freeze/route_patch.tcl >/dev/null \
 	  || { tail -5 $(FREEZE_ECO)/logs/route.log; exit 1; }
 

@@ -190,17 +190,43 @@ foreach net [$block getNets] {
 }
 puts "route_patch: $held nets held as $held_shapes special shapes"
 
-# Routing of the touched nets alone
-set_routing_layers -signal [join $patch_layers -] -clock [join $patch_layers -]
-global_route -verbose
+# Routing of the touched nets alone. A violation that the first passes leave is one the router
+# cannot mend by moving new wires, so the passes are capped (a patch of 110 spare gates had 11
+# left after pass 3, and still 8 after pass 64 and 44 minutes).
+set route_iterations 8
 set drc_report $output.drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
-set violations 0
+file delete $drc_report $output.blockers
+set_routing_layers -signal [join $patch_layers -] -clock [join $patch_layers -]
+
+global_route -verbose
+detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
+set violations {}
 if {[file exists $drc_report]} {
-  set violations [regexp -all -line {^\s*violation type} [exec cat $drc_report]]
+  set text [exec cat $drc_report]
+  foreach {all type sources box} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} $text] {
+    lappend violations [list $type [regsub -all {net:} $sources {}] $box]
+  }
 }
-if {$violations > 0} {
-  error "route_patch: detailed routing left $violations violations, see $drc_report"
+
+# Held nets in the violations, such as a wire over a spare output pin that the release left
+# unconnected and so gave no access point
+if {[llength $violations] > 0} {
+  set names [dict create]
+  foreach violation $violations {
+    foreach source [lindex $violation 1] {
+      set net [$block findNet $source]
+      if {$net ne "NULL" && [$net isSpecial] && ![dict exists $routed $source] && [$net getSigType] ni {POWER GROUND}} {
+        dict set names $source 1
+      }
+    }
+  }
+  set lines [lmap violation $violations {join $violation ", "}]
+  set file [open $output.blockers w]
+  puts $file [join [dict keys $names] "\n"]
+  close $file
+  error "route_patch: detailed routing left [llength $violations] violations (type, nets, box):\n  [join $lines "\n  "]\n\
+    The held nets in them are listed in $output.blockers. Add those to $net_file to route them again\
+    with the patch, or choose other spare cells."
 }
 
 # New wires of the touched nets, kept as decoder operations for the splice
