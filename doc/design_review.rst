@@ -90,3 +90,32 @@ DR-11   the worst setup path from the stall register has +187.9 ps at SS and the
         (``build/flow/reports/6_stall_paths.txt``; +131.9 and +28.5 ps in
         ``signoff-4``, +258.8 and +23.5 ps in ``signoff-2``)
 ======  ==============================================================================
+
+Release 1.3
+-----------
+
+The adaptation freeze of release 1.3 is a change in metal on the release 1.2
+layout, and its plan had a review of its own, which added DR-18 to DR-22. The
+runs named here are those of the patched testbench (``eco/freeze/tb.patch``)
+and of the sign-off of the patched database.
+
+======  ============================================  ========  ===============================================  ===================================
+id      failing case                                  severity  fix                                              covered by
+======  ============================================  ========  ===============================================  ===================================
+DR-18   A fixed wait after the FREEZE write does      high      The error is gated at the issue, and FREEZE      ``freeze`` (channel 2 under random
+        not give a consistent set: under                        bits 15:8 tell when no symbol of the channel     starvation and back-pressure, 48
+        starvation or a stall the next pass issues              that issued before the write is in flight.       pairs read twice against the model;
+        during the readbacks with the stored                                                                     a freeze during a stall on three
+        error.                                                                                                   channels)
+DR-19   Routing the patch with the flow's ECO         high      The touched nets are routed in a scratch         ``frozen`` check of the release 1.3
+        stage moves every other wire, M6 and M7                 session with every other net held as special     sign-off, per layer
+        included.                                               wiring, on M2 to M5, and spliced in.
+DR-20   An MSE restart while frozen replaces the      medium    No restart is taken for a symbol decided while   ``freeze`` (channel 6 driven to mse
+        set with the initial coefficients.                      the bit is set; the first symbol decided after   3066 over RESTART_THR 1500 while
+                                                                the clear restarts if mse is still high.         frozen)
+DR-21   Spare flops on no chain load unknown          medium    The 16 new flops join the nearest chains, with   scan shift simulation of the
+        values after each scan load.                            scan enable, scan input and output in metal.     release 1.3 database
+DR-22   Probing 0x01C faults a release 1.2 part.      low       CONFIG bit 16 reads 1 on a part with FREEZE.     ``registers`` (CONFIG bit 16, 0x024
+                                                                                                                 still ERROR); the release 1.2
+                                                                                                                 ``registers`` run is unchanged
+======  ============================================  ========  ===============================================  ===================================

@@ -10,11 +10,13 @@ are the block's supply pins. The chip carries four instances. The ports,
 registers and reset behaviour are in ``interface.rst``, and the layout in
 ``physical.rst``.
 
-The views are those of release 1.2 (commit ``2585b3f``, run ``signoff-7``),
-which the signoff command signed off (SIGNOFF PASS), in the outline frozen at
-the RTL freeze (``README.md``). Release 1.1 (``16f0526``, ``signoff-5``) had the
-same outline and ports, without spare cells or early models. The figures name
-the run they come from.
+The views in ``views/`` are those of release 1.2 (commit ``2585b3f``, run
+``signoff-7``), which the signoff command signed off (SIGNOFF PASS), in the
+outline frozen at the RTL freeze (``README.md``). Release 1.3 adds the
+adaptation freeze as a change in metal on that layout, and its views are in
+``views/freeze/`` (see `Release 1.3`_). Release 1.1 (``16f0526``,
+``signoff-5``) had the same outline and ports, without spare cells or early
+models. The figures name the run they come from.
 
 Views
 -----
@@ -338,9 +340,12 @@ A metal-only change goes as follows:
    nets, and disconnect what they replace. A spare flop's clock pin goes to the
    nearest leaf net of its clock's tree (``clknet_*``), which changes that
    leaf's load and skew, so the tree is timed again. Then take up the wires of
-   every net whose pins changed (``odb::dbWire_destroy``), route them with
-   ``global_route -start_incremental`` and ``-end_incremental`` and
-   ``detailed_route``, and keep every cell where it is.
+   every net whose pins changed (``odb::dbWire_destroy``) and route them in a
+   scratch session with every other net held as special wiring, below the
+   lowest layer that must stay (``eco/freeze/route_patch.tcl``). The flow's
+   incremental routing moves neighbours and clock trunks, whatever is marked
+   fixed. A net that has wires on a layer that must stay cannot be touched, so
+   its signal is taken elsewhere.
 #. Sign the patched database off with its own configuration, which has the
    same limits and a ``[frozen]`` table that starts from the release database
    and keeps its base layers (every cell in its place, fill too), so that the
@@ -349,3 +354,25 @@ A metal-only change goes as follows:
 A patch through one spare adds at most about 36 um of wire to the path it
 joins, which costs 10 to 25 ps at SS (``physical.rst``). A change on a path
 with less setup slack than that needs a second look.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with the adaptation freeze (``FREEZE`` at 0x01C,
+``interface.rst``), made in metal and vias on M2 to M5 with the spare cells.
+Every cell, the outline, the pins and every mask above M5 are those of release
+1.2, so the two parts share every base layer and the masks of M6 to M9. The
+ports, the pin places, the abstract's outline and the clocks are the same.
+
+Software tells the parts apart by ``CONFIG`` bit 16, which reads 1 on release
+1.3 and 0 on release 1.2. On release 1.2, 0x01C is unmapped and answers a
+two-cycle ERROR, which a bus master takes as a fault, so software must read
+``CONFIG`` before it touches ``FREEZE``. ``ID`` is the same on both.
+
+The release 1.3 views are in ``views/freeze/``: the abstract, the late and
+early timing models at SS, TT and FF, and the spare list, in which the spares
+that the change uses name their function in the column ``used_as``
+(``make freeze-handoff`` writes them with the flow's own hand-off scripts).
+The GDS, netlist, SPEF and constraints are in ``build/freeze/handoff`` after
+``make signoff``. A later change in metal should start from the release 1.3
+database and take only spares whose ``used_as`` is empty.
