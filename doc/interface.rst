@@ -144,10 +144,10 @@ address     name        access  contents
 0x018       RB_DATA     RO      31:16 coefficient I, 15:0 coefficient Q of
                                 the last completed readback (reset 0)
 0x01C       FREEZE      RW      7:0 freeze the adaptation of channel c
-                                (reset 0), 15:8 read only, bit 8+c set once
-                                bit c is set and channel c has no symbol in
-                                flight (release 1.3; on 1.2 an access gets
-                                ERROR)
+                                (reset 0), 15:8 read only, bit 8+c set while
+                                bit c is set and every symbol of channel c in
+                                flight issued with it set (release 1.3; on
+                                1.2 an access gets ERROR)
 0x100+32c   MODE        RW*     0 set for 256-QAM, clear for 64-QAM (reset 1)
 0x104+32c   STEP        RW*     21:0 samples per symbol, 2.20 (reset 0x266666);
                                 a value below 0x100000 is stored as 0x100000
@@ -210,7 +210,8 @@ enable start of a frozen channel             taken; pass 0 writes the initial co
 MSE restart due while frozen                 not taken; mse, count and lock go on, and the
                                              first symbol decided after the clear restarts
                                              the channel if mse is still above RESTART_THR
-FREEZE bit cleared                           the settled bit falls; the next symbol that
+FREEZE bit cleared                           the settled bit falls; a symbol in flight
+                                             completes frozen, and the next symbol that
                                              issues adapts with the latest stored error
 core reset while a channel is frozen         FREEZE and the settled bits clear with every
                                              other register

@@ -597,8 +597,8 @@ The patch may not touch a release net that has wires above M5, since those
 layers stay as released and the patch is routed below them. Two nets that the
 first mapping used do: the decode ``request_word[9:3] == 0`` and the
 in-flight flag of channel 7, both with a short M6 jog. The patch builds its
-own copy of the decode from its parts (three gates), and the settled bits read
-the in-flight flags' next state (their flops' ``D`` nets) rather than the
+own copy of the decode from its parts (three gates), and the applied registers
+read the in-flight flags' next state (their flops' ``D`` nets) rather than the
 flags, which the RTL patch says in the same way. ``eco.tcl`` stops on any
 touched net that reaches above M5.
 

@@ -261,14 +261,11 @@ decisions, the phase error, the timing loop and the MSE monitor go on as
 before. A symbol that issued before the bit was set completes with its own
 error.
 
-The settled bit of channel c rises in the first cycle in which the freeze bit
-is set and channel c has no symbol in flight, so no symbol that issued before
-the bit was set can still move a coefficient. A symbol that issues after the
-bit is set is itself frozen, and it can delay the settled bit by at most one
-pass. The settled bit falls when the freeze bit is cleared. Both follow the
-freeze bit one ``core_clk`` cycle late, which no bus access can see, since two
-register accesses are always several cycles apart. Software therefore needs
-no fixed wait:
+The settled bit of channel c reads 1 while the freeze bit is set and every
+symbol of c in flight issued with it set, so no symbol that issued before the
+bit was set can still move a coefficient. It rises with the write when channel
+c has no symbol in flight, and otherwise when the symbol in flight retires,
+and it falls with the freeze bit. Software therefore needs no fixed wait:
 
 1. read ``CONFIG`` and go on only if bit 16 is set;
 2. set bit c of ``FREEZE``;
@@ -277,7 +274,8 @@ no fixed wait:
    ``RB_DATA``;
 5. clear bit c.
 
-Adaptation resumes with the next symbol of c that issues, from the frozen
+A symbol that is in flight when the bit is cleared completes frozen, and
+adaptation resumes with the next symbol of c that issues, from the frozen
 coefficients and the latest stored error.
 
 An MSE restart of a frozen channel is not taken: a symbol that is decided

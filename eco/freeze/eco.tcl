@@ -263,17 +263,17 @@ proc and2 {a b point name role} {
   return [inverter $inverted $point $name $role]
 }
 
-# Freeze and settled registers of each channel in one spare group beside its read-data bit,
+# Freeze and applied registers of each channel in one spare group beside its read-data bit,
 # away from the scheduler, whose issue register needs the groups near it
 for {set c 0} {$c < 8} {incr c} {
   set freeze_flop($c) [take SDFHx1_ASAP7_75t_L [where [register "u_reg_file.response_data\\\[$c\\\]"]]]
-  set settled_flop($c) [take SDFHx1_ASAP7_75t_L [where $freeze_flop($c)]]
+  set applied_flop($c) [take SDFHx1_ASAP7_75t_L [where $freeze_flop($c)]]
   set freeze_n($c) [odb::dbNet_create $block u_reg_file.freeze_n_$c]
-  set settled_n($c) [odb::dbNet_create $block u_reg_file.settled_n_$c]
+  set applied_n($c) [odb::dbNet_create $block u_reg_file.applied_n_$c]
   dict set new_nets u_reg_file.freeze_n_$c 1
-  dict set new_nets u_reg_file.settled_n_$c 1
+  dict set new_nets u_reg_file.applied_n_$c 1
   hook $freeze_flop($c) QN $freeze_n($c)
-  hook $settled_flop($c) QN $settled_n($c)
+  hook $applied_flop($c) QN $applied_n($c)
 }
 
 # Release signals, found by the registers and wires that carry them
@@ -326,10 +326,29 @@ if {$moved != 1} { error "the mapped decode was not found ($moved pins)" }
 set select_n1 [gate NAND2 $decode_point [list A $global_select B $word_12] u_reg_file.freeze_select_high_n "~(global_select & offset\[2:1\] == 3)"]
 set select [gate NOR2 $decode_point [list A $select_n1 B $word_n(0)] u_reg_file.freeze_select "FREEZE selected"]
 set select_n [inverter $select $decode_point u_reg_file.freeze_select_n "~FREEZE selected"]
+set select_buffered [gate BUF $decode_point [list A $select] u_reg_file.freeze_select_buffered "FREEZE selected, buffered"]
+set select_n_buffered [gate BUF $decode_point [list A $select_n] u_reg_file.freeze_select_n_buffered "~FREEZE selected, buffered"]
 set pending_write [gate NOR2 $decode_point [list A $pending_n B $write_n] u_reg_file.pending_write "pending & request_write"]
 set write_n_net [gate NAND2 $decode_point [list A $select B $pending_write] u_reg_file.freeze_write_n "~FREEZE write"]
 set write_net [inverter $write_n_net $decode_point u_reg_file.freeze_write "FREEZE write"]
-set reset [inverse $reset_n $decode_point u_reg_file.freeze_reset "rst"]
+set write_buffered [gate BUF $decode_point [list A $write_net] u_reg_file.freeze_write_buffered "FREEZE write, buffered"]
+set write_n_buffered [gate BUF $decode_point [list A $write_n_net] u_reg_file.freeze_write_n_buffered "~FREEZE write, buffered"]
+
+# rst from the copy of the core reset's buffer tree nearest the decoder, so that the reset
+# register's own net, which reaches dec_valid, gets no load
+set reset_copy ""
+foreach copy [spread $reset_n] {
+  set source [driver $copy]
+  if {$source eq ""} continue
+  lassign [where [$source getInst]] x y
+  set distance [expr {abs($x - [lindex $decode_point 0]) + abs($y - [lindex $decode_point 1])}]
+  if {$reset_copy eq "" || $distance < $reset_distance} {
+    set reset_copy $copy
+    set reset_distance $distance
+  }
+}
+set reset [inverter $reset_copy $decode_point u_reg_file.freeze_reset "rst"]
+set reset_buffered [gate BUF $decode_point [list A $reset] u_reg_file.freeze_reset_buffered "rst, buffered"]
 
 # CONFIG bit 16: the read value also takes global_select & offset == 1
 set config_flop [register "u_reg_file.response_data\\\[16\\\]"]
@@ -378,80 +397,104 @@ proc join_chain {flop register} {
     [[[$flop findITerm QN] getNet] getName] [$flop getName]]
 }
 
-# An 8:1 multiplexer of the freeze bits: inverting AOI22 stages, an AO22 at the end, so the
-# result is the selected channel's ~freeze
-proc freeze_lookup {select point prefix} {
+# An 8:1 multiplexer of register bits, from their complements (flop QN nets): inverting AOI22
+# stages, so the first gives the selected pair's bit, the second its inverse for four
+# channels, and the last the selected channel's bit
+proc lookup {complements select point prefix} {
   for {set k 0} {$k < 3} {incr k} {
-    set select_n($k) [inverter [lindex $select $k] $point ${prefix}_select_n_$k "~select\[$k\]"]
+    set select_n($k) [lindex $select $k 1]
+    set select_true($k) [lindex $select $k 0]
   }
   for {set j 0} {$j < 4} {incr j} {
-    set pair($j) [gate AOI22 $point [list A1 $select_n(0) A2 $::freeze_n([expr {2 * $j}]) \
-      B1 [lindex $select 0] B2 $::freeze_n([expr {2 * $j + 1}])] ${prefix}_pair_$j "freeze of channels [expr {2 * $j}]/[expr {2 * $j + 1}]"]
+    set pair($j) [gate AOI22 $point [list A1 $select_n(0) A2 [lindex $complements [expr {2 * $j}]] \
+      B1 $select_true(0) B2 [lindex $complements [expr {2 * $j + 1}]]] ${prefix}_pair_$j "channels [expr {2 * $j}] and [expr {2 * $j + 1}]"]
   }
   for {set j 0} {$j < 2} {incr j} {
     set quad($j) [gate AOI22 $point [list A1 $select_n(1) A2 $pair([expr {2 * $j}]) \
-      B1 [lindex $select 1] B2 $pair([expr {2 * $j + 1}])] ${prefix}_quad_n_$j "~freeze of channels [expr {4 * $j}] to [expr {4 * $j + 3}]"]
+      B1 $select_true(1) B2 $pair([expr {2 * $j + 1}])] ${prefix}_quad_n_$j "channels [expr {4 * $j}] to [expr {4 * $j + 3}], inverted"]
   }
-  return [gate AO22 $point [list A1 $select_n(2) A2 $quad(0) B1 [lindex $select 2] B2 $quad(1)] ${prefix}_active "~freeze of the selected channel"]
+  return [gate AOI22 $point [list A1 $select_n(2) A2 $quad(0) B1 $select_true(2) B2 $quad(1)] $prefix "selected channel"]
 }
 
-# Scheduler: the 16 error bits of the issue register read zero for a frozen channel
-set issue_points {}
-for {set bit 8} {$bit < 24} {incr bit} {
-  lappend issue_points [where [register "u_scheduler.issue_fields_low\\\[$bit\\\]"]]
+# Scheduler: the error fields of the issue broadcast read zero while the issued channel's applied
+# freeze is set. Each field reaches its resampler register through an inverter from the issue
+# register's QN, and a NOR2 of that QN and the lookup now drives the register instead.
+set issue_select {}
+for {set k 0} {$k < 3} {incr k} {
+  set select_flop [register "u_scheduler.issue_chan_q\\\[$k\\\]"]
+  set select_complement [[$select_flop findITerm QN] getNet]
+  lappend issue_select [list [inverse $select_complement [where $select_flop] u_scheduler.issue_chan_$k "issue_chan\[$k\]"] $select_complement]
 }
-set issue_point [list [expr {round([::tcl::mathop::+ {*}[lmap p $issue_points {lindex $p 0}]] / 16.0)}] \
-  [expr {round([::tcl::mathop::+ {*}[lmap p $issue_points {lindex $p 1}]] / 16.0)}]]
-set chosen_chan [lmap k {0 1 2} {net "u_scheduler.chosen_chan\\\[$k\\\]"}]
-set issue_active [freeze_lookup $chosen_chan $issue_point u_scheduler.issue_freeze]
-set issue_active_buffered [gate BUF $issue_point [list A $issue_active] u_scheduler.issue_adapt "~freeze of the chosen channel, buffered"]
-for {set bit 8} {$bit < 24} {incr bit} {
-  set flop [register "u_scheduler.issue_fields_low\\\[$bit\\\]"]
-  set old [cut_d $flop]
-  set new [and2 $old $issue_active_buffered [where $flop] u_scheduler.issue_error_$bit "issue error field $bit gated"]
-  hook $flop D $new
+set issue_point [where [register "u_scheduler.issue_chan_q\\\[0\\\]"]]
+set issue_frozen [lookup [lmap c {0 1 2 3 4 5 6 7} {set applied_n($c)}] $issue_select $issue_point u_scheduler.issued_frozen]
+set issue_frozen_buffered [gate BUF $issue_point [list A $issue_frozen] u_scheduler.issued_frozen_buffered "applied freeze of the issued channel, buffered"]
+foreach rail {i q} {
+  for {set bit 0} {$bit < 8} {incr bit} {
+    set flop [register "u_resampler.field_error_$rail\\\[$bit\\\]"]
+    set field [[$flop findITerm D] getNet]
+    set source [[driver $field] getInst]
+    if {![string match INVx* [[$source getMaster] getName]]} { error "issue_error_$rail\[$bit\] is not driven by an inverter" }
+    set issued_n [[$source findITerm A] getNet]
+    cut_d $flop
+    set gated [gate NOR2 [where $source] [list A $issued_n B $issue_frozen_buffered] u_scheduler.issue_error_${rail}_$bit \
+      "issue_error_$rail\[$bit\] gated"]
+    hook $flop D $gated
+  }
 }
 
-# Per channel: the freeze and settled registers' next state and their two read-data bits
+# Per channel: the freeze and applied registers' next state and the two read-data bits
 for {set c 0} {$c < 8} {incr c} {
   set point [where $freeze_flop($c)]
 
   # freeze <= rst ? 0 : write ? request_wdata[c] : freeze
   set data_n [complement_of "u_reg_file.request_wdata\\\[$c\\\]"]
-  set next_n [gate AO22 $point [list A1 $write_net A2 $data_n B1 $write_n_net B2 $freeze_n($c)] \
+  set next_n [gate AO22 $point [list A1 $write_buffered A2 $data_n B1 $write_n_buffered B2 $freeze_n($c)] \
     u_reg_file.freeze_next_n_$c "~(write ? request_wdata\[$c\] : freeze\[$c\])"]
-  set next [gate NOR2 $point [list A $next_n B $reset] u_reg_file.freeze_next_$c "freeze\[$c\] next"]
+  set next [gate NOR2 $point [list A $next_n B $reset_buffered] u_reg_file.freeze_next_$c "freeze\[$c\] next"]
   hook $freeze_flop($c) D $next
 
-  # settled <= freeze & (settled | ~inflight_next), from the in-flight flag's D net
+  # applied <= inflight_next ? applied : freeze_next, from the in-flight flag's D net
   set inflight_next [[[register "u_scheduler.channel\\\[$c\\\].inflight"] findITerm D] getNet]
-  set settled_next [gate AOI21 $point [list A1 $settled_n($c) A2 $inflight_next B $freeze_n($c)] \
-    u_reg_file.settled_next_$c "settled\[$c\] next"]
-  hook $settled_flop($c) D $settled_next
+  set inflight_next_n [inverter $inflight_next $point u_scheduler.inflight_next_n_$c "~inflight\[$c\] next"]
+  set next_inverted [inverter $next $point u_reg_file.freeze_next_inverted_$c "~freeze\[$c\] next"]
+  set applied_next [gate AOI22 $point [list A1 $inflight_next A2 $applied_n($c) B1 $inflight_next_n B2 $next_inverted] \
+    u_reg_file.applied_next_$c "applied\[$c\] next"]
+  hook $applied_flop($c) D $applied_next
 
-  # Read data bits c and 8+c: the release value, or the register when FREEZE is read
-  foreach {bit register_n} [list $c $freeze_n($c) [expr {$c + 8}] $settled_n($c)] {
-    set flop [register "u_reg_file.response_data\\\[$bit\\\]"]
-    set old [cut_d $flop]
-    set old_n [inverter $old [where $flop] u_reg_file.read_value_n_$bit "~release read_value\[$bit\]"]
-    set new [gate OAI21 [where $flop] [list A1 $select_n A2 $register_n B $old_n] u_reg_file.read_value_$bit \
-      "read_value\[$bit\] with FREEZE"]
-    hook $flop D $new
-  }
+  # Read data bit c: the release value, or freeze[c] when FREEZE is read
+  set flop [register "u_reg_file.response_data\\\[$c\\\]"]
+  set old [cut_d $flop]
+  set old_n [inverter $old [where $flop] u_reg_file.read_value_n_$c "~release read_value\[$c\]"]
+  set new [gate OAI21 [where $flop] [list A1 $select_n_buffered A2 $freeze_n($c) B $old_n] u_reg_file.read_value_$c \
+    "read_value\[$c\] with FREEZE"]
+  hook $flop D $new
+
+  # Read data bit 8+c: the settled bit, freeze & applied
+  set bit [expr {$c + 8}]
+  set settled [gate NOR2 $point [list A $freeze_n($c) B $applied_n($c)] u_reg_file.settled_$c "settled\[$c\]"]
+  set flop [register "u_reg_file.response_data\\\[$bit\\\]"]
+  set old [cut_d $flop]
+  set new [gate AO22 [where $flop] [list A1 $select_buffered A2 $settled B1 $old B2 $old] u_reg_file.read_value_$bit \
+    "read_value\[$bit\] with FREEZE"]
+  hook $flop D $new
 }
 
 for {set c 0} {$c < 8} {incr c} {
   join_chain $freeze_flop($c) "u_reg_file.freeze\[$c\]"
-  join_chain $settled_flop($c) "u_reg_file.settled\[$c\]"
+  join_chain $applied_flop($c) "u_reg_file.applied\[$c\]"
 }
 
 # Slicer: no MSE restart while the deciding channel is frozen
-set decided [lmap k {0 1 2} {complement_of "u_slicer.decided_chan\\\[$k\\\]"}]
 set restart_flop [register u_slicer.monitor_restart]
 set restart [root [[$restart_flop findITerm D] getNet]]
 set restart_point [where [[driver $restart] getInst]]
-set decided_true [lmap k {0 1 2} {inverse [lindex $decided $k] $restart_point u_slicer.decided_chan_$k "decided_chan\[$k\]"}]
-set monitor_active [freeze_lookup $decided_true $restart_point u_slicer.monitor_freeze]
+set decided_select {}
+for {set k 0} {$k < 3} {incr k} {
+  set select_complement [complement_of "u_slicer.decided_chan\\\[$k\\\]"]
+  lappend decided_select [list [inverse $select_complement $restart_point u_slicer.decided_chan_$k "decided_chan\[$k\]"] $select_complement]
+}
+set monitor_frozen [lookup [lmap c {0 1 2 3 4 5 6 7} {set freeze_n($c)}] $decided_select $restart_point u_slicer.decided_frozen]
+set monitor_active [inverter $monitor_frozen $restart_point u_slicer.decided_adapting "~freeze of the deciding channel"]
 set restart_loads [lmap iterm [$restart getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 set restart_gated [and2 $restart $monitor_active $restart_point u_slicer.restart_gated "restart unless frozen"]
 foreach iterm $restart_loads {

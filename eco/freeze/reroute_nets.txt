@@ -1,7 +1,3 @@
 # Release nets routed again with the patch: each has an M2 wire over a pin of a spare that the
 # patch uses (an output that the release left open), where the router could not reach the pin
 # with the wire held. route_patch.tcl names such nets in its .blockers file when it stops.
-_002285_
-_041300_
-net5683
-net299

@@ -104,6 +104,20 @@ proc find_net {block name} {
   return NULL
 }
 
+# Markers of a router report as type, nets and box
+proc read_markers {file} {
+  set markers {}
+  if {![file exists $file]} { return $markers }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set pattern {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n(?:\s*comment:[^\n]*\n)?\s*bbox = ([^\n]*)}
+  foreach {all type sources box} [regexp -all -inline $pattern $text] {
+    lappend markers [list [string trim $type] [lsort [string map {net: "" \\ ""} $sources]] [string trim $box]]
+  }
+  return $markers
+}
+
 # Touched nets
 set touched {}
 set file [open $net_file]
@@ -170,25 +184,30 @@ foreach name $touched {
   }
 }
 
-# Every other net becomes special, with its wires as fixed special shapes of exactly the
-# same geometry, so that the router neither moves them nor routes them again
+# Every other net is held. For global routing it is made special, with its wires copied as
+# special shapes, so that it gets no guide and its wires take up capacity. A net with wires keeps
+# them as well, and is made regular again for detailed routing, where all the rules of the router
+# then apply between it and the new wires. As special shapes they missed the LEF58 corner spacing
+# that the sign-off check finds. The router never rips up a net without a guide.
+set held_wires [dict create]
 set held 0
 set held_shapes 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $routed [$net getName]]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
+    set items [wire_items $wire]
     set special [odb::dbSWire_create $net FIXED]
-    foreach item [wire_items $wire] {
+    foreach item $items {
       odb::dbSBox_create $special {*}[lrange $item 1 end] NONE
-      incr held_shapes
     }
-    odb::dbWire_destroy $wire
+    incr held_shapes [llength $items]
+    dict set held_wires [$net getName] [lsort [lmap item $items {item_text $item}]]
   }
   $net setSpecial
   incr held
 }
-puts "route_patch: $held nets held as $held_shapes special shapes"
+puts "route_patch: $held nets held, [dict size $held_wires] of them with $held_shapes wire shapes"
 
 # Routing of the touched nets alone. A violation that the first passes leave is one the router
 # cannot mend by moving new wires, so the passes are capped (a patch of 110 spare gates had 11
@@ -199,14 +218,26 @@ file delete $drc_report $output.blockers
 set_routing_layers -signal [join $patch_layers -] -clock [join $patch_layers -]
 
 global_route -verbose
-detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
-set violations {}
-if {[file exists $drc_report]} {
-  set text [exec cat $drc_report]
-  foreach {all type sources box} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} $text] {
-    lappend violations [list $type [regsub -all {net:} $sources {}] $box]
-  }
+
+foreach name [dict keys $held_wires] {
+  set net [$block findNet $name]
+  foreach special [$net getSWires] { odb::dbSWire_destroy $special }
+  $net clearSpecial
 }
+
+detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
+set violations [read_markers $drc_report]
+
+# Held wires after routing
+set moved {}
+dict for {name shapes} $held_wires {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL" || [shape_list $wire] ne $shapes} { lappend moved $name }
+}
+if {[llength $moved] > 0} {
+  error "route_patch: detailed routing changed the wires of [llength $moved] held nets:\n  [join $moved "\n  "]"
+}
+puts "route_patch: wires of all [dict size $held_wires] held nets unchanged"
 
 # Held nets in the violations, such as a wire over a spare output pin that the release left
 # unconnected and so gave no access point
@@ -214,9 +245,9 @@ if {[llength $violations] > 0} {
   set names [dict create]
   foreach violation $violations {
     foreach source [lindex $violation 1] {
-      set net [$block findNet $source]
-      if {$net ne "NULL" && [$net isSpecial] && ![dict exists $routed $source] && [$net getSigType] ni {POWER GROUND}} {
-        dict set names $source 1
+      set net [find_net $block $source]
+      if {$net ne "NULL" && ![dict exists $routed [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+        dict set names [$net getName] 1
       }
     }
   }
@@ -432,7 +463,11 @@ foreach name [dict keys $routed] {
       dict incr per_layer [$object getName] [expr {max($x2 - $x1, $y2 - $y1)}]
     } else {
       dict incr per_layer [$object getName]
+      lassign [list $x1 $y1] x2 y2
     }
+    if {![info exists patch_box]} { set patch_box [list $x1 $y1 $x2 $y2] }
+    lassign $patch_box left bottom right top
+    set patch_box [list [expr {min($left, $x1)}] [expr {min($bottom, $y1)}] [expr {max($right, $x2)}] [expr {max($top, $y2)}]]
   }
 }
 if {[llength $opens] > 0} {
@@ -441,6 +476,80 @@ if {[llength $opens] > 0} {
 
 odb::write_db $target_db $output.odb
 odb::write_def $target $output.def
+
+# Routing check of the written database as the sign-off runs it, in a session of its own with
+# every net regular, over the new wires and a margin. The checker gives false markers where a
+# tile edge parts a via from its wire, so a marker only counts if it shows at every tile size.
+set units [$target getDbUnitsPerMicron]
+set margin [expr {10 * $units}]
+set die [$target getDieArea]
+lassign $patch_box left bottom right top
+set check_box [list [expr {max([$die xMin], $left - $margin)}] [expr {max([$die yMin], $bottom - $margin)}] \
+  [expr {min([$die xMax], $right + $margin)}] [expr {min([$die yMax], $top + $margin)}]]
+set check_script {
+read_db @odb@
+set block [ord::get_db_block]
+$block setMaxRoutingLayer [[ord::get_db_tech] getRoutingLayerCount]
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+  $net setWireType ROUTED
+}
+set grid [$block getGCellGrid]
+if {$grid eq "NULL"} { set grid [odb::dbGCellGrid_create $block] }
+set die [$block getDieArea]
+set step [expr {min(int(@tile@ * [$block getDbUnitsPerMicron] / 7), [$die dx] / 2, [$die dy] / 2)}]
+$grid resetGrid
+$grid addGridPatternX [$die xMin] [expr {[$die dx] / $step}] $step
+$grid addGridPatternY [$die yMin] [expr {[$die dy] / $step}] $step
+drt::check_drc -box {@box@} -output_file @report@ -marker_name route_patch
+puts "MARKERS [[$block findMarkerCategory route_patch] getMarkerCount]"
+}
+set markers {}
+foreach tile {17 21.3 13.1} {
+  set report $output.check$tile.rpt
+  set log $output.check$tile.log
+  set file [open $output.check.tcl w]
+  puts $file [string map [list @odb@ [list $output.odb] @tile@ $tile @box@ $check_box @report@ [list $report]] $check_script]
+  close $file
+  file delete $report
+  exec openroad -no_init -no_splash -threads [thread_count] -exit -log $log $output.check.tcl >/dev/null 2>@1
+  set found [read_markers $report]
+  if {![regexp {MARKERS (\d+)} [exec cat $log] all count] || $count != [llength $found]} {
+    error "route_patch: the routing check at tiles of $tile um gave no readable report, see $log"
+  }
+  if {$tile != 17} {
+    # markers of the first run that this tile size shows too
+    set found [lmap marker $markers {
+      lassign $marker type names box
+      lassign [regexp -all -inline {-?\d+\.?\d*} $box] x1 y1 x2 y2
+      set layer [lindex $box end]
+      set again 0
+      foreach other $found {
+        lassign $other other_type other_names other_box
+        lassign [regexp -all -inline {-?\d+\.?\d*} $other_box] ox1 oy1 ox2 oy2
+        if {$other_type eq $type && $other_names eq $names && [lindex $other_box end] eq $layer
+            && $ox1 <= $x2 && $ox2 >= $x1 && $oy1 <= $y2 && $oy2 >= $y1} {
+          set again 1
+          break
+        }
+      }
+      if {!$again} continue
+      set marker
+    }]
+  }
+  set markers $found
+  puts "route_patch: routing check at tiles of $tile um, [llength $markers] markers"
+  if {[llength $markers] == 0} break
+}
+file delete $output.check.tcl
+if {[llength $markers] > 0} {
+  file rename -force $output.odb $output.rejected.odb
+  file rename -force $output.def $output.rejected.def
+  set lines [lmap marker $markers {join $marker ", "}]
+  error "route_patch: the routing check finds [llength $markers] markers (type, nets, box) in $output.rejected.odb:\n\
+    [join $lines "\n  "]"
+}
 puts "route_patch: [dict size $routed] nets routed with no violation and no open, written to $output.odb and .def"
 foreach layer [lsort [dict keys $per_layer]] {
   if {[string match M* $layer]} {

@@ -1,34 +1,36 @@
 diff -ru a/rtl/orsay_eq.v b/rtl/orsay_eq.v
 --- a/rtl/orsay_eq.v
 +++ b/rtl/orsay_eq.v
-@@ -109,6 +109,8 @@
+@@ -109,6 +109,9 @@
    wire [63:0]  cfg_settle;
    wire [7:0]   chan_active;
    wire [7:0]   chan_locked;
 +  wire [7:0]   chan_inflight_next;
 +  wire [7:0]   chan_freeze;
++  wire [7:0]   chan_frozen;
    wire [7:0]   chan_start_pending;
    wire [127:0] chan_mse;
    wire         rb_req;
-@@ -141,6 +143,8 @@
+@@ -141,6 +144,9 @@
      .chan_locked        (chan_locked),
      .chan_start_pending (chan_start_pending),
      .chan_mse           (chan_mse),
 +    .chan_inflight_next (chan_inflight_next),
 +    .chan_freeze        (chan_freeze),
++    .chan_frozen        (chan_frozen),
      .rb_req             (rb_req),
      .rb_chan            (rb_chan),
      .rb_bank            (rb_bank),
-@@ -221,6 +225,8 @@
+@@ -221,6 +227,8 @@
      .cfg_mode           (cfg_mode),
      .cfg_step           (cfg_step),
      .cfg_gain           (cfg_gain),
-+    .chan_freeze        (chan_freeze),
++    .chan_frozen        (chan_frozen),
 +    .chan_inflight_next (chan_inflight_next),
      .chan_active        (chan_active),
      .chan_start_pending (chan_start_pending),
      .chan_locked        (chan_locked),
-@@ -417,6 +423,7 @@
+@@ -417,6 +425,7 @@
      .lookup_lock      (lookup_lock),
      .lookup_mse       (lookup_mse),
      .lookup_count     (lookup_count),
@@ -39,16 +41,17 @@ diff -ru a/rtl/orsay_eq.v b/rtl/orsay_eq.v
 diff -ru a/rtl/reg_file.v b/rtl/reg_file.v
 --- a/rtl/reg_file.v
 +++ b/rtl/reg_file.v
-@@ -28,6 +28,8 @@
+@@ -28,6 +28,9 @@
    input  wire [7:0]        chan_locked,
    input  wire [7:0]        chan_start_pending,
    input  wire [8*16-1:0]   chan_mse,
 +  input  wire [7:0]        chan_inflight_next,
 +  output wire [7:0]        chan_freeze,
++  output wire [7:0]        chan_frozen,
    output wire              rb_req,
    output wire [2:0]        rb_chan,
    output wire              rb_bank,
-@@ -127,7 +129,7 @@
+@@ -127,7 +130,7 @@
    wire global_select = (request_word[9:3] == 7'd0);
    wire channel_select = (request_word[9:6] == 4'd1);
    wire config_select = channel_select & (offset < 3'd5);
@@ -57,35 +60,30 @@ diff -ru a/rtl/reg_file.v b/rtl/reg_file.v
  
    wire [7:0] active = chan_active | chan_enable;
    wire tap_invalid = global_select & (offset == 3'd4) & (request_wdata[12:8] > 5'd23);
-@@ -156,6 +158,27 @@
+@@ -156,6 +159,22 @@
      end
    end
  
-+  // Adaptation freeze. A set bit makes every symbol of the channel that issues afterwards carry a
-+  // zero error (scheduler), and holds off its MSE restart (slicer). The settled bit rises once the
-+  // channel has no symbol in flight with the bit set, and falls with it; both follow the freeze
-+  // bit one cycle late. The settled bit reads the in-flight flags' next state, since the flags'
-+  // own nets reach M6 in the release layout, which the metal-only change keeps. It has no reset
-+  // of its own: the freeze bits clear in the first cycle of a core reset, the settled bits in
-+  // the second.
-+  reg [7:0] freeze;
-+  reg [7:0] settled;
++  // Adaptation freeze. The applied bits hold the freeze state that each channel's symbols in
++  // flight issued with: they follow the freeze bits while the channel has no symbol in flight and
++  // hold through a pass, so a write never changes the error of a pass that has issued. The
++  // scheduler gates the broadcast error with them, and the settled bits read freeze & applied.
++  reg  [7:0] freeze;
++  reg  [7:0] applied;
++  wire [7:0] freeze_next = rst ? 8'd0 : (global_write & (offset == 3'd7)) ? request_wdata[7:0] : freeze;
 +
 +  always @(posedge clk) begin
-+    if (rst)
-+      freeze <= 8'd0;
-+    else if (global_write & (offset == 3'd7))
-+      freeze <= request_wdata[7:0];
++    freeze <= freeze_next;
 +  end
 +
 +  always @(posedge clk) begin
-+    settled <= freeze & (settled | ~chan_inflight_next);
++    applied <= (chan_inflight_next & applied) | (~chan_inflight_next & freeze_next);
 +  end
 +
    // Coefficient readback
    reg [2:0] command_channel;
    reg [4:0] command_tap;
-@@ -305,13 +328,13 @@
+@@ -305,13 +324,13 @@
      if (global_select) begin
        case (offset)
          3'd0: read_value = BLOCK_ID;
@@ -97,15 +95,16 @@ diff -ru a/rtl/reg_file.v b/rtl/reg_file.v
          3'd5: read_value = {31'd0, done};
          3'd6: read_value = readback_data;
 -        default: read_value = 32'd0;
-+        default: read_value = {16'd0, settled, freeze};
++        default: read_value = {16'd0, freeze & applied, freeze};
        endcase
      end else if (channel_select) begin
        case (offset)
-@@ -349,6 +372,7 @@
+@@ -349,6 +368,8 @@
    assign hs_error = response_error;
    assign core_in_reset = in_reset;
    assign chan_enable = enable;
 +  assign chan_freeze = freeze;
++  assign chan_frozen = applied;
    assign start_request = start;
    assign rb_req = read_open;
    assign rb_chan = read_channel;
@@ -116,7 +115,7 @@ diff -ru a/rtl/scheduler.v b/rtl/scheduler.v
    input  wire [7:0]   cfg_mode,
    input  wire [175:0] cfg_step,
    input  wire [127:0] cfg_gain,
-+  input  wire [7:0]   chan_freeze,
++  input  wire [7:0]   chan_frozen,
 +  output wire [7:0]   chan_inflight_next,
    output wire [7:0]   chan_active,
    output wire [7:0]   chan_start_pending,
@@ -162,20 +161,39 @@ diff -ru a/rtl/scheduler.v b/rtl/scheduler.v
  
    // Round-robin pick, searching first above the channel issued last
    reg  [7:0] above_last;
-@@ -394,8 +396,12 @@
-     .gated_clk   (issue_clock_high)
-   );
- 
-+  // A symbol of a frozen channel issues with a zero error on both rails (fields 23:8), so its
-+  // pass writes every coefficient back unchanged. The stored error itself is kept.
-+  wire chosen_frozen = (chosen & chan_freeze) != 8'd0;
-+
-   always @(posedge issue_clock_low) begin
--    issue_fields_low <= chosen_fields[42:0];
-+    issue_fields_low <= {chosen_fields[42:24], chosen_fields[23:8] & {16{~chosen_frozen}}, chosen_fields[7:0]};
-     issue_chan_q <= chosen_chan;
+@@ -403,6 +405,9 @@
+     issue_fields_high <= chosen_fields[ISSUE_FIELDS-1:43];
    end
  
++  wire [7:0] issued_error_i;
++  wire [7:0] issued_error_q;
++
+   assign issue_chan = issue_chan_q;
+   assign {
+     issue_tau,
+@@ -411,12 +416,20 @@
+     issue_mode,
+     issue_mu_ff,
+     issue_mu_fb,
+-    issue_error_i,
+-    issue_error_q,
++    issued_error_i,
++    issued_error_q,
+     issue_code_i,
+     issue_code_q
+   } = {issue_fields_high, issue_fields_low};
+ 
++  // A symbol of a frozen channel carries a zero error on both rails, so its pass writes every
++  // coefficient back unchanged. The applied freeze state of the issued channel holds through
++  // its pass. The stored error itself is kept.
++  wire       issued_frozen = chan_frozen[issue_chan_q];
++
++  assign issue_error_i = issued_error_i & {8{~issued_frozen}};
++  assign issue_error_q = issued_error_q & {8{~issued_frozen}};
++
+   // Lookup of the channel whose equalizer output has arrived
+   wire        lookup_clock_timing;
+   wire        lookup_clock_history;
 diff -ru a/rtl/slicer.v b/rtl/slicer.v
 --- a/rtl/slicer.v
 +++ b/rtl/slicer.v
