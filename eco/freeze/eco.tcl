@@ -67,10 +67,16 @@ proc complement_of {register_name} {
   return $net
 }
 
-# Free spares: outputs open
+# Free spares: outputs open, and not on the list of spares to avoid
+set avoid {}
+set channel [open eco/freeze/avoid_spares.txt]
+foreach line [split [read $channel] "\n"] {
+  if {[string trim $line] ne "" && ![string match #* $line]} { lappend avoid [lindex $line 0] }
+}
+close $channel
 set free [dict create]
 foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]]} continue
+  if {![string match spare_* [$inst getName]] || [$inst getName] in $avoid} continue
   set master [[$inst getMaster] getName]
   if {[string match TIE* $master]} continue
   set used 0

@@ -228,22 +228,60 @@ foreach name [dict keys $held_wires] {
 detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
 set violations [read_markers $drc_report]
 
-# Held wires after routing
-set moved {}
+# Held wires after routing. The router can still rewrite a few held nets next to new wires (2 of
+# 62,350 for the 286 nets of the freeze patch). Those take their new wires into the splice, since
+# the new wires were routed against them, unless they are clock nets or reach above M5.
+set tech [ord::get_db_tech]
+set changed {}
+set refused {}
 dict for {name shapes} $held_wires {
   set wire [[$block findNet $name] getWire]
-  if {$wire eq "NULL" || [shape_list $wire] ne $shapes} { lappend moved $name }
+  if {$wire ne "NULL" && [shape_list $wire] eq $shapes} continue
+  set now [expr {$wire eq "NULL" ? {} : [shape_list $wire]}]
+  set removed [llength [lmap shape $shapes {if {$shape in $now} continue; set shape}]]
+  set added [llength [lmap shape $now {if {$shape in $shapes} continue; set shape}]]
+  set levels [lmap shape [concat $shapes $now] {
+    set layer [$tech findLayer [lindex $shape 0]]
+    if {$layer eq "NULL"} {
+      set via [$tech findVia [lindex $shape 0]]
+      if {$via eq "NULL"} { set via [$block findVia [lindex $shape 0]] }
+      set layer [$via getTopLayer]
+    }
+    $layer getRoutingLevel
+  }]
+  lappend changed "$name ($removed shapes removed, $added added)"
+  if {$wire eq "NULL" || [string match clknet_* $name] || [tcl::mathfunc::max {*}$levels] > 5} {
+    lappend refused $name
+  } else {
+    dict set routed $name 1
+  }
 }
-if {[llength $moved] > 0} {
-  error "route_patch: detailed routing changed the wires of [llength $moved] held nets:\n  [join $moved "\n  "]"
+if {[llength $refused] > 0} {
+  error "route_patch: detailed routing changed the wires of [llength $refused] held nets that must keep\
+    them (a clock net, a wire above M5 or no wire left):\n  [join $refused "\n  "]"
 }
-puts "route_patch: wires of all [dict size $held_wires] held nets unchanged"
+puts "route_patch: [expr {[dict size $held_wires] - [llength $changed]}] of [dict size $held_wires] held nets\
+  unchanged, [llength $changed] rewritten and taken with the patch[join [lmap line $changed {string cat "\n  " $line}] {}]"
 
-# Held nets in the violations, such as a wire over a spare output pin that the release left
-# unconnected and so gave no access point
-if {[llength $violations] > 0} {
+# Violations that touch a new wire. Those between held wires alone come with the release, and
+# most are false markers at the router's tile edges; the routing check at the end judges them.
+set own {}
+foreach violation $violations {
+  foreach source [lindex $violation 1] {
+    set net [find_net $block $source]
+    if {$net ne "NULL" && [dict exists $routed [$net getName]]} {
+      lappend own $violation
+      break
+    }
+  }
+}
+puts "route_patch: detailed routing left [llength $violations] violations, [llength $own] of them on new wires"
+
+# Held nets in those, such as a wire over a spare output pin that the release left unconnected
+# and so gave no access point
+if {[llength $own] > 0} {
   set names [dict create]
-  foreach violation $violations {
+  foreach violation $own {
     foreach source [lindex $violation 1] {
       set net [find_net $block $source]
       if {$net ne "NULL" && ![dict exists $routed [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
@@ -251,11 +289,11 @@ if {[llength $violations] > 0} {
       }
     }
   }
-  set lines [lmap violation $violations {join $violation ", "}]
+  set lines [lmap violation $own {join $violation ", "}]
   set file [open $output.blockers w]
   puts $file [join [dict keys $names] "\n"]
   close $file
-  error "route_patch: detailed routing left [llength $violations] violations (type, nets, box):\n  [join $lines "\n  "]\n\
+  error "route_patch: detailed routing left [llength $own] violations on new wires (type, nets, box):\n  [join $lines "\n  "]\n\
     The held nets in them are listed in $output.blockers. Add those to $net_file to route them again\
     with the patch, or choose other spare cells."
 }
@@ -522,12 +560,12 @@ foreach tile {17 21.3 13.1} {
     # markers of the first run that this tile size shows too
     set found [lmap marker $markers {
       lassign $marker type names box
-      lassign [regexp -all -inline {-?\d+\.?\d*} $box] x1 y1 x2 y2
+      lassign [regexp -all -inline -- {-?\d+\.?\d*} $box] x1 y1 x2 y2
       set layer [lindex $box end]
       set again 0
       foreach other $found {
         lassign $other other_type other_names other_box
-        lassign [regexp -all -inline {-?\d+\.?\d*} $other_box] ox1 oy1 ox2 oy2
+        lassign [regexp -all -inline -- {-?\d+\.?\d*} $other_box] ox1 oy1 ox2 oy2
         if {$other_type eq $type && $other_names eq $names && [lindex $other_box end] eq $layer
             && $ox1 <= $x2 && $ox2 >= $x1 && $oy1 <= $y2 && $oy2 >= $y1} {
           set again 1
@@ -547,8 +585,8 @@ if {[llength $markers] > 0} {
   file rename -force $output.odb $output.rejected.odb
   file rename -force $output.def $output.rejected.def
   set lines [lmap marker $markers {join $marker ", "}]
-  error "route_patch: the routing check finds [llength $markers] markers (type, nets, box) in $output.rejected.odb:\n\
-    [join $lines "\n  "]"
+  error "route_patch: the routing check finds [llength $markers] markers (type, nets, box) in\
+    $output.rejected.odb:\n  [join $lines "\n  "]"
 }
 puts "route_patch: [dict size $routed] nets routed with no violation and no open, written to $output.odb and .def"
 foreach layer [lsort [dict keys $per_layer]] {
