@@ -586,10 +586,21 @@ applies to a copy in ``build/freeze/src``, and the scripts of the change.
    (``mapping.csv``), the list of touched nets and the scan chains with the
    new flops.
 #. ``eco/freeze/route_patch.tcl`` routes the touched nets on M2 to M5 in a
-   scratch session read from the DEF, with every other net made special with
-   exactly its shapes, and splices the new wires into the patched database.
-   The flow's own ECO stage routes every signal net again and moves
+   scratch session read from the DEF and splices the new wires into the
+   patched database. For global routing every other net is special, with
+   exactly its shapes, so it gets no guide but still takes its capacity. For
+   detailed routing the held nets are regular again with their own wires, so
+   that every rule of the router, corner spacing included, applies between
+   them and the new wires, and the router rips up only nets with guides. A
+   held net that the router still changes is spliced with the patch unless it
+   is a clock net or reaches above M5, and then the script stops. It ends
+   with the sign-off's own routing check (``drt::check_drc`` with every net
+   regular, over the new wires and 10 um around them) and fails on any
+   marker. The flow's own ECO stage routes every signal net again and moves
    neighbours and clock trunks, whatever is marked fixed, so it is not used.
+   In a first version the held nets stayed special through detailed routing,
+   and the sign-off's routing check then found 121 corner-spacing markers
+   between them and the new wires, which the router had not judged.
 #. The GDS is streamed as in the flow, and ``make freeze-handoff`` writes the
    release 1.3 views with the release's own scripts.
 

@@ -269,10 +269,10 @@ proc and2 {a b point name role} {
   return [inverter $inverted $point $name $role]
 }
 
-# Freeze and applied registers of each channel in one spare group beside its read-data bit,
-# away from the scheduler, whose issue register needs the groups near it
+# Freeze and applied registers of each channel in one spare group beside its in-flight flag,
+# whose next state the applied register takes late in the cycle
 for {set c 0} {$c < 8} {incr c} {
-  set freeze_flop($c) [take SDFHx1_ASAP7_75t_L [where [register "u_reg_file.response_data\\\[$c\\\]"]]]
+  set freeze_flop($c) [take SDFHx1_ASAP7_75t_L [where [register "u_scheduler.channel\\\[$c\\\].inflight"]]]
   set applied_flop($c) [take SDFHx1_ASAP7_75t_L [where $freeze_flop($c)]]
   set freeze_n($c) [odb::dbNet_create $block u_reg_file.freeze_n_$c]
   set applied_n($c) [odb::dbNet_create $block u_reg_file.applied_n_$c]
@@ -280,6 +280,43 @@ for {set c 0} {$c < 8} {incr c} {
   dict set new_nets u_reg_file.applied_n_$c 1
   hook $freeze_flop($c) QN $freeze_n($c)
   hook $applied_flop($c) QN $applied_n($c)
+}
+
+# An 8:1 multiplexer of register bits, from their complements (flop QN nets): inverting AOI22
+# stages, so the first gives the selected pair's bit, the second its inverse for four
+# channels, and the last the selected channel's bit
+proc lookup {complements select point prefix} {
+  for {set k 0} {$k < 3} {incr k} {
+    set select_n($k) [lindex $select $k 1]
+    set select_true($k) [lindex $select $k 0]
+  }
+  for {set j 0} {$j < 4} {incr j} {
+    set pair($j) [gate AOI22 $point [list A1 $select_n(0) A2 [lindex $complements [expr {2 * $j}]] \
+      B1 $select_true(0) B2 [lindex $complements [expr {2 * $j + 1}]]] ${prefix}_pair_$j "channels [expr {2 * $j}] and [expr {2 * $j + 1}]"]
+  }
+  for {set j 0} {$j < 2} {incr j} {
+    set quad($j) [gate AOI22 $point [list A1 $select_n(1) A2 $pair([expr {2 * $j}]) \
+      B1 $select_true(1) B2 $pair([expr {2 * $j + 1}])] ${prefix}_quad_n_$j "channels [expr {4 * $j}] to [expr {4 * $j + 3}], inverted"]
+  }
+  return [gate AOI22 $point [list A1 $select_n(2) A2 $quad(0) B1 $select_true(2) B2 $quad(1)] $prefix "selected channel"]
+}
+
+# Slicer: no MSE restart while the deciding channel is frozen. It goes first, so that its
+# lookup takes the groups beside the restart logic, whose path has the least slack.
+set restart_flop [register u_slicer.monitor_restart]
+set restart [root [[$restart_flop findITerm D] getNet]]
+set restart_point [where [[driver $restart] getInst]]
+set decided_select {}
+for {set k 0} {$k < 3} {incr k} {
+  set select_complement [complement_of "u_slicer.decided_chan\\\[$k\\\]"]
+  lappend decided_select [list [inverter $select_complement $restart_point u_slicer.decided_chan_$k "decided_chan\[$k\]"] $select_complement]
+}
+set monitor_frozen [lookup [lmap c {0 1 2 3 4 5 6 7} {set freeze_n($c)}] $decided_select $restart_point u_slicer.decided_frozen]
+set monitor_active [inverter $monitor_frozen $restart_point u_slicer.decided_adapting "~freeze of the deciding channel"]
+set restart_loads [lmap iterm [$restart getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set restart_gated [and2 $restart $monitor_active $restart_point u_slicer.restart_gated "restart unless frozen"]
+foreach iterm $restart_loads {
+  hook [$iterm getInst] [[$iterm getMTerm] getName] $restart_gated
 }
 
 # Release signals, found by the registers and wires that carry them
@@ -403,51 +440,6 @@ proc join_chain {flop register} {
     [[[$flop findITerm QN] getNet] getName] [$flop getName]]
 }
 
-# An 8:1 multiplexer of register bits, from their complements (flop QN nets): inverting AOI22
-# stages, so the first gives the selected pair's bit, the second its inverse for four
-# channels, and the last the selected channel's bit
-proc lookup {complements select point prefix} {
-  for {set k 0} {$k < 3} {incr k} {
-    set select_n($k) [lindex $select $k 1]
-    set select_true($k) [lindex $select $k 0]
-  }
-  for {set j 0} {$j < 4} {incr j} {
-    set pair($j) [gate AOI22 $point [list A1 $select_n(0) A2 [lindex $complements [expr {2 * $j}]] \
-      B1 $select_true(0) B2 [lindex $complements [expr {2 * $j + 1}]]] ${prefix}_pair_$j "channels [expr {2 * $j}] and [expr {2 * $j + 1}]"]
-  }
-  for {set j 0} {$j < 2} {incr j} {
-    set quad($j) [gate AOI22 $point [list A1 $select_n(1) A2 $pair([expr {2 * $j}]) \
-      B1 $select_true(1) B2 $pair([expr {2 * $j + 1}])] ${prefix}_quad_n_$j "channels [expr {4 * $j}] to [expr {4 * $j + 3}], inverted"]
-  }
-  return [gate AOI22 $point [list A1 $select_n(2) A2 $quad(0) B1 $select_true(2) B2 $quad(1)] $prefix "selected channel"]
-}
-
-# Scheduler: the error fields of the issue broadcast read zero while the issued channel's applied
-# freeze is set. Each field reaches its resampler register through an inverter from the issue
-# register's QN, and a NOR2 of that QN and the lookup now drives the register instead.
-set issue_select {}
-for {set k 0} {$k < 3} {incr k} {
-  set select_flop [register "u_scheduler.issue_chan_q\\\[$k\\\]"]
-  set select_complement [[$select_flop findITerm QN] getNet]
-  lappend issue_select [list [inverse $select_complement [where $select_flop] u_scheduler.issue_chan_$k "issue_chan\[$k\]"] $select_complement]
-}
-set issue_point [where [register "u_scheduler.issue_chan_q\\\[0\\\]"]]
-set issue_frozen [lookup [lmap c {0 1 2 3 4 5 6 7} {set applied_n($c)}] $issue_select $issue_point u_scheduler.issued_frozen]
-set issue_frozen_buffered [gate BUF $issue_point [list A $issue_frozen] u_scheduler.issued_frozen_buffered "applied freeze of the issued channel, buffered"]
-foreach rail {i q} {
-  for {set bit 0} {$bit < 8} {incr bit} {
-    set flop [register "u_resampler.field_error_$rail\\\[$bit\\\]"]
-    set field [[$flop findITerm D] getNet]
-    set source [[driver $field] getInst]
-    if {![string match INVx* [[$source getMaster] getName]]} { error "issue_error_$rail\[$bit\] is not driven by an inverter" }
-    set issued_n [[$source findITerm A] getNet]
-    cut_d $flop
-    set gated [gate NOR2 [where $source] [list A $issued_n B $issue_frozen_buffered] u_scheduler.issue_error_${rail}_$bit \
-      "issue_error_$rail\[$bit\] gated"]
-    hook $flop D $gated
-  }
-}
-
 # Per channel: the freeze and applied registers' next state and the two read-data bits
 for {set c 0} {$c < 8} {incr c} {
   set point [where $freeze_flop($c)]
@@ -459,11 +451,10 @@ for {set c 0} {$c < 8} {incr c} {
   set next [gate NOR2 $point [list A $next_n B $reset_buffered] u_reg_file.freeze_next_$c "freeze\[$c\] next"]
   hook $freeze_flop($c) D $next
 
-  # applied <= inflight_next ? applied : freeze_next, from the in-flight flag's D net
+  # applied <= inflight_next ? applied : freeze, from the in-flight flag's D net
   set inflight_next [[[register "u_scheduler.channel\\\[$c\\\].inflight"] findITerm D] getNet]
   set inflight_next_n [inverter $inflight_next $point u_scheduler.inflight_next_n_$c "~inflight\[$c\] next"]
-  set next_inverted [inverter $next $point u_reg_file.freeze_next_inverted_$c "~freeze\[$c\] next"]
-  set applied_next [gate AOI22 $point [list A1 $inflight_next A2 $applied_n($c) B1 $inflight_next_n B2 $next_inverted] \
+  set applied_next [gate AOI22 $point [list A1 $inflight_next A2 $applied_n($c) B1 $inflight_next_n B2 $freeze_n($c)] \
     u_reg_file.applied_next_$c "applied\[$c\] next"]
   hook $applied_flop($c) D $applied_next
 
@@ -490,21 +481,30 @@ for {set c 0} {$c < 8} {incr c} {
   join_chain $applied_flop($c) "u_reg_file.applied\[$c\]"
 }
 
-# Slicer: no MSE restart while the deciding channel is frozen
-set restart_flop [register u_slicer.monitor_restart]
-set restart [root [[$restart_flop findITerm D] getNet]]
-set restart_point [where [[driver $restart] getInst]]
-set decided_select {}
+# Scheduler: the error fields of the issue broadcast read zero while the issued channel's applied
+# freeze is set. Each field reaches its resampler register through an inverter from the issue
+# register's QN, and a NOR2 of that QN and the lookup now drives the register instead.
+set issue_select {}
 for {set k 0} {$k < 3} {incr k} {
-  set select_complement [complement_of "u_slicer.decided_chan\\\[$k\\\]"]
-  lappend decided_select [list [inverse $select_complement $restart_point u_slicer.decided_chan_$k "decided_chan\[$k\]"] $select_complement]
+  set select_flop [register "u_scheduler.issue_chan_q\\\[$k\\\]"]
+  set select_complement [[$select_flop findITerm QN] getNet]
+  lappend issue_select [list [inverter $select_complement [where $select_flop] u_scheduler.issue_chan_$k "issue_chan\[$k\]"] $select_complement]
 }
-set monitor_frozen [lookup [lmap c {0 1 2 3 4 5 6 7} {set freeze_n($c)}] $decided_select $restart_point u_slicer.decided_frozen]
-set monitor_active [inverter $monitor_frozen $restart_point u_slicer.decided_adapting "~freeze of the deciding channel"]
-set restart_loads [lmap iterm [$restart getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-set restart_gated [and2 $restart $monitor_active $restart_point u_slicer.restart_gated "restart unless frozen"]
-foreach iterm $restart_loads {
-  hook [$iterm getInst] [[$iterm getMTerm] getName] $restart_gated
+set issue_point [where [register "u_scheduler.issue_chan_q\\\[0\\\]"]]
+set issue_frozen [lookup [lmap c {0 1 2 3 4 5 6 7} {set applied_n($c)}] $issue_select $issue_point u_scheduler.issued_frozen]
+set issue_frozen_buffered [gate BUF $issue_point [list A $issue_frozen] u_scheduler.issued_frozen_buffered "applied freeze of the issued channel, buffered"]
+foreach rail {i q} {
+  for {set bit 0} {$bit < 8} {incr bit} {
+    set flop [register "u_resampler.field_error_$rail\\\[$bit\\\]"]
+    set field [[$flop findITerm D] getNet]
+    set source [[driver $field] getInst]
+    if {![string match INVx* [[$source getMaster] getName]]} { error "issue_error_$rail\[$bit\] is not driven by an inverter" }
+    set issued_n [[$source findITerm A] getNet]
+    cut_d $flop
+    set gated [gate NOR2 [where $source] [list A $issued_n B $issue_frozen_buffered] u_scheduler.issue_error_${rail}_$bit \
+      "issue_error_$rail\[$bit\] gated"]
+    hook $flop D $gated
+  }
 }
 
 # Scan chains with the new flops, in the flow's own format

@@ -186,9 +186,9 @@ foreach name $touched {
 
 # Every other net is held. For global routing it is made special, with its wires copied as
 # special shapes, so that it gets no guide and its wires take up capacity. A net with wires keeps
-# them as well, and is made regular again for detailed routing, where all the rules of the router
-# then apply between it and the new wires. As special shapes they missed the LEF58 corner spacing
-# that the sign-off check finds. The router never rips up a net without a guide.
+# them too, and is made regular again for detailed routing, which rips up no net without a guide.
+# Held as special shapes alone, the wires were not held to the LEF58 corner spacing against the
+# new wires, and the sign-off check found 121 such markers.
 set held_wires [dict create]
 set held 0
 set held_shapes 0
@@ -219,6 +219,7 @@ set_routing_layers -signal [join $patch_layers -] -clock [join $patch_layers -]
 
 global_route -verbose
 
+# Held wires as regular wires again
 foreach name [dict keys $held_wires] {
   set net [$block findNet $name]
   foreach special [$net getSWires] { odb::dbSWire_destroy $special }
@@ -228,9 +229,10 @@ foreach name [dict keys $held_wires] {
 detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
 set violations [read_markers $drc_report]
 
-# Held wires after routing. The router can still rewrite a few held nets next to new wires (2 of
-# 62,350 for the 286 nets of the freeze patch). Those take their new wires into the splice, since
-# the new wires were routed against them, unless they are clock nets or reach above M5.
+# Held wires after routing. The router can still add to a few held nets next to new wires (an M4
+# patch on 2 of 62,350 for the 286 nets of the freeze patch). Those go into the splice with their
+# new wires, since the new wires were routed against them, unless they are clock nets or reach
+# above M5.
 set tech [ord::get_db_tech]
 set changed {}
 set refused {}

@@ -60,7 +60,7 @@ diff -ru a/rtl/reg_file.v b/rtl/reg_file.v
  
    wire [7:0] active = chan_active | chan_enable;
    wire tap_invalid = global_select & (offset == 3'd4) & (request_wdata[12:8] > 5'd23);
-@@ -156,6 +159,22 @@
+@@ -156,6 +159,24 @@
      end
    end
  
@@ -68,6 +68,8 @@ diff -ru a/rtl/reg_file.v b/rtl/reg_file.v
 +  // flight issued with: they follow the freeze bits while the channel has no symbol in flight and
 +  // hold through a pass, so a write never changes the error of a pass that has issued. The
 +  // scheduler gates the broadcast error with them, and the settled bits read freeze & applied.
++  // They take the in-flight flags' next state, since channel 7's flag net reaches M6 in the release
++  // layout, which the change in metal keeps.
 +  reg  [7:0] freeze;
 +  reg  [7:0] applied;
 +  wire [7:0] freeze_next = rst ? 8'd0 : (global_write & (offset == 3'd7)) ? request_wdata[7:0] : freeze;
@@ -77,13 +79,13 @@ diff -ru a/rtl/reg_file.v b/rtl/reg_file.v
 +  end
 +
 +  always @(posedge clk) begin
-+    applied <= (chan_inflight_next & applied) | (~chan_inflight_next & freeze_next);
++    applied <= (chan_inflight_next & applied) | (~chan_inflight_next & freeze);
 +  end
 +
    // Coefficient readback
    reg [2:0] command_channel;
    reg [4:0] command_tap;
-@@ -305,13 +324,13 @@
+@@ -305,13 +326,13 @@
      if (global_select) begin
        case (offset)
          3'd0: read_value = BLOCK_ID;
@@ -99,7 +101,7 @@ diff -ru a/rtl/reg_file.v b/rtl/reg_file.v
        endcase
      end else if (channel_select) begin
        case (offset)
-@@ -349,6 +368,8 @@
+@@ -349,6 +370,8 @@
    assign hs_error = response_error;
    assign core_in_reset = in_reset;
    assign chan_enable = enable;
