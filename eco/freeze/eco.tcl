@@ -155,8 +155,10 @@ set cell_masters [dict create INV INVx2_ASAP7_75t_R NAND2 NAND2x1_ASAP7_75t_R NO
 
 # A spare gate near a point: inputs as a list of pin and net, output on a new net
 proc gate {function point inputs output role} {
-  set master [dict get $::cell_masters $function]
-  set inst [take $master $point]
+  return [wire_gate [take [dict get $::cell_masters $function] $point] $inputs $output $role]
+}
+
+proc wire_gate {inst inputs output role} {
   foreach {pin net} $inputs {
     hook $inst $pin $net
   }
@@ -164,11 +166,10 @@ proc gate {function point inputs output role} {
   if {$net eq "NULL"} { error "net $output exists" }
   dict set ::new_nets $output 1
   $net setSigType SIGNAL
-  set out_pin [expr {$function in {INV BUF} ? "Y" : "Y"}]
-  hook $inst $out_pin $net
+  hook $inst Y $net
   set names {}
   foreach {pin in} $inputs { lappend names "$pin=[$in getName]" }
-  lappend ::mapping [list $role [$inst getName] $master [um [where $inst]] [join $names " "] $output [$inst getName]]
+  lappend ::mapping [list $role [$inst getName] [[$inst getMaster] getName] [um [where $inst]] [join $names " "] $output [$inst getName]]
   return $net
 }
 
@@ -223,18 +224,29 @@ proc find_output {pattern signals} {
   return [lindex $found 0]
 }
 
-# An inverter from the nearest spare that can serve as one, with its inputs joined
-proc inverter {net point name role} {
+# An inverter from the nearest spare that can serve as one, with its inputs joined. OAI21 and
+# AOI21 serve only when they are 5 um nearer, since the read data needs them.
+proc take_inverter {point} {
   set best ""
-  foreach {function pins} {INV {A} NAND2 {A B} NOR2 {A B} OAI21 {A1 A2 B} AOI21 {A1 A2 B}} {
+  foreach {function pins penalty} {INV {A} 0 NAND2 {A B} 0 NOR2 {A B} 0 OAI21 {A1 A2 B} 5 AOI21 {A1 A2 B} 5} {
     lassign [nearest [dict get $::cell_masters $function] $point] inst distance
+    if {$inst ne ""} { set distance [expr {$distance + $penalty * $::dbu}] }
     if {$inst ne "" && ($best eq "" || $distance < $best_distance)} {
       set best [list $function $pins]
       set best_distance $distance
     }
   }
   lassign $best function pins
-  return [gate $function $point [concat {*}[lmap pin $pins {list $pin $net}]] $name $role]
+  return [list [take [dict get $::cell_masters $function] $point] $pins]
+}
+
+proc wire_inverter {taken net name role} {
+  lassign $taken inst pins
+  return [wire_gate $inst [concat {*}[lmap pin $pins {list $pin $net}]] $name $role]
+}
+
+proc inverter {net point name role} {
+  return [wire_inverter [take_inverter $point] $net $name $role]
 }
 
 # A signal's inverse: the release's own inverter where it has one, a spare one otherwise
@@ -282,41 +294,37 @@ for {set c 0} {$c < 8} {incr c} {
   hook $applied_flop($c) QN $applied_n($c)
 }
 
-# An 8:1 multiplexer of register bits, from their complements (flop QN nets): inverting AOI22
-# stages, so the first gives the selected pair's bit, the second its inverse for four
-# channels, and the last the selected channel's bit
-proc lookup {complements select point prefix} {
-  for {set k 0} {$k < 3} {incr k} {
-    set select_n($k) [lindex $select $k 1]
-    set select_true($k) [lindex $select $k 0]
+# A term ORed into a flop's D: the release value is the latest arrival there, so it passes one
+# AO22 (as OR2) where one is close, else a NOR2 and an inverter, between its driver and the
+# flop. These are taken before the term's own gates, which are off the critical path.
+proc reserve_or {flop} {
+  lassign [where $flop] x0 y0
+  lassign [where [[driver [[$flop findITerm D] getNet]] getInst]] x1 y1
+  set point [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  lassign [nearest AO22x1_ASAP7_75t_R $point] ao22 distance
+  if {$ao22 ne "" && $distance <= 4 * $::dbu} {
+    return [list [take AO22x1_ASAP7_75t_R $point]]
   }
-  for {set j 0} {$j < 4} {incr j} {
-    set pair($j) [gate AOI22 $point [list A1 $select_n(0) A2 [lindex $complements [expr {2 * $j}]] \
-      B1 $select_true(0) B2 [lindex $complements [expr {2 * $j + 1}]]] ${prefix}_pair_$j "channels [expr {2 * $j}] and [expr {2 * $j + 1}]"]
-  }
-  for {set j 0} {$j < 2} {incr j} {
-    set quad($j) [gate AOI22 $point [list A1 $select_n(1) A2 $pair([expr {2 * $j}]) \
-      B1 $select_true(1) B2 $pair([expr {2 * $j + 1}])] ${prefix}_quad_n_$j "channels [expr {4 * $j}] to [expr {4 * $j + 3}], inverted"]
-  }
-  return [gate AOI22 $point [list A1 $select_n(2) A2 $quad(0) B1 $select_true(2) B2 $quad(1)] $prefix "selected channel"]
+  set nor [take NOR2x1_ASAP7_75t_R $point]
+  return [list $nor [take_inverter [where $nor]]]
 }
 
-# Slicer: no MSE restart while the deciding channel is frozen. It goes first, so that its
-# lookup takes the groups beside the restart logic, whose path has the least slack.
-set restart_flop [register u_slicer.monitor_restart]
-set restart [root [[$restart_flop findITerm D] getNet]]
-set restart_point [where [[driver $restart] getInst]]
-set decided_select {}
-for {set k 0} {$k < 3} {incr k} {
-  set select_complement [complement_of "u_slicer.decided_chan\\\[$k\\\]"]
-  lappend decided_select [list [inverter $select_complement $restart_point u_slicer.decided_chan_$k "decided_chan\[$k\]"] $select_complement]
+proc or_into_d {flop reserved term name role} {
+  set old [cut_d $flop]
+  if {[llength $reserved] == 1} {
+    set new [wire_gate [lindex $reserved 0] [list A1 $term A2 $term B1 $old B2 $old] $name $role]
+  } else {
+    set new_n [wire_gate [lindex $reserved 0] [list A $old B $term] ${name}_n "$role (inverted)"]
+    set new [wire_inverter [lindex $reserved 1] $new_n $name $role]
+  }
+  hook $flop D $new
 }
-set monitor_frozen [lookup [lmap c {0 1 2 3 4 5 6 7} {set freeze_n($c)}] $decided_select $restart_point u_slicer.decided_frozen]
-set monitor_active [inverter $monitor_frozen $restart_point u_slicer.decided_adapting "~freeze of the deciding channel"]
-set restart_loads [lmap iterm [$restart getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-set restart_gated [and2 $restart $monitor_active $restart_point u_slicer.restart_gated "restart unless frozen"]
-foreach iterm $restart_loads {
-  hook [$iterm getInst] [[$iterm getMTerm] getName] $restart_gated
+
+# The gates that the read data passes, beside the response register, before anything else takes
+# the spares there: the release's read path is the register file's tightest
+for {set bit 0} {$bit < 16} {incr bit} {
+  set read_flop($bit) [register "u_reg_file.response_data\\\[$bit\\\]"]
+  set reserved($bit) [reserve_or $read_flop($bit)]
 }
 
 # Release signals, found by the registers and wires that carry them
@@ -369,7 +377,6 @@ if {$moved != 1} { error "the mapped decode was not found ($moved pins)" }
 set select_n1 [gate NAND2 $decode_point [list A $global_select B $word_12] u_reg_file.freeze_select_high_n "~(global_select & offset\[2:1\] == 3)"]
 set select [gate NOR2 $decode_point [list A $select_n1 B $word_n(0)] u_reg_file.freeze_select "FREEZE selected"]
 set select_n [inverter $select $decode_point u_reg_file.freeze_select_n "~FREEZE selected"]
-set select_buffered [gate BUF $decode_point [list A $select] u_reg_file.freeze_select_buffered "FREEZE selected, buffered"]
 set select_n_buffered [gate BUF $decode_point [list A $select_n] u_reg_file.freeze_select_n_buffered "~FREEZE selected, buffered"]
 set pending_write [gate NOR2 $decode_point [list A $pending_n B $write_n] u_reg_file.pending_write "pending & request_write"]
 set write_n_net [gate NAND2 $decode_point [list A $select B $pending_write] u_reg_file.freeze_write_n "~FREEZE write"]
@@ -440,45 +447,53 @@ proc join_chain {flop register} {
     [[[$flop findITerm QN] getNet] getName] [$flop getName]]
 }
 
-# Per channel: the freeze and applied registers' next state and the two read-data bits
+# Read data bits c and 8+c of FREEZE
 for {set c 0} {$c < 8} {incr c} {
   set point [where $freeze_flop($c)]
+  set term [gate NOR2 $point [list A $select_n_buffered B $freeze_n($c)] u_reg_file.read_freeze_$c "FREEZE read & freeze\[$c\]"]
+  or_into_d $read_flop($c) $reserved($c) $term u_reg_file.read_value_$c "read_value\[$c\] with FREEZE"
 
-  # freeze <= rst ? 0 : write ? request_wdata[c] : freeze
-  set data_n [complement_of "u_reg_file.request_wdata\\\[$c\\\]"]
-  set next_n [gate AO22 $point [list A1 $write_buffered A2 $data_n B1 $write_n_buffered B2 $freeze_n($c)] \
-    u_reg_file.freeze_next_n_$c "~(write ? request_wdata\[$c\] : freeze\[$c\])"]
-  set next [gate NOR2 $point [list A $next_n B $reset_buffered] u_reg_file.freeze_next_$c "freeze\[$c\] next"]
-  hook $freeze_flop($c) D $next
-
-  # applied <= inflight_next ? applied : freeze, from the in-flight flag's D net
-  set inflight_next [[[register "u_scheduler.channel\\\[$c\\\].inflight"] findITerm D] getNet]
-  set inflight_next_n [inverter $inflight_next $point u_scheduler.inflight_next_n_$c "~inflight\[$c\] next"]
-  set applied_next [gate AOI22 $point [list A1 $inflight_next A2 $applied_n($c) B1 $inflight_next_n B2 $freeze_n($c)] \
-    u_reg_file.applied_next_$c "applied\[$c\] next"]
-  hook $applied_flop($c) D $applied_next
-
-  # Read data bit c: the release value, or freeze[c] when FREEZE is read
-  set flop [register "u_reg_file.response_data\\\[$c\\\]"]
-  set old [cut_d $flop]
-  set old_n [inverter $old [where $flop] u_reg_file.read_value_n_$c "~release read_value\[$c\]"]
-  set new [gate OAI21 [where $flop] [list A1 $select_n_buffered A2 $freeze_n($c) B $old_n] u_reg_file.read_value_$c \
-    "read_value\[$c\] with FREEZE"]
-  hook $flop D $new
-
-  # Read data bit 8+c: the settled bit, freeze & applied
   set bit [expr {$c + 8}]
   set settled [gate NOR2 $point [list A $freeze_n($c) B $applied_n($c)] u_reg_file.settled_$c "settled\[$c\]"]
-  set flop [register "u_reg_file.response_data\\\[$bit\\\]"]
-  set old [cut_d $flop]
-  set new [gate AO22 [where $flop] [list A1 $select_buffered A2 $settled B1 $old B2 $old] u_reg_file.read_value_$bit \
-    "read_value\[$bit\] with FREEZE"]
-  hook $flop D $new
+  set settled_n [inverter $settled $point u_reg_file.settled_n_$c "~settled\[$c\]"]
+  set term [gate NOR2 $point [list A $select_n_buffered B $settled_n] u_reg_file.read_settled_$c "FREEZE read & settled\[$c\]"]
+  or_into_d $read_flop($bit) $reserved($bit) $term u_reg_file.read_value_$bit "read_value\[$bit\] with FREEZE"
 }
 
-for {set c 0} {$c < 8} {incr c} {
-  join_chain $freeze_flop($c) "u_reg_file.freeze\[$c\]"
-  join_chain $applied_flop($c) "u_reg_file.applied\[$c\]"
+# An 8:1 multiplexer of register bits, from their complements (flop QN nets): inverting AOI22
+# stages, so the first gives the selected pair's bit, the second its inverse for four
+# channels, and the last the selected channel's bit
+proc lookup {complements select point prefix} {
+  for {set k 0} {$k < 3} {incr k} {
+    set select_n($k) [lindex $select $k 1]
+    set select_true($k) [lindex $select $k 0]
+  }
+  for {set j 0} {$j < 4} {incr j} {
+    set pair($j) [gate AOI22 $point [list A1 $select_n(0) A2 [lindex $complements [expr {2 * $j}]] \
+      B1 $select_true(0) B2 [lindex $complements [expr {2 * $j + 1}]]] ${prefix}_pair_$j "channels [expr {2 * $j}] and [expr {2 * $j + 1}]"]
+  }
+  for {set j 0} {$j < 2} {incr j} {
+    set quad($j) [gate AOI22 $point [list A1 $select_n(1) A2 $pair([expr {2 * $j}]) \
+      B1 $select_true(1) B2 $pair([expr {2 * $j + 1}])] ${prefix}_quad_n_$j "channels [expr {4 * $j}] to [expr {4 * $j + 3}], inverted"]
+  }
+  return [gate AOI22 $point [list A1 $select_n(2) A2 $quad(0) B1 $select_true(2) B2 $quad(1)] $prefix "selected channel"]
+}
+
+# Slicer: no MSE restart while the deciding channel is frozen
+set restart_flop [register u_slicer.monitor_restart]
+set restart [root [[$restart_flop findITerm D] getNet]]
+set restart_point [where [[driver $restart] getInst]]
+set decided_select {}
+for {set k 0} {$k < 3} {incr k} {
+  set select_complement [complement_of "u_slicer.decided_chan\\\[$k\\\]"]
+  lappend decided_select [list [inverter $select_complement $restart_point u_slicer.decided_chan_$k "decided_chan\[$k\]"] $select_complement]
+}
+set monitor_frozen [lookup [lmap c {0 1 2 3 4 5 6 7} {set freeze_n($c)}] $decided_select $restart_point u_slicer.decided_frozen]
+set monitor_active [inverter $monitor_frozen $restart_point u_slicer.decided_adapting "~freeze of the deciding channel"]
+set restart_loads [lmap iterm [$restart getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set restart_gated [and2 $restart $monitor_active $restart_point u_slicer.restart_gated "restart unless frozen"]
+foreach iterm $restart_loads {
+  hook [$iterm getInst] [[$iterm getMTerm] getName] $restart_gated
 }
 
 # Scheduler: the error fields of the issue broadcast read zero while the issued channel's applied
@@ -505,6 +520,30 @@ foreach rail {i q} {
       "issue_error_$rail\[$bit\] gated"]
     hook $flop D $gated
   }
+}
+
+# Per channel: the freeze and applied registers' next state, beside the two flops
+for {set c 0} {$c < 8} {incr c} {
+  set point [where $freeze_flop($c)]
+
+  # freeze <= rst ? 0 : write ? request_wdata[c] : freeze
+  set data_n [complement_of "u_reg_file.request_wdata\\\[$c\\\]"]
+  set next_n [gate AO22 $point [list A1 $write_buffered A2 $data_n B1 $write_n_buffered B2 $freeze_n($c)] \
+    u_reg_file.freeze_next_n_$c "~(write ? request_wdata\[$c\] : freeze\[$c\])"]
+  set next [gate NOR2 $point [list A $next_n B $reset_buffered] u_reg_file.freeze_next_$c "freeze\[$c\] next"]
+  hook $freeze_flop($c) D $next
+
+  # applied <= inflight_next ? applied : freeze, from the in-flight flag's D net
+  set inflight_next [[[register "u_scheduler.channel\\\[$c\\\].inflight"] findITerm D] getNet]
+  set inflight_next_n [inverter $inflight_next $point u_scheduler.inflight_next_n_$c "~inflight\[$c\] next"]
+  set applied_next [gate AOI22 $point [list A1 $inflight_next A2 $applied_n($c) B1 $inflight_next_n B2 $freeze_n($c)] \
+    u_reg_file.applied_next_$c "applied\[$c\] next"]
+  hook $applied_flop($c) D $applied_next
+}
+
+for {set c 0} {$c < 8} {incr c} {
+  join_chain $freeze_flop($c) "u_reg_file.freeze\[$c\]"
+  join_chain $applied_flop($c) "u_reg_file.applied\[$c\]"
 }
 
 # Scan chains with the new flops, in the flow's own format
