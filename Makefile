@@ -5,12 +5,13 @@ CONFIG := signoff/orsay_eq.toml
 
 .PHONY: ci ci-steps model-check vectors bench lanes-check early signoff signoff-release clean-signoff
 
-# What CI runs on every landing. The testbench under signoff and the flow through placement
-# share no files, so they run side by side, each printing its output when it ends.
-CI_STEPS := model-check lanes-check bench flow-ci
+# What CI runs on every landing. The testbenches of releases 1.2 and 1.3 under signoff and the
+# flow through placement share no files, so they run side by side, each printing its output
+# when it ends.
+CI_STEPS := model-check lanes-check bench freeze-bench flow-ci
 
 ci:
-	$(MAKE) -j 2 --output-sync=target $(CI_STEPS)
+	$(MAKE) -j 3 --output-sync=target $(CI_STEPS)
 
 ci-steps:
 	@echo $(CI_STEPS)
@@ -22,7 +23,7 @@ vectors:
 	$(PYTHON) model/gen_vectors.py
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 8
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 6
 
 # The whole sign-off: the design rebuilt to GDS, every check of the signoff command in both
 # modes and every corner, then the project's own scripts on the final database. Release 1.3
