@@ -1,0 +1,96 @@
+freeze-1: mapping and routing the adaptation freeze on the release 1.2 database
+============================================================================
+
+The freeze of release 1.3 went onto the release 1.2 database in five rounds
+before the one that was signed off (``signoff-8``). Each round ran
+``eco/freeze/eco.tcl`` on a copy of the rebuilt release database, routed the
+touched nets and ran the signoff command's timing, routing and frozen checks
+on the result (``--only``, each in its own folder). The equivalence check
+against the patched RTL's synthesis passed in every round.
+
+Gate at the issue register
+--------------------------
+
+The first mapping gated the 16 error fields ahead of the issue register with
+the freeze bit of the chosen channel, looked up by ``chosen_chan``. The
+lookup starts where the round-robin choice ends, late in the cycle:
+
+::
+
+    fail setup/func/SS: -0.79942 ns, u_scheduler.channel[1].pending$_SDFF_PP0_/QN
+         to u_scheduler.issue_fields_low[19]$_DFF_P_/D; 173 of 16714 endpoints miss
+    fail output_setup/func/SS: -0.084609 ns, u_core_reset.hold[3]$_SDFF_PN1_/QN to dec_valid
+    fail rules/Corner_Spacing/M3: 109 (and 12 on M2)
+
+``chosen_chan[0]`` arrives at 1,178 ps, and four stages of spare gates spread
+over 40 um followed it. The read-data select was an OAI21 used as an inverter
+driving 16 loads (67 fF), and the spare inverter for ``rst`` loaded the reset
+register's own net, which also reaches ``dec_valid``.
+
+The fix moved the gate behind the issue register. The resampler takes each
+error field from the issue register's ``QN`` through an inverter, and a NOR2
+of that ``QN`` and the issued channel's freeze state now drives its register
+instead. Because the resampler takes the fields a few cycles after the issue
+(later under a stall), the freeze state must not change during a pass, so
+eight spare flops hold an applied freeze state per channel that follows the
+freeze bit only while the channel has no symbol in flight. They replace the
+settled flops of the first mapping, since settled is then ``freeze &
+applied``, and the flop count stays at 16. The RTL patch says the same
+(``issued_frozen`` in the scheduler, ``applied`` in the register file). The
+reset copy now comes from the core reset's buffer tree beside the decoder.
+
+Nets above M5
+-------------
+
+Two release nets that the first mapping touched have a short M6 jog: the
+decode ``request_word[9:3] == 0`` (``_041851_``) and channel 7's in-flight
+flag (``_000998_``). The frozen check failed on them (``layer/M6: 2
+changes``). The patch now builds its own copy of the decode (three gates), the
+applied registers read the in-flight flags' next state (their ``D`` nets),
+and ``eco.tcl`` stops on any touched net that reaches above M5.
+
+Held wires and corner spacing
+-----------------------------
+
+With every other net special through detailed routing, TritonRoute reported
+no violation, but the signoff command's routing check found 121
+corner-spacing markers between held nets and new wires, a rule that the
+router did not apply to special shapes. ``route_patch.tcl`` now makes the held
+nets special for global routing only, so that they get no guides, and regular
+with their own wires for detailed routing, where the router rips up only nets
+with guides. It ends with the signoff command's own check on the spliced
+database. In the round that signed off, the router still added one patch to
+one held net, which was spliced with the patch.
+
+The router could not reach some open spare outputs under a held M2 wire. The
+five release nets in ``eco/freeze/reroute_nets.txt`` are routed again with the
+patch for that reason (found in the route trials of the earlier mappings),
+and one spare, whose output lies under a clock net's M2 wire, is on
+``eco/freeze/avoid_spares.txt``.
+
+Placement of the spares
+-----------------------
+
+In the second and third rounds the patch was correct and routed, but spares
+taken far apart broke setup:
+
+=============================================  ============  ==========
+round and path                                 setup at SS   endpoints
+=============================================  ============  ==========
+2: slicer lookup by ``decided_chan``            -561.0 ps     41
+2: applied flops through the write decode       -212.6 ps
+3: field registers through the issue lookup     -157.3 ps     25
+3: read data, ``response_data[7]``              -101.0 ps
+=============================================  ============  ==========
+
+Each group holds one AOI22, one AO22 and one OAI21, so a lookup of seven
+AOI22 stages takes seven groups, and the nearest-free rule had handed the
+nearest ones to whatever came first. The script now takes spares in order of
+need: the two read-data gates of each bit first, between the response
+register and the driver of its release value (the release read path reaches
+the register at 1,086 ps, so only one NOR2 and one inverter follow it), then
+the decoder, the slicer's lookup beside the restart logic, the scheduler's
+lookup beside the issue channel register, and last the freeze and applied
+registers' next-state logic beside the in-flight flags. The applied register
+takes the freeze register's output rather than its next state, which takes
+the write decode off that path.
