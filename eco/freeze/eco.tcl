@@ -407,14 +407,7 @@ set config_new [gate AO22 [where $config_flop] [list A1 $global_select A2 $offse
   u_reg_file.read_value_16 "CONFIG bit 16 into response_data\[16\]"]
 hook $config_flop D $config_new
 
-# Scan chain links: a flop on a free-running core_clk leaf whose QN feeds the next flop's SI,
-# except the successors on the list of links to avoid
-set avoid_links {}
-set channel [open eco/freeze/avoid_links.txt]
-foreach line [split [read $channel] "\n"] {
-  if {[string trim $line] ne "" && ![string match #* $line]} { lappend avoid_links [string trim $line] }
-}
-close $channel
+# Scan chain links: a flop on a free-running core_clk leaf whose QN feeds the next flop's SI
 set links {}
 foreach candidate [$block getInsts] {
   if {![string match SDFH* [[$candidate getMaster] getName]] || [string match spare_* [$candidate getName]]} continue
@@ -423,8 +416,7 @@ foreach candidate [$block getInsts] {
   set output [[$candidate findITerm QN] getNet]
   if {$output eq "NULL"} continue
   foreach iterm [$output getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]] \
-        && [[$iterm getInst] getName] ni $avoid_links} {
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
       lappend links [list $candidate [$iterm getInst]]
     }
   }

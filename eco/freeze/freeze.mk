@@ -43,7 +43,7 @@ freeze-gds: $(FREEZE_ECO)/6_final.gds
 
 $(FREEZE_ECO)/stamps/connect: FORCE $(FLOW_DIR)/6_final.odb
 	$(FREEZE_STAMP) $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/scan_chains.txt eco/freeze/eco.tcl eco/freeze/reroute_nets.txt \
-	  eco/freeze/avoid_spares.txt eco/freeze/avoid_links.txt
+	  eco/freeze/avoid_spares.txt
 $(FREEZE_ECO)/5_eco_connect.odb: $(FREEZE_ECO)/stamps/connect
 	START_ODB=$(FLOW_DIR)/6_final.odb START_CHAINS=$(FLOW_DIR)/scan_chains.txt ECO_DIR=$(FREEZE_ECO) \
 	  openroad -no_init -no_splash -threads 4 -exit -log $(FREEZE_ECO)/logs/connect.log eco/freeze/eco.tcl >/dev/null \

@@ -1,8 +1,10 @@
-# Release nets routed again with the patch: each has an M2 wire over a pin of a spare that the
-# patch uses (an output that the release left open), where the router could not reach the pin
-# with the wire held. route_patch.tcl names such nets in its .blockers file when it stops.
+# Release nets routed again with the patch. The first five have M2 wires over open spare outputs
+# that route trials of the patch could not reach with those wires held (route_patch.tcl names
+# such nets in its .blockers file when it stops). The router stopped on the last one with
+# DRT-1231, no access point on a pin of it, when its wires were held.
 net3308
 _002285_
 _001547_
 net5683
 _002983_
+_005268_
