@@ -461,6 +461,56 @@ finished, since the vectors give the final coefficients only. ``STATUS``
 lock bits are not compared, because a symbol that sets the lock or triggers a
 restart changes them after its own ``dec_lock`` was sent.
 
+Release 1.3: the adaptation freeze
+----------------------------------
+
+The freeze of release 1.3 is tested on the patched copy of the RTL and the
+testbench (``eco/freeze/*.patch``, applied by ``make freeze-src``), with its
+own configuration, ``signoff/orsay_eq_freeze.toml``. The patched model takes
+a list of frozen symbol ranges per channel: a frozen symbol updates with a
+zero error and takes no MSE restart, while mse, count and lock go on. With
+nothing frozen its results equal the release model's, and the three release
+cases regenerate unchanged. The new case ``freeze`` gives, besides the usual
+files, the frozen ranges, the coefficient set held through each range, the
+samples that each symbol needs and the monitor state after each symbol.
+
+The signoff command allows 12 bench runs, and release 1.2 uses all of them,
+so the patched bench runs ``lone`` and ``constant`` in one entry and the two
+new runs in another (``+test=`` takes a list, and each test after the first
+starts from a reset of both domains).
+
+==================  =========================================================================
+run                 checks
+==================  =========================================================================
+``freeze``          DR-18: channel 2 frozen under random starvation and back-pressure; the
+                    settled bit is polled, all 48 pairs are read twice while the channel runs
+                    and compared with each other and with the model. A freeze set during a
+                    stall on three channels, with a symbol in flight: the settled bit reads 0
+                    until that symbol, which completes with its own error, has retired.
+                    DR-20: channel 6 driven to mse 3066 over RESTART_THR 1500 while frozen;
+                    coefficients, lock and mse hold, and the first symbol decided after the
+                    clear restarts. A channel frozen before its enable, single-symbol
+                    freezes, a channel frozen to its end, and outputs bit for bit against the
+                    model while freezes come and go on several channels
+``freeze_reset``    a core reset with channels 3 and 5 frozen (writes and reads during it get
+                    ERROR, FREEZE and the other registers read 0 after it, and a FREEZE write
+                    in the first cycle after it gets ERROR); a fabric reset with a channel
+                    frozen keeps FREEZE, and a FREEZE write in the first hclk cycle after it
+                    is performed
+``registers``       DR-22: CONFIG bit 16 reads 1, 0x01C is mapped, and 0x024 and the other
+                    unmapped addresses still get ERROR
+==================  =========================================================================
+
+To know which symbol a freeze reaches, the bench gives the channel one sample
+fewer than the next symbol needs, waits until the channel's phase errors show
+that every earlier symbol has been decided, and only then writes ``FREEZE``.
+Apart from the three stall cases, freezes are therefore set with the channel
+held, and a freeze that lands at a random issue time is not compared bit for
+bit. The core reset with channels frozen is one long reset, not a one-cycle
+reset during a stall. A FREEZE read right behind a write in a pipelined
+sequence is not tested. A write left open across a one-cycle fabric reset was
+seen only as not performed.
+
 Own checks
 ----------
 
