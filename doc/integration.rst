@@ -14,7 +14,8 @@ The views in ``views/`` are those of release 1.2 (commit ``2585b3f``, run
 ``signoff-7``), which the signoff command signed off (SIGNOFF PASS), in the
 outline frozen at the RTL freeze (``README.md``). Release 1.3 adds the
 adaptation freeze as a change in metal on that layout, and its views are in
-``views/freeze/`` (see `Release 1.3`_). Release 1.1 (``16f0526``,
+``views/freeze/`` (see `Release 1.3`_). Release 1.3 is not signed off yet
+(``README.md``), so its views are for planning only. Release 1.1 (``16f0526``,
 ``signoff-5``) had the same outline and ports, without spare cells or early
 models. The figures name the run they come from.
 

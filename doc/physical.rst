@@ -613,6 +613,16 @@ read the in-flight flags' next state (their flops' ``D`` nets) rather than the
 flags, which the RTL patch says in the same way. ``eco.tcl`` stops on any
 touched net that reaches above M5.
 
+The rounds of mapping and their timing are in ``runs/freeze-1.rst``. The last
+mapping takes 149 spare gates and 16 spare flops, moves one input of a release
+gate, and touches 368 nets, and the router added a patch to one held net
+(``runs/signoff-8.rst`` has the table). It is equivalent to the patched RTL's
+synthesis and passes the ``frozen`` check, but its sign-off run
+(``signoff-8``) misses setup at SS by 207.4 ps on the read data of
+``FREEZE`` and the maximum slew at 24 of its pins, because the decode copy
+and the select buffer's loads took spares 20 to 40 um away from the response
+register. Release 1.3 is therefore not signed off.
+
 Checks
 ------
 

@@ -64,7 +64,9 @@ sign-off with the select-stage coefficient, the wide-strap grid and the ECO stag
 ``signoff-4.rst`` (release 1.0, which missed the locked die area), ``signoff-5.rst`` (release 1.1,
 SIGNOFF PASS), ``place-2.rst`` (the fanout limit), ``signoff-6.rst`` (the first database with spare
 cells, failed on their names and supplies), ``signoff-7.rst`` (release 1.2, SIGNOFF PASS, and a second
-build that equals it), with ``drop-VDD.png`` and ``drop-VSS.png`` drawn from its voltage files.
+build that equals it), with ``drop-VDD.png`` and ``drop-VSS.png`` drawn from its voltage files,
+``freeze-1.rst`` (the rounds of mapping the release 1.3 freeze onto spares) and ``signoff-8.rst``
+(release 1.3 on the final mapping, not signed off: setup and slew on the FREEZE read data).
 ``signoff.csv`` holds the figures that the last whole run (``signoff-7``) recorded (``--record``),
 against which later runs are compared.
 ``layout.png`` is the final GDS of ``signoff-7``, drawn by ``flow/layout_image.py``

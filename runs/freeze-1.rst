@@ -1,8 +1,8 @@
 freeze-1: mapping and routing the adaptation freeze on the release 1.2 database
 ============================================================================
 
-The freeze of release 1.3 went onto the release 1.2 database in five rounds
-before the one that was signed off (``signoff-8``). Each round ran
+The freeze of release 1.3 went onto the release 1.2 database in four rounds
+before the one of ``signoff-8``, which is not signed off either. Each round ran
 ``eco/freeze/eco.tcl`` on a copy of the rebuilt release database, routed the
 touched nets and ran the signoff command's timing, routing and frozen checks
 on the result (``--only``, each in its own folder). The equivalence check
@@ -94,3 +94,11 @@ lookup beside the issue channel register, and last the freeze and applied
 registers' next-state logic beside the in-flight flags. The applied register
 takes the freeze register's output rather than its next state, which takes
 the write decode off that path.
+
+In the fourth round the router stopped with DRT-1231 (no access point) on the
+SI pin of a lane 0 history flop, whose net the patch had not touched; that
+net is now routed with the patch, as the sign-off tool's notes advise, and
+three more release nets over spare outputs joined the list. The round after
+it is ``signoff-8``: its read path from the release value passes, but the
+decode copy and the select's loads, allocated after the reserved gates, went
+20 to 40 um away, and the FREEZE read data misses setup by 207.4 ps.

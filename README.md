@@ -8,7 +8,9 @@ T/2 feedforward and 24 decision-feedback taps per channel and a delayed LMS
 update, a slicer with stop-and-go acquisition and an MSE monitor, and an
 AHB-Lite register interface on its own clock. It is implemented flat in ASAP7
 as one level, `orsay_eq`, with eight SRAM macros, in a die of 164.322 x
-110.970 um.
+110.970 um. Release 1.3 adds a per-channel adaptation freeze (`FREEZE` at
+0x01C), made in metal and vias on the release 1.2 layout with its spare cells,
+and signed off as `orsay_eq_freeze`.
 
 ![Layout of release 1.2](runs/layout.png)
 
@@ -17,6 +19,8 @@ grey, the macros in orange, the M5 grid straps in green and the M9 supply
 straps in blue.
 
 ## Targets and results
+
+### Release 1.2
 
 Every figure comes from run `signoff-7` (`runs/signoff-7.rst`) unless the row
 names another run. It was made in a clean checkout of commit `425cc94`:
@@ -49,7 +53,35 @@ records this run (see Status).
 | spare cells                             | about 2%, every register near a group | 1,190 in 85 groups (2.05% of 58,058), every register within 18.14 um | `signoff-7` (`make handoff`, `flow/spares.tcl`) |
 | power on the workload                   | none                  | 51.6 mW at SS, 37.2 mW in macros  | `signoff-7` |
 
+### Release 1.3
+
+Release 1.3 is not signed off yet. Its run `signoff-8` (`runs/signoff-8.rst`)
+was made in the development checkout at commit `a8c9b43`, with the release
+1.2 database rebuilt from its unchanged RTL and scripts and the freeze patch
+on a copy, not yet in a clean checkout. The rows give what it measured.
+
+| target                                  | limit                 | measured                          | run |
+|-----------------------------------------|-----------------------|-----------------------------------|-----|
+| patched database equal to its RTL's synthesis | every register  | pass (`equiv`, 6 of 6)            | `signoff-8` |
+| freeze tests against the model          | every run             | 12 of 12 runs                     | `signoff-8`, CI |
+| mutants, all / control (patched design) | 85% of 30 / 70% of 20 | pass (2 of 2 items)               | CI at `4381a8f` |
+| metal-only: cells added, removed, moved, resized | 0 each       | 0, 0, 0, 0                        | `signoff-8` (`frozen`) |
+| layers above M5, base layers, pins, outline | unchanged         | 15 of 15 items unchanged          | `signoff-8` (`frozen`) |
+| spares used                             | about 100 gates and 16 flops | 149 gates and 16 flops, one release gate's input moved | `runs/signoff-8.rst` |
+| core_clk setup at SS, func              | slack at least 0      | **-207.4 ps**, 22 endpoints (FREEZE read data) | `signoff-8` |
+| max slew                                | 320 ps                | **453 ps** at 24 pins of the patch | `signoff-8` |
+
 ## Status
+
+Release 1.3 (the adaptation freeze, made in metal on release 1.2) is
+**open**. The patch is mapped, routed with every other wire held, equivalent
+to the patched RTL's synthesis, and metal-only by the signoff command's
+`frozen` check, and its testbench passes. Its last sign-off run, `signoff-8`,
+fails setup at SS by 207.4 ps on the read data of `FREEZE` and the maximum
+slew at 24 pins of the patch: the decode copy and the select buffer took
+spares 20 to 40 um from the response register, behind the gates that the
+release read path needed first (`runs/signoff-8.rst`). The next mapping must
+keep the decode beside the response register as well.
 
 Release 1.2 is commit `2585b3f`, and its run is `signoff-7`. The block is
 **signed off**: the signoff command gave `SIGNOFF PASS orsay_eq: 29 passed`
@@ -123,9 +155,28 @@ area.
 * The release database rebuilds exactly: two clean builds of `425cc94` gave
   the same DEF at every stage and the same layout (`runs/signoff-7.rst`).
 
+* Release 1.3 groundwork: the `FREEZE` register is specified
+  (`doc/specification.rst`, `doc/interface.rst`, with the requests that meet),
+  the RTL, model, vectors and testbench changes are patches in `eco/freeze/`
+  that `make freeze-src` applies to a copy, and the patched bench passes its
+  12 runs with mutants and coverage (also in CI). The patch is written as a
+  script that finds every net by the register or wire it carries
+  (`eco/freeze/eco.tcl`), is equivalent to the patched RTL's synthesis, is
+  routed with every other wire held and checked by the sign-off's own
+  routing check (`eco/freeze/route_patch.tcl`), and passes the `frozen`
+  check (no cell added, removed, moved or resized; every layer above M5
+  unchanged). Its views are in `views/freeze/`, its review rows DR-18 to
+  DR-22 in `doc/design_review.rst`, and the mapping rounds in
+  `runs/freeze-1.rst`.
+
 ### Open
 
-* Nothing of the specification's targets or the locked limits is open.
+* Release 1.3 is not signed off: setup at SS misses by 207.4 ps on the
+  `FREEZE` read data and the maximum slew by 133 ps at 24 pins of the patch
+  in `signoff-8`. The release 1.3 run has not yet been made in a clean
+  checkout, the patch's DRC windows have not been drawn beyond the sign-off
+  run's own sample, and the patch's timing report (`make freeze-timing`) and
+  the own checks on the ECO database wait for a passing database.
 * Every path into or out of a macro is timed on the macros' typical-only
   views, and their power is what Liberty and the specification state, so those
   timing, power and drop figures are estimates (the signoff command's notes).
@@ -189,6 +240,10 @@ with NumPy.
 The test command, which CI runs, is
 
     make ci
+
+It now also runs release 1.3's lock, design and bench with mutants and
+coverage on the patched copy (`make freeze-bench`), beside release 1.2's; a
+clean clone with an empty HOME took 15.0 minutes at `4381a8f`.
 
 It checks the model and its vectors and the lane-count guard, and then runs
 two parts side by side: the testbench with its mutants and coverage under
