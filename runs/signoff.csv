@@ -16,3 +16,20 @@ orsay_eq,setup_slack_ns,0.03695
 orsay_eq,synth_cells,58058
 orsay_eq,timed_endpoints,33497
 orsay_eq,wire_length_um,294500
+orsay_eq_freeze,bench_ahb_longest_access_cycles,7
+orsay_eq_freeze,bench_cycles,77969
+orsay_eq_freeze,bench_lone_interval_cycles,64
+orsay_eq_freeze,bench_msym_per_s,60.83
+orsay_eq_freeze,cell_area_um2,8699.39
+orsay_eq_freeze,core_area_um2,17064.2
+orsay_eq_freeze,die_area_um2,18234.8
+orsay_eq_freeze,excepted_endpoints,320
+orsay_eq_freeze,exceptions,6
+orsay_eq_freeze,hold_slack_ns,0.005142
+orsay_eq_freeze,max_delays_ns,1
+orsay_eq_freeze,period_ns,1
+orsay_eq_freeze,power_mw,51.6204
+orsay_eq_freeze,setup_slack_ns,-0.207417
+orsay_eq_freeze,synth_cells,58692
+orsay_eq_freeze,timed_endpoints,33561
+orsay_eq_freeze,wire_length_um,302044
