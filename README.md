@@ -174,9 +174,9 @@ area.
 * Release 1.3 is not signed off: setup at SS misses by 207.4 ps on the
   `FREEZE` read data and the maximum slew by 133 ps at 24 pins of the patch
   in `signoff-8`. The release 1.3 run has not yet been made in a clean
-  checkout, the patch's DRC windows have not been drawn beyond the sign-off
-  run's own sample, and the patch's timing report (`make freeze-timing`) and
-  the own checks on the ECO database wait for a passing database.
+  checkout, and the patch's DRC windows have not been drawn beyond the
+  sign-off run's own sample. The own checks passed on its ECO database (7 of
+  7, the scan chains with the 16 new flops among them).
 * Every path into or out of a macro is timed on the macros' typical-only
   views, and their power is what Liberty and the specification state, so those
   timing, power and drop figures are estimates (the signoff command's notes).
