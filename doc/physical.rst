@@ -580,11 +580,19 @@ applies to a copy in ``build/freeze/src``, and the scripts of the change.
    with.
 #. ``eco/freeze/eco.tcl`` opens the rebuilt release database, finds every net
    that it needs by the register or wire that carries it (a flop's ``QN`` is
-   the complement of its RTL register), wires in the nearest free spare of each
-   type, and takes up the wires of every net whose pins changed. No cell is
-   placed, removed, moved, resized or renamed. It writes the mapping table
-   (``mapping.csv``), the list of touched nets and the scan chains with the
-   new flops.
+   the complement of its RTL register), wires in spares, and takes up the
+   wires of every net whose pins changed. No cell is placed, removed, moved,
+   resized or renamed. Each function is made in the cheapest of the ways that
+   the spare types allow (an AND-OR term as one AO22, an AOI22 or AOI21 and an
+   inverter, or three NAND2; a gate with joined inputs as a smaller one), from
+   the free spares nearest to a region beside the logic that it joins, and in
+   order of timing need: the ``FREEZE`` decode beside the request register and
+   the read terms on the release's read path beside the response register
+   first, then the restart gate, the applied registers' next state, the two
+   lookups, the freeze registers' next state and the error gates. It writes
+   the mapping table (``mapping.csv``), the list of touched nets and the scan
+   chains with the new flops. ``eco/freeze/estimate.tcl`` times a mapping on
+   the connected database with estimated wires before it is routed.
 #. ``eco/freeze/route_patch.tcl`` routes the touched nets on M2 to M5 in a
    scratch session read from the DEF and splices the new wires into the
    patched database. For global routing every other net is special, with

@@ -137,9 +137,9 @@ built = "build/freeze/handoff/orsay_eq_*.lib"
 committed = "views/freeze/orsay_eq_spares.csv"
 built = "build/freeze/handoff/orsay_eq_spares.csv"
 
-# The patch's nets: the 368 nets that eco.tcl touched (new nets, nets that gained or lost a pin,
-# tie nets and the release nets routed again with it) and one held net to which the router
-# added a patch, as the route of the final mapping reported (route_patch.tcl, 369 nets)
+# The patch's nets: the 335 nets that eco.tcl touched (new nets, nets that gained or lost a pin,
+# tie nets and the four release nets routed again with it), all of which the route of the final
+# mapping routed and no held net besides (route_patch.tcl: 335 nets, held nets unchanged)
 [[goal]]
 figure = "nets_rerouted"
-max = 369
+max = 335

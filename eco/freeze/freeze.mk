@@ -55,7 +55,7 @@ $(FREEZE_ECO)/stamps/route: FORCE $(FREEZE_ECO)/5_eco_connect.odb
 $(FREEZE_ECO)/6_final.odb: $(FREEZE_ECO)/stamps/route
 	ECO_ODB=$(FREEZE_ECO)/5_eco_connect.odb ECO_NETS=$(FREEZE_ECO)/touched_nets.txt ECO_OUT=$(FREEZE_ECO)/6_final \
 	  RELEASE_ODB=$(FLOW_DIR)/6_final.odb \
-	  openroad -no_init -no_splash -threads 4 -exit -log $(FREEZE_ECO)/logs/route.log eco/freeze/route_patch.tcl >/dev/null \
+	  openroad -no_init -no_splash -threads 8 -exit -log $(FREEZE_ECO)/logs/route.log eco/freeze/route_patch.tcl >/dev/null \
 	  || { tail -5 $(FREEZE_ECO)/logs/route.log; exit 1; }
 
 $(FREEZE_ECO)/stamps/gds: FORCE $(FREEZE_ECO)/6_final.odb
