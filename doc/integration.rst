@@ -14,8 +14,8 @@ The views in ``views/`` are those of release 1.2 (commit ``2585b3f``, run
 ``signoff-7``), which the signoff command signed off (SIGNOFF PASS), in the
 outline frozen at the RTL freeze (``README.md``). Release 1.3 adds the
 adaptation freeze as a change in metal on that layout, and its views are in
-``views/freeze/`` (see `Release 1.3`_). Release 1.3 is not signed off yet
-(``README.md``), so its views are for planning only. Release 1.1 (``16f0526``,
+``views/freeze/`` (see `Release 1.3`_). Release 1.3 is signed off too (run
+``signoff-9``, SIGNOFF PASS at ``orsay_eq_freeze``). Release 1.1 (``16f0526``,
 ``signoff-5``) had the same outline and ports, without spare cells or early
 models. The figures name the run they come from.
 
@@ -362,8 +362,13 @@ Release 1.3
 Release 1.3 is release 1.2 with the adaptation freeze (``FREEZE`` at 0x01C,
 ``interface.rst``), made in metal and vias on M2 to M5 with the spare cells.
 Every cell, the outline, the pins and every mask above M5 are those of release
-1.2, so the two parts share every base layer and the masks of M6 to M9. The
-ports, the pin places, the abstract's outline and the clocks are the same.
+1.2, so the two parts share every base layer and the masks of V5 to M9; the
+change is in M1 (via landings only), V1 to V4 and M2 to M5. The ports, the pin
+places, the abstract's outline and the clocks are the same. Its timing models
+agree with flat timing of the release 1.3 database (``make views``, 21 of 21
+items at SS and FF in ``signoff-9``); they were not compared with release
+1.2's. Inside the block, setup at SS has +10.6 ps on the read data of
+``FREEZE`` (``runs/signoff-9.rst``).
 
 Software tells the parts apart by ``CONFIG`` bit 16, which reads 1 on release
 1.3 and 0 on release 1.2. On release 1.2, 0x01C is unmapped and answers a

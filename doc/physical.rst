@@ -621,15 +621,27 @@ read the in-flight flags' next state (their flops' ``D`` nets) rather than the
 flags, which the RTL patch says in the same way. ``eco.tcl`` stops on any
 touched net that reaches above M5.
 
-The rounds of mapping and their timing are in ``runs/freeze-1.rst``. The last
-mapping takes 149 spare gates and 16 spare flops, moves one input of a release
-gate, and touches 368 nets, and the router added a patch to one held net
-(``runs/signoff-8.rst`` has the table). It is equivalent to the patched RTL's
-synthesis and passes the ``frozen`` check, but its sign-off run
-(``signoff-8``) misses setup at SS by 207.4 ps on the read data of
-``FREEZE`` and the maximum slew at 24 of its pins, because the decode copy
-and the select buffer's loads took spares 20 to 40 um away from the response
-register. Release 1.3 is therefore not signed off.
+The rounds of mapping and their timing are in ``runs/freeze-1.rst``. The
+mapping of release 1.3 takes 144 spare gates (32 NOR2, 30 INV, 23 AO22,
+17 NAND2, 16 AOI21, 15 AOI22, 5 OAI21, 4 BUFx4, 2 BUFx2) and 16 spare flops,
+moves one input of a release gate, and touches 335 nets, four of them release
+nets over spare pins that are routed again with the patch
+(``eco/freeze/reroute_nets.txt``); ``runs/signoff-9.rst`` has the table. Its
+wires lie on M2 to M5 with vias V1 to V4, whose landings on M1 are the only
+change there, so the layers that change are M1, V1, M2, V2, M3, V3, M4, V4
+and M5; the signoff command's ``frozen`` check found every layer from V5 to
+the pads, the base layers, the pins and the outline unchanged. In
+``signoff-9`` (SIGNOFF PASS) the worst path through the patch has +10.6 ps of
+setup at SS (``response_data[7]``, whose AO22 lies 12 um off the release read
+path) and +14.0 ps of hold at FF (a scan path out of a new flop); in shift
+mode its scan paths have +9,024.8 ps and +19.7 ps. The new flops sit on 11
+leaf nets of ``core_clk`` whose sinks spread by 0.3 to 2.5 ps
+(``make freeze-timing``).
+
+The earlier mapping of ``signoff-8`` took the nearest free spare of each type
+in a fixed order and missed setup at SS by 207.4 ps and the slew limit at 24
+pins of the patch, because the decode copy and the select buffer's loads took
+spares 20 to 40 um from the response register.
 
 Checks
 ------

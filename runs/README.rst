@@ -65,12 +65,15 @@ sign-off with the select-stage coefficient, the wide-strap grid and the ECO stag
 SIGNOFF PASS), ``place-2.rst`` (the fanout limit), ``signoff-6.rst`` (the first database with spare
 cells, failed on their names and supplies), ``signoff-7.rst`` (release 1.2, SIGNOFF PASS, and a second
 build that equals it), with ``drop-VDD.png`` and ``drop-VSS.png`` drawn from its voltage files,
-``freeze-1.rst`` (the rounds of mapping the release 1.3 freeze onto spares) and ``signoff-8.rst``
-(release 1.3 on the final mapping, not signed off: setup and slew on the FREEZE read data).
-``signoff.csv`` holds the figures that the last whole run (``signoff-7``) recorded (``--record``),
-against which later runs are compared.
+``freeze-1.rst`` (the rounds of mapping the release 1.3 freeze onto spares), ``signoff-8.rst``
+(release 1.3 on an earlier mapping, not signed off: setup and slew on the FREEZE read data) and
+``signoff-9.rst`` (release 1.3, SIGNOFF PASS at ``orsay_eq_freeze`` beside release 1.2's).
+``signoff.csv`` holds the figures that the last whole runs recorded (``--record``): ``signoff-7``
+for ``orsay_eq`` and ``signoff-9`` for ``orsay_eq_freeze``, against which later runs are compared.
 ``layout.png`` is the final GDS of ``signoff-7``, drawn by ``flow/layout_image.py``
-(``make layout-image``); ``placement.png`` is the placed design of ``place-1``.
+(``make layout-image``); ``patch-1.3.png`` is the release 1.3 patch on the database of ``signoff-9``,
+drawn by ``eco/freeze/patch_image.py`` (``make freeze-patch-image``); ``placement.png`` is the placed
+design of ``place-1``.
 
 ``signoff`` runs on the RTL:
 
@@ -101,6 +104,8 @@ drc-1        16f0526  drc, seeds 2 to 13, on the       pass in all twelve; with 
                       ``signoff-5`` database           176 of the 204 windows checked, 28 never
 drc-2        2585b3f  drc, 26 chosen seeds, on the     pass in all 26; with ``signoff-7``'s draw
                       ``signoff-7`` database           200 of the 204 windows checked, 4 never
+drc-3        e271ea0  drc, 5 chosen seeds, on the      pass in all five; with ``signoff-9``'s draw
+                      ``signoff-9`` ECO database       all 51 windows that the patch crosses checked
 ===========  =======  ===============================  ==============================================
 
-Records: ``drc-1.rst``, ``drc-2.rst``.
+Records: ``drc-1.rst``, ``drc-2.rst``, ``drc-3.rst``.

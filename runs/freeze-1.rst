@@ -102,3 +102,43 @@ three more release nets over spare outputs joined the list. The round after
 it is ``signoff-8``: its read path from the release value passes, but the
 decode copy and the select's loads, allocated after the reserved gates, went
 20 to 40 um away, and the FREEZE read data misses setup by 207.4 ps.
+
+Mapping by cost (the mapping of ``signoff-9``)
+----------------------------------------------
+
+``signoff-8`` showed that the order of allocation alone does not keep a path
+together: with one AOI22, AO22, AOI21 and OAI21 a group, the nearest-free rule
+still scatters a function once its type is used up nearby. ``eco.tcl`` now
+makes each function in the cheapest of the ways the spare types allow (an
+AND-OR term as one AO22, an AOI22 or AOI21 and an inverter, or three NAND2;
+a 2:1 multiplexer either way round, a level of a lookup all inverting or all
+not; a gate with joined inputs as a smaller one), costs each way by the
+distance of its spares to a region beside the logic it joins (for a chain,
+the second gate half to the region and half to the gate before), and takes
+spares in order of timing need. Each mapping was timed before routing with
+``eco/freeze/estimate.tcl`` (wires estimated from placement, SS), which reads
+the release's read-data paths 19 to 52 ps better than sign-off does:
+
+==================================================================  ============
+mapping                                                             worst setup
+==================================================================  ============
+decode and read terms first, freeze registers between the read      -13.4 ps
+data and the in-flight flags (restart path: the freeze register's
+output drove 20.5 fF to five loads up to 40 um apart)
+freeze registers beside the applied registers, the slicer lookup    +42.7 ps
+fed by an INVx2 of each freeze bit, the restart gate first
+lookups' select inputs through two inverters (worst estimated       +21.3 ps
+slew at a patch pin 271 to 191 ps; the applied registers' next
+state was pushed 25 um away)
+applied registers' next state before the lookups; chain cost        +46.0 ps
+==================================================================  ============
+
+A cost of 12 um a gate on the read data, to favour one AO22 further away over
+two gates nearby, read +33.6 ps and was dropped. The last row is the mapping
+of ``signoff-9``: 144 spare gates (32 NOR2, 30 INV, 23 AO22, 17 NAND2,
+16 AOI21, 15 AOI22, 5 OAI21, 4 BUFx4, 2 BUFx2) and 16 spare flops, one
+release gate input moved, 335 nets. Its first route stopped on four held
+release nets over spare pins (the four that ``reroute_nets.txt`` lists); with
+those routed again the second route left no violation (729 s at 8 threads).
+Sign-off then read +10.6 ps of setup at SS on ``response_data[7]``, whose AO22
+lies 12 um west of the path (estimate +49.0 ps).

@@ -25,11 +25,11 @@ orsay_eq_freeze,core_area_um2,17064.2
 orsay_eq_freeze,die_area_um2,18234.8
 orsay_eq_freeze,excepted_endpoints,320
 orsay_eq_freeze,exceptions,6
-orsay_eq_freeze,hold_slack_ns,0.005142
+orsay_eq_freeze,hold_slack_ns,0.004553
 orsay_eq_freeze,max_delays_ns,1
 orsay_eq_freeze,period_ns,1
-orsay_eq_freeze,power_mw,51.6204
-orsay_eq_freeze,setup_slack_ns,-0.207417
+orsay_eq_freeze,power_mw,51.6173
+orsay_eq_freeze,setup_slack_ns,0.010616
 orsay_eq_freeze,synth_cells,58692
 orsay_eq_freeze,timed_endpoints,33561
-orsay_eq_freeze,wire_length_um,302044
+orsay_eq_freeze,wire_length_um,299057

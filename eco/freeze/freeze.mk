@@ -36,7 +36,7 @@ freeze-bench: freeze-src
 FREEZE_ECO := $(FREEZE_DIR)/eco
 FREEZE_STAMP = @mkdir -p $(FREEZE_ECO)/stamps $(FREEZE_ECO)/logs && $(PYTHON) flow/stamp.py $@
 
-.PHONY: freeze-eco freeze-gds freeze-handoff freeze-views freeze-timing freeze-own-final freeze-signoff
+.PHONY: freeze-eco freeze-gds freeze-handoff freeze-views freeze-timing freeze-own-final freeze-signoff freeze-patch-image
 
 freeze-eco: $(FREEZE_ECO)/6_final.odb
 freeze-gds: $(FREEZE_ECO)/6_final.gds
@@ -142,3 +142,9 @@ freeze-signoff: freeze-synth freeze-handoff
 	  echo "freeze-signoff: command exit $$status, $$(tail -1 build/reports/signoff_freeze.txt)"; \
 	  echo "freeze-signoff: $$(tail -1 build/reports/own_final_freeze.txt)"; \
 	  [ $$status -eq 0 ] && [ $$timing -eq 0 ] && [ $$own -eq 0 ]
+
+# Picture of the patch on the release 1.3 layout for the run records (runs/patch-1.3.png)
+freeze-patch-image: $(FREEZE_ECO)/6_final.gds
+	klayout -zz -rd gds=$(FREEZE_ECO)/6_final.gds -rd def_file=$(FREEZE_ECO)/6_final.def \
+	  -rd nets=$(FREEZE_ECO)/touched_nets.txt -rd mapping=$(FREEZE_ECO)/mapping.csv -rd png=runs/patch-1.3.png \
+	  -r eco/freeze/patch_image.py

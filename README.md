@@ -18,6 +18,12 @@ The final GDS of run `signoff-7` (`make layout-image`): standard-cell rows in
 grey, the macros in orange, the M5 grid straps in green and the M9 supply
 straps in blue.
 
+![The release 1.3 patch](runs/patch-1.3.png)
+
+Release 1.3's change on that layout (`make freeze-patch-image`, run
+`signoff-9`): the patch's wires in red, drawn wider than they are, and the
+160 spare cells that it uses in blue.
+
 ## Targets and results
 
 ### Release 1.2
@@ -55,33 +61,45 @@ records this run (see Status).
 
 ### Release 1.3
 
-Release 1.3 is not signed off yet. Its run `signoff-8` (`runs/signoff-8.rst`)
-was made in the development checkout at commit `a8c9b43`, with the release
-1.2 database rebuilt from its unchanged RTL and scripts and the freeze patch
-on a copy, not yet in a clean checkout. The rows give what it measured.
+Every figure comes from run `signoff-9` (`runs/signoff-9.rst`) unless the row
+names another run. It was made in a clean checkout of commit `e271ea0`, with
+the release 1.2 database rebuilt from its unchanged RTL and scripts and the
+freeze patch on a copy, the stages of the development build copied in and
+found up to date by content; `make signoff` there ran release 1.2's
+sign-off and release 1.3's side by side. Release 1.3 is the commit that
+records this run (see Status).
 
 | target                                  | limit                 | measured                          | run |
 |-----------------------------------------|-----------------------|-----------------------------------|-----|
-| patched database equal to its RTL's synthesis | every register  | pass (`equiv`, 6 of 6)            | `signoff-8` |
-| freeze tests against the model          | every run             | 12 of 12 runs                     | `signoff-8`, CI |
-| mutants, all / control (patched design) | 85% of 30 / 70% of 20 | pass (2 of 2 items)               | CI at `4381a8f` |
-| metal-only: cells added, removed, moved, resized | 0 each       | 0, 0, 0, 0                        | `signoff-8` (`frozen`) |
-| layers above M5, base layers, pins, outline | unchanged         | 15 of 15 items unchanged          | `signoff-8` (`frozen`) |
-| spares used                             | about 100 gates and 16 flops | 149 gates and 16 flops, one release gate's input moved | `runs/signoff-8.rst` |
-| core_clk setup at SS, func              | slack at least 0      | **-207.4 ps**, 22 endpoints (FREEZE read data) | `signoff-8` |
-| max slew                                | 320 ps                | **453 ps** at 24 pins of the patch | `signoff-8` |
+| patched database equal to its RTL's synthesis | every register  | pass (`equiv`, 6 of 6)            | `signoff-9` |
+| freeze tests against the model          | every run             | 12 of 12 runs, also in gate simulation of the ECO netlist | `signoff-9`, CI |
+| mutants, all / control (patched design) | 85% of 30 / 70% of 20 | pass (2 of 2 items)               | `signoff-9`, CI |
+| metal-only: cells added, removed, moved, resized | 0 each       | 0, 0, 0, 0                        | `signoff-9` (`goals`) |
+| layers above M5, base layers, pins, outline | unchanged         | 15 of 15 items unchanged          | `signoff-9` (`frozen`) |
+| nets routed again                       | the patch's 335 (trial route) | 335                       | `signoff-9` (`goals`) |
+| spares used                             | about 100 gates and 16 flops | 144 gates and 16 flops, one release gate's input moved | `runs/signoff-9.rst` |
+| core_clk setup at SS, both modes        | slack at least 0      | +10.6 ps (`response_data[7]`, through the patch) | `signoff-9` |
+| hold at FF, both modes                  | slack at least 0      | +4.6 ps (patch paths +14.0 ps)    | `signoff-9`, `make freeze-timing` |
+| max slew / capacitance                  | 320 ps / 23.04 fF     | 281.7 ps / 12.2 fF (release pins), no patch pin over | `signoff-9` |
+| skew of the leaf nets that gained flops | none                  | 0.3 to 2.5 ps (11 nets)           | `make freeze-timing` in `signoff-9` |
+| scan chains shift with the new flops    | every chain           | 9 of 9, 16 new flops on them      | `signoff-9` (`make freeze-own-final`) |
+| DRC in the windows that the patch crosses | no judged marker    | 0 in 51 of 51 windows             | `signoff-9`, `drc-3` |
+| own checks on the ECO database          | all                   | 7 of 7                            | `signoff-9` |
 
 ## Status
 
-Release 1.3 (the adaptation freeze, made in metal on release 1.2) is
-**open**. The patch is mapped, routed with every other wire held, equivalent
-to the patched RTL's synthesis, and metal-only by the signoff command's
-`frozen` check, and its testbench passes. Its last sign-off run, `signoff-8`,
-fails setup at SS by 207.4 ps on the read data of `FREEZE` and the maximum
-slew at 24 pins of the patch: the decode copy and the select buffer took
-spares 20 to 40 um from the response register, behind the gates that the
-release read path needed first (`runs/signoff-8.rst`). The next mapping must
-keep the decode beside the response register as well.
+Release 1.3 (the adaptation freeze, made in metal and vias on release 1.2)
+is **signed off**: in a clean checkout of `e271ea0`, the signoff command gave
+`SIGNOFF PASS orsay_eq_freeze: 30 passed` (not applicable: antenna, levels,
+faults, record), with the `frozen` check's 15 items passing and the goals
+holding the four cell figures at 0 and the rerouted nets at the patch's 335,
+and beside it `SIGNOFF PASS orsay_eq: 29 passed` for release 1.2, unchanged.
+The own checks passed on both final databases (7 of 7 each). The patch takes
+144 spare gates and 16 spare flops, moves one input of a release gate, and
+changes only wires on M2 to M5 and vias V1 to V4 (with the vias' landings on
+M1), nine layers in all; its setup margin at SS is thin
+(+10.6 ps on the read data of `FREEZE`). Release 1.3 is the commit that
+records `signoff-9`; `signoff/pending` lists nothing.
 
 Release 1.2 is commit `2585b3f`, and its run is `signoff-7`. The block is
 **signed off**: the signoff command gave `SIGNOFF PASS orsay_eq: 29 passed`
@@ -155,28 +173,25 @@ area.
 * The release database rebuilds exactly: two clean builds of `425cc94` gave
   the same DEF at every stage and the same layout (`runs/signoff-7.rst`).
 
-* Release 1.3 groundwork: the `FREEZE` register is specified
+* Release 1.3, the adaptation freeze in metal (`signoff-9`, SIGNOFF PASS at
+  `orsay_eq_freeze` beside `orsay_eq`): the `FREEZE` register is specified
   (`doc/specification.rst`, `doc/interface.rst`, with the requests that meet),
   the RTL, model, vectors and testbench changes are patches in `eco/freeze/`
   that `make freeze-src` applies to a copy, and the patched bench passes its
   12 runs with mutants and coverage (also in CI). The patch is written as a
-  script that finds every net by the register or wire it carries
-  (`eco/freeze/eco.tcl`), is equivalent to the patched RTL's synthesis, is
-  routed with every other wire held and checked by the sign-off's own
-  routing check (`eco/freeze/route_patch.tcl`), and passes the `frozen`
+  script that finds every net by the register or wire it carries and makes
+  each function from the spares beside the logic it joins, in order of timing
+  need (`eco/freeze/eco.tcl`); it is equivalent to the patched RTL's
+  synthesis, routed with every other wire held and checked by the sign-off's
+  own routing check (`eco/freeze/route_patch.tcl`), and passes the `frozen`
   check (no cell added, removed, moved or resized; every layer above M5
-  unchanged). Its views are in `views/freeze/`, its review rows DR-18 to
-  DR-22 in `doc/design_review.rst`, and the mapping rounds in
-  `runs/freeze-1.rst`.
+  unchanged). DRC draws checked every window that its wires cross (`drc-3`).
+  Its views are in `views/freeze/`, its review rows DR-18 to DR-22 in
+  `doc/design_review.rst`, the mapping rounds in `runs/freeze-1.rst`, and the
+  ECO in `doc/physical.rst`.
 
 ### Open
 
-* Release 1.3 is not signed off: setup at SS misses by 207.4 ps on the
-  `FREEZE` read data and the maximum slew by 133 ps at 24 pins of the patch
-  in `signoff-8`. The release 1.3 run has not yet been made in a clean
-  checkout, and the patch's DRC windows have not been drawn beyond the
-  sign-off run's own sample. The own checks passed on its ECO database (7 of
-  7, the scan chains with the 16 new flops among them).
 * Every path into or out of a macro is timed on the macros' typical-only
   views, and their power is what Liberty and the specification state, so those
   timing, power and drop figures are estimates (the signoff command's notes).
@@ -189,6 +204,18 @@ area.
   the south edge.
 
 ### Noticed and left alone
+
+* Release 1.3 meets setup at SS by +10.6 ps, less than the 13 ps that the
+  release's own repair kept: the read data of `FREEZE` on `response_data[7]`
+  passes an AO22 12 um off its path, since the spare groups beside the
+  response register serve 17 read bits. A later change in metal near the
+  register file has little room there (`runs/signoff-9.rst`).
+* Beyond the 51 windows that the patch's wires cross, the release 1.3 layout
+  is release 1.2's, whose other windows `drc-2` drew; no draw covered the
+  rest of the die again on the release 1.3 database.
+* The estimate that judges a mapping before it is routed
+  (`eco/freeze/estimate.tcl`) read the release's read-data paths 19 to 52 ps
+  better than sign-off did, and the final mapping's worst path 38 ps better.
 
 * The clock trunk carries a double-spacing rule but is not held to M6 and M7
   as the plan asks: OpenROAD sets layer ranges for all clock nets together
@@ -263,7 +290,13 @@ routing took 21 and the ECO stage's reroute 24), builds the hand-off views
 (8 minutes), runs every check of the `signoff` command in both modes and at
 every corner (20 minutes at 8 cores in `signoff-7`, beside further DRC
 draws), writes the run's figures to `runs/signoff.csv`, and then runs the own
-checks on the final database (`make own-final`). Other targets: `make synth`,
+checks on the final database (`make own-final`). After it, `make signoff`
+builds release 1.3 on a copy of that database (`make freeze-src`,
+`freeze-synth`, `freeze-eco`, `freeze-gds`, `freeze-handoff`; the patch's
+route took 12 minutes at 8 threads) and signs it off as `orsay_eq_freeze`
+(`make freeze-signoff`: the signoff command, then `make freeze-timing` and
+the own checks on the ECO database; 40 minutes in `signoff-9`, beside release
+1.2's 35). Other targets: `make synth`,
 `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds`,
 `make handoff`, `make update-views`, `make own-checks`, `make views`,
-`make layout-image`.
+`make layout-image`, `make update-freeze-views`, `make freeze-patch-image`.
