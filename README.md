@@ -270,7 +270,9 @@ The test command, which CI runs, is
 
 It now also runs release 1.3's lock, design and bench with mutants and
 coverage on the patched copy (`make freeze-bench`), beside release 1.2's; a
-clean clone with an empty HOME took 15.0 minutes at `4381a8f`.
+clean clone with an empty HOME took 15.0 minutes at `4381a8f`, and 18.9
+minutes at `32f01ae` (the commit that first recorded `signoff-9`) while a
+whole build from scratch shared the machine.
 
 It checks the model and its vectors and the lane-count guard, and then runs
 two parts side by side: the testbench with its mutants and coverage under
