@@ -262,7 +262,8 @@ set forms [dict create \
 # The cheapest way to make a list of functions near a region: for each, the nearest free spare
 # of each type that can make it, with its cost, and 2 um a gate. Spares that an earlier function
 # of the list took are passed over. The functions of a list form a chain, so after the first
-# the distance counts half to the region and half to the gate before.
+# the spare is the nearest to the box around the region and the gate before, and its distance
+# counts half to the region and half to that gate.
 proc plan {functions region {picked {}}} {
   set cost 0.0
   set picks {}
