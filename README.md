@@ -66,8 +66,8 @@ names another run. It was made in a clean checkout of commit `e271ea0`, with
 the release 1.2 database rebuilt from its unchanged RTL and scripts and the
 freeze patch on a copy, the stages of the development build copied in and
 found up to date by content; `make signoff` there ran release 1.2's
-sign-off and release 1.3's side by side. Release 1.3 is the commit that
-records this run (see Status).
+sign-off and release 1.3's side by side. Release 1.3 is that commit,
+`e271ea0` (see Status).
 
 | target                                  | limit                 | measured                          | run |
 |-----------------------------------------|-----------------------|-----------------------------------|-----|
@@ -98,8 +98,11 @@ The own checks passed on both final databases (7 of 7 each). The patch takes
 144 spare gates and 16 spare flops, moves one input of a release gate, and
 changes only wires on M2 to M5 and vias V1 to V4 (with the vias' landings on
 M1), nine layers in all; its setup margin at SS is thin
-(+10.6 ps on the read data of `FREEZE`). Release 1.3 is the commit that
-records `signoff-9`; `signoff/pending` lists nothing.
+(+10.6 ps on the read data of `FREEZE`). Release 1.3 is commit `e271ea0`,
+the commit of `signoff-9`. The commits after it add the run's records, a
+picture target and a report script, and change one comment in
+`eco/freeze/eco.tcl`, whose outputs a second run showed unchanged (same DEF,
+touched nets and mapping). `signoff/pending` lists nothing.
 
 Release 1.2 is commit `2585b3f`, and its run is `signoff-7`. The block is
 **signed off**: the signoff command gave `SIGNOFF PASS orsay_eq: 29 passed`
