@@ -78,7 +78,7 @@ sign-off and release 1.3's side by side. Release 1.3 is that commit,
 | layers above M5, base layers, pins, outline | unchanged         | 15 of 15 items unchanged          | `signoff-9` (`frozen`) |
 | nets routed again                       | the patch's 335 (trial route) | 335                       | `signoff-9` (`goals`) |
 | spares used                             | about 100 gates and 16 flops | 144 gates and 16 flops, one release gate's input moved | `runs/signoff-9.rst` |
-| core_clk setup at SS, both modes        | slack at least 0      | +10.6 ps (`response_data[7]`, through the patch) | `signoff-9` |
+| core_clk setup at SS, both modes        | slack at least 0      | +10.6 ps (`response_data[7]`, through the patch; shift +755.2 ps) | `signoff-9` |
 | hold at FF, both modes                  | slack at least 0      | +4.6 ps (patch paths +14.0 ps)    | `signoff-9`, `make freeze-timing` |
 | max slew / capacitance                  | 320 ps / 23.04 fF     | 281.7 ps / 12.2 fF (release pins), no patch pin over | `signoff-9` |
 | skew of the leaf nets that gained flops | none                  | 0.3 to 2.5 ps (11 nets)           | `make freeze-timing` in `signoff-9` |
