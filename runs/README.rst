@@ -66,10 +66,13 @@ SIGNOFF PASS), ``place-2.rst`` (the fanout limit), ``signoff-6.rst`` (the first 
 cells, failed on their names and supplies), ``signoff-7.rst`` (release 1.2, SIGNOFF PASS, and a second
 build that equals it), with ``drop-VDD.png`` and ``drop-VSS.png`` drawn from its voltage files,
 ``freeze-1.rst`` (the rounds of mapping the release 1.3 freeze onto spares), ``signoff-8.rst``
-(release 1.3 on an earlier mapping, not signed off: setup and slew on the FREEZE read data) and
-``signoff-9.rst`` (release 1.3, SIGNOFF PASS at ``orsay_eq_freeze`` beside release 1.2's).
+(release 1.3 on an earlier mapping, not signed off: setup and slew on the FREEZE read data),
+``signoff-9.rst`` (release 1.3, SIGNOFF PASS at ``orsay_eq_freeze`` beside release 1.2's) and
+``signoff-10.rst`` (``make signoff`` from scratch in a clean checkout: both levels SIGNOFF PASS, the
+same databases and figures).
 ``signoff.csv`` holds the figures that the last whole runs recorded (``--record``): ``signoff-7``
-for ``orsay_eq`` and ``signoff-9`` for ``orsay_eq_freeze``, against which later runs are compared.
+for ``orsay_eq`` and ``signoff-9`` for ``orsay_eq_freeze`` (``signoff-10`` recorded the same), against
+which later runs are compared.
 ``layout.png`` is the final GDS of ``signoff-7``, drawn by ``flow/layout_image.py``
 (``make layout-image``); ``patch-1.3.png`` is the release 1.3 patch on the database of ``signoff-9``,
 drawn by ``eco/freeze/patch_image.py`` (``make freeze-patch-image``); ``placement.png`` is the placed

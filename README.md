@@ -102,7 +102,10 @@ M1), nine layers in all; its setup margin at SS is thin
 the commit of `signoff-9`. The commits after it add the run's records, a
 picture target and a report script, and change one comment in
 `eco/freeze/eco.tcl`, whose outputs a second run showed unchanged (same DEF,
-touched nets and mapping). `signoff/pending` lists nothing.
+touched nets and mapping). `make signoff` from scratch in a clean checkout of
+`32f01ae` (`signoff-10`, 150 minutes) rebuilt the same databases and gave
+SIGNOFF PASS at both levels again, with the same recorded figures and the own
+checks 7 of 7 on both. `signoff/pending` lists nothing.
 
 Release 1.2 is commit `2585b3f`, and its run is `signoff-7`. The block is
 **signed off**: the signoff command gave `SIGNOFF PASS orsay_eq: 29 passed`
