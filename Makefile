@@ -1,14 +1,14 @@
 # Orsay-EQ block: tests, flow and sign-off
 SHELL := /bin/bash
 PYTHON ?= python3
-CONFIG := signoff/orsay_eq.toml
+CONFIG := signoff/orsay_eq_l2.toml
 
 .PHONY: ci ci-steps model-check vectors bench lanes-check early signoff signoff-release clean-signoff
 
 # What CI runs on every landing. The testbenches of releases 1.2 and 1.3 under signoff and the
 # flow through placement share no files, so they run side by side, each printing its output
 # when it ends.
-CI_STEPS := model-check lanes-check bench freeze-bench flow-ci
+CI_STEPS := release-stamps model-check lanes-check bench release-bench release-freeze-bench release-early flow-ci
 
 ci:
 	$(MAKE) -j 3 --output-sync=target $(CI_STEPS)
@@ -31,11 +31,11 @@ bench:
 # verdict of FAIL or ERROR, and on an own check that fails without a row in signoff/pending.
 # The run writes its figures to runs/signoff.csv, which is committed with the run's record.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_OUT := build/signoff/orsay_eq
+SIGNOFF_OUT := build/signoff/orsay_eq_l2
 FINAL_ODB := build/flow/6_final.odb
 
 signoff: signoff-release
-	$(MAKE) freeze-signoff
+	$(MAKE) release-signoff
 
 signoff-release: gds
 	@mkdir -p build/reports
@@ -79,4 +79,35 @@ lanes-check:
 
 -include flow/flow.mk
 -include tests/own/own.mk
--include eco/freeze/freeze.mk
+
+# Releases 1.2 and 1.3 build from their own tree, from inside it, so that every relative path
+# that reaches their databases is as it was. Its build folder is a link into ours.
+RELEASE := release/1.2
+RELEASE_SIGNOFF_JOBS ?= 4
+
+.PHONY: release-link release-stamps release-bench release-freeze-bench release-early release-signoff
+
+release-link:
+	@mkdir -p build/release-1.2 && ln -sfn ../../build/release-1.2 $(RELEASE)/build
+
+release-stamps:
+	bash tests/release_stamps.sh
+
+# Their benches with mutants; coverage is judged on the head
+release-bench: release-link
+	cd $(RELEASE) && signoff run signoff/orsay_eq.toml --only design,bench,mutants -j $(RELEASE_SIGNOFF_JOBS) \
+	  --out build/signoff/orsay_eq_bench
+
+release-freeze-bench: release-link
+	$(MAKE) -C $(RELEASE) freeze-src
+	cd $(RELEASE) && signoff run signoff/orsay_eq_freeze.toml --only design,bench,mutants -j $(RELEASE_SIGNOFF_JOBS) \
+	  --out build/signoff/orsay_eq_freeze_bench
+
+# Release 1.2's constraints on its synthesized netlist
+release-early: release-link
+	$(MAKE) -C $(RELEASE) synth
+	cd $(RELEASE) && signoff run signoff/orsay_eq.toml --early build/flow/1_synth.v
+
+# Both released levels to GDS and signed off, as make signoff did before the move
+release-signoff: release-link
+	$(MAKE) -C $(RELEASE) signoff

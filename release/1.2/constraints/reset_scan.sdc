@@ -1,0 +1,19 @@
+# Core reset and scan ports
+
+# The core reset comes from the chip's reset controller on core_clk and is registered
+# at once inside the block, so it gets half a core period like a synchronous input.
+set_input_delay {*}$core_outside -max 500 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+
+# Chains 0 to 7 and the scan enable run on core_clk, chain 8 on hclk
+set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core_outside -max $scan_budget $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+
+set_input_delay {*}$fabric_outside -max $scan_budget [get_ports {scan_in[8]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$fabric_outside -max $scan_budget [get_ports {scan_out[8]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[8]}]

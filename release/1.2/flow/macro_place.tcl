@@ -1,0 +1,96 @@
+# SRAM placement along the data flow, resampler history in the west band and one column per lane
+source flow/common.tcl
+load_stage 2_2_floorplan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set core_width [expr {$core_right - $core_left}]
+
+# Macros by master, in name order, so lane 0 comes first
+set found {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend found $master $inst
+  }
+}
+proc by_name {insts} {
+  set named {}
+  foreach inst $insts {
+    lappend named [list [$inst getName] $inst]
+  }
+  return [lmap pair [lsort -dictionary -index 0 $named] {lindex $pair 1}]
+}
+set sample_rams [by_name [dict get $found fakeram7_64x21]]
+set coef_rams [by_name [dict get $found fakeregfile_64x64]]
+set history_rams [by_name [dict get $found fakeram7_64x28]]
+set lanes [llength $coef_rams]
+if {[llength $sample_rams] != 2 || [llength $history_rams] != $lanes || $lanes < 3} {
+  error "expected 2 sample macros and one coefficient and one history macro for each of 3 or 4 lanes"
+}
+
+# x on the site grid, y on the M4 track grid so that the macro pins sit on tracks
+proc place {inst x y orient} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {$::core_left + floor(($x - $::core_left) / $::site_width + 1e-6) * $::site_width}]
+  set y [expr {floor($y / $::m4_pitch + 1e-6) * $::m4_pitch}]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "macro %-48s %-18s %s  %8.3f %8.3f  %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] $orient \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+proc size_of {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+# Lane columns between the west and east bands
+set west_band [expr {$core_width * $west_band_share}]
+set east_band [expr {$core_width * $east_band_share}]
+set lane_width [expr {($core_width - $west_band - $east_band) / $lanes}]
+
+# Each lane's coefficient macro at the north end of its column with its history macro right
+# below. Even lanes sit at the west side of their column with the pins facing east (MY), odd
+# lanes at the east side facing west (R0). Neighbouring pairs then either abut or leave a
+# channel of two lane widths less two macros, so no row beside a macro is too short for a tap.
+set lane_bottom $core_top
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set coef [lindex $coef_rams $lane]
+  set history [lindex $history_rams $lane]
+  lassign [size_of $coef] coef_width coef_height
+  lassign [size_of $history] history_width history_height
+  set column_left [expr {$core_left + $west_band + $lane * $lane_width}]
+  set column_right [expr {$core_left + floor(($column_left + $lane_width - $core_left) / $site_width + 1e-6) * $site_width}]
+  set coef_y [expr {$core_top - $coef_height}]
+  set history_y [expr {floor($coef_y / $m4_pitch + 1e-6) * $m4_pitch - $history_height}]
+  if {$lane % 2 == 0} {
+    place $coef $column_left $coef_y MY
+    place $history $column_left $history_y MY
+  } else {
+    place $coef [expr {$column_right - $coef_width}] $coef_y R0
+    place $history [expr {$column_right - $history_width}] $history_y R0
+  }
+  set lane_bottom [expr {min($lane_bottom, $history_y)}]
+}
+
+# Both resampler history macros stacked at the west edge, pins facing east into the band, midway
+# between the south strip and the lane macros
+set south_strip [expr {10.0 * ($core_top - $core_bottom) / 100.0}]
+lassign [size_of [lindex $sample_rams 0]] sample_width sample_height
+set stack_bottom [expr {floor((($core_bottom + $south_strip + $lane_bottom) / 2 - $sample_height) / $m4_pitch) * $m4_pitch}]
+place [lindex $sample_rams 1] $core_left $stack_bottom MY
+place [lindex $sample_rams 0] $core_left [expr {ceil(($stack_bottom + $sample_height) / $m4_pitch - 1e-6) * $m4_pitch}] MY
+
+# No rows within a halo, and none shorter than a tap channel
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width $min_channel
+
+save_stage 2_3_macro_place
