@@ -49,11 +49,11 @@
       "+test=enable",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=lone",
+      "+test=lone,constant",
       "+test=burst",
-      "+test=constant",
       "+test=registers",
-      "+test=stall_sweep"
+      "+test=stall_sweep",
+      "+test=freeze,freeze_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -182,10 +182,31 @@ def check_convergence(cases):
                 if any(symbols[n].restart and symbols[n].lock for n in range(len(symbols))))
             check(locked_then_restarted >= 1, "restart: no channel restarts from lock")
 
+        if case.name == "freeze":
+            check_freeze(case)
+
         if case.name == "lone":
             check(len(active) == 1, "lone: %d channels enabled" % len(active))
             check(all(len(symbols) == 0 for plan, symbols in zip(case.plans, case.symbols) if plan is None),
                   "lone: a disabled channel decides")
+
+
+def check_freeze(case):
+    for channel, (plan, symbols) in enumerate(zip(case.plans, case.symbols)):
+        if not plan.frozen:
+            continue
+        free, _ = run_channel(plan.config, plan.samples())
+        check(any(a.perr != b.perr or a.code_i != b.code_i or a.code_q != b.code_q for a, b in zip(free, symbols)),
+              "freeze channel %d: its outputs do not depend on the freeze" % channel)
+        for first, end in plan.symbol_ranges():
+            inside = symbols[first:end]
+            check(not any(symbol.restart for symbol in inside), "freeze channel %d restarts in %d to %d" % (channel, first, end))
+            if end < len(symbols) and plan.config.settle > 1:
+                held = symbols[end - 1].mse > plan.config.restart_thr
+                check(symbols[end].restart == held, "freeze channel %d: the clear at %d takes no held restart" % (channel, end))
+    burst = case.symbols[6]
+    check(any(symbol.mse > case.plans[6].config.restart_thr for symbol in burst[130:185]) and burst[185].restart,
+          "freeze channel 6: no restart held off by the freeze")
 
 
 def check_window_rule():
