@@ -6,60 +6,66 @@
 // pass leaves free.
 module eq_lane #(
   parameter LANES = 3,
-  parameter INDEX = 0
+  parameter INDEX = 0,
+  parameter RING_BITS = $clog2(24 / LANES),
+  parameter PASS_BITS = 37 + 2 * RING_BITS,
+  parameter ADDRESS_BITS = $clog2(8 * (24 / LANES))
 ) (
-  input  wire        clk,
-  input  wire        rst,
-  input  wire        advance,
-  input  wire        scan_en,
+  input  wire                    clk,
+  input  wire                    rst,
+  input  wire                    advance,
+  input  wire                    scan_en,
 
   // Pass from the lane before, or from the unit's input at lane 0
-  input  wire        pass_in_valid,
-  input  wire [42:0] pass_in,
-  input  wire [19:0] newer_sample_in,
-  input  wire [19:0] older_sample_in,
-  input  wire [7:0]  decision_in,
+  input  wire                    pass_in_valid,
+  input  wire [PASS_BITS-1:0]    pass_in,
+  input  wire [19:0]             newer_sample_in,
+  input  wire [19:0]             older_sample_in,
+  input  wire [7:0]              decision_in,
 
   // Pass to the lane after
-  output wire        pass_out_valid,
-  output wire [42:0] pass_out,
-  output wire [19:0] newer_sample_out,
-  output wire [19:0] older_sample_out,
-  output wire [7:0]  decision_out,
+  output wire                    pass_out_valid,
+  output wire [PASS_BITS-1:0]    pass_out,
+  output wire [19:0]             newer_sample_out,
+  output wire [19:0]             older_sample_out,
+  output wire [7:0]              decision_out,
 
   // Partial sum of the pass
-  output reg         sum_valid,
-  output wire [2:0]  sum_chan,
-  output wire [23:0] sum_i,
-  output wire [23:0] sum_q,
+  output reg                     sum_valid,
+  output wire [2:0]              sum_chan,
+  output wire [23:0]             sum_i,
+  output wire [23:0]             sum_q,
 
   // Coefficient readback
-  input  wire        readback_want,
-  input  wire [5:0]  readback_address,
-  output wire        readback_fire,
-  output wire [63:0] coefficient_word
+  input  wire                    readback_want,
+  input  wire [ADDRESS_BITS-1:0] readback_address,
+  output wire                    readback_fire,
+  output wire [63:0]             coefficient_word
 );
 
   localparam R = 24 / LANES;
-  localparam LAST_TAP = 2 * R - 1;
+  localparam P = 2 * R;
+  localparam TAP_BITS = $clog2(P);
+  localparam WORD_BITS = $clog2(R);
+  localparam LAST_TAP = P - 1;
   localparam REFERENCE_LANE = 6 / R;
   localparam REFERENCE_TAP = R - 1 - (6 % R);
 
   // Word of tap t: pairs run from the oldest down, feedforward words first
-  function [2:0] word;
-    input [3:0] tap;
+  function [WORD_BITS-1:0] word;
+    input [TAP_BITS-1:0] tap;
     begin
       if (tap < R)
-        word = R / 2 - 1 - tap[3:1];
+        word = R / 2 - 1 - tap[TAP_BITS-1:1];
       else
-        word = 3 * R / 2 - 1 - tap[3:1];
+        word = 3 * R / 2 - 1 - tap[TAP_BITS-1:1];
     end
   endfunction
 
   // Pass register
-  wire [42:0] pass;
+  wire [PASS_BITS-1:0] pass;
 
-  lane_register #(.WIDTH(43)) u_pass (
+  lane_register #(.WIDTH(PASS_BITS)) u_pass (
     .clk     (clk),
     .rst     (rst),
     .scan_en (scan_en),
@@ -68,16 +74,18 @@ module eq_lane #(
     .q       (pass)
   );
 
-  wire [2:0] chan = pass[42:40];
-  wire       start = pass[39];
-  wire [7:0] count = pass[38:31];
-  wire       mode = pass[30];
-  wire [3:0] step_ff = pass[29:26];
-  wire [3:0] step_fb = pass[25:22];
-  wire [7:0] error_i = pass[21:14];
-  wire [7:0] error_q = pass[13:6];
-  wire [2:0] sample_head = pass[5:3];
-  wire [2:0] decision_head = pass[2:0];
+  wire [2:0]           chan;
+  wire                 start;
+  wire [7:0]           count;
+  wire                 mode;
+  wire [3:0]           step_ff;
+  wire [3:0]           step_fb;
+  wire [7:0]           error_i;
+  wire [7:0]           error_q;
+  wire [RING_BITS-1:0] sample_head;
+  wire [RING_BITS-1:0] decision_head;
+
+  assign {chan, start, count, mode, step_ff, step_fb, error_i, error_q, sample_head, decision_head} = pass;
 
   // Lane 0 keeps the new samples and decision with the pass. The other lanes take
   // theirs from the lane before when its buffers are complete.
@@ -112,8 +120,8 @@ module eq_lane #(
   assign pass_out = pass;
 
   // Tap sequence
-  reg       tap_active;
-  reg [3:0] tap;
+  reg                tap_active;
+  reg [TAP_BITS-1:0] tap;
 
   always @(posedge clk) begin
     if (rst)
@@ -128,12 +136,12 @@ module eq_lane #(
 
   always @(posedge clk) begin
     if (rst)
-      tap <= 4'd0;
+      tap <= 0;
     else if (advance) begin
       if (kick[2])
-        tap <= 4'd0;
+        tap <= 0;
       else if (tap_active)
-        tap <= tap + 4'd1;
+        tap <= tap + 1'b1;
     end
   end
 
@@ -148,20 +156,20 @@ module eq_lane #(
   end
 
   // Tap pipeline: read, select, multiply, product, accumulate, add, saturate
-  reg       read_valid;
-  reg       select_valid;
-  reg       multiply_valid;
-  reg       product_valid;
-  reg       accumulate_valid;
-  reg       add_valid;
-  reg       saturate_valid;
-  reg [3:0] read_tap;
-  reg [3:0] select_tap;
-  reg [3:0] multiply_tap;
-  reg [3:0] product_tap;
-  reg [3:0] accumulate_tap;
-  reg [3:0] add_tap;
-  reg [3:0] saturate_tap;
+  reg                read_valid;
+  reg                select_valid;
+  reg                multiply_valid;
+  reg                product_valid;
+  reg                accumulate_valid;
+  reg                add_valid;
+  reg                saturate_valid;
+  reg [TAP_BITS-1:0] read_tap;
+  reg [TAP_BITS-1:0] select_tap;
+  reg [TAP_BITS-1:0] multiply_tap;
+  reg [TAP_BITS-1:0] product_tap;
+  reg [TAP_BITS-1:0] accumulate_tap;
+  reg [TAP_BITS-1:0] add_tap;
+  reg [TAP_BITS-1:0] saturate_tap;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -207,7 +215,7 @@ module eq_lane #(
   wire       history_bank;
 
   always @(posedge clk) begin
-    if (advance & read_valid & (read_tap == 4'd0)) begin
+    if (advance & read_valid & (read_tap == 0)) begin
       select_start <= start;
       select_count <= count;
       select_mode <= mode;
@@ -217,19 +225,19 @@ module eq_lane #(
 
   // Pass 0 runs with a zero error, so the update writes the initial coefficients
   always @(posedge clk) begin
-    if (advance & select_valid & (select_tap == 4'd0))
+    if (advance & select_valid & (select_tap == 0))
       multiply_error <= start ? 16'd0 : {error_i, error_q};
   end
 
   always @(posedge clk) begin
-    if (advance & product_valid & (product_tap == 4'd0)) begin
+    if (advance & product_valid & (product_tap == 0)) begin
       accumulate_step_ff <= step_ff;
       accumulate_step_fb <= step_fb;
     end
   end
 
   always @(posedge clk) begin
-    if (advance & add_valid & (add_tap == 4'd0))
+    if (advance & add_valid & (add_tap == 0))
       write_chan <= chan;
   end
 
@@ -265,15 +273,15 @@ module eq_lane #(
   );
 
   // Coefficient reads: one word for every second tap, none in pass 0
-  wire       read_request_next = tap_active & ~tap[0] & ~read_start;
-  reg        read_request;
-  reg  [5:0] read_address;
-  reg        read_done;
-  reg        readback_read;
-  reg        write_request;
-  reg  [5:0] write_address;
-  wire [63:0] read_data;
-  wire [63:0] write_data;
+  wire                    read_request_next = tap_active & ~tap[0] & ~read_start;
+  reg                     read_request;
+  reg  [ADDRESS_BITS-1:0] read_address;
+  reg                     read_done;
+  reg                     readback_read;
+  reg                     write_request;
+  reg  [ADDRESS_BITS-1:0] write_address;
+  wire [63:0]             read_data;
+  wire [63:0]             write_data;
 
   always @(posedge clk) begin
     if (rst)
@@ -311,7 +319,7 @@ module eq_lane #(
       read_done <= read_request | readback_read;
   end
 
-  coef_ram u_coefficients (
+  coef_ram #(.LANES(LANES)) u_coefficients (
     .clk           (clk),
     .read          ((read_request | readback_read) & advance),
     .read_address  (readback_read ? readback_address : read_address),
@@ -370,7 +378,7 @@ module eq_lane #(
   wire [47:0] sum;
   wire [23:0] product_i_wide = {{1{product_i[22]}}, product_i};
   wire [23:0] product_q_wide = {{1{product_q[22]}}, product_q};
-  wire        first_tap = (accumulate_tap == 4'd0);
+  wire        first_tap = (accumulate_tap == 0);
   wire [23:0] next_i = (first_tap ? 24'd0 : sum[47:24]) + product_i_wide;
   wire [23:0] next_q = (first_tap ? 24'd0 : sum[23:0]) + product_q_wide;
 

@@ -37,27 +37,32 @@ module equalizer #(
 );
 
   localparam R = 24 / LANES;
+  localparam RING_BITS = $clog2(R);
+  localparam WORD_BITS = $clog2(R);
+  localparam ADDRESS_BITS = $clog2(8 * R);
+  localparam PASS_BITS = 37 + 2 * RING_BITS;
 
-  // Only 3 and 4 lanes fit the macros, so any other count names a missing module
+  // The memory wrappers are written for 2, 3 and 4 lanes, so any other count names a
+  // missing module
   generate
-    if (LANES != 3 && LANES != 4) begin : unsupported
-      lanes_must_be_3_or_4 u_stop ();
+    if (LANES < 2 || LANES > 4) begin : unsupported
+      lanes_must_be_2_3_or_4 u_stop ();
     end
   endgenerate
 
-  function [2:0] ring;
-    input [3:0] value;
+  function [RING_BITS-1:0] ring;
+    input [RING_BITS:0] value;
     begin
       ring = (value >= R) ? value - R : value;
     end
   endfunction
 
   // Ring heads per channel, cleared by the channel's pass 0
-  reg  [23:0] sample_heads;
-  reg  [23:0] decision_heads;
-  wire        take = pass_valid & ~rst;
-  wire [2:0]  sample_head = pass_start ? 3'd0 : sample_heads[3*pass_chan +: 3];
-  wire [2:0]  decision_head = pass_start ? 3'd0 : decision_heads[3*pass_chan +: 3];
+  reg  [8*RING_BITS-1:0] sample_heads;
+  reg  [8*RING_BITS-1:0] decision_heads;
+  wire                   take = pass_valid & ~rst;
+  wire [RING_BITS-1:0]   sample_head = pass_start ? 0 : sample_heads[RING_BITS*pass_chan +: RING_BITS];
+  wire [RING_BITS-1:0]   decision_head = pass_start ? 0 : decision_heads[RING_BITS*pass_chan +: RING_BITS];
 
   // One decoded write per channel. A write through a computed part-select is read back
   // wrongly from Yosys's Verilog by Verilator, which the mutant runs rely on.
@@ -67,33 +72,33 @@ module equalizer #(
     for (c = 0; c < 8; c = c + 1) begin : head
       always @(posedge clk) begin
         if (rst) begin
-          sample_heads[3*c +: 3] <= 3'd0;
-          decision_heads[3*c +: 3] <= 3'd0;
+          sample_heads[RING_BITS*c +: RING_BITS] <= 0;
+          decision_heads[RING_BITS*c +: RING_BITS] <= 0;
         end else if (advance & take & (pass_chan == c)) begin
-          sample_heads[3*c +: 3] <= ring(sample_head + 4'd2);
-          decision_heads[3*c +: 3] <= ring(decision_head + 4'd1);
+          sample_heads[RING_BITS*c +: RING_BITS] <= ring({1'b0, sample_head} + 2'd2);
+          decision_heads[RING_BITS*c +: RING_BITS] <= ring({1'b0, decision_head} + 1'b1);
         end
       end
     end
   endgenerate
 
   // Lane chain
-  wire [LANES:0]        chain_valid;
-  wire [43*LANES+42:0]  chain_pass;
-  wire [48*LANES+47:0]  chain_entries;
-  wire [LANES-1:0]      sum_valid;
-  wire [24*LANES-1:0]   sum_i;
-  wire [24*LANES-1:0]   sum_q;
-  wire [3*LANES-1:0]    sum_chan;
-  wire [LANES-1:0]      readback_want;
-  wire [LANES-1:0]      readback_fire;
-  wire [64*LANES-1:0]   coefficient_words;
-  reg  [1:0]            readback_lane;
-  reg  [5:0]            readback_address;
+  wire [LANES:0]                 chain_valid;
+  wire [PASS_BITS*(LANES+1)-1:0] chain_pass;
+  wire [48*LANES+47:0]           chain_entries;
+  wire [LANES-1:0]               sum_valid;
+  wire [24*LANES-1:0]            sum_i;
+  wire [24*LANES-1:0]            sum_q;
+  wire [3*LANES-1:0]             sum_chan;
+  wire [LANES-1:0]               readback_want;
+  wire [LANES-1:0]               readback_fire;
+  wire [64*LANES-1:0]            coefficient_words;
+  reg  [1:0]                     readback_lane;
+  reg  [ADDRESS_BITS-1:0]        readback_address;
 
   assign chain_valid[0] = take;
-  assign chain_pass[42:0] = {pass_chan, pass_start, pass_count, pass_mode, pass_mu_ff, pass_mu_fb,
-                             pass_err_i, pass_err_q, sample_head, decision_head};
+  assign chain_pass[PASS_BITS-1:0] = {pass_chan, pass_start, pass_count, pass_mode, pass_mu_ff, pass_mu_fb,
+                                      pass_err_i, pass_err_q, sample_head, decision_head};
   assign chain_entries[47:0] = {pass_b_i, pass_b_q, pass_a_i, pass_a_q, pass_dec_i, pass_dec_q};
 
   genvar j;
@@ -106,12 +111,12 @@ module equalizer #(
         .advance          (advance),
         .scan_en          (scan_en),
         .pass_in_valid    (chain_valid[j]),
-        .pass_in          (chain_pass[43*j +: 43]),
+        .pass_in          (chain_pass[PASS_BITS*j +: PASS_BITS]),
         .newer_sample_in  (chain_entries[48*j+28 +: 20]),
         .older_sample_in  (chain_entries[48*j+8 +: 20]),
         .decision_in      (chain_entries[48*j +: 8]),
         .pass_out_valid   (chain_valid[j+1]),
-        .pass_out         (chain_pass[43*(j+1) +: 43]),
+        .pass_out         (chain_pass[PASS_BITS*(j+1) +: PASS_BITS]),
         .newer_sample_out (chain_entries[48*(j+1)+28 +: 20]),
         .older_sample_out (chain_entries[48*(j+1)+8 +: 20]),
         .decision_out     (chain_entries[48*(j+1) +: 8]),
@@ -151,12 +156,12 @@ module equalizer #(
   localparam READBACK_CAPTURE = 3'd3;
   localparam READBACK_DONE = 3'd4;
 
-  reg  [2:0] readback_state;
-  reg        readback_low;
-  reg        readback_valid_tap;
-  wire [1:0] tap_lane = (rb_tap >= 3 * R) ? 2'd3 : (rb_tap >= 2 * R) ? 2'd2 : (rb_tap >= R) ? 2'd1 : 2'd0;
-  wire [4:0] local_tap = rb_tap - tap_lane * R;
-  wire [2:0] tap_word = rb_bank ? R / 2 + local_tap[2:1] : local_tap[2:1];
+  reg  [2:0]           readback_state;
+  reg                  readback_low;
+  reg                  readback_valid_tap;
+  wire [1:0]           tap_lane = (rb_tap >= 3 * R) ? 2'd3 : (rb_tap >= 2 * R) ? 2'd2 : (rb_tap >= R) ? 2'd1 : 2'd0;
+  wire [4:0]           local_tap = rb_tap - tap_lane * R;
+  wire [WORD_BITS-1:0] tap_word = rb_bank ? R / 2 + local_tap[WORD_BITS-1:1] : local_tap[WORD_BITS-1:1];
 
   always @(posedge clk) begin
     if (rst)

@@ -6,45 +6,47 @@
 // still filtering with it.
 module lane_history #(
   parameter LANES = 3,
-  parameter INDEX = 0
+  parameter INDEX = 0,
+  parameter RING_BITS = $clog2(24 / LANES),
+  parameter STEP_BITS = $clog2(48 / LANES)
 ) (
-  input  wire        clk,
-  input  wire        rst,
-  input  wire        advance,
-  input  wire        scan_en,
+  input  wire                 clk,
+  input  wire                 rst,
+  input  wire                 advance,
+  input  wire                 scan_en,
 
   // Pass, from the lane's pass register
-  input  wire        load,
-  input  wire [2:0]  chan,
-  input  wire        start,
-  input  wire [2:0]  sample_head,
-  input  wire [2:0]  decision_head,
+  input  wire                 load,
+  input  wire [2:0]           chan,
+  input  wire                 start,
+  input  wire [RING_BITS-1:0] sample_head,
+  input  wire [RING_BITS-1:0] decision_head,
 
   // New entries in, oldest entries out
-  input  wire [19:0] newer_sample_in,
-  input  wire [19:0] older_sample_in,
-  input  wire [7:0]  decision_in,
-  output wire [19:0] newer_sample_out,
-  output wire [19:0] older_sample_out,
-  output wire [7:0]  decision_out,
-  output wire        bank,
+  input  wire [19:0]          newer_sample_in,
+  input  wire [19:0]          older_sample_in,
+  input  wire [7:0]           decision_in,
+  output wire [19:0]          newer_sample_out,
+  output wire [19:0]          older_sample_out,
+  output wire [7:0]           decision_out,
+  output wire                 bank,
 
   // Operand selection for one tap
-  input  wire        select_valid,
-  input  wire [3:0]  select_tap,
-  input  wire        select_start,
-  input  wire [7:0]  select_count,
-  input  wire        select_mode,
-  input  wire        select_bank,
-  output wire [19:0] filter_operand,
-  output wire [19:0] update_operand
+  input  wire                 select_valid,
+  input  wire [STEP_BITS-1:0] select_tap,
+  input  wire                 select_start,
+  input  wire [7:0]           select_count,
+  input  wire                 select_mode,
+  input  wire                 select_bank,
+  output wire [19:0]          filter_operand,
+  output wire [19:0]          update_operand
 );
 
   localparam R = 24 / LANES;
   localparam LAST_STEP = R + 4;
 
-  function [2:0] ring;
-    input [4:0] value;
+  function [RING_BITS-1:0] ring;
+    input [STEP_BITS:0] value;
     begin
       ring = (value >= R) ? value - R : value;
     end
@@ -62,8 +64,8 @@ module lane_history #(
   endfunction
 
   // Step counter, one step per cycle from the load on
-  reg       active;
-  reg [3:0] step;
+  reg                 active;
+  reg [STEP_BITS-1:0] step;
 
   always @(posedge clk) begin
     if (rst)
@@ -78,12 +80,12 @@ module lane_history #(
 
   always @(posedge clk) begin
     if (rst)
-      step <= 4'd0;
+      step <= 0;
     else if (advance) begin
       if (load)
-        step <= 4'd0;
+        step <= 0;
       else if (active)
-        step <= step + 4'd1;
+        step <= step + 1'b1;
     end
   end
 
@@ -99,21 +101,23 @@ module lane_history #(
   assign bank = load_bank;
 
   // Slots of the pass
-  wire [2:0] read_slot = ring(sample_head + 5'd1 + step);
-  wire [2:0] newer_slot = ring(sample_head + 5'd2);
-  wire [2:0] older_slot = ring(sample_head + 5'd1);
-  wire [2:0] decision_slot = ring(decision_head + 5'd1);
-  wire       decision_shared = (decision_slot == newer_slot) | (decision_slot == older_slot);
-  wire       read_slot_new = (read_slot == newer_slot) | (read_slot == older_slot) | (read_slot == decision_slot);
+  wire [STEP_BITS:0]   sample_head_wide = sample_head;
+  wire [STEP_BITS:0]   decision_head_wide = decision_head;
+  wire [RING_BITS-1:0] read_slot = ring(sample_head_wide + 1'b1 + step);
+  wire [RING_BITS-1:0] newer_slot = ring(sample_head_wide + 2'd2);
+  wire [RING_BITS-1:0] older_slot = ring(sample_head_wide + 1'b1);
+  wire [RING_BITS-1:0] decision_slot = ring(decision_head_wide + 1'b1);
+  wire                 decision_shared = (decision_slot == newer_slot) | (decision_slot == older_slot);
+  wire                 read_slot_new = (read_slot == newer_slot) | (read_slot == older_slot) | (read_slot == decision_slot);
 
   // Steps 0 to R-1 read the ring, oldest sample first. In pass 0 they write zero to
   // every slot that no new entry takes, and the write-back steps fill the rest.
-  wire       reading = active & (step < R);
-  wire       newer_step = active & (step == R + 2);
-  wire       older_step = active & (step == R + 3);
-  wire       decision_step = active & (step == R + 4) & ~decision_shared;
-  wire       writing_back = newer_step | older_step | decision_step;
-  wire [2:0] write_slot = newer_step ? newer_slot : older_step ? older_slot : decision_slot;
+  wire                 reading = active & (step < R);
+  wire                 newer_step = active & (step == R + 2);
+  wire                 older_step = active & (step == R + 3);
+  wire                 decision_step = active & (step == R + 4) & ~decision_shared;
+  wire                 writing_back = newer_step | older_step | decision_step;
+  wire [RING_BITS-1:0] write_slot = newer_step ? newer_slot : older_step ? older_slot : decision_slot;
 
   // Buffers, indexed by delay
   wire [20*R-1:0] sample_buffer;
@@ -124,19 +128,19 @@ module lane_history #(
   wire [7:0]      decision = forward[7:0];
 
   // Write-back word
-  wire [2:0]  kept_sample_delay = ring(sample_head + R - write_slot);
-  wire [2:0]  kept_decision_delay = ring(decision_head + R - write_slot);
-  wire [19:0] kept_sample = start ? 20'd0 : sample_buffer[20*kept_sample_delay +: 20];
-  wire [7:0]  kept_decision = start ? 8'd0 : decision_buffer[8*(R*load_bank + kept_decision_delay) +: 8];
-  wire [19:0] written_sample = (write_slot == newer_slot) ? newer_sample : (write_slot == older_slot) ? older_sample : kept_sample;
-  wire [7:0]  written_decision = (write_slot == decision_slot) ? decision : kept_decision;
+  wire [RING_BITS-1:0] kept_sample_delay = ring(sample_head + R - write_slot);
+  wire [RING_BITS-1:0] kept_decision_delay = ring(decision_head + R - write_slot);
+  wire [19:0]          kept_sample = start ? 20'd0 : sample_buffer[20*kept_sample_delay +: 20];
+  wire [7:0]           kept_decision = start ? 8'd0 : decision_buffer[8*(R*load_bank + kept_decision_delay) +: 8];
+  wire [19:0]          written_sample = (write_slot == newer_slot) ? newer_sample : (write_slot == older_slot) ? older_sample : kept_sample;
+  wire [7:0]           written_decision = (write_slot == decision_slot) ? decision : kept_decision;
 
   // Macro port, registered in front of the pins
-  reg        access;
-  reg        access_write;
-  reg  [5:0] access_address;
-  wire [27:0] access_data;
-  wire [27:0] read_data;
+  reg                  access;
+  reg                  access_write;
+  reg  [RING_BITS+2:0] access_address;
+  wire [27:0]          access_data;
+  wire [27:0]          read_data;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -162,7 +166,7 @@ module lane_history #(
     .q       (access_data)
   );
 
-  lane_history_ram u_ram (
+  lane_history_ram #(.LANES(LANES)) u_ram (
     .clk        (clk),
     .enable     (access & advance),
     .write      (access_write),
@@ -172,12 +176,12 @@ module lane_history #(
   );
 
   // A read reaches the buffers two cycles after its step
-  reg       issued;
-  reg       arriving;
-  reg [2:0] issued_delay;
-  reg [2:0] issued_decision_delay;
-  reg [2:0] arriving_delay;
-  reg [2:0] arriving_decision_delay;
+  reg                 issued;
+  reg                 arriving;
+  reg [RING_BITS-1:0] issued_delay;
+  reg [RING_BITS-1:0] issued_decision_delay;
+  reg [RING_BITS-1:0] arriving_delay;
+  reg [RING_BITS-1:0] arriving_decision_delay;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -250,9 +254,9 @@ module lane_history #(
 
   // Operands of one tap. Taps run from the oldest local delay down, feedforward
   // first, so tap t has local delay R-1-t in its bank.
-  wire       feedback = (select_tap >= R);
-  wire [2:0] local_delay = feedback ? 2*R - 1 - select_tap : R - 1 - select_tap;
-  wire [4:0] global_delay = INDEX * R + local_delay;
+  wire                 feedback = (select_tap >= R);
+  wire [RING_BITS-1:0] local_delay = feedback ? 2*R - 1 - select_tap : R - 1 - select_tap;
+  wire [4:0]           global_delay = INDEX * R + local_delay;
 
   wire [19:0] shifted_sample = (local_delay >= 2) ? (select_start ? 20'd0 : sample_buffer[20*(local_delay-2) +: 20])
                              : (local_delay == 1) ? older_sample : newer_sample;

@@ -46,10 +46,10 @@ module orsay_eq #(
   output wire [8:0]  scan_out
 );
 
-  // Elaboration stops here for a lane count the memories cannot hold
+  // Elaboration stops here for a lane count that the memory wrappers do not cover
   generate
-    if (LANES != 3 && LANES != 4) begin : lane_count_check
-      lanes_must_be_3_or_4 u_stop ();
+    if (LANES < 2 || LANES > 4) begin : lane_count_check
+      lanes_must_be_2_3_or_4 u_stop ();
     end
   endgenerate
 

@@ -90,6 +90,7 @@ module scheduler #(
 );
 
   localparam P = 48 / LANES;
+  localparam SLOT_BITS = $clog2(P);
   localparam ISSUE_FIELDS = 86;
   localparam LOOKUP_FIELDS = 103;
 
@@ -108,20 +109,20 @@ module scheduler #(
   assign advance = ~stall;
 
   // Slot counter
-  reg [3:0] slot;
+  reg [SLOT_BITS-1:0] slot;
 
   always @(posedge clk) begin
     if (rst)
-      slot <= 4'd0;
+      slot <= 0;
     else if (advance)
-      slot <= (slot == P - 1) ? 4'd0 : slot + 4'd1;
+      slot <= (slot == P - 1) ? 0 : slot + 1'b1;
   end
 
   wire pick_turn = (slot == P - 2);
 
   // The resampler reads the history in slot cycles 0 to 7. An input sample is
   // taken in cycles 7 to P-2 and written in the cycle after.
-  assign write_turn = (slot >= 4'd7) & (slot <= P - 2);
+  assign write_turn = (slot >= 7) & (slot <= P - 2);
 
   // Retire arithmetic, shared by all channels
   wire [3:0] retire_advance = retire_tau[23:20] - retire_old_window;
