@@ -73,7 +73,7 @@ own-final:
 	echo "own-final: $$passed passed, $$open open, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Elaboration must stop for any lane count but 3 and 4
+# Elaboration must build for 2, 3 and 4 lanes and stop for any other count
 lanes-check:
 	bash tests/lanes_check.sh
 
@@ -111,3 +111,10 @@ release-early: release-link
 # Both released levels to GDS and signed off, as make signoff did before the move
 release-signoff: release-link
 	$(MAKE) -C $(RELEASE) signoff
+
+# Unit benches of the lanes, the core and the bus side, outside CI
+.PHONY: unit
+unit:
+	tclsh tb/unit/run_equalizer.tcl
+	tclsh tb/unit/run_core_smoke.tcl
+	bash tb/unit/run_bus_tb.sh

@@ -1,7 +1,9 @@
 // Unit testbench of the register side: ahb_slave, reg_file and core_reset on two clocks
 `timescale 1ns/1ps
 
-module bus_tb;
+module bus_tb #(
+  parameter LANES = 2
+);
 
   // Run options
   string       test_name;
@@ -80,6 +82,9 @@ module bus_tb;
   logic [7:0]      chan_locked = 8'd0;
   logic [7:0]      chan_start_pending = 8'd0;
   logic [8*16-1:0] chan_mse = '0;
+  logic [7:0]      chan_inflight_next = 8'd0;
+  wire  [7:0]      chan_freeze;
+  wire  [7:0]      chan_frozen;
   wire         rb_req;
   wire [2:0]   rb_chan;
   wire         rb_bank;
@@ -119,7 +124,7 @@ module bus_tb;
     .core_in_reset (core_in_reset)
   );
 
-  reg_file u_regs (
+  reg_file #(.LANES(LANES)) u_regs (
     .clk                (core_clk),
     .rst                (rst),
     .scan_en            (scan_en),
@@ -142,6 +147,9 @@ module bus_tb;
     .chan_locked        (chan_locked),
     .chan_start_pending (chan_start_pending),
     .chan_mse           (chan_mse),
+    .chan_inflight_next (chan_inflight_next),
+    .chan_freeze        (chan_freeze),
+    .chan_frozen        (chan_frozen),
     .rb_req             (rb_req),
     .rb_chan            (rb_chan),
     .rb_bank            (rb_bank),
@@ -152,7 +160,7 @@ module bus_tb;
 
   // Register map and reset values, from the interface document
   localparam logic [31:0] ID_VALUE      = 32'h4F455131;
-  localparam logic [31:0] CONFIG_VALUE  = 32'h00000803;
+  localparam logic [31:0] CONFIG_VALUE  = {15'd0, 1'b1, 8'd8, 8'(LANES)};
   localparam logic [31:0] MODE_RESET    = 32'h00000001;
   localparam logic [31:0] STEP_RESET    = 32'h00266666;
   localparam logic [31:0] GAIN_RESET    = 32'h0000A1BA;
@@ -166,6 +174,7 @@ module bus_tb;
   localparam logic [11:0] ADDR_RB_CMD    = 12'h010;
   localparam logic [11:0] ADDR_RB_STATUS = 12'h014;
   localparam logic [11:0] ADDR_RB_DATA   = 12'h018;
+  localparam logic [11:0] ADDR_FREEZE    = 12'h01C;
 
   function automatic logic [11:0] channel_addr(input int channel, input int offset);
     return 12'h100 + 12'(32 * channel) + 12'(offset);
@@ -205,6 +214,7 @@ module bus_tb;
   logic [7:0]  edge_locked;
   logic [7:0]  edge_pending;
   logic [127:0] edge_mse;
+  logic [7:0]  edge_inflight_next;
   logic        edge_rb_done;
   logic [31:0] edge_rb_data;
 
@@ -221,6 +231,7 @@ module bus_tb;
     edge_locked = chan_locked;
     edge_pending = chan_start_pending;
     edge_mse = chan_mse;
+    edge_inflight_next = chan_inflight_next;
     edge_rb_done = rb_done;
     edge_rb_data = rb_data;
   end
@@ -537,6 +548,8 @@ module bus_tb;
   logic        m_done;
   logic        m_want;
   logic [31:0] m_readback;
+  logic [7:0]  m_freeze;
+  logic [7:0]  m_applied;
 
   task automatic model_reset();
     m_enable = 8'd0;
@@ -554,6 +567,7 @@ module bus_tb;
     m_done = 1'b0;
     m_want = 1'b0;
     m_readback = 32'd0;
+    m_freeze = 8'd0;
   endtask
 
   // Expected {error, read data} of an access, from the state before the edge
@@ -571,6 +585,7 @@ module bus_tb;
         ADDR_RB_CMD:    return {write && wdata[12:8] > 5'd23, 15'd0, m_command_bank, 3'd0, m_command_tap, 5'd0, m_command_channel};
         ADDR_RB_STATUS: return {1'b0, 31'd0, m_done};
         ADDR_RB_DATA:   return {1'b0, m_readback};
+        ADDR_FREEZE:    return {1'b0, 16'd0, m_freeze & m_applied, m_freeze};
         default:        return {1'b1, 32'd0};
       endcase
     end
@@ -603,6 +618,8 @@ module bus_tb;
       m_command_bank = wdata[16];
       m_done = 1'b0;
       m_want = 1'b1;
+    end else if (addr == ADDR_FREEZE) begin
+      m_freeze = wdata[7:0];
     end else if (addr >= 12'h100 && addr < 12'h200) begin
       channel = (addr - 12'h100) / 32;
       offset = (addr - 12'h100) % 32;
@@ -636,6 +653,7 @@ module bus_tb;
   logic [7:0] directed_active = 8'd0;
   logic [7:0] directed_locked = 8'd0;
   logic [7:0] directed_pending = 8'd0;
+  logic [7:0] directed_inflight = 8'd0;
   logic [127:0] directed_mse = '0;
 
   // Core-side monitor and models
@@ -646,12 +664,19 @@ module bus_tb;
   initial begin : core_monitor
     logic [32:0] expected;
     logic        expected_rst;
+    logic [7:0]  freeze_before;
+    logic [7:0]  applied_before;
+    int          known_edges;
+    known_edges = 0;
+    m_applied = 8'd0;
     for (int c = 0; c < 8; c++)
       pending_left[c] = 0;
     model_reset();
     forever begin
       @(posedge core_clk);
       #0.1;
+      freeze_before = m_freeze;
+      applied_before = m_applied;
 
       // Reset stretch
       low_samples = {low_samples[2:0], ~edge_core_rst_n};
@@ -719,7 +744,18 @@ module bus_tb;
       if (rst === 1'b1 && edge_rst !== 1'b1)
         core_resets = core_resets + 1;
 
+      // The applied freeze bits follow the freeze bits while the channel has no symbol in
+      // flight, from the state before this edge. They have no reset, so they are judged from the
+      // second edge of the first reset on.
+      m_applied = (edge_inflight_next & applied_before) | (~edge_inflight_next & freeze_before);
+      if (core_started)
+        known_edges = known_edges + 1;
+
       // Outputs against the shadow
+      if (core_started && chan_freeze !== m_freeze)
+        fail($sformatf("chan_freeze 0x%02x, expected 0x%02x", chan_freeze, m_freeze));
+      if (known_edges > 1 && chan_frozen !== m_applied)
+        fail($sformatf("chan_frozen 0x%02x, expected 0x%02x", chan_frozen, m_applied));
       if (core_started && chan_enable !== m_enable)
         fail($sformatf("chan_enable 0x%02x, expected 0x%02x", chan_enable, m_enable));
       if (core_started && start_request !== m_start)
@@ -786,6 +822,7 @@ module bus_tb;
           chan_start_pending[c] = pending_left[c] > 0;
           chan_active[c] = chan_enable[c] | in_flight[c] | (pending_left[c] > 0);
         end
+        chan_inflight_next = in_flight;
         if (pick(16) == 0)
           chan_locked[pick(8)] = pick(2) == 0;
         if (pick(8) == 0)
@@ -795,6 +832,7 @@ module bus_tb;
         chan_locked = directed_locked;
         chan_start_pending = directed_pending;
         chan_mse = directed_mse;
+        chan_inflight_next = directed_inflight & {8{~rst}};
       end
     end
   end
@@ -854,8 +892,8 @@ module bus_tb;
   // Unknown control outputs after reset (four-state simulators only). The XOR reduction
   // is used because one simulator misjudges $isunknown on a concatenation of nets.
   task automatic check_known();
-    logic [22:0] controls;
-    controls = {hreadyout, hresp, hs_req, hs_ack, core_in_reset, rst, rb_req, chan_enable, start_request};
+    logic [38:0] controls;
+    controls = {hreadyout, hresp, hs_req, hs_ack, core_in_reset, rst, rb_req, chan_enable, start_request, chan_freeze, chan_frozen};
     if ((^controls) === 1'bx)
       fail($sformatf("control output unknown after reset: %b", controls));
     if ((^{cfg_mode, cfg_step, cfg_gain, cfg_mse_thr, cfg_settle}) === 1'bx)
@@ -875,7 +913,7 @@ module bus_tb;
       fail("readback never finished");
   endtask
 
-  logic [11:0] unmapped [0:11] = '{12'h01C, 12'h020, 12'h0FC, 12'h118, 12'h11C, 12'h138,
+  logic [11:0] unmapped [0:11] = '{12'h024, 12'h020, 12'h0FC, 12'h118, 12'h11C, 12'h138,
                                    12'h1F8, 12'h1FC, 12'h200, 12'h400, 12'h800, 12'hFFC};
 
   // Every register, its reset value, its fields and its access rules
@@ -898,6 +936,7 @@ module bus_tb;
     check_register(ADDR_RB_CMD, 32'd0);
     check_register(ADDR_RB_STATUS, 32'd0);
     check_register(ADDR_RB_DATA, 32'd0);
+    check_register(ADDR_FREEZE, 32'd0);
     for (int c = 0; c < 8; c++) begin
       check_register(channel_addr(c, 'h00), MODE_RESET);
       check_register(channel_addr(c, 'h04), STEP_RESET);
@@ -969,6 +1008,50 @@ module bus_tb;
     check_register(ADDR_CONFIG, CONFIG_VALUE);
     check_register(ADDR_RB_STATUS, 32'd0);
     check_register(ADDR_RB_DATA, 32'd0);
+
+    // FREEZE: bits 7:0 written, 15:8 read only, and with no symbol in flight every set bit
+    // settles at once
+    write_register(ADDR_FREEZE, 32'hFFFF_FFFF, EXPECT_OKAY);
+    check_register(ADDR_FREEZE, 32'h0000_FFFF);
+    write_register(ADDR_FREEZE, 32'h0000_FF00, EXPECT_OKAY);
+    check_register(ADDR_FREEZE, 32'h0000_0000);
+    write_register(ADDR_FREEZE, 32'h0000_00A5, EXPECT_OKAY);
+    check_register(ADDR_FREEZE, 32'h0000_A5A5);
+    write_register(ADDR_FREEZE, 32'h0000_0000, EXPECT_OKAY);
+    check_register(ADDR_FREEZE, 32'h0000_0000);
+
+    // A bit set while its channel has a symbol in flight settles only after that symbol,
+    // and a bit cleared in flight leaves that symbol frozen. FREEZE is written while the
+    // channels are active.
+    directed_active = 8'hFF;
+    directed_inflight = 8'h04;
+    repeat (4)
+      @(posedge hclk);
+    write_register(ADDR_FREEZE, 32'h0000_0006, EXPECT_OKAY);
+    check_register(ADDR_FREEZE, 32'h0000_0206);
+    if (chan_frozen !== 8'h02)
+      fail($sformatf("chan_frozen 0x%02x with channel 2 in flight, expected 0x02", chan_frozen));
+    directed_inflight = 8'h00;
+    repeat (4)
+      @(posedge hclk);
+    check_register(ADDR_FREEZE, 32'h0000_0606);
+    directed_inflight = 8'h06;
+    repeat (4)
+      @(posedge hclk);
+    write_register(ADDR_FREEZE, 32'h0000_0002, EXPECT_OKAY);
+    check_register(ADDR_FREEZE, 32'h0000_0202);
+    if (chan_frozen !== 8'h06)
+      fail($sformatf("chan_frozen 0x%02x after channel 2 was cleared in flight, expected 0x06", chan_frozen));
+    directed_inflight = 8'h00;
+    repeat (4)
+      @(posedge hclk);
+    check_register(ADDR_FREEZE, 32'h0000_0202);
+    if (chan_frozen !== 8'h02)
+      fail($sformatf("chan_frozen 0x%02x after the symbols retired, expected 0x02", chan_frozen));
+    write_register(ADDR_FREEZE, 32'h0000_0000, EXPECT_OKAY);
+    directed_active = 8'h00;
+    repeat (4)
+      @(posedge hclk);
 
     // STATUS and MSE follow the scheduler's lines
     directed_active = 8'hA5;
@@ -1192,6 +1275,32 @@ module bus_tb;
                length, hclk_count - okay_after);
       check_register(ADDR_CHAN_EN, 32'd0);
     end
+
+    // FREEZE across resets: a core reset clears it, with an access to it in the first hclk
+    // cycle after core_rst_n rises, and a fabric reset keeps it, with a read of it in the
+    // first cycle after hresetn rises
+    write_register(ADDR_FREEZE, 32'h0000_005A, EXPECT_OKAY);
+    check_register(ADDR_FREEZE, 32'h0000_5A5A);
+    pulse_core_rst_n(2);
+    @(posedge hclk);
+    #0.02;
+    post(ADDR_FREEZE, 1'b1, 3'd2, 32'h0000_00FF, 0, EXPECT_ERROR, probe);
+    wait_transfer(probe);
+    wait_core_ready();
+    check_register(ADDR_FREEZE, 32'h0000_0000);
+    write_register(ADDR_FREEZE, 32'h0000_0033, EXPECT_OKAY);
+    @(posedge hclk);
+    #0.05;
+    hresetn = 1'b0;
+    repeat (2)
+      @(posedge hclk);
+    #0.05;
+    hresetn = 1'b1;
+    post(ADDR_FREEZE, 1'b0, 3'd2, 32'd0, 0, EXPECT_OKAY, probe);
+    wait_transfer(probe);
+    if (t_rdata[probe] !== 32'h0000_3333)
+      fail($sformatf("first FREEZE read after hresetn returned 0x%08x, expected 0x00003333", t_rdata[probe]));
+    write_register(ADDR_FREEZE, 32'h0000_0000, EXPECT_OKAY);
 
     // An access in the first cycle after a long fabric reset
     pulse_hresetn(6);

@@ -474,10 +474,62 @@ module equalizer_tb;
 
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : monitor
-      wire coefficient_read = dut.lane[lane].u_lane.u_coefficients.u_macro.ren_in;
-      wire coefficient_write = dut.lane[lane].u_lane.u_coefficients.u_macro.wen_in;
-      wire history_enable = dut.lane[lane].u_lane.u_history.u_ram.u_macro.ce_in;
-      wire history_write = dut.lane[lane].u_lane.u_history.u_ram.u_macro.we_in;
+      wire       coefficient_read = dut.lane[lane].u_lane.u_coefficients.regfile.u_macro.ren_in;
+      wire       coefficient_write = dut.lane[lane].u_lane.u_coefficients.regfile.u_macro.wen_in;
+      wire [1:0] bank_enable;
+      wire [1:0] bank_write;
+      wire [5:0] bank_address [2];
+      wire       history_enable = |bank_enable;
+      wire       history_write = |(bank_enable & bank_write);
+
+      // Two lanes keep channels 0 to 3 in bank 0 and 4 to 7 in bank 1
+      if (LANES == 2) begin : banks
+        assign bank_enable = {dut.lane[lane].u_lane.u_history.u_ram.bank[1].u_macro.ce_in,
+                              dut.lane[lane].u_lane.u_history.u_ram.bank[0].u_macro.ce_in};
+        assign bank_write = {dut.lane[lane].u_lane.u_history.u_ram.bank[1].u_macro.we_in,
+                             dut.lane[lane].u_lane.u_history.u_ram.bank[0].u_macro.we_in};
+        assign bank_address[0] = dut.lane[lane].u_lane.u_history.u_ram.bank[0].u_macro.addr_in;
+        assign bank_address[1] = dut.lane[lane].u_lane.u_history.u_ram.bank[1].u_macro.addr_in;
+      end else begin : banks
+        assign bank_enable = {1'b0, dut.lane[lane].u_lane.u_history.u_ram.bank[0].u_macro.ce_in};
+        assign bank_write = {1'b0, dut.lane[lane].u_lane.u_history.u_ram.bank[0].u_macro.we_in};
+        assign bank_address[0] = dut.lane[lane].u_lane.u_history.u_ram.bank[0].u_macro.addr_in;
+        assign bank_address[1] = 6'd0;
+      end
+
+      // Channel of the pass in the lane, taken where the lane takes it. A pass's history
+      // accesses end within R + 6 cycles of its load, well before the lane's next pass.
+      int pass_chan_in_lane = -1;
+      int accessed_bank;
+      int accessed_word;
+
+      always @(posedge clk) begin
+        if (rst)
+          pass_chan_in_lane = -1;
+        else if (advance && dut.lane[lane].u_lane.pass_in_valid)
+          pass_chan_in_lane = int'(dut.lane[lane].u_lane.pass_in[$bits(dut.lane[lane].u_lane.pass_in)-1 -: 3]);
+      end
+
+      // History word of a channel: chan*8 + slot in one bank, or chan[1:0]*16 + slot in the
+      // bank of chan[2]
+      always @(posedge clk) begin
+        if (!rst && advance && history_enable) begin
+          accessed_bank = bank_enable[1] ? 1 : 0;
+          accessed_word = int'(bank_address[accessed_bank]);
+          if (bank_enable == 2'b11)
+            fail($sformatf("lane %0d enables both history banks at once", lane));
+          else if (pass_chan_in_lane < 0)
+            fail($sformatf("lane %0d history macro enabled before any pass", lane));
+          else if (LANES == 2 && (accessed_bank != pass_chan_in_lane / 4 || accessed_word / 16 != pass_chan_in_lane % 4
+                                  || accessed_word % 16 >= R))
+            fail($sformatf("lane %0d channel %0d accesses bank %0d word %0d, not bank %0d word %0d*16 plus a slot below %0d",
+                           lane, pass_chan_in_lane, accessed_bank, accessed_word, pass_chan_in_lane / 4,
+                           pass_chan_in_lane % 4, R));
+          else if (LANES != 2 && (accessed_word / 8 != pass_chan_in_lane || accessed_word % 8 >= R))
+            fail($sformatf("lane %0d channel %0d accesses history word %0d, not %0d*8 plus a slot below %0d",
+                           lane, pass_chan_in_lane, accessed_word, pass_chan_in_lane, R));
+        end
+      end
 
       always @(posedge clk) begin
         if (!rst) begin

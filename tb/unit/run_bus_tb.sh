@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Builds the register-side unit testbench and runs it at several clock phases
+# Builds the register-side unit testbench and runs it at several clock phases, at two lanes
+# and once at three, where only CONFIG reads differently
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -17,9 +18,11 @@ sources=(
 )
 mkdir -p "$out"
 
-# Two-state build
+# Two-state builds
 verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY \
-  --top-module bus_tb -Mdir "$out/obj" -o bus_tb "${sources[@]}" > "$out/verilator.log" 2>&1
+  --top-module bus_tb -GLANES=2 -Mdir "$out/obj" -o bus_tb "${sources[@]}" > "$out/verilator.log" 2>&1
+verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY \
+  --top-module bus_tb -GLANES=3 -Mdir "$out/obj3" -o bus_tb "${sources[@]}" > "$out/verilator3.log" 2>&1
 
 # Four-state build, for the check that no control output is unknown after reset
 iverilog -g2012 -s bus_tb -o "$out/bus_tb.vvp" "${sources[@]}" > "$out/iverilog.log" 2>&1
@@ -28,6 +31,8 @@ status=0
 while read -r name simulator args; do
   if [ "$simulator" = verilator ]; then
     "$out/obj/bus_tb" $args > "$out/$name.log" 2>&1 || true
+  elif [ "$simulator" = verilator3 ]; then
+    "$out/obj3/bus_tb" $args > "$out/$name.log" 2>&1 || true
   else
     vvp -n "$out/bus_tb.vvp" $args > "$out/$name.log" 2>&1 || true
   fi
@@ -49,6 +54,7 @@ random_1 verilator +test=random +seed=1 +phase_ps=200
 random_2 verilator +test=random +seed=2 +phase_ps=550
 random_3 verilator +test=random +seed=3 +phase_ps=910
 four_state icarus +test=registers +phase_ps=370
+registers_lanes3 verilator3 +test=registers +phase_ps=200
 RUNS
 
 grep -h '^LATENCY\|^THROUGHPUT\|^RECOVERY' "$out"/registers_200.log "$out"/resets_200.log || true

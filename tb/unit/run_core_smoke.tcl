@@ -1,21 +1,25 @@
 #!/usr/bin/env tclsh
-# Core smoke runs of the whole top against the committed cases, at 3 and 4 lanes
+# Core smoke runs of the whole top against the committed cases, at 2, 3 and 4 lanes
 # on Verilator and, with -icarus, also four-state on Icarus.
-# Usage: tclsh tb/unit/run_core_smoke.tcl ?-icarus? ?-lanes {3 4}?
+# Usage: tclsh tb/unit/run_core_smoke.tcl ?-icarus? ?-lanes {2 3 4}? ?-build DIR?
 
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 cd $root
 
 set icarus 0
-set lane_counts {3 4}
+set lane_counts {2 3 4}
+set build build/core/smoke
 for {set index 0} {$index < [llength $argv]} {incr index} {
   switch -- [lindex $argv $index] {
     -icarus { set icarus 1 }
     -lanes { set lane_counts [lindex $argv [incr index]] }
+    -build { set build [lindex $argv [incr index]] }
+    default {
+      puts "unknown option [lindex $argv $index]"
+      exit 1
+    }
   }
 }
-
-set build build/core/smoke
 file mkdir $build
 set cell_models $env(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 set sources [concat [lsort [glob rtl/lib/*.v]] [lsort [glob rtl/mem/*.v]] [lsort [glob rtl/mem/model/*.v]] \

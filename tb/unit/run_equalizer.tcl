@@ -1,24 +1,31 @@
 #!/usr/bin/env tclsh
-# Equalizer unit runs: every test at 3 and 4 lanes, on Verilator and, with
-# -icarus, also four-state on Icarus. Usage: tclsh tb/unit/run_equalizer.tcl ?-icarus? ?-seeds N?
+# Equalizer unit runs: every test at 2, 3 and 4 lanes, on Verilator and, with
+# -icarus, also four-state on Icarus.
+# Usage: tclsh tb/unit/run_equalizer.tcl ?-icarus? ?-seeds N? ?-lanes {2 3 4}? ?-build DIR?
 
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 cd $root
 
 set icarus 0
 set seeds 2
-foreach {option value} [concat $argv [list {}]] {
-  switch -- $option {
+set lane_counts {2 3 4}
+set build build/lanes
+for {set index 0} {$index < [llength $argv]} {incr index} {
+  switch -- [lindex $argv $index] {
     -icarus { set icarus 1 }
-    -seeds { set seeds $value }
+    -seeds { set seeds [lindex $argv [incr index]] }
+    -lanes { set lane_counts [lindex $argv [incr index]] }
+    -build { set build [lindex $argv [incr index]] }
+    default {
+      puts "unknown option [lindex $argv $index]"
+      exit 1
+    }
   }
 }
-
-set build build/lanes
 file mkdir $build
 set cell_models $env(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 set sources [list rtl/lib/clock_gate.v rtl/mem/coef_ram.v rtl/mem/lane_history_ram.v \
-  rtl/mem/model/fakeregfile_64x64.v rtl/mem/model/fakeram7_64x28.v rtl/lane_register.v \
+  rtl/mem/model/fakeregfile_64x64.v rtl/mem/model/fakeregfile_128x64.v rtl/mem/model/fakeram7_64x28.v rtl/lane_register.v \
   rtl/lane_multiplier.v rtl/lane_update.v rtl/lane_history.v rtl/eq_lane.v \
   rtl/lane_combiner.v rtl/equalizer.v]
 set tests {basic stall lone irregular saturate restart long reset model}
@@ -39,7 +46,7 @@ if {[catch {exec python3 tb/unit/equalizer_vectors.py $vectors} message]} {
 
 set failures 0
 set runs 0
-foreach lanes {3 4} {
+foreach lanes $lane_counts {
   set binary $build/verilator$lanes/Vequalizer_tb
   if {![run_logged $build/verilator$lanes.log verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
           -Wno-TIMESCALEMOD --Mdir $build/verilator$lanes --top-module equalizer_tb -GLANES=$lanes \

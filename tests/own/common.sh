@@ -1,5 +1,5 @@
 # Shared by the own checks, sourced from their scripts
-OWN_BUILD=${OWN_BUILD:-build/own}
+export OWN_BUILD=${OWN_BUILD:-build/own}
 KIT=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 passed=0
 failed=0
@@ -87,4 +87,29 @@ for pattern in design["files"]:
         sys.exit("design.json: nothing matches " + pattern)
     print("\n".join(matches))
 '
+}
+
+# Top module, lane count and core path of the part that design.json (or DESIGN_JSON) names.
+# The bench defines give the lane count, and any top other than orsay_eq wraps the core as u_core.
+design_part() {
+  local fields
+  if ! fields=$(DESIGN_JSON=${DESIGN_JSON:-design.json} python3 -c '
+import json, os, sys
+design = json.load(open(os.environ["DESIGN_JSON"]))
+defines = design.get("bench", {}).get("defines", {})
+top = design.get("top")
+lanes = defines.get("ORSAY_LANES")
+if not top or defines.get("ORSAY_TOP", top) != top or not str(lanes).isdigit():
+    sys.exit("design.json gives no top with its ORSAY_LANES")
+print(top, lanes)
+'); then
+    fail "${DESIGN_JSON:-design.json} does not name the part and its lane count"
+    finish
+  fi
+  read -r part_top part_lanes <<<"$fields"
+  if [ "$part_top" = orsay_eq ]; then
+    part_core=dut
+  else
+    part_core=dut.u_core
+  fi
 }

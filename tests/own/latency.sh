@@ -8,7 +8,6 @@ source tests/own/common.sh
 
 design_file=${1:-}
 cases=${LATENCY_CASES:-tests/cases/lone}
-lanes=${LANES:-3}
 need_tool python3
 need_icarus
 need_file tests/own/latency_tb.sv "$cases/sizes.hex" "$cases/config.hex" "$cases/samples.hex"
@@ -22,12 +21,14 @@ else
   need_file "$design_file"
   sources=("$design_file")
 fi
-folder=$OWN_BUILD/latency/$(basename "${design_file:-rtl}" | tr . _)
+design_part
+folder=$OWN_BUILD/latency/$part_top/$(basename "${design_file:-rtl}" | tr . _)
 mkdir -p "$folder"
-echo "latency: ${design_file:-RTL of design.json} at $lanes lanes, case $cases"
+echo "latency: ${design_file:-RTL of ${DESIGN_JSON:-design.json}}, $part_top at $part_lanes lanes, case $cases"
 
 # The clock-gate wrapper instantiates a kit cell, so its model comes along
-if ! iverilog -g2012 -s latency_tb -P latency_tb.LANES="$lanes" -o "$folder/latency.vvp" tests/own/latency_tb.sv \
+if ! iverilog -g2012 -s latency_tb -DORSAY_TOP="$part_top" -DORSAY_LANES="$part_lanes" -DORSAY_CORE="$part_core" \
+     -o "$folder/latency.vvp" tests/own/latency_tb.sv \
      "${sources[@]}" rtl/mem/model/*.v "$KIT"/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v >"$folder/build.log" 2>&1; then
   grep -v "sorry: ifnone" "$folder/build.log" | head -20
   fail "Icarus could not build the bench (log $folder/build.log)"

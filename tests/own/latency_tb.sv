@@ -1,13 +1,15 @@
-// Decision latency of orsay_eq, from a pass's last coefficient read to the output register
+// Decision latency, from a pass's last coefficient read to the output register
 `timescale 1ns / 1ps
 
-module latency_tb #(
-  parameter LANES = 3
-);
+// Part under test: ORSAY_TOP is the module, ORSAY_LANES its lane count and ORSAY_CORE
+// the hierarchical path of its orsay_eq core, all given by tests/own/latency.sh
+module latency_tb;
 
+  localparam int LANES = `ORSAY_LANES;
   localparam int CHANNELS = 8;
   localparam int MAX_SAMPLES = 16384;
   localparam int R = 24 / LANES;
+  localparam int ADDRESS_BITS = $clog2(8 * R);
   localparam int LIMIT = 12;
   localparam int AHB_WAIT_LIMIT = 64;
 
@@ -40,7 +42,7 @@ module latency_tb #(
   wire         hresp;
   wire  [8:0]  scan_out;
 
-  orsay_eq #(.LANES(LANES)) dut (
+  `ORSAY_TOP dut (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .hclk       (hclk),
@@ -75,12 +77,12 @@ module latency_tb #(
   );
 
   // Probes: the last lane's coefficient macro, its readback cycles, the stall and the FIFO
-  wire       coef_read = dut.u_equalizer.lane[LANES-1].u_lane.u_coefficients.u_macro.ren_in;
-  wire [5:0] coef_address = dut.u_equalizer.lane[LANES-1].u_lane.u_coefficients.u_macro.raddr_in;
-  wire       readback_read = dut.u_equalizer.lane[LANES-1].u_lane.readback_read;
-  wire       advance = dut.advance;
-  wire [2:0] fifo_stored = dut.u_decision_fifo.stored;
-  wire       pass_zero = dut.u_equalizer.take & dut.u_equalizer.pass_start;
+  wire                    coef_read = `ORSAY_CORE.u_equalizer.lane[LANES-1].u_lane.u_coefficients.regfile.u_macro.ren_in;
+  wire [ADDRESS_BITS-1:0] coef_address = `ORSAY_CORE.u_equalizer.lane[LANES-1].u_lane.u_coefficients.regfile.u_macro.raddr_in;
+  wire                    readback_read = `ORSAY_CORE.u_equalizer.lane[LANES-1].u_lane.readback_read;
+  wire                    advance = `ORSAY_CORE.advance;
+  wire [2:0]              fifo_stored = `ORSAY_CORE.u_decision_fifo.stored;
+  wire                    pass_zero = `ORSAY_CORE.u_equalizer.take & `ORSAY_CORE.u_equalizer.pass_start;
 
   // Clocks, sampled a tenth of a period before each rising edge
   event core_sample;
@@ -257,7 +259,7 @@ module latency_tb #(
       if (pass_zero === 1'b1 && advance === 1'b1) starts++;
 
       if (coef_read === 1'b1 && readback_read !== 1'b1 && advance === 1'b1) begin
-        read_chan = coef_address[5:3];
+        read_chan = coef_address[ADDRESS_BITS-1 -: 3];
         reads[read_chan]++;
         if (reads[read_chan] % R == 0) begin
           last_read[read_chan] = cycle;

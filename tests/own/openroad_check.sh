@@ -6,8 +6,10 @@ cd "$(dirname "$0")/../.."
 check=$1
 script=$2
 source tests/own/common.sh
-need_tool openroad
+need_tool openroad python3
 need_file "$script"
+design_part
+export OWN_TOP=$part_top
 log=$OWN_BUILD/logs/$check.log
 mkdir -p "$(dirname "$log")"
 openroad -no_init -no_splash -threads 2 -exit "$script" 2>&1 | tee "$log" | grep -E "^$check: "

@@ -19,14 +19,15 @@ proc finish {} {
 }
 
 set database [expr {[info exists ::env(OUTLINE_ODB)] ? $::env(OUTLINE_ODB) : ""}]
-set floorplan [expr {[info exists ::env(FLOORPLAN_ODB)] ? $::env(FLOORPLAN_ODB) : "build/flow/2_2_floorplan.odb"}]
+set flow [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set floorplan [expr {[info exists ::env(FLOORPLAN_ODB)] ? $::env(FLOORPLAN_ODB) : "$flow/2_2_floorplan.odb"}]
 foreach file [list $database $floorplan flow/check_floorplan.tcl] {
   if {$file eq "" || ![file readable $file]} {
     verdict 0 "'$file' is missing"
     finish
   }
 }
-set folder build/own/outline
+set folder [expr {[info exists ::env(OWN_BUILD)] ? $::env(OWN_BUILD) : "build/own"}]/outline
 file mkdir $folder
 puts "outline: $database, floorplan $floorplan"
 

@@ -3,11 +3,12 @@
 OWN_CHECKS := xprop latency vt-mix outline clock-tree scan-shift views
 
 # Inputs, by default the RTL or the latest database of the flow
-OWN_LATEST_ODB = $(lastword $(sort $(wildcard build/flow/[3-6]_*.odb)))
+FLOW_DIR ?= build/flow
+OWN_LATEST_ODB = $(lastword $(sort $(wildcard $(FLOW_DIR)/[3-6]_*.odb)))
 NETLIST ?=
 VT_INPUT ?= $(OWN_LATEST_ODB)
 OUTLINE_ODB ?= $(OWN_LATEST_ODB)
-FLOORPLAN_ODB ?= build/flow/2_2_floorplan.odb
+FLOORPLAN_ODB ?= $(FLOW_DIR)/2_2_floorplan.odb
 TREE_ODB ?= $(OWN_LATEST_ODB)
 TREE_SPEF ?=
 SCAN_INPUT ?= $(OWN_LATEST_ODB)

@@ -1,5 +1,5 @@
 # Trace the scan chains of a netlist or database from scan_in to scan_out
-# Usage: SCAN_INPUT=FILE.v|FILE.odb SCAN_FOLDER=DIR openroad -no_init -no_splash -threads 2 -exit tests/own/scan_chains.tcl
+# Usage: SCAN_INPUT=FILE.v|FILE.odb SCAN_FOLDER=DIR OWN_TOP=MODULE openroad -no_init -no_splash -threads 2 -exit tests/own/scan_chains.tcl
 source flow/settings.tcl
 set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk hclk}
 
@@ -39,7 +39,7 @@ if {[string match *.odb $input]} {
       read_lef $platform_dir/lef/$name.lef
     }
     read_verilog $input
-    link_design orsay_eq
+    link_design $::env(OWN_TOP)
   } message]
   file delete $folder/netlist.v
   file link -symbolic $folder/netlist.v [file normalize $input]

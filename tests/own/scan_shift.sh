@@ -7,13 +7,14 @@ check=scan_shift
 source tests/own/common.sh
 
 input=${1:-}
-flow_chains=${SCAN_CHAINS:-build/flow/scan_chains.txt}
-need_tool openroad
+flow_chains=${SCAN_CHAINS:-${FLOW_DIR:-build/flow}/scan_chains.txt}
+need_tool openroad python3
 need_icarus
 need_file "$input" tests/own/scan_shift_tb.sv
+design_part
 folder=$OWN_BUILD/scan_shift/$(basename "$input" | tr . _)
 mkdir -p "$folder"
-echo "scan_shift: $input"
+echo "scan_shift: $input, top $part_top"
 
 # Counts the ITEM lines of a log as this check's items
 take_items() {
@@ -27,7 +28,7 @@ take_items() {
 }
 
 # Chains as the netlist has them
-SCAN_INPUT=$input SCAN_FOLDER=$folder openroad -no_init -no_splash -threads 2 -exit \
+SCAN_INPUT=$input SCAN_FOLDER=$folder OWN_TOP=$part_top openroad -no_init -no_splash -threads 2 -exit \
   -log "$folder/trace.log" tests/own/scan_chains.tcl >/dev/null 2>&1
 status=$?
 take_items "$folder/trace.log"
@@ -56,7 +57,7 @@ if ! grep -q '^chain' "$folder/chains.txt"; then
   finish
 fi
 cell_models
-if ! iverilog -g2012 -s scan_shift_tb -o "$folder/shift.vvp" tests/own/scan_shift_tb.sv "$folder/netlist.v" \
+if ! iverilog -g2012 -s scan_shift_tb -DORSAY_TOP="$part_top" -o "$folder/shift.vvp" tests/own/scan_shift_tb.sv "$folder/netlist.v" \
      rtl/mem/model/*.v "${cell_model_files[@]}" >"$folder/build.log" 2>&1; then
   grep -v "sorry: ifnone" "$folder/build.log" | head -20
   fail "Icarus could not build the shift bench (log $folder/build.log)"

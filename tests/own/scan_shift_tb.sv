@@ -1,4 +1,5 @@
-// Scan shift of orsay_eq's netlist at 100 MHz: every chain flushes a known pattern
+// Scan shift of the part's netlist at 100 MHz: every chain flushes a known pattern
+// ORSAY_TOP names the netlist's top module, given by tests/own/scan_shift.sh
 `timescale 1ns / 1ps
 
 module scan_shift_tb;
@@ -15,7 +16,7 @@ module scan_shift_tb;
 
   // Functional inputs stay quiet, and the resets inactive, because shift mode takes
   // every flop's scan input whatever its D input does
-  orsay_eq dut (
+  `ORSAY_TOP dut (
     .core_clk   (core_clk),
     .core_rst_n (1'b1),
     .hclk       (hclk),

@@ -1,20 +1,23 @@
 #!/usr/bin/env bash
 # Hand-off views of the final database against its flat timing, at SS and FF
-# Usage: tests/own/views.sh [FINAL.odb]   (VIEWS_DIR: the views, default build/handoff;
+# Usage: tests/own/views.sh [FINAL.odb]   (VIEWS_DIR: the views, default build/flow/handoff;
 # VIEWS_LIB_SS, VIEWS_LIB_FF, VIEWS_EARLY_LIB_SS, VIEWS_EARLY_LIB_FF: a late or early model to
 # judge in place of the corner's own)
 set -u
 cd "$(dirname "$0")/../.."
 check=views
 source tests/own/common.sh
-odb=${1:-build/flow/6_final.odb}
-views=${VIEWS_DIR:-build/handoff}
+odb=${1:-${FLOW_DIR:-build/flow}/6_final.odb}
+views=${VIEWS_DIR:-${FLOW_DIR:-build/flow}/handoff}
 work=$OWN_BUILD/views
 mkdir -p "$work"
-need_tool openroad
-need_file "$odb" "$views/orsay_eq.lef" "$views"/orsay_eq_{SS,FF}.{lib,spef} "$views"/orsay_eq_{SS,FF}_early.lib \
-  "$views"/constraints/orsay_eq_{func,model}_{SS,FF}.sdc
-echo "views: $views against $odb"
+need_tool openroad python3
+design_part
+design=$part_top
+export VIEWS_DESIGN=$design
+need_file "$odb" "$views/$design.lef" "$views/${design}"_{SS,FF}.{lib,spef} "$views/${design}"_{SS,FF}_early.lib \
+  "$views/constraints/${design}"_{func,model}_{SS,FF}.sdc
+echo "views: $views of $design against $odb"
 
 # One OpenROAD session, logged under the name that the caller sets in log
 session() {
@@ -40,8 +43,8 @@ relay() {
 }
 
 for corner in SS FF; do
-  sdc=$views/constraints/orsay_eq_func_$corner.sdc
-  model_sdc=$views/constraints/orsay_eq_model_$corner.sdc
+  sdc=$views/constraints/${design}_func_$corner.sdc
+  model_sdc=$views/constraints/${design}_model_$corner.sdc
   model_variable=VIEWS_LIB_$corner
   early_variable=VIEWS_EARLY_LIB_$corner
   lef=0

@@ -1,11 +1,12 @@
 # Flat timing of the final database at one corner, for tests/own/views.sh
-# Inputs in the environment: VIEWS_ODB, VIEWS_DIR, VIEWS_CORNER, VIEWS_SDC, VIEWS_TABLE;
+# Inputs in the environment: VIEWS_ODB, VIEWS_DIR, VIEWS_DESIGN, VIEWS_CORNER, VIEWS_SDC, VIEWS_TABLE;
 # VIEWS_NOMINAL=1 for timing without derates and the clock insertion, as a model holds them,
 # and VIEWS_LEF=1 to hold the abstract against the database as well
 source flow/settings.tcl
 set_thread_count 2
 set corner $::env(VIEWS_CORNER)
 set views $::env(VIEWS_DIR)
+set design $::env(VIEWS_DESIGN)
 set table [open $::env(VIEWS_TABLE) w]
 
 proc verdict {ok text} {
@@ -24,7 +25,7 @@ foreach name $macro_masters {
 }
 read_db $::env(VIEWS_ODB)
 sta::redirect_string_begin
-read_spef $views/orsay_eq_$corner.spef
+read_spef $views/${design}_$corner.spef
 set spef_messages [sta::redirect_string_end]
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
@@ -32,7 +33,7 @@ foreach clock [all_clocks] { set_propagated_clock $clock }
 report_parasitic_annotation
 set nominal [expr {[info exists ::env(VIEWS_NOMINAL)] && $::env(VIEWS_NOMINAL)}]
 if {$nominal} {
-  verdict [expr {![regexp {WARNING|Warning} $spef_messages]}] "$corner: orsay_eq_$corner.spef reads without warnings"
+  verdict [expr {![regexp {WARNING|Warning} $spef_messages]}] "$corner: ${design}_$corner.spef reads without warnings"
 }
 
 # Port slacks as sign-off sees them, with on-chip variation. A port on no timed path has
@@ -72,7 +73,7 @@ close $table
 if {[info exists ::env(VIEWS_LEF)] && $::env(VIEWS_LEF)} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set stream [open $views/orsay_eq.lef]
+  set stream [open $views/$design.lef]
   set lef [read $stream]
   close $stream
   set die [$block getDieArea]

@@ -6,11 +6,13 @@ set -u
 cd "$(dirname "$0")/../.."
 check=views-selftest
 source tests/own/common.sh
-views=${VIEWS_DIR:-build/handoff}
+views=${VIEWS_DIR:-${FLOW_DIR:-build/flow}/handoff}
 folder=$OWN_BUILD/selftest
 mkdir -p "$folder"
-need_tool tclsh
-need_file "$views/orsay_eq_SS.lib" "$views/orsay_eq_SS_early.lib"
+need_tool tclsh python3
+design_part
+design=$part_top
+need_file "$views/${design}_SS.lib" "$views/${design}_SS_early.lib"
 
 # A copy of a model with every value of some tables of one arc scaled
 damage() {
@@ -53,15 +55,15 @@ run() {
 }
 arguments=("$@")
 
-late=$folder/orsay_eq_SS_setup_scaled.lib
-if damage "$views/orsay_eq_SS.lib" "$late" dec_ready setup_rising "rise_constraint|fall_constraint" 1.2; then
+late=$folder/${design}_SS_setup_scaled.lib
+if damage "$views/${design}_SS.lib" "$late" dec_ready setup_rising "rise_constraint|fall_constraint" 1.2; then
   run late_setup "^views: FAIL SS: setup slack .* at dec_ready" VIEWS_LIB_SS="$late"
 else
   fail "the late model with a bad setup arc was not built"
 fi
 
-early=$folder/orsay_eq_SS_early_scaled.lib
-if damage "$views/orsay_eq_SS_early.lib" "$early" dec_valid rising_edge cell_rise 0.8; then
+early=$folder/${design}_SS_early_scaled.lib
+if damage "$views/${design}_SS_early.lib" "$early" dec_valid rising_edge cell_rise 0.8; then
   run early_output "^views: FAIL SS: output hold slack .* at dec_valid" VIEWS_EARLY_LIB_SS="$early"
 else
   fail "the early model with a bad clock-to-output arc was not built"

@@ -1,16 +1,18 @@
 # The abstract and a timing model as a macro in an empty top, held against flat timing, for
 # tests/own/views.sh
-# Inputs in the environment: VIEWS_DIR, VIEWS_CORNER, VIEWS_LIB and VIEWS_EARLY_LIB (default the
-# corner's late and early model), VIEWS_SDC, VIEWS_FLAT (the flat session's table), VIEWS_WORK
+# Inputs in the environment: VIEWS_DIR, VIEWS_DESIGN, VIEWS_CORNER, VIEWS_LIB and VIEWS_EARLY_LIB
+# (default the corner's late and early model), VIEWS_SDC, VIEWS_FLAT (the flat session's table),
+# VIEWS_WORK
 source flow/settings.tcl
 set_thread_count 2
 set corner $::env(VIEWS_CORNER)
 set views $::env(VIEWS_DIR)
+set design $::env(VIEWS_DESIGN)
 proc input {name default} {
   expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
 }
-set model [input VIEWS_LIB $views/orsay_eq_$corner.lib]
-set early_model [input VIEWS_EARLY_LIB $views/orsay_eq_${corner}_early.lib]
+set model [input VIEWS_LIB $views/${design}_$corner.lib]
+set early_model [input VIEWS_EARLY_LIB $views/${design}_${corner}_early.lib]
 
 # Model and flat timing read the same parasitics, and the model's setup and hold arcs and clock
 # tree paths are taken from exactly these paths, so they agree to a hundredth of a picosecond.
@@ -24,7 +26,7 @@ proc verdict {ok text} {
 }
 
 # Top with the block's ports, each wired straight to the macro's pin of the same name
-set stream [open $views/orsay_eq.lef]
+set stream [open $views/$design.lef]
 set lef [read $stream]
 close $stream
 set buses {}
@@ -43,23 +45,23 @@ dict for {bus bits} $buses {
   lappend declarations "  [dict get $directions $bus] $range$bus;"
   lappend connections "    .$bus\($bus\)"
 }
-set top $::env(VIEWS_WORK)/orsay_eq_top_$corner.v
+set top $::env(VIEWS_WORK)/${design}_top_$corner.v
 set stream [open $top w]
-puts $stream "module orsay_eq_top([join [dict keys $buses] {, }]);"
+puts $stream "module ${design}_top([join [dict keys $buses] {, }]);"
 puts $stream [join $declarations "\n"]
-puts $stream "  orsay_eq u_block (\n[join $connections ",\n"]\n  );"
+puts $stream "  $design u_block (\n[join $connections ",\n"]\n  );"
 puts $stream "endmodule"
 close $stream
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-read_lef $views/orsay_eq.lef
+read_lef $views/$design.lef
 source $platform_dir/liberty_suppressions.tcl
 read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib*]] 0]
 # The late model serves max analysis and the early one min analysis, as in the chip's timing run
 read_liberty -max $model
 read_liberty -min $early_model
 read_verilog $top
-link_design orsay_eq_top
+link_design ${design}_top
 
 # Abstract and model name the same pins the same way
 set wrong {}

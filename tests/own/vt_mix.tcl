@@ -41,7 +41,7 @@ if {[string match *.odb $input]} {
   set loaded [catch {
     foreach lef $lefs { read_lef $lef }
     read_verilog $input
-    link_design orsay_eq
+    link_design $::env(OWN_TOP)
   } message]
 }
 if {$loaded} {

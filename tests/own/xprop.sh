@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Four-state Icarus run of orsay_eq: no control output unknown after reset
+# Four-state Icarus run of the part: no control output unknown after reset
 # Usage: tests/own/xprop.sh [NETLIST.v|DATABASE.odb]   (the RTL of design.json without one)
 set -u
 cd "$(dirname "$0")/../.."
@@ -13,6 +13,7 @@ need_tool python3
 need_icarus
 need_file tests/own/xprop_tb.sv "$cases/sizes.hex" "$cases/config.hex" "$cases/samples.hex"
 cell_models
+design_part
 
 # Sources
 if [ -z "$netlist" ]; then
@@ -27,7 +28,7 @@ else
   tag=$(basename "$netlist" | tr . _)
   sources=("$netlist")
 fi
-folder=$OWN_BUILD/xprop/$tag
+folder=$OWN_BUILD/xprop/$part_top/$tag
 mkdir -p "$folder"
 
 # A database is simulated as the netlist that OpenROAD writes from it
@@ -43,10 +44,10 @@ if [[ "$netlist" == *.odb ]]; then
   rm -f "$folder/written.v"
   sources=("$folder/netlist.v")
 fi
-echo "xprop: ${netlist:-RTL of design.json}, case $cases, $decisions decisions"
+echo "xprop: ${netlist:-RTL of ${DESIGN_JSON:-design.json}}, top $part_top, case $cases, $decisions decisions"
 
 # Build
-if ! iverilog -g2012 -s xprop_tb -o "$folder/xprop.vvp" tests/own/xprop_tb.sv "${sources[@]}" \
+if ! iverilog -g2012 -s xprop_tb -DORSAY_TOP="$part_top" -o "$folder/xprop.vvp" tests/own/xprop_tb.sv "${sources[@]}" \
      rtl/mem/model/*.v "${cell_model_files[@]}" >"$folder/build.log" 2>&1; then
   grep -v "sorry: ifnone" "$folder/build.log" | head -20
   fail "Icarus could not build the bench on ${netlist:-the RTL} (log $folder/build.log)"

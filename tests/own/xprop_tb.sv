@@ -1,5 +1,7 @@
-// Four-state run of orsay_eq on RTL or a netlist: no control output unknown after reset
+// Four-state run of the part on RTL or a netlist: no control output unknown after reset
 `timescale 1ns / 1ps
+
+// ORSAY_TOP names the part's module, given by tests/own/xprop.sh
 
 module xprop_tb;
 
@@ -51,7 +53,7 @@ module xprop_tb;
 
   assign hready = hreadyout;
 
-  orsay_eq dut (
+  `ORSAY_TOP dut (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .hclk       (hclk),
