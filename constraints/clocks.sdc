@@ -16,7 +16,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros come with a typical view only, so they get twice the standard derate
-set macro_cells [get_lib_cells {*/fakeram7_64x21 */fakeram7_64x28 */fakeregfile_64x64}]
-set_timing_derate -early 0.90 -cell_delay $macro_cells
-set_timing_derate -late 1.10 -cell_delay $macro_cells
+# The SRAM macros come with a typical view only, so they get twice the standard derate. Each
+# master is looked up alone, so that a name this level does not use stops the constraint read.
+foreach macro {fakeram7_64x21 fakeram7_64x28 fakeregfile_128x64} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}

@@ -41,8 +41,12 @@ puts [format "core %.3f x %.3f um, aspect %.3f" [expr {[$core dx] / double($dbu)
 set halo_x [expr {round($macro_halo_x * $dbu)}]
 set halo_y [expr {round($macro_halo_y * $dbu)}]
 set keep_outs {}
+set masters_used {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  set master [[$inst getMaster] getName]
+  dict incr masters_used $master
+  if {$master ni $macro_masters} { fail "[$inst getName] is a $master, which the settings' macro list leaves out" }
   if {[$inst getOrient] ni {R0 MY}} { fail "[$inst getName] is oriented [$inst getOrient], not R0 or MY" }
   set box [$inst getBBox]
   lappend keep_outs [list [$inst getName] [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
@@ -67,7 +71,10 @@ foreach inst [$block getInsts] {
     if {[overlaps $box $x0 $y0 $x1 $y1]} { fail "[$inst getName] lies in the keep-out of $name" }
   }
 }
-puts "checked [llength $keep_outs] macros for orientation and keep-outs"
+foreach master $macro_masters {
+  if {![dict exists $masters_used $master]} { fail "the settings list $master, which the design does not use" }
+}
+puts "checked [llength $keep_outs] macros for orientation and keep-outs: [join [lmap {master count} $masters_used {list $count $master}] {, }]"
 
 # Pin sides
 set die_width [$die dx]

@@ -1,8 +1,8 @@
-# ORFS settings for the synthesis of orsay_eq; the later stages are the flow's own Tcl
+# ORFS settings for the synthesis of orsay_eq_l2; the later stages are the flow's own Tcl
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
-export DESIGN_NAME = orsay_eq
-export DESIGN_NICKNAME = orsay_eq
+export DESIGN_NAME = orsay_eq_l2
+export DESIGN_NICKNAME = orsay_eq_l2
 export PLATFORM = asap7
 export WORK_HOME ?= $(PROJECT_DIR)/build/flow/orfs
 
@@ -14,7 +14,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # SRAM macros, black boxes from their LEF and Liberty
-MACRO_NAMES = fakeram7_64x21 fakeram7_64x28 fakeregfile_64x64
+MACRO_NAMES = fakeram7_64x21 fakeram7_64x28 fakeregfile_128x64
 export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
 export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 export GDS_ALLOW_EMPTY = fake.*

@@ -16,8 +16,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The core frozen at the RTL freeze, where 54% of the scan netlist's area at 3:2 gave 395 rows
-# and 2,963 sites; later netlists keep it, and the utilization they reach is reported and checked
+# The core frozen at the RTL freeze, where 54% of the scan netlist's area at 3:2 gave 373 rows
+# and 2,797 sites; later netlists keep it, and the utilization they reach is reported and checked
 set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {$core_sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]

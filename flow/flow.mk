@@ -1,13 +1,15 @@
-# Physical flow of orsay_eq, ORFS synthesis and then our own OpenROAD stages through placement.
+# Physical flow of orsay_eq_l2, ORFS synthesis and then our own OpenROAD stages through placement.
 # Each stage reruns when the content of its inputs changes (flow/stamp.py), never on dates alone.
 FLOW_DIR ?= build/flow
 FLOW_THREADS := 8
 PYTHON ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
+DESIGN := orsay_eq_l2
+FLOW_MACROS := $(shell sed -n 's/^MACRO_NAMES = //p' flow/config.mk)
 
 RTL_FILES := $(or $(VERILOG_FILES),$(sort $(wildcard rtl/lib/*.v)) $(sort $(wildcard rtl/mem/*.v)) $(sort $(wildcard rtl/*.v)))
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFASRHQNx1_ASAP7*
-ORFS_DIR := $(FLOW_DIR)/orfs/results/asap7/orsay_eq/base
+ORFS_DIR := $(FLOW_DIR)/orfs/results/asap7/$(DESIGN)/base
 ORFS_ARGS := DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR)/orfs \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" VERILOG_FILES="$(abspath $(RTL_FILES))"
 OPENROAD_STAGE = FLOW_DIR=$(FLOW_DIR) /usr/bin/time -f "$(1) %e s" -a -o $(FLOW_DIR)/reports/stage_times.txt \
@@ -108,7 +110,7 @@ check-floorplan: $(PLACED_ODB)
 	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(FLOW_DIR)/logs/check_floorplan.log flow/check_floorplan.tcl
 
 early-signoff: $(PLACED_ODB)
-	signoff run signoff/orsay_eq.toml --early $(PLACED_ODB)
+	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW_DIR) --early $(PLACED_ODB) --out $(FLOW_DIR)/signoff_early
 
 flow-checks: check-constraints check-layout check-floorplan
 
@@ -172,7 +174,7 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/finish
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(foreach name,fakeram7_64x21 fakeram7_64x28 fakeregfile_64x64,$(ASAP7_DIR)/lef/$(name).lef)
+  $(foreach name,$(FLOW_MACROS),$(ASAP7_DIR)/lef/$(name).lef)
 GDS_CELLS := $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(FLOW_DIR)/stamps/gds: FORCE $(FLOW_DIR)/6_final.odb
@@ -181,33 +183,33 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/stamps/gds
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
 	  --output $(FLOW_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_DIR)
 	GDS_ALLOW_EMPTY='fake.*' /usr/bin/time -f "gds %e s" -a -o $(FLOW_DIR)/reports/stage_times.txt \
-	  klayout -zz -rd design_name=orsay_eq -rd in_def=$(FLOW_DIR)/6_final.def -rd in_files="$(GDS_CELLS)" \
+	  klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FLOW_DIR)/6_final.def -rd in_files="$(GDS_CELLS)" \
 	  -rd seal_file="" -rd config_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/gds.log 2>&1
 
 # Hand-off views for chip integration, from the final database: GDS, abstract, netlists,
 # parasitics, standalone constraints of both modes and a late and an early timing model at
-# each corner. Each corner gets sessions of its own, so that no view mixes two corners. Nothing
-# is written into the flow's folder, and the views are rebuilt when the content of an input
-# changes.
-HANDOFF_DIR ?= build/handoff
+# each corner. Each corner gets sessions of its own, so that no view mixes two corners. The
+# views go to a folder of their own beside the stage databases, and are rebuilt when the content
+# of an input changes.
+HANDOFF_DIR ?= $(FLOW_DIR)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SCRIPTS := $(addprefix flow/,handoff.tcl handoff_session.tcl handoff_constraints.tcl handoff_liberty.tcl settings.tcl)
 HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF_DIR) FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -threads 4 -exit \
   -log $(HANDOFF_DIR)/logs/$(1).log flow/$(2).tcl >/dev/null || { tail -5 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }
 
 .PHONY: handoff update-views
-handoff: $(HANDOFF_DIR)/orsay_eq_FF_early.lib
+handoff: $(HANDOFF_DIR)/$(DESIGN)_FF_early.lib
 
 $(HANDOFF_DIR)/stamp: FORCE $(FLOW_DIR)/6_final.gds
 	@mkdir -p $(HANDOFF_DIR)
 	@$(PYTHON) flow/stamp.py $@ $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(HANDOFF_SCRIPTS) $(CONSTRAINTS)
 
 # The last corner's early model is the last file written, so it stands for the whole set
-$(HANDOFF_DIR)/orsay_eq_FF_early.lib: $(HANDOFF_DIR)/stamp
+$(HANDOFF_DIR)/$(DESIGN)_FF_early.lib: $(HANDOFF_DIR)/stamp
 	rm -rf $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/work
 	mkdir -p $(HANDOFF_DIR)/logs
-	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/orsay_eq.gds
+	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
 	$(call HANDOFF_RUN,handoff,handoff)
 	for corner in $(HANDOFF_CORNERS); do \
 	  export HANDOFF_CORNER=$$corner; \
@@ -216,10 +218,11 @@ $(HANDOFF_DIR)/orsay_eq_FF_early.lib: $(HANDOFF_DIR)/stamp
 	done
 	rm -rf $(HANDOFF_DIR)/work
 
-# The abstract and the timing models are committed in views/. The rebuilt check of the
+# The abstract and the timing models are committed in views/l2/. The rebuilt check of the
 # signoff command compares them with a fresh build, so make signoff builds the views first.
 update-views: handoff
-	cp $(HANDOFF_DIR)/orsay_eq.lef $(HANDOFF_DIR)/orsay_eq_spares.csv \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/orsay_eq_$(corner).lib $(HANDOFF_DIR)/orsay_eq_$(corner)_early.lib) views/
+	mkdir -p views/l2
+	cp $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_spares.csv \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN)_$(corner)_early.lib) views/l2/
 
 signoff-release: handoff

@@ -42,16 +42,16 @@ foreach clock {core_clk hclk} {
 
 # Both modes. The clock tree is the same in scan shift, so it counts from the same arrivals.
 foreach mode {func shift} {
-  set header "# $generated_by\n# orsay_eq, mode $mode, corner $process; times in ps, loads in fF"
+  set header "# $generated_by\n# $design, mode $mode, corner $process; times in ps, loads in fF"
   append header "\n# Port budgets count from the clock arrival at the register nearest each clock's mean arrival:\n"
   append header [join $notes "\n"]
-  write_text $handoff_dir/constraints/orsay_eq_${mode}_$process.sdc [flatten_constraints $mode $arrivals 1 $header]
+  write_text $handoff_dir/constraints/${design}_${mode}_$process.sdc [flatten_constraints $mode $arrivals 1 $header]
 }
 
 # The timing model's constraints: no driving cell, so that no arc holds a driver's delay,
 # but each input keeps the edge rates that its driver gives it here, which differ between
 # early and late analysis where a load's rising and falling pin capacitance differ
-set header "# $generated_by\n# orsay_eq, the timing model's constraints at $process: mode func without drivers"
+set header "# $generated_by\n# $design, the timing model's constraints at $process: mode func without drivers"
 set model [flatten_constraints func $arrivals 0 $header]
 append model "\n# Edge rates that the BUFx2 of the standalone constraints gives each input\n"
 foreach port [all_inputs] {
@@ -63,4 +63,4 @@ foreach port [all_inputs] {
     }
   }
 }
-write_text $handoff_dir/constraints/orsay_eq_model_$process.sdc $model
+write_text $handoff_dir/constraints/${design}_model_$process.sdc $model

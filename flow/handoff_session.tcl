@@ -20,7 +20,8 @@ proc read_corner {process} {
     read_liberty $::platform_dir/lib/NLDM/$name.lib
   }
   read_db $::flow_dir/6_final.odb
-  read_spef $::handoff_dir/orsay_eq_$process.spef
+  set ::design [[ord::get_db_block] getName]
+  read_spef $::handoff_dir/${::design}_$process.spef
 }
 
 proc write_text {file text} {

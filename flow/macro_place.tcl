@@ -11,12 +11,18 @@ set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 set core_width [expr {$core_right - $core_left}]
 
-# Macros by master, in name order, so lane 0 comes first
-set found {}
+# Macros by kind, each list in name order so that lane 0 comes first
+set sample_rams {}
+set coef_rams {}
+set history_rams {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock]} {
-    dict lappend found $master $inst
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  switch -glob -- [$master getName] {
+    fakeram7_64x21 { lappend sample_rams $inst }
+    fakeregfile_* { lappend coef_rams $inst }
+    fakeram7_64x28 { lappend history_rams $inst }
+    default { error "no place for the macro [$inst getName] ([$master getName])" }
   }
 }
 proc by_name {insts} {
@@ -26,12 +32,37 @@ proc by_name {insts} {
   }
   return [lmap pair [lsort -dictionary -index 0 $named] {lindex $pair 1}]
 }
-set sample_rams [by_name [dict get $found fakeram7_64x21]]
-set coef_rams [by_name [dict get $found fakeregfile_64x64]]
-set history_rams [by_name [dict get $found fakeram7_64x28]]
+set sample_rams [by_name $sample_rams]
+set coef_rams [by_name $coef_rams]
 set lanes [llength $coef_rams]
-if {[llength $sample_rams] != 2 || [llength $history_rams] != $lanes || $lanes < 3} {
-  error "expected 2 sample macros and one coefficient and one history macro for each of 3 or 4 lanes"
+
+# A history macro belongs to the lane whose coefficient macro shares the longest part of its
+# name, so the banks of a two-lane part stay with their lane whatever the wrappers call them
+proc shared_prefix {a b} {
+  set length 0
+  while {$length < [string length $a] && [string index $a $length] eq [string index $b $length]} {
+    incr length
+  }
+  return $length
+}
+set lane_history [lrepeat $lanes {}]
+foreach history [by_name $history_rams] {
+  set best 0
+  for {set lane 1} {$lane < $lanes} {incr lane} {
+    if {[shared_prefix [$history getName] [[lindex $coef_rams $lane] getName]] >
+        [shared_prefix [$history getName] [[lindex $coef_rams $best] getName]]} {
+      set best $lane
+    }
+  }
+  lset lane_history $best [concat [lindex $lane_history $best] [list $history]]
+}
+set banks [llength [lindex $lane_history 0]]
+foreach history $lane_history {
+  if {[llength $history] != $banks} { set banks 0 }
+}
+if {[llength $sample_rams] != 2 || $lanes < 2 || $lanes > 4 || $banks < 1} {
+  error "expected 2 sample macros and, for each of 2 to 4 lanes, one coefficient macro and the same number\
+    of history macros; found [llength $sample_rams], [llength $coef_rams] and [llength $history_rams]"
 }
 
 # x on the site grid, y on the M4 track grid so that the macro pins sit on tracks
@@ -58,28 +89,31 @@ set west_band [expr {$core_width * $west_band_share}]
 set east_band [expr {$core_width * $east_band_share}]
 set lane_width [expr {($core_width - $west_band - $east_band) / $lanes}]
 
-# Each lane's coefficient macro at the north end of its column with its history macro right
-# below. Even lanes sit at the west side of their column with the pins facing east (MY), odd
-# lanes at the east side facing west (R0). Neighbouring pairs then either abut or leave a
+# Each lane's coefficient macro at the north end of its column with its history banks stacked
+# right below it. Even lanes sit at the west side of their column with the pins facing east (MY),
+# odd lanes at the east side facing west (R0). Neighbouring stacks then either abut or leave a
 # channel of two lane widths less two macros, so no row beside a macro is too short for a tap.
 set lane_bottom $core_top
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set coef [lindex $coef_rams $lane]
-  set history [lindex $history_rams $lane]
-  lassign [size_of $coef] coef_width coef_height
-  lassign [size_of $history] history_width history_height
   set column_left [expr {$core_left + $west_band + $lane * $lane_width}]
   set column_right [expr {$core_left + floor(($column_left + $lane_width - $core_left) / $site_width + 1e-6) * $site_width}]
-  set coef_y [expr {$core_top - $coef_height}]
-  set history_y [expr {floor($coef_y / $m4_pitch + 1e-6) * $m4_pitch - $history_height}]
-  if {$lane % 2 == 0} {
-    place $coef $column_left $coef_y MY
-    place $history $column_left $history_y MY
-  } else {
-    place $coef [expr {$column_right - $coef_width}] $coef_y R0
-    place $history [expr {$column_right - $history_width}] $history_y R0
+  set y [expr {$core_top - [lindex [size_of $coef] 1]}]
+  set stack [list [list $coef $y]]
+  set y [expr {floor($y / $m4_pitch + 1e-6) * $m4_pitch}]
+  foreach history [lindex $lane_history $lane] {
+    set y [expr {$y - [lindex [size_of $history] 1]}]
+    lappend stack [list $history $y]
   }
-  set lane_bottom [expr {min($lane_bottom, $history_y)}]
+  foreach item $stack {
+    lassign $item inst y
+    if {$lane % 2 == 0} {
+      place $inst $column_left $y MY
+    } else {
+      place $inst [expr {$column_right - [lindex [size_of $inst] 0]}] $y R0
+    }
+  }
+  set lane_bottom [expr {min($lane_bottom, $y)}]
 }
 
 # Both resampler history macros stacked at the west edge, pins facing east into the band, midway

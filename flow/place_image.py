@@ -34,7 +34,11 @@ for entry in components.split(";")[1:]:
     elif master.startswith("TAPCELL"):
         group = "taps"
     else:
-        group = name.lstrip("\\").split(".")[0] if "." in name else "unnamed"
+        # The block's logic sits under the wrapper's u_core, so the module below it names the group
+        path = name.lstrip("\\").split(".")
+        if path[0] == "u_core":
+            path = path[1:]
+        group = path[0] if len(path) > 1 else "unnamed"
     x = float(x) / units
     y = float(y) / units
     groups.setdefault(group, []).append(pya.DBox(x, y, x + width, y + height))

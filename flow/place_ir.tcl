@@ -11,12 +11,16 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
 set_power_activity -input -activity 0.2
-set macro_power {fakeregfile_64x64 1.2e-3 fakeram7_64x28 0.6e-3 fakeram7_64x21 0.5e-3}
+# The 128x64's 2.4 mW is an estimate, the 64x64's 1.2 mW scaled by its bit count, since the
+# specification gives no figure for it
+set macro_power {fakeregfile_128x64 2.4e-3 fakeram7_64x28 0.6e-3 fakeram7_64x21 0.5e-3}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
-  if {[dict exists $macro_power $master]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
+  if {![[$inst getMaster] isBlock]} continue
+  if {![dict exists $macro_power $master]} {
+    error "no power figure for the macro [$inst getName] ($master)"
   }
+  set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
 }
 
 report_to $flow_dir/reports/3_3_place_ir.txt {

@@ -7,7 +7,7 @@ set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/fl
 
 # Libraries at the slow corner, every threshold voltage that synthesis may use
 set vt_flavors {L R SL}
-set macro_masters {fakeram7_64x21 fakeram7_64x28 fakeregfile_64x64}
+set macro_masters {fakeram7_64x21 fakeram7_64x28 fakeregfile_128x64}
 
 # Scan
 set scan_enable_port scan_en
@@ -15,8 +15,8 @@ set scan_enable_port scan_en
 # Floorplan
 set utilization 0.54
 set aspect_ratio 1.5
-set core_rows 395
-set core_sites 2963
+set core_rows 373
+set core_sites 2797
 set core_margin 2.16
 set site_width 0.054
 set row_height 0.27
@@ -60,9 +60,10 @@ set place_density 0.62
 set max_fanout 16
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFASRHQNx1_ASAP7* DFFLQ* SDFL* ICG* *TIE*}
 
-# Spare cells, a group at each point of a 12 x 8 grid outside the macro halos (doc/physical.rst).
-# The kit has no multiplexer, so the AO22 with an inverter serves as one.
-set spare_columns 12
+# Spare cells, a group at each point of an 11 x 8 grid outside the macro halos, a pitch of
+# 13.73 x 12.59 um on the frozen core (doc/physical.rst). The kit has no multiplexer, so the
+# AO22 with an inverter serves as one.
+set spare_columns 11
 set spare_rows 8
 set spare_gates {INVx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1
   AOI22x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1 BUFx4_ASAP7_75t_R 1}

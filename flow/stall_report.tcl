@@ -11,8 +11,8 @@ foreach {corner file} [list WC $::env(SLOW_SPEF) BC $::env(FAST_SPEF)] {
 
 report_to $flow_dir/reports/6_stall_paths.txt {
   puts "Paths from the global stall register, setup at SS and hold at FF, extracted parasitics\n"
-  report_checks -from [get_cells {u_scheduler.stall$_SDFF_PP0_}] -path_delay max -group_path_count 5 -format end
-  report_checks -from [get_cells {u_scheduler.stall$_SDFF_PP0_}] -path_delay min -group_path_count 5 -format end
-  report_checks -from [get_cells {u_scheduler.stall$_SDFF_PP0_}] -path_delay max -digits 1 -fields {slew cap fanout}
+  report_checks -from [get_cells {u_core.u_scheduler.stall$_SDFF_PP0_}] -path_delay max -group_path_count 5 -format end
+  report_checks -from [get_cells {u_core.u_scheduler.stall$_SDFF_PP0_}] -path_delay min -group_path_count 5 -format end
+  report_checks -from [get_cells {u_core.u_scheduler.stall$_SDFF_PP0_}] -path_delay max -digits 1 -fields {slew cap fanout}
 }
 puts [exec head -20 $flow_dir/reports/6_stall_paths.txt]
