@@ -1,9 +1,12 @@
 Orsay-EQ interface
 ==================
 
-This is what an integrator and a testbench see of ``orsay_eq``: its ports,
+This is what an integrator and a testbench see of ``orsay_eq`` and of the
+two-lane part ``orsay_eq_l2``: their ports,
 clocks, resets, registers, and the outcome wherever two requests meet on one
-address or resource. The processing itself is in ``specification.rst``.
+address or resource. The processing itself is in ``specification.rst``. The
+two parts have the same ports, clocks, resets and registers, and differ only
+in their rate and in what ``CONFIG`` reads.
 
 Clocks and resets
 -----------------
@@ -133,8 +136,10 @@ Registers
 address     name        access  contents
 ==========  ==========  ======  =================================================
 0x000       ID          RO      0x4F455131
-0x004       CONFIG      RO      7:0 lanes, 15:8 channels (8), 16 the part
-                                has FREEZE (1 on release 1.3, 0 on 1.2)
+0x004       CONFIG      RO      7:0 lanes (3 on ``orsay_eq``, 2 on
+                                ``orsay_eq_l2``), 15:8 channels (8), 16 the
+                                part has FREEZE (1 on release 1.3 and on
+                                ``orsay_eq_l2``, 0 on 1.2)
 0x008       STATUS      RO      7:0 active, 15:8 locked, 23:16 start pending
 0x00C       CHAN_EN     RW      7:0 channel enable
 0x010       RB_CMD      RW      2:0 channel, 12:8 tap (0 to 23), 16 bank
@@ -146,8 +151,8 @@ address     name        access  contents
 0x01C       FREEZE      RW      7:0 freeze the adaptation of channel c
                                 (reset 0), 15:8 read only, bit 8+c set while
                                 bit c is set and every symbol of channel c in
-                                flight issued with it set (release 1.3; on
-                                1.2 an access gets ERROR)
+                                flight issued with it set (release 1.3 and
+                                ``orsay_eq_l2``; on 1.2 an access gets ERROR)
 0x100+32c   MODE        RW*     0 set for 256-QAM, clear for 64-QAM (reset 1)
 0x104+32c   STEP        RW*     21:0 samples per symbol, 2.20 (reset 0x266666);
                                 a value below 0x100000 is stored as 0x100000
@@ -171,6 +176,14 @@ has retired. The registers marked RW* configure one channel and can be written
 only while it is not active. A write to an active channel's RW* register is not
 performed and gets an ERROR response, so a running channel never sees its
 configuration change.
+
+Software tells the parts apart by ``CONFIG``. Bits 7:0 read 3 on ``orsay_eq``
+and 2 on ``orsay_eq_l2``, whose rate is 41.7 Msym/s at most, enough for seven
+Annex B channels, and bit 16 says whether FREEZE is there. The ID register
+reads the same on every part. Driver code that plans the channels of a modem
+from the symbol rates must read the lane count first, because the two-lane
+part accepts all eight channel enables, and when the channels' symbol rates
+add up to more than it carries, ``cin_ready`` holds the channelizer back.
 
 Requests that meet
 ------------------

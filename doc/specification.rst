@@ -8,6 +8,9 @@ gain-controlled and carrier-corrected, and returns one decision per symbol to
 the framer and one carrier phase error per symbol to the channelizer. The eight
 channels share one pipeline clocked by ``core_clk`` at 1.0 GHz. The block is
 implemented flat as ``orsay_eq`` in ASAP7, and the chip carries four instances.
+A lower-cost part, ``orsay_eq_l2``, has two equalizer lanes in place of three
+and serves up to seven Annex B channels. Both parts are built from the same
+RTL, and a section below gives what differs.
 
 This document is the reference for the RTL, the reference model in ``model/``
 and the testbench. Ports, registers and reset behaviour are in
@@ -25,15 +28,21 @@ per cycle, so one pass through the lanes takes ``P = 48 / LANES`` cycles.
 ======  ======  ============  ======  ==================================
 LANES   P       peak rate     macros  words per channel and lane (R)
 ======  ======  ============  ======  ==================================
+2       24      41.7 Msym/s   8       R = 12 history, 12 coefficient
 3       16      62.5 Msym/s   8       R = 8 history, 8 coefficient
 4       12      83.3 Msym/s   10      R = 6 history, 6 coefficient
 ======  ======  ============  ======  ==================================
 
 ``R = P / 2`` is the number of FF taps (and of DFE taps) held by one lane.
-The RTL accepts ``LANES`` of 3 and 4 and stops elaboration on any other value.
-Two lanes would need 96 coefficient and 96 history words per lane, which one
-``fakeregfile_64x64`` and one ``fakeram7_64x28`` cannot hold. Eight Annex A
-channels need 8 x 6.952 = 55.6 Msym/s, which both legal values carry.
+The RTL accepts ``LANES`` of 2, 3 and 4 and stops elaboration on any other
+value. The product ``orsay_eq`` has three lanes and carries eight Annex A
+channels (8 x 6.952 = 55.6 Msym/s). Two lanes need 96 coefficient and 96
+history words per lane, more than one ``fakeregfile_64x64`` and one
+``fakeram7_64x28`` hold, so at two lanes each lane has a ``fakeregfile_128x64``
+and two ``fakeram7_64x28`` banks (section `Two-lane part`_). Every counter,
+field and address whose range follows P or R is ``$clog2`` of that range wide,
+so three lanes keep the widths given in this document and two lanes get a
+5-bit slot count, 7-bit coefficient addresses and a bank bit.
 
 Planned size
 ~~~~~~~~~~~~
@@ -388,3 +397,82 @@ Decision latency
 Decision latency counts from the last lane read of a pass to the decision in
 the ``dec_*`` output register, with the FIFO empty and no stall. It is at most
 12 cycles.
+
+Two-lane part
+-------------
+
+``orsay_eq_l2`` is ``orsay_eq`` with ``LANES = 2`` behind a wrapper of the
+same name, with the same ports, registers, clocks, modes and formats, and with
+FREEZE in its RTL. Software tells the parts apart by ``CONFIG`` (bits 7:0 give
+the lane count, bit 16 is 1 on both parts that have FREEZE). Every result of a
+channel is the same on both parts: the lanes' 24-bit partial sums add modulo
+2\ :sup:`24` and y is rounded and saturated once, in the combiner, so the lane
+split never changes a value, and the reference model takes no lane count.
+
+========================  ======================  =======================
+item                      ``orsay_eq``            ``orsay_eq_l2``
+========================  ======================  =======================
+lanes, pass P             3, 16 cycles            2, 24 cycles
+taps of lane j            8j to 8j + 7            12j to 12j + 11
+peak rate                 62.5 Msym/s             41.7 Msym/s
+rate goal, 8 channels     55.6 Msym/s             37.53 Msym/s
+                          (eight Annex A)         (seven Annex B 256-QAM)
+coefficient macro         ``fakeregfile_64x64``   ``fakeregfile_128x64``
+history macros per lane   one ``fakeram7_64x28``  two ``fakeram7_64x28``
+``CONFIG`` 7:0            3                       2
+========================  ======================  =======================
+
+The rate goal of the two-lane part is seven Annex B 256-QAM channels at
+5.360537 Msym/s each. The part still has eight channel contexts, and the
+workload that measures it runs all eight.
+
+Memories at two lanes
+~~~~~~~~~~~~~~~~~~~~~
+
+Lane j's ``fakeregfile_128x64`` holds the 12 coefficient words of each channel
+at ``chan x 16 + p``, p from 0 to 11 (96 of 128 words), with the word layout of
+the three-lane part: FF local taps ``2p`` and ``2p + 1`` for ``p < 6``, DFE
+local taps ``2(p - 6)`` and ``2(p - 6) + 1`` above.
+
+Lane j's history is split over two ``fakeram7_64x28`` banks. Bank 0 holds
+channels 0 to 3 and bank 1 channels 4 to 7, each channel's 12 words at
+``chan[1:0] x 16 + slot``, slot from 0 to 11 (48 of 64 words per bank), with
+the word layout of the three-lane part. A pass reads and writes only the bank
+of its channel, and the other bank is not enabled. The resampler's two
+``fakeram7_64x21`` are as in the three-lane part, and the input buffer writes
+them in the 16 cycles of a slot that the resampler leaves free.
+
+In a pass each lane reads its 12 history words and 12 coefficient words,
+writes at most three history words and the 12 coefficient words, and a
+coefficient readback takes one of the 12 free read cycles. Pass 0 of a channel
+writes all 12 history words (in the channel's bank) and all 12 coefficient
+words of each lane, which fits the pass.
+
+Lone channel at two lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A symbol stays in flight from the slot boundary at which its resampler reads
+start until the timing loop stores its results. The resampler hands the pass
+to lane 0 14 cycles after the boundary, a lane takes P + 9 cycles from the
+pass to its partial sum, each further lane works one cycle later, the combiner
+and slicer take 3 cycles and the timing loop 10 more. The results are stored
+``P + LANES + 35`` cycles after the boundary (61 at two lanes, 54 at three).
+The channel can be picked again at the first pick cycle (slot cycle P - 2)
+that comes at least 2 cycles after that, and it issues at the boundary after
+the pick. With its ring full, a lone channel therefore issues every ``k P``
+cycles with ``k = ceil((P + LANES + 39) / P)``:
+
+=====  ==  =======================  ========================
+LANES  P   interval                 rate of a lone channel
+=====  ==  =======================  ========================
+2      24  3 slots, 72 cycles       13.9 Msym/s
+3      16  4 slots, 64 cycles       15.6 Msym/s
+=====  ==  =======================  ========================
+
+Both are about twice the fastest DOCSIS symbol rate (6.952 Msym/s). A channel
+whose ring is still filling issues later, at the first pick after its samples
+are in.
+
+Decision latency is counted as in the three-lane part, from the last lane read
+of a pass to the decision in the ``dec_*`` output register, and is at most 12
+cycles on both parts.
