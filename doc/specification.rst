@@ -56,6 +56,11 @@ settings alone (the adder mapping, the ABC script, the threshold-voltage mix)
 move the count by about half; the ceiling bounds the block, and the planned
 size above is the figure that the floorplan and the power budget use.
 
+The two-lane part was planned at about 49,000 cells, the three-lane count less
+one lane. Its first synthesis gives 52,271 cells (47,798 without buffers and
+ties) and 6,631.6 um² of cell area (run ``synth-2``), which is now its planned
+size, under the ceiling of 98,000 in its limits.
+
 Channel processing
 ------------------
 
