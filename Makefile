@@ -85,7 +85,7 @@ lanes-check:
 RELEASE := release/1.2
 RELEASE_SIGNOFF_JOBS ?= 4
 
-.PHONY: release-link release-stamps release-bench release-freeze-bench release-early release-signoff
+.PHONY: release-link release-stamps release-bench release-freeze-bench release-early release-checksums release-signoff
 
 release-link:
 	@mkdir -p build/release-1.2 && ln -sfn ../../build/release-1.2 $(RELEASE)/build
@@ -107,6 +107,11 @@ release-freeze-bench: release-link
 release-early: release-link
 	$(MAKE) -C $(RELEASE) synth
 	cd $(RELEASE) && signoff run signoff/orsay_eq.toml --early build/flow/1_synth.v
+
+# The release DEFs built here against the checksums of the build before the move
+release-checksums: release-link
+	@grep -v '^#' runs/release-1.2-defs.sha256 | (cd $(RELEASE)/build && sha256sum -c --quiet -) \
+	  && echo "release-checksums: $$(grep -vc '^#' runs/release-1.2-defs.sha256) DEFs equal runs/release-1.2-defs.sha256"
 
 # Both released levels to GDS and signed off, as make signoff did before the move
 release-signoff: release-link
