@@ -25,17 +25,17 @@ vectors:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 6
 
-# The whole sign-off: the design rebuilt to GDS, every check of the signoff command in both
-# modes and every corner, then the project's own scripts on the final database. Release 1.3
-# follows: the freeze patch on that database and its own sign-off (eco/freeze/freeze.mk). It fails on a
-# verdict of FAIL or ERROR, and on an own check that fails without a row in signoff/pending.
-# The run writes its figures to runs/signoff.csv, which is committed with the run's record.
+# The whole sign-off of orsay_eq_l2: the design rebuilt to GDS, every check of the signoff command
+# in both modes and every corner, then the project's own scripts on the final database. Releases
+# 1.2 and 1.3 are rebuilt and signed off beside it from their own tree (release-signoff). It fails
+# on a verdict of FAIL or ERROR, and on an own check that fails without a row in signoff/pending.
+# Each level writes its figures to runs/signoff.csv, which is committed with the run's record.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := build/signoff/orsay_eq_l2
 FINAL_ODB := build/flow/6_final.odb
 
-signoff: signoff-release
-	$(MAKE) release-signoff
+signoff:
+	$(MAKE) -j 2 --output-sync=target signoff-release release-signoff
 
 signoff-release: gds
 	@mkdir -p build/reports

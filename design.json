@@ -1,5 +1,5 @@
 {
-  "top": "orsay_eq",
+  "top": "orsay_eq_l2",
   "files": [
     "rtl/lib/*.v",
     "rtl/mem/*.v",
@@ -36,6 +36,10 @@
       "tb/orsay_eq_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "ORSAY_TOP": "orsay_eq_l2",
+      "ORSAY_LANES": "2"
+    },
     "data": [
       "tests/cases"
     ],
@@ -49,7 +53,7 @@
       "+test=enable",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=lone,constant",
+      "+test=lone,constant,clamp",
       "+test=burst",
       "+test=registers",
       "+test=stall_sweep",
@@ -61,7 +65,7 @@
   "macros": [
     "fakeram7_64x21",
     "fakeram7_64x28",
-    "fakeregfile_64x64"
+    "fakeregfile_128x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -10,21 +10,27 @@ are the block's supply pins. The chip carries four instances. The ports,
 registers and reset behaviour are in ``interface.rst``, and the layout in
 ``physical.rst``.
 
-The views in ``views/`` are those of release 1.2 (commit ``2585b3f``, run
+The views in ``release/1.2/views/`` are those of release 1.2 (commit ``2585b3f``, run
 ``signoff-7``), which the signoff command signed off (SIGNOFF PASS), in the
 outline frozen at the RTL freeze (``README.md``). Release 1.3 adds the
 adaptation freeze as a change in metal on that layout, and its views are in
-``views/freeze/`` (see `Release 1.3`_). Release 1.3 is signed off too (run
+``release/1.2/views/freeze/`` (see `Release 1.3`_). Release 1.3 is signed off too (run
 ``signoff-9``, SIGNOFF PASS at ``orsay_eq_freeze``). Release 1.1 (``16f0526``,
 ``signoff-5``) had the same outline and ports, without spare cells or early
 models. The figures name the run they come from.
+
+Releases 1.2 and 1.3 build from their own tree in ``release/1.2/``, kept as it
+was when they were signed off, so every ``make`` target named in the sections
+on them runs there as ``make -C release/1.2 TARGET`` (the top ``Makefile``
+links its build folder first, ``make release-link``). The two-lane part
+``orsay_eq_l2`` has its own views, in ``views/l2/`` (see `Two-lane part`_).
 
 Views
 -----
 
 ``make handoff`` writes every view from the final database into
 ``build/handoff``, and the abstract, the six timing models and the spare-cell
-list are also committed in ``views/`` (``make update-views``). The signoff command checks that
+list are also committed in ``release/1.2/views/`` (``make update-views``). The signoff command checks that
 the committed ones equal a fresh build, and ``make views`` (``doc/verification.rst``)
 holds them against flat timing of the final database at SS and FF.
 
@@ -33,7 +39,7 @@ file                                     contents
 =======================================  ==============================================
 ``orsay_eq.gds``                         layout; the macros are empty cells, and their
                                          GDS comes from the memory provider
-``orsay_eq.lef`` (``views/``)            abstract: size, pins, supply pins on M9, an
+``orsay_eq.lef`` (``release/1.2/views/``)            abstract: size, pins, supply pins on M9, an
                                          obstruction on every layer that the block
                                          uses, with each pin and its spacing left free
 ``orsay_eq.v``                           netlist without supply pins and without fill,
@@ -43,11 +49,11 @@ file                                     contents
 ``orsay_eq_SS.spef`` (TT, FF)            parasitics as sign-off extracts them
 ``constraints/orsay_eq_func_SS.sdc``     standalone constraints of each mode and
 (``shift``, TT, FF)                      corner, every budget resolved to a number
-``orsay_eq_SS.lib`` (TT, FF)             late timing model (``views/``)
-``orsay_eq_SS_early.lib`` (TT, FF)       early timing model (``views/``)
+``orsay_eq_SS.lib`` (TT, FF)             late timing model (``release/1.2/views/``)
+``orsay_eq_SS_early.lib`` (TT, FF)       early timing model (``release/1.2/views/``)
 ``constraints/orsay_eq_model_SS.sdc``    the constraints that each timing model was
 (TT, FF)                                 written from
-``orsay_eq_spares.csv`` (``views/``)     spare and tie cells: instance, master and
+``orsay_eq_spares.csv`` (``release/1.2/views/``)     spare and tie cells: instance, master and
                                          place
 =======================================  ==============================================
 
@@ -105,8 +111,8 @@ hold arcs, pin capacitances and clock tree paths are those of the late model.
 A chip's timing run reads the late model for max analysis and the early model
 for min analysis at each corner. In OpenSTA or OpenROAD this is::
 
-    read_liberty -max views/orsay_eq_SS.lib
-    read_liberty -min views/orsay_eq_SS_early.lib
+    read_liberty -max release/1.2/views/orsay_eq_SS.lib
+    read_liberty -min release/1.2/views/orsay_eq_SS_early.lib
 
 with ``-corner`` added when several corners are loaded. In PrimeTime the early
 model is the ``-min_version`` of the late one in ``set_min_library``. Both
@@ -179,7 +185,7 @@ late arrival with extracted parasitics and 5% derates (``make clock-tree``),
 all over every register and macro clock pin. The ``signoff-7`` figures at TT
 and FF are the signoff command's mean arrival at the registers. The model rows
 are those of the ``signoff-7`` views at SS and FF, as ``make views`` read them. The
-timing models' clock tree paths (``views/``) have no derate and no driver. They
+timing models' clock tree paths (``release/1.2/views/``) have no derate and no driver. They
 too include the macros' clock pins, whose load comes from the typical view, so
 they are estimates. The specification's limits are 350 ps of insertion and
 80 ps of skew at SS.
@@ -375,7 +381,7 @@ Software tells the parts apart by ``CONFIG`` bit 16, which reads 1 on release
 two-cycle ERROR, which a bus master takes as a fault, so software must read
 ``CONFIG`` before it touches ``FREEZE``. ``ID`` is the same on both.
 
-The release 1.3 views are in ``views/freeze/``: the abstract, the late and
+The release 1.3 views are in ``release/1.2/views/freeze/``: the abstract, the late and
 early timing models at SS, TT and FF, and the spare list, in which the spares
 that the change uses name their function in the column ``used_as``
 (``make freeze-handoff`` writes them with the flow's own hand-off scripts).

@@ -185,6 +185,9 @@ def check_convergence(cases):
         if case.name == "freeze":
             check_freeze(case)
 
+        if case.name == "clamp":
+            check_clamp(case)
+
         if case.name == "lone":
             check(len(active) == 1, "lone: %d channels enabled" % len(active))
             check(all(len(symbols) == 0 for plan, symbols in zip(case.plans, case.symbols) if plan is None),
@@ -207,6 +210,23 @@ def check_freeze(case):
     burst = case.symbols[6]
     check(any(symbol.mse > case.plans[6].config.restart_thr for symbol in burst[130:185]) and burst[185].restart,
           "freeze channel 6: no restart held off by the freeze")
+
+
+def check_clamp(case):
+    """The loop integrator's sum must pass both of its limits somewhere in the case."""
+    high = False
+    low = False
+    for plan, symbols in zip(case.plans, case.symbols):
+        if plan is None:
+            continue
+        integ = 0
+        for symbol in symbols:
+            total = integ + (symbol.te >> plan.config.ki)
+            high = high or total > (1 << 21) - 1
+            low = low or total < -(1 << 21)
+            integ = 0 if symbol.restart else symbol.integ
+    check(high and low, "%s: the loop integrator passes its upper limit %s and its lower limit %s"
+          % (case.name, "yes" if high else "no", "yes" if low else "no"))
 
 
 def check_window_rule():

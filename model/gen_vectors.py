@@ -139,11 +139,24 @@ def freeze():
     ]
 
 
+# Channels 2 and 5 drive the loop integrator into its upper and its lower clamp.
+# KP and KI are 0, the input is overdriven by 7 dB and the steps are large, so
+# the loop swings hard, and RESTART_THR is at its top, so no restart clears it.
+def clamp():
+    plans = [None] * CHANNELS
+    plans[2] = qam256(150, 206, 0.30, 250, [(1.2, 0.06)], gain_db=7.0, mu_ff=2, mu_fb=3, kp=0, ki=0,
+                      settle=255, restart_thr=65535)
+    plans[5] = qam256(150, 212, 0.30, -250, [(1.2, 0.06)], gain_db=7.0, mu_ff=2, mu_fb=3, kp=0, ki=0,
+                      settle=255, restart_thr=65535)
+    return plans
+
+
 CASES = {
     "mixed": mixed,
     "restart": restart,
     "lone": lone,
     "freeze": freeze,
+    "clamp": clamp,
 }
 
 

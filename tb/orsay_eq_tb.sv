@@ -1,5 +1,13 @@
 // Orsay-EQ top-level testbench
+`define ORSAY_QUOTE(text) `"text`"
+
 module orsay_eq_tb;
+
+  // Part under test, named by its design file: ORSAY_TOP is the module and
+  // ORSAY_LANES its lane count, which CONFIG must report
+  localparam string PART = `ORSAY_QUOTE(`ORSAY_TOP);
+  localparam int LANES = `ORSAY_LANES;
+  localparam int PASS = 48 / LANES;
 
   localparam int CHANNELS = 8;
   localparam int TAPS = 48;
@@ -9,8 +17,26 @@ module orsay_eq_tb;
   localparam int READBACK_POLL_LIMIT = 64;
   localparam int FLUSH_SAMPLES = 12;
   localparam int RESET_STRETCH = 4;
-  localparam int HANG_CYCLES = 10000;
-  localparam int QUIET_CYCLES = 600;
+
+  // Waits and time-outs in slots, so that they follow the pass length
+  localparam int HANG_CYCLES = 625 * PASS;
+  localparam int QUIET_CYCLES = 75 * PASS / 2;
+  localparam int LEFTOVER_CYCLES = 250 * PASS;
+  localparam int STALL_QUIET_CYCLES = 4 * PASS;
+  localparam int STALL_LIMIT_CYCLES = 375 * PASS / 2;
+  localparam int STEP_QUIET_CYCLES = 3 * PASS;
+  localparam int PULSE_CYCLES = 375 * PASS / 2;
+  localparam real WATCHDOG_NS = 15625.0 * PASS;
+
+  // A lone channel's results are stored PASS + LANES + 35 cycles after the
+  // slot boundary of its issue, and it can be picked again two cycles after
+  // that at the earliest. So it issues every ceil((PASS + LANES + 39) / PASS)
+  // slots: every fourth at three lanes (64 cycles), every third at two (72).
+  localparam int LONE_BOUND = PASS * ((PASS + LANES + 39 + PASS - 1) / PASS);
+
+  // Rate goal of the part: seven Annex B 256-QAM channels (7 x 5.360537
+  // Msym/s) at two lanes, eight Annex A channels (8 x 6.952) otherwise
+  localparam real RATE_GOAL = LANES == 2 ? 37.53 : 55.6;
 
   // Register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -53,6 +79,7 @@ module orsay_eq_tb;
   localparam int READY_RANDOM = 2;
   localparam int READY_LONG = 3;
   localparam int READY_PULSE = 4;
+  localparam int READY_PACED = 5;
 
   // Ports
   logic core_clk = 1'b0;
@@ -95,7 +122,7 @@ module orsay_eq_tb;
   // One slave on the bus
   assign hready = hreadyout;
 
-  orsay_eq dut (
+  `ORSAY_TOP dut (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .hclk       (hclk),
@@ -168,7 +195,6 @@ module orsay_eq_tb;
   longint cycle = 0;
   longint last_activity = 0;
   int lanes = 0;
-  int slot_cycles = 16;
   logic [31:0] config_value = 32'd0;
 
   // Vectors
@@ -212,6 +238,7 @@ module orsay_eq_tb;
   longint window_end_count = 0;
   longint last_decision_cycle [CHANNELS];
   longint max_decision_gap = 0;
+  int gap_count [longint];
 
   // Sample driver
   int feed_mode = FEED_ALWAYS;
@@ -228,6 +255,13 @@ module orsay_eq_tb;
   int ready_mode = READY_HIGH;
   bit ready_pulse = 1'b0;
   int ready_left = 0;
+  bit pace_long = 1'b0;
+
+  // Paced framer window
+  bit pace_check = 1'b0;
+  longint pace_last_perr = -1;
+  int pace_phase_errors = 0;
+  longint pace_most_waiting = 0;
 
   // AHB master
   int ahb_phase = 0;
@@ -394,6 +428,15 @@ module orsay_eq_tb;
     end
     perr_seen[c]++;
     perr_total++;
+    if (pace_check) begin
+      if (pace_last_perr >= 0 && (cycle - pace_last_perr) % PASS != 0) begin
+        fail($sformatf("channel %0d: phase error %0d cycles after the one before, not a whole number of %0d-cycle slots, so the pipeline stalled with %0d decisions waiting",
+                       c, cycle - pace_last_perr, PASS, perr_total - decisions_total - 1));
+        return;
+      end
+      pace_last_perr = cycle;
+      pace_phase_errors++;
+    end
     last_perr_cycle = cycle;
     last_perr_channel = c;
   endtask
@@ -421,6 +464,8 @@ module orsay_eq_tb;
     end
     if (window_open && !window_closed && last_decision_cycle[c] >= 0) begin
       if (cycle - last_decision_cycle[c] > max_decision_gap) max_decision_gap = cycle - last_decision_cycle[c];
+      if (gap_count.exists(cycle - last_decision_cycle[c])) gap_count[cycle - last_decision_cycle[c]]++;
+      else gap_count[cycle - last_decision_cycle[c]] = 1;
     end
     last_decision_cycle[c] = cycle;
   endtask
@@ -531,7 +576,16 @@ module orsay_eq_tb;
           if (ready_left > 0) ready_left--;
           else begin
             dec_ready = 1'b1;
-            ready_left = $urandom_range(27, 11);
+            ready_left = $urandom_range(7 * PASS / 4 - 1, 3 * PASS / 4 - 1);
+          end
+        end
+        READY_PACED: begin
+          dec_ready = 1'b0;
+          if (ready_left > 0) ready_left--;
+          else begin
+            dec_ready = 1'b1;
+            pace_long = !pace_long;
+            ready_left = pace_long ? PASS : PASS - 2;
           end
         end
         default: dec_ready = 1'b1;
@@ -819,12 +873,15 @@ module orsay_eq_tb;
     read_settled(REG_CONFIG, data);
     config_value = data;
     lanes = int'(data[7:0]);
-    if (lanes != 3 && lanes != 4) begin
-      fail($sformatf("CONFIG reads %08h, lanes must be 3 or 4", data));
+    if (LANES < 2 || LANES > 4) begin
+      fail($sformatf("the design file gives %0d lanes, only 2 to 4 are built", LANES));
       return;
     end
-    slot_cycles = 48 / lanes;
-    $display("lanes %0d, slot %0d cycles, core period %0.3f ns", lanes, slot_cycles, core_period);
+    if (lanes != LANES) begin
+      fail($sformatf("CONFIG reads %08h, %0d lanes expected for %s", data, LANES, PART));
+      return;
+    end
+    $display("%s: lanes %0d, slot %0d cycles, core period %0.3f ns", PART, lanes, PASS, core_period);
   endtask
 
   // Streams
@@ -840,6 +897,7 @@ module orsay_eq_tb;
     window_open = 1'b0;
     window_closed = 1'b0;
     max_decision_gap = 0;
+    gap_count.delete();
   endtask
 
   task automatic configure_channels();
@@ -936,8 +994,8 @@ module orsay_eq_tb;
     bit ok;
     perr_start = perr_total;
     ready_pulse = 1'b1;
-    for (int i = 0; i < 200 && perr_total == perr_start; i++) @(core_sample);
-    wait_outputs_quiet(48, 400, ok);
+    for (int i = 0; i < 25 * PASS / 2 && perr_total == perr_start; i++) @(core_sample);
+    wait_outputs_quiet(STEP_QUIET_CYCLES, 25 * PASS, ok);
   endtask
 
   // End of a case
@@ -951,7 +1009,7 @@ module orsay_eq_tb;
     while (!failed && !all_sent()) begin
       @(core_sample);
       waited++;
-      if (waited > 4000) fail("samples left that the block never took after the last decision");
+      if (waited > LEFTOVER_CYCLES) fail("samples left that the block never took after the last decision");
     end
     wait_cycles(QUIET_CYCLES);
     if (failed) return;
@@ -1018,8 +1076,11 @@ module orsay_eq_tb;
   // tap and five random others
   task automatic check_coefficients(input bit every_tap);
     int t;
+    int channels;
+    channels = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       if (decision_total[c] == 0) continue;
+      channels++;
       if (every_tap) begin
         for (int i = 0; i < TAPS; i++) check_coefficient(c, i / 24, i % 24);
       end
@@ -1031,6 +1092,7 @@ module orsay_eq_tb;
         end
       end
     end
+    if (!failed) $display("coefficients read back: %0d taps of each of %0d channels match", every_tap ? TAPS : 6, channels);
   endtask
 
   // Runs
@@ -1050,7 +1112,7 @@ module orsay_eq_tb;
     end
     rate = real'(window_end_count - window_start_count) * 1000.0 / (window_end_ns - window_start_ns);
     $display("FIGURE msym_per_s %0.2f", rate);
-    if (rate < 55.6) fail($sformatf("%0.2f Msym/s, the specification needs at least 55.6", rate));
+    if (rate < RATE_GOAL) fail($sformatf("%0.2f Msym/s, the specification needs at least %0.2f at %0d lanes", rate, RATE_GOAL, LANES));
   endtask
 
   task automatic run_starve();
@@ -1080,6 +1142,17 @@ module orsay_eq_tb;
     finish_case(1'b1);
   endtask
 
+  // Two channels, in different history banks at two lanes, whose loop
+  // integrators are driven into both clamps
+  task automatic run_clamp();
+    load_case("clamp");
+    configure_channels();
+    feed_mode = FEED_ALWAYS;
+    ready_mode = READY_RANDOM;
+    start_streams();
+    finish_case(1'b1);
+  endtask
+
   task automatic run_lone();
     int lone;
     load_case("lone");
@@ -1097,8 +1170,9 @@ module orsay_eq_tb;
       fail("lone channel: no steady decisions to measure");
       return;
     end
+    foreach (gap_count[gap]) $display("lone channel %0d: %0d decisions %0d cycles after the one before", lone, gap_count[gap], gap);
     $display("FIGURE lone_interval_cycles %0d", max_decision_gap);
-    if (max_decision_gap > 64) fail($sformatf("lone channel %0d issues every %0d cycles, at most 64 allowed", lone, max_decision_gap));
+    if (max_decision_gap > LONE_BOUND) fail($sformatf("lone channel %0d issues every %0d cycles, at most %0d allowed at %0d lanes", lone, max_decision_gap, LONE_BOUND, LANES));
   endtask
 
   // Long dec_ready low periods, and posted readbacks requested while the
@@ -1134,7 +1208,7 @@ module orsay_eq_tb;
       wait_cycles(100);
       ready_mode = READY_LOW;
       start_perr = perr_total;
-      wait_outputs_quiet(64, 3000, stalled);
+      wait_outputs_quiet(STALL_QUIET_CYCLES, STALL_LIMIT_CYCLES, stalled);
       if (!stalled || perr_total - start_perr < 6) begin
         ready_mode = READY_LONG;
         wait_cycles(500);
@@ -1163,7 +1237,7 @@ module orsay_eq_tb;
         end
         repeat (10) @(negedge hclk);
       end
-      if (cycle - last_perr_cycle < 64) begin
+      if (cycle - last_perr_cycle < STALL_QUIET_CYCLES) begin
         fail("pipeline moved while dec_ready was held low");
         return;
       end
@@ -1197,18 +1271,49 @@ module orsay_eq_tb;
     end
     $display("stalled readbacks checked: %0d, of which %0d replaced", checked, checked / 2);
 
-    // Once the FIFO is full, the framer takes single decisions 12 to 28 cycles
-    // apart, so the stall rises and falls at irregular times
+    // Once the FIFO is full, the framer takes single decisions 3 PASS / 4 to
+    // 7 PASS / 4 cycles apart, a little slower on average than one a slot, so
+    // the stall rises and falls at irregular times
     ready_mode = READY_LOW;
-    wait_outputs_quiet(64, 3000, stalled);
+    wait_outputs_quiet(STALL_QUIET_CYCLES, STALL_LIMIT_CYCLES, stalled);
     if (!stalled) begin
       fail("pipeline did not stall with dec_ready held low");
       return;
     end
     ready_mode = READY_PULSE;
-    wait_cycles(3000);
+    wait_cycles(PULSE_CYCLES);
+    paced_framer(100);
     ready_mode = READY_LONG;
     finish_case(1'b0);
+  endtask
+
+  // Paced framer. Three decisions are left waiting, and then one is taken
+  // every PASS - 1 and PASS + 1 cycles in turn, on average as fast as the
+  // pipeline decides, so the FIFO never fills and the stall must never rise.
+  // Every phase error leaves at the same cycle of its slot, so each must then
+  // follow the one before by a whole number of slots.
+  task automatic paced_framer(input int slots);
+    longint waiting;
+    ready_mode = READY_HIGH;
+    wait_cycles(10 * PASS);
+    ready_mode = READY_LOW;
+    while (!failed && perr_total - decisions_total < 3 && !all_decided()) @(core_sample);
+    pace_last_perr = -1;
+    pace_phase_errors = 0;
+    pace_most_waiting = 0;
+    ready_left = PASS - 1;
+    ready_mode = READY_PACED;
+    pace_check = 1'b1;
+    for (int i = 0; i < slots * PASS && !failed && !all_decided(); i++) begin
+      @(core_sample);
+      waiting = perr_total - decisions_total;
+      if (waiting > pace_most_waiting) pace_most_waiting = waiting;
+    end
+    pace_check = 1'b0;
+    if (failed) return;
+    $display("paced framer: %0d phase errors in %0d slots, at most %0d decisions waiting", pace_phase_errors, slots, pace_most_waiting);
+    if (pace_most_waiting > 5) fail($sformatf("paced framer: %0d decisions waited, so the FIFO may have filled", pace_most_waiting));
+    if (pace_phase_errors < slots / 2) fail($sformatf("paced framer: only %0d phase errors in %0d slots", pace_phase_errors, slots));
   endtask
 
   // Disable and re-enable channels in mid-traffic
@@ -1236,7 +1341,7 @@ module orsay_eq_tb;
     wait_cycles(2000);
     others_after = decisions_total - dec_seen[disabled];
     $display("channel %0d disabled: other channels decided %0d symbols in 2000 cycles", disabled, others_after - others_before);
-    if (real'(others_after - others_before) < 0.9 * 2000.0 / real'(slot_cycles)) begin
+    if (real'(others_after - others_before) < 0.9 * 2000.0 / real'(PASS)) begin
       fail($sformatf("other channels slowed to %0d symbols in 2000 cycles while channel %0d was disabled", others_after - others_before, disabled));
       return;
     end
@@ -1282,7 +1387,7 @@ module orsay_eq_tb;
     wait_cycles(300);
     feed_on[x] = 1'b0;
     ready_mode = READY_LOW;
-    wait_outputs_quiet(64, 3000, ok);
+    wait_outputs_quiet(STALL_QUIET_CYCLES, STALL_LIMIT_CYCLES, ok);
     if (!ok) begin
       fail("pipeline did not stall with dec_ready held low");
       return;
@@ -1360,7 +1465,7 @@ module orsay_eq_tb;
 
     // One-cycle reset with the pipeline stalled and a write open across it
     ready_mode = READY_LOW;
-    wait_outputs_quiet(64, 3000, ok);
+    wait_outputs_quiet(STALL_QUIET_CYCLES, STALL_LIMIT_CYCLES, ok);
     if (!ok) fail("pipeline did not stall with dec_ready held low");
     fork
       write_resp(REG_RB_CMD, 32'h00010502, open_resp);
@@ -1385,7 +1490,7 @@ module orsay_eq_tb;
 
     // One-cycle reset with the pipeline stalled and an access right after it
     ready_mode = READY_LOW;
-    wait_outputs_quiet(64, 3000, ok);
+    wait_outputs_quiet(STALL_QUIET_CYCLES, STALL_LIMIT_CYCLES, ok);
     if (!ok) fail("pipeline did not stall with dec_ready held low");
     @(negedge core_clk);
     core_reset_begin();
@@ -1407,6 +1512,7 @@ module orsay_eq_tb;
   task automatic run_stall_sweep();
     bit ok;
     bit stalled;
+    int offset;
     longint perr_start;
     int tap;
     logic [31:0] data;
@@ -1424,7 +1530,7 @@ module orsay_eq_tb;
     // a running channel is not known here, so only done is checked, and the
     // decisions after it must still match.
     ready_mode = READY_LOW;
-    wait_outputs_quiet(64, 3000, ok);
+    wait_outputs_quiet(STALL_QUIET_CYCLES, STALL_LIMIT_CYCLES, ok);
     if (!ok) begin
       fail("pipeline did not stall with dec_ready held low");
       return;
@@ -1436,14 +1542,17 @@ module orsay_eq_tb;
       readback($urandom_range(CHANNELS - 1), $urandom_range(1), tap, value);
     end
 
-    // One-cycle core resets 0 to 15 cycles after a phase error, so that they
-    // fall on every cycle of the slot, with the pipeline running in even
-    // rounds and stalled in odd ones. Every channel restarts from sample 0.
-    for (int offset = 0; offset < 16 && !failed; offset++) begin
-      stalled = offset % 2 == 1;
+    // One-cycle core resets 0 to PASS - 1 cycles after a phase error, so that
+    // they fall on every cycle of the slot, first with the pipeline running
+    // and then at the odd offsets with it stalled. One of the running rounds
+    // starts the reset in the cycle that the next phase error leaves, which
+    // must not show. Every channel restarts from sample 0.
+    for (int round = 0; round < PASS + PASS / 2 && !failed; round++) begin
+      offset = round < PASS ? round : 2 * (round - PASS) + 1;
+      stalled = round >= PASS;
       ready_mode = stalled ? READY_LOW : READY_HIGH;
       if (stalled) begin
-        wait_outputs_quiet(64, 3000, ok);
+        wait_outputs_quiet(STALL_QUIET_CYCLES, STALL_LIMIT_CYCLES, ok);
         if (!ok) begin
           fail("pipeline did not stall with dec_ready held low");
           return;
@@ -1463,23 +1572,23 @@ module orsay_eq_tb;
       wait_phase_errors(24);
     end
 
-    // Single decisions taken 1 to 32 cycles apart
+    // Single decisions taken 1 to 2 PASS cycles apart
     ready_mode = READY_LOW;
-    wait_outputs_quiet(64, 3000, ok);
+    wait_outputs_quiet(STALL_QUIET_CYCLES, STALL_LIMIT_CYCLES, ok);
     if (!ok) begin
       fail("pipeline did not stall with dec_ready held low");
       return;
     end
-    for (int spacing = 1; spacing <= 32 && !failed; spacing++) begin
+    for (int spacing = 1; spacing <= 2 * PASS && !failed; spacing++) begin
       repeat (3) begin
         ready_pulse = 1'b1;
         wait_cycles(spacing);
       end
     end
 
-    // dec_ready high for 1 to 12 cycles, each time after the FIFO has filled again
-    for (int width = 1; width <= 12 && !failed; width++) begin
-      wait_outputs_quiet(40, 3000, ok);
+    // dec_ready high for 1 to 3 PASS / 4 cycles, each time after the FIFO has filled again
+    for (int width = 1; width <= 3 * PASS / 4 && !failed; width++) begin
+      wait_outputs_quiet(5 * PASS / 2, STALL_LIMIT_CYCLES, ok);
       if (!ok) begin
         fail($sformatf("pipeline did not stall again before a %0d-cycle release", width));
         return;
@@ -1490,7 +1599,7 @@ module orsay_eq_tb;
     end
 
     ready_mode = READY_PULSE;
-    wait_cycles(3000);
+    wait_cycles(PULSE_CYCLES);
     ready_mode = READY_RANDOM;
     finish_case(1'b1);
   endtask
@@ -2006,6 +2115,11 @@ module orsay_eq_tb;
           read_expect(channel_reg(c, 12'(4 * r)), stored(r, ~pattern(c, r)), $sformatf("inactive channel %0d register %0d", c, r));
         end
       end
+
+      // MSE is read only, and a write to it gets OKAY whether the channel is active or not
+      read_ok(channel_reg(c, OFS_MSE), held);
+      write_ok(channel_reg(c, OFS_MSE), ~held);
+      read_expect(channel_reg(c, OFS_MSE), held, $sformatf("MSE of channel %0d after a write", c));
     end
     write_ok(REG_CHAN_EN, 32'd0);
     wait_status(32'd0);
@@ -2079,7 +2193,7 @@ module orsay_eq_tb;
     end
     read_expect(REG_CHAN_EN, 32'd0, "CHAN_EN after writes of other sizes");
 
-    // Read-only registers keep their contents under writes
+    // Writes to read-only registers get OKAY and change nothing
     read_only[0] = REG_ID;
     read_only[1] = REG_CONFIG;
     read_only[2] = REG_STATUS;
@@ -2087,10 +2201,10 @@ module orsay_eq_tb;
     read_only[4] = REG_RB_DATA;
     for (int i = 0; i < 5; i++) begin
       read_ok(read_only[i], held);
-      write_resp(read_only[i], ~held, resp);
+      write_ok(read_only[i], ~held);
       read_expect(read_only[i], held, "read-only register after a write");
     end
-    write_resp(channel_reg(5, OFS_MSE), 32'h0000FFFF, resp);
+    write_ok(channel_reg(5, OFS_MSE), 32'h0000FFFF);
     read_expect(channel_reg(5, OFS_MSE), 32'd0, "MSE of channel 5 after a write");
   endtask
 
@@ -2105,7 +2219,7 @@ module orsay_eq_tb;
   localparam int FREEZE_RANGES = 4;
   localparam int NO_SYMBOL = 32'h0000FFFF;
   localparam int SETTLE_POLL_LIMIT = 64;
-  localparam int RETIRE_CYCLES = 24;
+  localparam int RETIRE_CYCLES = 3 * PASS / 2;
 
   localparam int EDGE_PLAIN = 0;
   localparam int EDGE_STALL = 1;
@@ -2495,7 +2609,7 @@ module orsay_eq_tb;
     end
     when = $sformatf("during a stall at channel %0d symbol %0d", c, b);
     ready_mode = READY_LOW;
-    wait_outputs_quiet(64, 3000, quiet_outputs);
+    wait_outputs_quiet(STALL_QUIET_CYCLES, STALL_LIMIT_CYCLES, quiet_outputs);
     if (!quiet_outputs) begin
       fail("pipeline did not stall with dec_ready held low");
       return;
@@ -2785,7 +2899,7 @@ module orsay_eq_tb;
   // Watchdog
   initial begin : watchdog
     real limit_ns;
-    if (!$value$plusargs("limit_ns=%f", limit_ns)) limit_ns = 250000.0;
+    if (!$value$plusargs("limit_ns=%f", limit_ns)) limit_ns = WATCHDOG_NS;
     #(limit_ns);
     fail($sformatf("watchdog: run still going after %0.0f ns", limit_ns));
   end
@@ -2860,6 +2974,7 @@ module orsay_eq_tb;
       "stall_sweep": run_stall_sweep();
       "fabric_reset": run_fabric_reset();
       "lone": run_lone();
+      "clamp": run_clamp();
       "burst": run_burst();
       "constant": run_constant();
       "registers": run_registers();
