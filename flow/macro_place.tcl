@@ -90,9 +90,14 @@ set east_band [expr {$core_width * $east_band_share}]
 set lane_width [expr {($core_width - $west_band - $east_band) / $lanes}]
 
 # Each lane's coefficient macro at the north end of its column with its history banks stacked
-# right below it. Even lanes sit at the west side of their column with the pins facing east (MY),
-# odd lanes at the east side facing west (R0). Neighbouring stacks then either abut or leave a
-# channel of two lane widths less two macros, so no row beside a macro is too short for a tap.
+# below it, one M4 track apart. Counted from the east, lanes pair up back to back: the eastern lane of a pair
+# sits at the west side of its column with the pins facing east (MY), the western one at the
+# east side facing west (R0), and a lane left over at the west faces east. Neighbouring stacks
+# then either abut or leave a channel of two lane widths less two macros, so no row beside a
+# macro is too short for a tap. A stack with open core behind it draws lane logic there, whose
+# wires to the macro pins then cross the macro (two lanes facing inward put 4,300 cells of
+# lane 0 west of its coefficient macro, and its coefficient register lost 164 ps from the
+# tree's estimate to global routing).
 set lane_bottom $core_top
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set coef [lindex $coef_rams $lane]
@@ -102,12 +107,12 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set stack [list [list $coef $y]]
   set y [expr {floor($y / $m4_pitch + 1e-6) * $m4_pitch}]
   foreach history [lindex $lane_history $lane] {
-    set y [expr {$y - [lindex [size_of $history] 1]}]
+    set y [expr {$y - $macro_stack_gap - [lindex [size_of $history] 1]}]
     lappend stack [list $history $y]
   }
   foreach item $stack {
     lassign $item inst y
-    if {$lane % 2 == 0} {
+    if {($lanes - 1 - $lane) % 2 == 0} {
       place $inst $column_left $y MY
     } else {
       place $inst [expr {$column_right - [lindex [size_of $inst] 0]}] $y R0

@@ -26,6 +26,9 @@ set m4_pitch 0.048
 set macro_halo_x 2.16
 set macro_halo_y 1.08
 set min_channel 14.0
+# A macro's lowest pins sit one M4 track above its edge, and the M4 obstruction of a macro that
+# abuts it from below is wide metal with 72 nm of spacing, so stacked macros keep one track apart
+set macro_stack_gap 0.048
 set west_band_share [expr {25.0 / 150.0}]
 set east_band_share [expr {30.0 / 150.0}]
 
