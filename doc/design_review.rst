@@ -119,3 +119,34 @@ DR-22   Probing 0x01C faults a release 1.2 part.      low       CONFIG bit 16 re
                                                                                                                  still ERROR); the release 1.2
                                                                                                                  ``registers`` run is unchanged
 ======  ============================================  ========  ===============================================  ===================================
+
+Two-lane part
+-------------
+
+The two-lane part ``orsay_eq_l2`` changes the architecture, so its plan had a
+review of its own, by reading the plan and the design as built, which added
+DR-23 to DR-26. The runs named are those of the head's bench on
+``orsay_eq_l2`` and the runs in ``runs/``.
+
+======  ============================================  ========  ===============================================  ===================================
+id      failing case                                  severity  fix                                              covered by
+======  ============================================  ========  ===============================================  ===================================
+DR-23   Counters and addresses sized for P = 16:      high      Every count, field and address that follows      every run of the bench at two
+        at P = 24 the 4-bit slot counter never                  P or R is ``$clog2`` of its range; three lanes   lanes, bit-exact; ``workload``
+        reaches slot 23, so nothing issues, and                 keep their widths.                               reads all 48 taps of every channel
+        history slots 8 to 11 alias 0 to 3; a                                                                    (FF tap 20 of channel 5 is word 84);
+        readback of FF tap 20 of channel 5 reads                                                                 the three-lane logic proved equal
+        word 40.                                                                                                 to the previous head
+DR-24   The derivative edits files that build         high      Release 1.2's whole tree is kept in              ``move-1``: 17 DEFs equal by
+        release 1.2: the macro derate, macro                    ``release/1.2/`` and built from there; the       SHA-256; ``make release-stamps``
+        placement, drop estimate, lane-count                    head moves on with FREEZE in its RTL.            in CI, seen to fail on a changed
+        check and bench, and FREEZE in                                                                           input
+        ``reg_file.v`` breaks release 1.3's patch.
+DR-25   Three levels take CI far past its aim.        medium    CI places only the derivative, runs the          CI on the release commit, its time
+                                                                released levels' benches with mutants and        in the README
+                                                                release 1.2's early run on its synthesized
+                                                                netlist.
+DR-26   At P = 24 a lone channel issues about         low       The specification derives the interval           ``lone`` (72 cycles at two lanes),
+        every 72 cycles, and the reset sweep                    (``ceil((P + LANES + 39) / P)`` slots), and      ``stall_sweep`` (resets at all 24
+        covers only 16 of the 24 slot offsets.                  the bench's bounds and sweep follow P.           offsets)
+======  ============================================  ========  ===============================================  ===================================

@@ -1,8 +1,9 @@
 Orsay-EQ verification
 =====================
 
-The top-level testbench ``tb/orsay_eq_tb.sv`` drives ``orsay_eq`` through its
-ports only and compares every decision and phase error with the reference
+The top-level testbench ``tb/orsay_eq_tb.sv`` drives ``orsay_eq`` or the
+two-lane part ``orsay_eq_l2``, as its design file names it, through its ports
+only and compares every decision and phase error with the reference
 model, channel by channel. The model in ``model/`` runs each channel on its
 own, so one set of vectors serves every run, whatever the starvation,
 back-pressure or interleaving that the run applies.
@@ -129,7 +130,7 @@ run                 case      what it does and checks                       revi
                               channel's symbol in flight
 ``core_reset``      restart   three core resets in mid-traffic              DR-3, DR-16
 ``fabric_reset``    restart   35 fabric resets in mid-traffic               DR-3, DR-17
-``lone``            lone      one channel, samples always offered;          DR-12
+``lone``            lone      one channel, samples always offered;          DR-12, DR-26
                               measures its issue interval
 ``burst``           restart   bursts of 20 to 40 samples of one channel     DR-13, DR-14
                               with random back-pressure
@@ -146,15 +147,19 @@ run                 case      what it does and checks                       revi
 Only ``workload`` runs the long ``mixed`` case. The runs with eight channels
 of vectors use the ``restart`` case, which has about 150 symbols per channel,
 because the RTL simulates at about 30 us of simulated time per second and all
-runs together must finish within 40 seconds. They take about 20 seconds
-(17.1 seconds of simulation with ``stall_sweep``).
+runs together must finish within 40 seconds. They take about 23 seconds at
+three lanes and 29 at two.
 
 ``design.json`` lists the runs as ``+test=workload``, ``+test=starve
 +seed=1``, ``+test=backpressure``, ``+test=restart``, ``+test=enable``,
-``+test=core_reset``, ``+test=fabric_reset``, ``+test=lone``,
-``+test=burst``, ``+test=constant``, ``+test=registers`` and
-``+test=stall_sweep``. The mutant check takes at most twelve runs, so a new
-test has to join one of these.
+``+test=core_reset``, ``+test=fabric_reset``, ``+test=lone,constant,clamp``,
+``+test=burst``, ``+test=registers``, ``+test=stall_sweep`` and
+``+test=freeze,freeze_reset``. The mutant check takes at most twelve runs, so
+a new test has to join one of these (``+test=`` takes a list, and each test
+after the first starts from a reset of both domains). The ``clamp`` case
+drives the loop integrators of channels 2 and 5, which lie in different
+history banks at two lanes, into the upper and the lower clamp, with samples
+always offered, random back-pressure and all 48 taps read back.
 
 Back-pressure and posted readback
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -264,7 +269,7 @@ not at all. The resets are:
 Registers
 ~~~~~~~~~
 
-``registers`` checks ``ID``, ``CONFIG`` (8 channels, 3 or 4 lanes) and the
+``registers`` checks ``ID``, ``CONFIG`` (8 channels, the design file's lane count) and the
 reset value of every register. It writes ones, zeros and a pattern that
 differs per channel to every RW* register and reads back the stored bits,
 including the floor of ``STEP`` at ``0x100000``. It then writes
@@ -279,9 +284,10 @@ registers must get ERROR and change nothing, while the others must get
 OKAY. ``RB_CMD`` must keep only its fields, refuse taps 24 to 31, and report
 done with the pipeline idle. Reads and writes to unmapped and misaligned
 addresses, and transfers of any size but a word, must get ERROR and change
-nothing. Writes to the read-only registers must leave
-their contents unchanged. The specification does not give their response, so
-either is accepted.
+nothing. Writes to the read-only registers (``ID``,
+``CONFIG``, ``STATUS``, ``RB_STATUS``, ``RB_DATA`` and the ``MSE`` of every
+channel, active or not) must get OKAY, as the interface gives, and leave
+their contents unchanged.
 
 The run also makes a pipelined sequence of fifteen transfers, with reads
 right behind writes to the same register. Three of the transfers address
@@ -336,9 +342,9 @@ figure                              meaning
 ``msym_per_s``                      ``workload``: decisions per microsecond of simulated time,
                                     from the time every channel has decided four symbols to the
                                     time the first channel's last sample is taken. The run fails
-                                    below 55.6.
+                                    below the part's goal (55.6 at three lanes, 37.53 at two).
 ``lone_interval_cycles``            ``lone``: the longest spacing between two decisions over the
-                                    same window. The run fails above 64.
+                                    same window. The run fails above 64 at three lanes and 72 at two.
 ``cycles``                          core cycles of the run
 ``ahb_longest_access_cycles``       the slowest AHB access of the run, in ``hclk`` cycles
 ==================================  =============================================================
@@ -385,19 +391,19 @@ and checks every decision and phase error as the other runs do. It drives
 each source in turn:
 
 * up to 300 coefficient readbacks of random channels and taps, a random 0 to
-  7 ``hclk`` cycles apart, while ``dec_ready`` pulses 12 to 28 cycles apart
+  7 ``hclk`` cycles apart, while ``dec_ready`` pulses 3P/4 to 7P/4 cycles apart
   keep the FIFO nearly full and the stall rising in most slots. They stop
   once three quarters of the case is decided, so that samples are left for
   the next part;
-* sixteen one-cycle core resets, 0 to 15 cycles after a phase error, so that
-  they fall on every cycle of the slot, alternately with the pipeline running
-  and stalled, each followed by a new configuration and a restart of every
-  channel from sample 0;
-* single decisions taken 1 to 32 cycles apart, three at each spacing, from a
+* one-cycle core resets 0 to P - 1 cycles after a phase error with the
+  pipeline running, so that they fall on every cycle of the slot, and at the
+  odd offsets again with it stalled, each followed by a new configuration and
+  a restart of every channel from sample 0;
+* single decisions taken 1 to 2P cycles apart, three at each spacing, from a
   full FIFO;
-* ``dec_ready`` high for 1 to 12 cycles, each time after the FIFO has filled
+* ``dec_ready`` high for 1 to 3P/4 cycles, each time after the FIFO has filled
   again;
-* 3000 cycles of single decisions 12 to 28 cycles apart, then random
+* 3000 cycles of single decisions 3P/4 to 7P/4 cycles apart, then random
   back-pressure to the end, and all 48 taps of every channel read back.
 
 Disabling a channel during a stall is left to ``enable``. None of this moved
@@ -464,9 +470,12 @@ restart changes them after its own ``dec_lock`` was sent.
 Release 1.3: the adaptation freeze
 ----------------------------------
 
-The freeze of release 1.3 is tested on the patched copy of the RTL and the
-testbench (``eco/freeze/*.patch``, applied by ``make freeze-src``), with its
-own configuration, ``signoff/orsay_eq_freeze.toml``. The patched model takes
+The freeze of release 1.3 is tested in release 1.3's tree on the patched copy
+of the RTL and the testbench (``release/1.2/eco/freeze/*.patch``, applied by
+``make -C release/1.2 freeze-src``), with its own configuration,
+``release/1.2/signoff/orsay_eq_freeze.toml``. The head has the same RTL,
+model and bench changes merged, and its ``freeze,freeze_reset`` run is the
+same on both lane counts. The patched model takes
 a list of frozen symbol ranges per channel: a frozen symbol updates with a
 zero error and takes no MSE restart, while mse, count and lock go on. With
 nothing frozen its results equal the release model's, and the three release
@@ -510,6 +519,176 @@ bit. The core reset with channels frozen is one long reset, not a one-cycle
 reset during a stall. A FREEZE read right behind a write in a pipelined
 sequence is not tested. A write left open across a one-cycle fabric reset was
 seen only as not performed.
+
+The two-lane part
+-----------------
+
+One testbench serves both parts. Each design file names the part in the
+``defines`` of its bench section: ``ORSAY_TOP`` is the module that the bench
+instantiates as ``dut``, and ``ORSAY_LANES`` is its lane count. ``design.json``
+gives ``orsay_eq_l2`` and 2. ``design_lanes3.json`` gives ``orsay_eq`` and 3,
+and only ``signoff/orsay_eq_lanes3.toml`` reads it, for the head's three-lane
+bench. A bench built without the two defines does not compile. After the reset
+of both domains the bench reads ``CONFIG`` and fails unless bits 7:0 equal
+``ORSAY_LANES``, and it fails on a lane count outside 2 to 4.
+
+Every bound that follows the pass is taken from ``P = 48 / ORSAY_LANES``, so
+the three-lane values are the ones the bench held before:
+
+=================================  ==========================  ===========  ===========
+bound                              rule                        three lanes  two lanes
+=================================  ==========================  ===========  ===========
+``workload`` rate, at least        the part's goal             55.6 Msym/s  37.53 Msym/s
+``lone`` interval, at most         ceil((P + LANES + 39) / P)  64 cycles    72 cycles
+                                   slots
+core resets of ``stall_sweep``     offsets 0 to P - 1          16 and 8     24 and 12
+                                   running, odd ones stalled
+single decisions of                1 to 2P cycles apart        1 to 32      1 to 48
+``stall_sweep``
+``dec_ready`` releases of          1 to 3P/4 cycles            1 to 12      1 to 18
+``stall_sweep``
+framer pulses (``backpressure``,   3P/4 to 7P/4 cycles apart   12 to 28     18 to 42
+``stall_sweep``)
+no phase error, taken as a stall   4P cycles                   64           96
+quiet after one stepped decision   3P cycles                   48           72
+hang watchdog                      625 slots                   10,000       15,000
+quiet wait at the end of a case    75P/2 cycles                600          900
+retire wait of the freeze runs     3P/2 cycles                 24           36
+time limit of a run                15,625 P ns                 250 us       375 us
+=================================  ==========================  ===========  ===========
+
+The two-lane goal is seven Annex B 256-QAM channels (7 x 5.360537 Msym/s),
+measured as on the product with all eight channels of ``mixed``. The lone
+interval is the specification's, every fourth slot at three lanes and every
+third at two. A probe bound to the design outside the bench saw the results
+stored 63 cycles after the pick at two lanes and 56 at three, which is P +
+LANES + 35 cycles after the slot boundary as the specification derives. The
+bench itself sees only the decisions, and holds the interval. The ``lone``
+run also prints how many decisions came at each spacing, and every one of the
+139 came 64 cycles apart on the product and 72 on the two-lane part.
+
+The ``workload`` run reads all 48 taps of all eight channels through
+``RB_CMD`` and ``RB_DATA`` and compares them with ``coef.hex``, on both parts.
+This includes FF tap 20 of channel 5, which at two lanes is word 84 of lane 1's
+``fakeregfile_128x64`` (channel x 16 + pair 4). In ``mixed`` 370 of the 384
+coefficient words differ from every other word, so a readback that reaches the
+wrong word shows as a mismatch.
+
+At two lanes the decisions are written in slot cycle 3, so every stall holds
+the slot counter at 4 (the same probe saw 5,621, 7,022 and 5,372 stalled
+cycles in ``backpressure``, ``stall_sweep`` and ``freeze,freeze_reset``, all
+at slot value 4). The input buffer writes the resampler history in slot
+cycles 7 to 22, so no stall ever holds a history write there, unlike at three
+lanes, where the stall holds at 13 inside the write turn of 7 to 14.
+
+Paced framer
+~~~~~~~~~~~~
+
+The specification lets the stall rise only when the decision FIFO will be
+full. The end
+of ``backpressure`` checks that it never rises earlier. With three decisions
+waiting, the framer takes one every P - 1 and P + 1 cycles in turn, on average
+as fast as the pipeline decides, for 100 slots. Every phase error leaves at
+the same cycle of its slot, so while nothing stalls, each follows the one
+before by a whole number of slots, and one stalled cycle breaks that. The run
+fails on such a spacing, and also if more than five decisions ever waited or
+fewer than 50 phase errors came out. The product saw 96 phase errors in the
+window and the two-lane part 100, with at most four decisions waiting.
+
+Results
+~~~~~~~
+
+Every run passes on both parts.
+
+=========================  ===================  ===================
+run                        three lanes, cycles  two lanes, cycles
+=========================  ===================  ===================
+``workload``               77,969               102,409
+``starve``, seed 1         52,354               56,064
+``backpressure``           38,444               46,684
+``restart``                45,344               54,844
+``enable``                 29,634               39,044
+``core_reset``             41,889               56,414
+``fabric_reset``           25,184               34,684
+``lone,constant,clamp``    77,839               88,669
+``burst``                  83,744               91,659
+``registers``              17,139               17,139
+``stall_sweep``            117,589              166,149
+``freeze,freeze_reset``    145,134              172,749
+=========================  ===================  ===================
+
+================================  ===========  =========
+figure                            three lanes  two lanes
+================================  ===========  =========
+``bench_msym_per_s``              60.83        41.17
+``bench_lone_interval_cycles``    64           72
+``bench_cycles`` (``workload``)   77,969       102,409
+simulation time of all runs       22.5 s       28.7 s
+================================  ===========  =========
+
+The simulation times were taken on a machine shared with other work.
+
+Mutants and coverage at two lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs catch 28 of the 30 mutants drawn over all modules and 16 of the 20
+in control logic (bars 26 and 14). Line coverage is 100% (1,195 lines) and
+branch coverage 99.7% (599 of 601). Three of the first draw's survivors led
+to the paced framer, the running resets at every slot offset and the OKAY
+check on read-only writes, and the two uncovered integrator clamps to the
+``clamp`` case. The survivors that remain:
+
+=========================  ======================================  =============================================
+place                      change                                  why nothing can catch it
+=========================  ======================================  =============================================
+``lane_history.v:110``     lane 0 writes the decision back in      Equivalent. When the decision slot is one of
+                           its own step even when its slot is      the two new sample slots, the extra write goes
+                           a new sample's                          to that slot with the same sample and decision
+                                                                   that the sample's step wrote there, since the
+                                                                   forwarded entries load once per pass.
+``eq_lane.v:175``          lane 0's multiply valid is set by       Equivalent. One token leaves the multiplier
+                           reset                                   after every reset, with tap 0, because the tap
+                                                                   pipeline fills with zeros during the stretched
+                                                                   reset. Tap 0 is even and not the last tap, so
+                                                                   it makes no coefficient write and no lane sum.
+                                                                   The registers it loads are loaded again by
+                                                                   the first pass before they are used.
+``ahb_slave.v:59``         the slave's waiting term also holds     Equivalent. The only change is that the write
+                           while it is ready                       data register loads in idle cycles after the
+                                                                   handshake has closed. The core takes the write
+                                                                   data only while the request is high, and it is
+                                                                   held then.
+``lane_history.v:213``     lane 1's sample register of delay 4     Equivalent. The extra loads come in pass 0,
+                           loads whenever its delay is selected    whose operands are zero whatever the buffer
+                                                                   holds and which the last lane forwards to no
+                                                                   one, and in stalled cycles, in which the
+                                                                   history macro is not clocked and its output
+                                                                   still holds the delay-4 word.
+``input_buffer.v:133``     a history write request is dropped      Not reachable at two lanes. The request is
+                           when the stall holds it                 held by a stall only if a sample was taken in
+                                                                   the cycle before, in slot cycles 7 to 22, and
+                                                                   every stall holds at slot cycle 4.
+``eq_lane.v:457``          lane 0's upper coefficient write        Equivalent. During a stall the register takes
+                           register also loads while the stall     the update result again, which is itself a
+                           holds                                   register output and does not change in a
+                                                                   stall.
+=========================  ======================================  =============================================
+
+The two branches left uncovered are in the equalizer's readback:
+``equalizer.v:162`` (a tap at or above 3R, which is 36 at two lanes) and
+``equalizer.v:173`` (a tap above 23). ``RB_CMD`` answers a tap above 23 with
+ERROR and keeps its old contents, so the readback tap never exceeds 23, and
+neither branch can be reached from the ports.
+
+Limits
+~~~~~~
+
+The bench has not been run at four lanes, where its bounds follow from the
+same rules. Gate-level simulation of the
+two-lane netlists was not run here. On the three-lane head only the design and
+bench checks were run, without mutants or coverage. The in-flight time and the
+stall position come from a probe outside the bench and are not checked by any
+run. The paced framer checks the stall in one window of ``backpressure``.
 
 Own checks
 ----------
