@@ -122,11 +122,11 @@ place-ir: $(PLACED_ODB)
 
 # Layout picture of the final GDS for the README and the run records
 layout-image: $(FLOW_DIR)/6_final.gds
-	klayout -zz -rd gds=$(FLOW_DIR)/6_final.gds -rd png=runs/layout.png -r flow/layout_image.py
+	klayout -zz -rd gds=$(FLOW_DIR)/6_final.gds -rd png=runs/layout-l2.png -r flow/layout_image.py
 
 # Placement picture for the run records
 place-image: $(PLACED_ODB)
-	klayout -zz -rd def_file=$(FLOW_DIR)/3_3_detail_place.def -rd png=runs/placement.png -r flow/place_image.py
+	klayout -zz -rd def_file=$(FLOW_DIR)/3_3_detail_place.def -rd png=runs/placement-l2.png -r flow/place_image.py
 
 # Back end: scan stitching, clock tree, routing, final database and GDS
 .PHONY: scan-stitch cts route eco final gds
