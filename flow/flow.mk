@@ -224,5 +224,7 @@ update-views: handoff
 	mkdir -p views/l2
 	cp $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_spares.csv \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN)_$(corner)_early.lib) views/l2/
+	mkdir -p views/l2/constraints
+	cp $(HANDOFF_DIR)/constraints/$(DESIGN)_*.sdc views/l2/constraints/
 
 signoff-release: handoff

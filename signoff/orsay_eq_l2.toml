@@ -107,3 +107,7 @@ built = "$flow/handoff/orsay_eq_l2_*.lib"
 [[rebuilt]]
 committed = "views/l2/orsay_eq_l2_spares.csv"
 built = "$flow/handoff/orsay_eq_l2_spares.csv"
+
+[[rebuilt]]
+committed = "views/l2/constraints/orsay_eq_l2_*.sdc"
+built = "$flow/handoff/constraints/orsay_eq_l2_*.sdc"
