@@ -9,6 +9,12 @@ end, and the slicer and decision FIFO sit in an east band next to the framer
 pins. Signals route on M2 to M7, since M1 holds the cell pins and rails, and M8
 and M9 carry only the supply mesh and the block's supply pins.
 
+The flow in ``flow/`` now builds the two-lane part ``orsay_eq_l2`` (see
+`Two-lane part`_). The sections before it describe the product as released:
+releases 1.2 and 1.3 build from their own copy of this flow in
+``release/1.2/``, unchanged, and the figures there name the run that gave
+them.
+
 Flow
 ----
 
@@ -642,6 +648,94 @@ The earlier mapping of ``signoff-8`` took the nearest free spare of each type
 in a fixed order and missed setup at SS by 207.4 ps and the slew limit at 24
 pins of the patch, because the decode copy and the select buffer's loads took
 spares 20 to 40 um from the response register.
+
+Two-lane part
+-------------
+
+``orsay_eq_l2`` goes through the same stages with the same settings, except
+where its two lanes and its macro set call for a change. The runs that set the
+floorplan were made in the development build (``runs/l2-route-1.rst``). The sign-off figures come from run
+``signoff-11``.
+
+Outline
+~~~~~~~
+
+The first synthesis gave 52,271 cells (``synth-2``), and after the scan swap
+7,178.2 um² of cells, which with the 1,036.3 um² of the eight macros needs a
+core of 15,212 um² at 54%. At 3:2 that is 100.705 um high, rounded to 373
+rows (100.710 um), and 151.06 um wide, rounded to 2,797 sites (151.038 um).
+The die adds 2.16 um on every side, 155.358 by 105.030 um. The outline was
+frozen there (``core_rows`` and ``core_sites`` in ``flow/settings.tcl``), and
+the outline check holds later netlists to 54% within 2 points.
+
+Floorplan
+~~~~~~~~~
+
+The bands keep the product's proportions: the west band is 25/150 of the core
+width (25.2 um), the east band 30/150 (30.2 um), and two lane columns of
+47.8 um lie between them. Each lane's ``fakeregfile_128x64`` (8.36 by 33.6
+um) stands at the north edge of the core, with its two ``fakeram7_64x28``
+banks (14.63 by 6.0 um) stacked below it, bank 0 under the register file and
+bank 1 under bank 0, one M4 track apart. A stack is 45.6 um tall.
+
+The two stacks stand back to back where the columns meet, lane 0 with its pins
+facing west (R0) and lane 1 facing east (MY), so each lane's logic lies on the
+side that its pins face. The first floorplan used the product's rule, both
+stacks facing inward. The placer then put about 4,300 cells of lane 0, mostly
+its update multiplier, between the west band and the back of its register
+file, and their wires to the pins crossed the macro. At global routing lane
+0's coefficient register then read -141.9 ps before repair, where the tree's
+estimate had read +22.5 ps. Back to back, the worst path read -16.3 ps before
+repair. The rule in ``flow/macro_place.tcl`` pairs lanes back to back counted
+from the east, and a lane left over at the west faces east, which gives the
+product's placement at three lanes.
+
+Stacked macros keep one M4 track (48 nm) between them, because a macro's
+lowest pins sit one track above its edge and the M4 obstruction of the macro
+below is wide metal with 72 nm of spacing. Abutted, the first routed database
+kept four spacing violations at those pins.
+
+The resampler's two ``fakeram7_64x21`` stand at the west edge, midway between
+the south strip and the bottom of the lane stacks, pins facing east. Halos
+(2.16 um beside, 1.08 um above and below), pins, the clock corner and the
+spare-cell scheme are the product's. The spare grid is 11 by 8 at a pitch of
+13.73 by 12.59 um; eleven points fall into a macro or its halo, which leaves
+77 groups, 1,078 spares and 231 ties, 2.06% of the cells, with every flop
+within 18.98 um of a group.
+
+Power grid
+~~~~~~~~~~
+
+The product's mesh is unchanged, with a macro grid of M5 pairs every 1.08 um
+over every macro, the ``fakeregfile_128x64`` included. The budget is 2% of
+0.63 V at SS, 12.6 mV a rail. Sign-off charges each macro its Liberty power
+plus the specification's figure, 2.4 mW for a ``fakeregfile_128x64`` (the
+64x64's 1.2 mW scaled by the bit count, an estimate), 0.6 mW for a 64x28 and
+0.5 mW for a 64x21. A history bank is enabled only in the passes of its own
+four channels, so it draws about half of the product's 64x28. The flow's own
+analysis of the placed database read 1.03% on VDD and 1.00% on VSS with the
+specification's macro figures, and 2.15% and 2.07% with every macro charged
+as sign-off charges it. On the product the same kind of analysis read about
+twice what sign-off read, so the grid was kept.
+
+Closure
+~~~~~~~
+
+===========================  ============================================  ============
+stage                        figure                                        run
+===========================  ============================================  ============
+placement                    core_clk WNS +44.0 ps, TNS 0, hclk +926.0     l2-route-1
+                             ps, no trial-route overflow
+clock tree                   core_clk 243.5 to 288.0 ps at SS (skew        l2-route-1
+                             44.5 ps), FF 162.6 to 189.0 ps
+after the tree, repaired     setup +17.3 ps, hold +8.5 ps                  l2-route-1
+global route                 no overflow; -16.3 ps before repair, +13.3    l2-route-1
+                             ps after, hold +10.0 ps
+detailed route               0 violations after 8 iterations, 20 minutes   l2-route-1
+ECO on the routed database   -3.2 ps at one lane 1 history operand,        l2-route-1
+                             one cell resized; then +12.4 ps, hold
+                             +5.1 ps (own extraction)
+===========================  ============================================  ============
 
 Checks
 ------

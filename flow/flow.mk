@@ -218,13 +218,13 @@ $(HANDOFF_DIR)/$(DESIGN)_FF_early.lib: $(HANDOFF_DIR)/stamp
 	done
 	rm -rf $(HANDOFF_DIR)/work
 
-# The abstract and the timing models are committed in views/l2/. The rebuilt check of the
-# signoff command compares them with a fresh build, so make signoff builds the views first.
+# The abstract, the timing models and the standalone constraints are committed in views/l2/. The
+# rebuilt check of the signoff command compares them with a fresh build, so make signoff builds
+# the views first.
 update-views: handoff
-	mkdir -p views/l2
+	mkdir -p views/l2/constraints
 	cp $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_spares.csv \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN)_$(corner)_early.lib) views/l2/
-	mkdir -p views/l2/constraints
 	cp $(HANDOFF_DIR)/constraints/$(DESIGN)_*.sdc views/l2/constraints/
 
 signoff-release: handoff

@@ -56,6 +56,24 @@ rebuilt signoff-2 database).
 (8) The fanout limit of 16 on the signoff-5 floorplan database at 4 threads, ideal clocks; hold with
 ideal clocks; area is the design area of the resize report.
 
+Runs of the two-lane part ``orsay_eq_l2`` and of the move of the release tree:
+
+=============  =========  ====================  ==============  ===========  =============  ==========  =====  =============
+run            commit     stage reached         core WNS        core TNS     hold           overflow    DRC    area (um2)
+=============  =========  ====================  ==============  ===========  =============  ==========  =====  =============
+move-1         fed62f3    release 1.2 and 1.3   n/a             n/a          n/a            n/a         n/a    n/a
+                          DEFs, 17 of 17 equal
+synth-2        0cfe71a    synthesis             n/a             n/a          n/a            n/a         n/a    6,632
+l2-route-1 (9) 70fe52e    detailed placement    +46.8 ps        0            +21.2 ps (8)   0 (trial)   n/a    n/a
+l2-route-1 (9) 70fe52e    global route          -141.9 ps (10)  -2,799 ps    n/a            0           n/a    n/a
+l2-route-1     526ab44    detailed placement    +44.0 ps        0            n/a            0 (trial)   n/a    7,264
+l2-route-1     526ab44    global route          +13.3 ps        0            +10.0 ps FF    0           n/a    n/a
+l2-route-1     526ab44    ECO, routed (7)       +12.4 ps        0            +5.1 ps FF     0           0      n/a
+signoff-11     8c196bc    sign-off (4)          +12.4 ps        0            +6.9 ps FF     0           0      7,703
+=============  =========  ====================  ==============  ===========  =============  ==========  =====  =============
+
+(9) The first floorplan, lane stacks facing inward. (10) Before repair.
+
 Records: ``route-2.rst`` (clock tree, repair at global route, clean detailed routing),
 ``signoff-1.rst`` (first whole sign-off), ``eco-1.rst`` (ECO on the routed database, failed),
 ``signoff-2.rst`` (whole sign-off with the new power grid), ``grid-1.rst`` (grids compared on the
@@ -73,7 +91,8 @@ same databases and figures).
 ``signoff.csv`` holds the figures that the last whole runs recorded (``--record``): ``signoff-7``
 for ``orsay_eq`` and ``signoff-9`` for ``orsay_eq_freeze`` (``signoff-10`` recorded the same), against
 which later runs are compared.
-``layout.png`` is the final GDS of ``signoff-7``, drawn by ``flow/layout_image.py``
+``layout-l2.png`` is the final GDS of ``orsay_eq_l2`` in ``signoff-11``, drawn by ``flow/layout_image.py``
+(``make layout-image``); ``layout.png`` is the final GDS of ``signoff-7``, drawn by the release tree's copy of it
 (``make layout-image``); ``patch-1.3.png`` is the release 1.3 patch on the database of ``signoff-9``,
 drawn by ``eco/freeze/patch_image.py`` (``make freeze-patch-image``); ``placement.png`` is the placed
 design of ``place-1``.
@@ -109,6 +128,8 @@ drc-2        2585b3f  drc, 26 chosen seeds, on the     pass in all 26; with ``si
                       ``signoff-7`` database           200 of the 204 windows checked, 4 never
 drc-3        e271ea0  drc, 5 chosen seeds, on the      pass in all five; with ``signoff-9``'s draw
                       ``signoff-9`` ECO database       all 51 windows that the patch crosses checked
+drc-4        8c196bc  drc, seeds 2 to 8, on the        pass in all seven; with ``signoff-11``'s draw
+                      ``signoff-11`` database          138 of the 176 windows checked, 38 never
 ===========  =======  ===============================  ==============================================
 
-Records: ``drc-1.rst``, ``drc-2.rst``, ``drc-3.rst``.
+Records: ``drc-1.rst``, ``drc-2.rst``, ``drc-3.rst``, ``drc-4.rst``.
