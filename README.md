@@ -50,9 +50,9 @@ than they are, and the 160 spare cells that it uses in blue.
 Every figure comes from run `signoff-11` (`runs/signoff-11.rst`) unless the
 row names another run. It was made in a clean checkout of commit `8c196bc`
 with the development build's stages copied in and found up to date by
-content; `make signoff` there signed off `orsay_eq_l2` and, beside it,
-releases 1.2 and 1.3 from `release/1.2/`. Release 1.4 is that commit (see
-Status).
+content; `make signoff` there ran every check on `orsay_eq_l2` and, beside
+it, signed off releases 1.2 and 1.3 again from `release/1.2/`. That commit is
+the release 1.4 candidate, and it is not signed off yet (see Status).
 
 | target (the specification's)            | limit                 | measured                          | run |
 |-----------------------------------------|-----------------------|-----------------------------------|-----|
