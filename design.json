@@ -52,10 +52,10 @@
       "+test=restart",
       "+test=enable",
       "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=fabric_reset,dropped_read",
       "+test=lone,constant,clamp",
       "+test=burst",
-      "+test=registers",
+      "+test=registers,steady +limit_ns=400000",
       "+test=stall_sweep",
       "+test=freeze,freeze_reset"
     ]

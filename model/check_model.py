@@ -13,8 +13,11 @@ import os
 import sys
 import tempfile
 
+import numpy as np
+
 import gen_table
 import gen_vectors
+from channel_sim import PULSE_SPAN, raised_cosine
 from orsay_model import (FRACTION_BITS, FRACTION_MASK, MODE_256QAM, Config,
                          clamp, rnd, run_channel, sat, wrap)
 
@@ -188,6 +191,9 @@ def check_convergence(cases):
         if case.name == "clamp":
             check_clamp(case)
 
+        if case.name == "steady":
+            check_steady(case)
+
         if case.name == "lone":
             check(len(active) == 1, "lone: %d channels enabled" % len(active))
             check(all(len(symbols) == 0 for plan, symbols in zip(case.plans, case.symbols) if plan is None),
@@ -221,12 +227,120 @@ def check_clamp(case):
             continue
         integ = 0
         for symbol in symbols:
-            total = integ + (symbol.te >> plan.config.ki)
+            total = integ + rnd(symbol.te, plan.config.ki)
             high = high or total > (1 << 21) - 1
             low = low or total < -(1 << 21)
             integ = 0 if symbol.restart else symbol.integ
     check(high and low, "%s: the loop integrator passes its upper limit %s and its lower limit %s"
           % (case.name, "yes" if high else "no", "yes" if low else "no"))
+
+
+# Sampling instant on a clean channel
+#
+# The instant of symbol n is its window start plus the NCO fraction, less 2.4
+# samples per symbol, and its walk is how far a running mean of it moves from
+# the mean just after lock. With floor shifts in the loop filter every update
+# is biased by half an LSB, and on the clean streams below the instant walks
+# about 0.04 samples per 1,000 symbols until an MSE restart at symbol 120,203.
+# With rounding it stays within 0.06 samples for 150,000 symbols. The bounds
+# sit between the two: in the steady case's 3,000 symbols the walk reaches
+# 0.015 with rounding and 0.09 to 0.11 with floor shifts.
+STEADY_WALK_LIMIT = 0.04
+STEADY_WALK_WIDTH = 64
+LONG_SYMBOLS = 150000
+LONG_WALK_LIMIT = 0.1
+LONG_WALK_WIDTH = 256
+
+
+def sampling_instants(symbols, rate=2.4):
+    return np.array([symbol.start + (symbol.tau & FRACTION_MASK) / (1 << FRACTION_BITS) - rate * n
+                     for n, symbol in enumerate(symbols)])
+
+
+def timing_walk(instants, first, width):
+    """Running means over width symbols from first on, less the first of them."""
+    sums = np.cumsum(np.concatenate(([0.0], instants[first:])))
+    means = (sums[width:] - sums[:-width]) / width
+    return means - means[0]
+
+
+def lock_history(symbols):
+    """First locked symbol, the first one after it that is not locked, and the restarts."""
+    locked_at = next((n for n, symbol in enumerate(symbols) if symbol.lock), None)
+    lost_at = None
+    if locked_at is not None:
+        lost_at = next((n for n in range(locked_at, len(symbols)) if not symbols[n].lock), None)
+    restarts = [n for n, symbol in enumerate(symbols) if symbol.restart]
+    return locked_at, lost_at, restarts
+
+
+def check_steady(case):
+    for channel, (plan, symbols) in enumerate(zip(case.plans, case.symbols)):
+        if plan is None:
+            continue
+        locked_at, lost_at, restarts = lock_history(symbols)
+        check(locked_at is not None, "steady channel %d never locks" % channel)
+        check(not restarts, "steady channel %d restarts at symbol %s" % (channel, restarts[:1]))
+        check(lost_at is None, "steady channel %d loses lock at symbol %s" % (channel, lost_at))
+        if locked_at is None:
+            continue
+        walk = timing_walk(sampling_instants(symbols), locked_at, STEADY_WALK_WIDTH)
+        print("  channel %d: sampling instant walks %+.4f samples by symbol %d, %.4f at most"
+              % (channel, walk[-1], len(symbols) - 1, np.abs(walk).max()))
+        check(np.abs(walk).max() <= STEADY_WALK_LIMIT,
+              "steady channel %d: sampling instant walks %.4f samples, at most %.2f allowed"
+              % (channel, np.abs(walk).max(), STEADY_WALK_LIMIT))
+
+
+def clean_stream(symbols, seed, phase, rate=2.4, rolloff=0.12):
+    """channel_sim's Link with one path and no noise, summed per pulse offset so that a
+    long stream takes seconds; on equal lengths it gives Link's samples."""
+    generator = np.random.RandomState(seed)
+    levels = 16
+    unit = 16
+    lead = PULSE_SPAN + 4
+    total = symbols + 2 * lead
+    codes_i = generator.randint(0, levels, total)
+    codes_q = generator.randint(0, levels, total)
+    values = (2 * codes_i - (levels - 1)) + 1j * (2 * codes_q - (levels - 1))
+
+    count = int(symbols * rate)
+    times = lead + phase + np.arange(count) / rate
+    nearest = np.floor(times).astype(int)
+    signal = np.zeros(count, dtype=complex)
+    for offset in range(-PULSE_SPAN - 1, PULSE_SPAN + 2):
+        index = nearest + offset
+        inside = (index >= 0) & (index < total)
+        pulse = raised_cosine(np.where(inside, times - index, 2.0 * PULSE_SPAN), rolloff)
+        signal += np.where(inside, values[np.clip(index, 0, total - 1)], 0.0) * pulse
+
+    nominal = 2.0 * (levels ** 2 - 1) / 3.0
+    signal *= unit * np.sqrt(nominal / np.mean(np.abs(signal) ** 2))
+    samples_i = np.clip(np.floor(signal.real + 0.5), -512, 511).astype(int)
+    samples_q = np.clip(np.floor(signal.imag + 0.5), -512, 511).astype(int)
+    return [(int(a), int(b)) for a, b in zip(samples_i, samples_q)]
+
+
+def check_long_walk():
+    """A clean 256-QAM stream like the steady case's (phase 0.3, every register at reset),
+    run for LONG_SYMBOLS symbols."""
+    symbols, _ = run_channel(Config(), clean_stream(LONG_SYMBOLS, 1, 0.30))
+    locked_at, lost_at, restarts = lock_history(symbols)
+    print("long clean channel: %d symbols, lock at %s, restarts %s" % (len(symbols), locked_at, restarts[:3] or "none"))
+    check(locked_at is not None, "long clean channel never locks")
+    check(not restarts, "long clean channel restarts at symbol %s" % restarts[:1])
+    check(lost_at is None, "long clean channel loses lock at symbol %s" % lost_at)
+    if locked_at is None:
+        return
+    instants = sampling_instants(symbols)
+    walk = timing_walk(instants, locked_at, LONG_WALK_WIDTH)
+    for number in (20000, 60000, 100000, len(symbols) - 1):
+        if number < len(symbols):
+            print("  instant at symbol %6d: %+.4f samples from lock" % (number, instants[number] - instants[locked_at]))
+    print("  walk of the %d-symbol mean: %.4f samples at most" % (LONG_WALK_WIDTH, np.abs(walk).max()))
+    beyond = np.flatnonzero(np.abs(walk) > LONG_WALK_LIMIT)
+    check(beyond.size == 0, "long clean channel: sampling instant walks %.4f samples, past %.2f from symbol %d"
+          % (np.abs(walk).max(), LONG_WALK_LIMIT, locked_at + beyond[0] + LONG_WALK_WIDTH - 1 if beyond.size else 0))
 
 
 def check_window_rule():
@@ -255,6 +369,7 @@ def main():
     cases = gen_vectors.build_all()
     check_generated(arguments.root, cases)
     check_convergence(cases)
+    check_long_walk()
 
     if failures:
         print("MODEL CHECK FAIL (%d)" % len(failures))

@@ -9,6 +9,7 @@ gives the same files:
     python3 model/gen_vectors.py ROOT       write ROOT/tests/cases instead
 """
 
+import math
 import os
 import sys
 import time
@@ -31,6 +32,9 @@ RESTART_THR_64 = 4800
 # Adaptation freeze: ranges per channel in freeze.hex, and the value of an unused field
 FREEZE_RANGES = 4
 NO_SYMBOL = 0xFFFF
+
+# Symbols per channel of the steady case, as many as the testbench's time allows
+STEADY_SYMBOLS = 3000
 
 
 class Plan:
@@ -151,13 +155,36 @@ def clamp():
     return plans
 
 
+# Clean 256-QAM channels at exactly 2.4 samples per symbol, with every register
+# at its reset value. Nothing in these signals moves the sampling instant, so
+# after lock it must hold still. The testbench also runs them while it checks
+# that a stray write of 0x00123456 to CHAN_EN never happens, which would switch
+# off channels 3, 5 and 7.
+def clean256(symbols, seed, phase):
+    link = Link(mode=MODE_256QAM, symbols=symbols, samples_per_symbol=2.4, phase=phase, rolloff=0.12,
+                snr_db=math.inf, seed=seed)
+    return Plan(link, Config())
+
+
+def steady():
+    plans = [None] * CHANNELS
+    plans[3] = clean256(STEADY_SYMBOLS, 1, 0.30)
+    plans[5] = clean256(STEADY_SYMBOLS, 705, 0.30)
+    plans[7] = clean256(STEADY_SYMBOLS, 707, 0.25)
+    return plans
+
+
 CASES = {
     "mixed": mixed,
     "restart": restart,
     "lone": lone,
     "freeze": freeze,
     "clamp": clamp,
+    "steady": steady,
 }
+
+# Cases that carry each symbol's window start and NCO, as timing.hex
+TIMING_CASES = ("steady",)
 
 
 def check_range(name, symbols, first, end):
@@ -245,7 +272,20 @@ class Case:
         }
         if any(plan is not None and plan.frozen for plan in self.plans):
             files.update(self.render_freeze(decision_slot))
+        if self.name in TIMING_CASES:
+            files["timing.hex"] = self.render_timing(decision_slot)
         return files
+
+    def render_timing(self, decision_slot):
+        """Per symbol, the window start (39:24) and the NCO (23:0) that the symbol was decided with."""
+        words = []
+        for symbols in self.symbols:
+            for symbol in symbols:
+                if symbol.start >> 16:
+                    raise ValueError("case %s: window start %d beyond 16 bits" % (self.name, symbol.start))
+            line = [symbol.start << 24 | symbol.tau for symbol in symbols]
+            words += line + [0] * (decision_slot - len(line))
+        return hex_file(words, 10)
 
     def render_freeze(self, decision_slot):
         ranges = []

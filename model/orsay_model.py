@@ -228,8 +228,8 @@ class Channel:
         old_y_i, old_y_q = self.previous_y
         old_dv_i, old_dv_q = self.previous_dv
         te = y_i * old_dv_i + y_q * old_dv_q - old_y_i * dv_i - old_y_q * dv_q
-        self.integ = clamp(self.integ + (te >> config.ki), -(1 << 21), (1 << 21) - 1)
-        v = clamp((te >> config.kp) + self.integ, -(1 << 19), (1 << 19) - 1)
+        self.integ = clamp(self.integ + rnd(te, config.ki), -(1 << 21), (1 << 21) - 1)
+        v = clamp(rnd(te, config.kp) + self.integ, -(1 << 19), (1 << 19) - 1)
         new_tau = (self.tau + config.step + v) & NCO_MASK
         advance = ((new_tau >> FRACTION_BITS) - (self.tau >> FRACTION_BITS)) % (1 << RING_BITS)
         self.tau = new_tau

@@ -18,6 +18,7 @@ module eq_lane #(
 
   // Pass from the lane before, or from the unit's input at lane 0
   input  wire                    pass_in_valid,
+  input  wire [1:0]              kick_in,
   input  wire [PASS_BITS-1:0]    pass_in,
   input  wire [19:0]             newer_sample_in,
   input  wire [19:0]             older_sample_in,
@@ -25,6 +26,7 @@ module eq_lane #(
 
   // Pass to the lane after
   output wire                    pass_out_valid,
+  output wire [1:0]              kick_out,
   output wire [PASS_BITS-1:0]    pass_out,
   output wire [19:0]             newer_sample_out,
   output wire [19:0]             older_sample_out,
@@ -106,17 +108,39 @@ module eq_lane #(
     end
   endgenerate
 
-  // Progress from the load: the first tap enters the sequence three cycles later
-  reg [2:0] kick;
+  // Progress from the load: the first tap enters the sequence three cycles later.
+  // A later lane runs one cycle behind the lane before, so its first two stages
+  // are that lane's last two, and it keeps only the third.
+  wire [2:0] kick;
 
-  always @(posedge clk) begin
-    if (rst)
-      kick <= 3'd0;
-    else if (advance)
-      kick <= {kick[1:0], pass_in_valid};
-  end
+  generate
+    if (INDEX == 0) begin : first_kick
+      reg [2:0] stages;
+
+      always @(posedge clk) begin
+        if (rst)
+          stages <= 3'd0;
+        else if (advance)
+          stages <= {stages[1:0], pass_in_valid};
+      end
+
+      assign kick = stages;
+    end else begin : later_kick
+      reg last_stage;
+
+      always @(posedge clk) begin
+        if (rst)
+          last_stage <= 1'b0;
+        else if (advance)
+          last_stage <= kick_in[1];
+      end
+
+      assign kick = {last_stage, kick_in};
+    end
+  endgenerate
 
   assign pass_out_valid = kick[0];
+  assign kick_out = kick[2:1];
   assign pass_out = pass;
 
   // Tap sequence

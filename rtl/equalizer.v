@@ -96,7 +96,10 @@ module equalizer #(
   reg  [1:0]                     readback_lane;
   reg  [ADDRESS_BITS-1:0]        readback_address;
 
+  wire [2*LANES+1:0]             chain_kick;
+
   assign chain_valid[0] = take;
+  assign chain_kick[1:0] = 2'b00;
   assign chain_pass[PASS_BITS-1:0] = {pass_chan, pass_start, pass_count, pass_mode, pass_mu_ff, pass_mu_fb,
                                       pass_err_i, pass_err_q, sample_head, decision_head};
   assign chain_entries[47:0] = {pass_b_i, pass_b_q, pass_a_i, pass_a_q, pass_dec_i, pass_dec_q};
@@ -111,11 +114,13 @@ module equalizer #(
         .advance          (advance),
         .scan_en          (scan_en),
         .pass_in_valid    (chain_valid[j]),
+        .kick_in          (chain_kick[2*j +: 2]),
         .pass_in          (chain_pass[PASS_BITS*j +: PASS_BITS]),
         .newer_sample_in  (chain_entries[48*j+28 +: 20]),
         .older_sample_in  (chain_entries[48*j+8 +: 20]),
         .decision_in      (chain_entries[48*j +: 8]),
         .pass_out_valid   (chain_valid[j+1]),
+        .kick_out         (chain_kick[2*(j+1) +: 2]),
         .pass_out         (chain_pass[PASS_BITS*(j+1) +: PASS_BITS]),
         .newer_sample_out (chain_entries[48*(j+1)+28 +: 20]),
         .older_sample_out (chain_entries[48*(j+1)+8 +: 20]),

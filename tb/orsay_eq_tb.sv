@@ -1739,6 +1739,326 @@ module orsay_eq_tb;
     finish_case(1'b0);
   endtask
 
+  // Clean channels at the reset configuration
+  // The steady case carries the window start and NCO that the model decided
+  // each symbol with. While the RTL's decisions and phase errors match the
+  // model's, its sampling instant is the carried one, which must hold still
+  // after lock. The window is also probed at the ports: a symbol must wait
+  // while its channel is one sample short of the model's need, and must be
+  // decided once that sample is in.
+  localparam real STEADY_RATE = 2.4;
+  localparam int STEADY_WIDTH = 64;
+  localparam int PROBE_LEAD = 40;
+  localparam int HOLD_CYCLES = 4 * LONE_BOUND;
+
+  // With floor shifts in the loop filter, the 64-symbol mean of the instant
+  // walks 0.09 to 0.11 samples in the 3,000 symbols of this case, and with
+  // rounding it stays within 0.015
+  localparam real STEADY_LIMIT = 0.04;
+
+  // Loops around bus accesses and waits run to a variable bound, so that
+  // their body is built once and not unrolled by the simulator
+  int channel_count = CHANNELS;
+  int probe_count = 3;
+  int sequence_count = 6;
+
+  logic [39:0] timing_words [0:CHANNELS*MAX_DECISIONS-1];
+
+  task automatic load_timing(input string name);
+    for (int i = 0; i < CHANNELS * decisions_per_slot; i++) timing_words[i] = '1;
+    $readmemh({cases_dir, "/", name, "/timing.hex"}, timing_words);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int n = 0; n < decision_total[c]; n++) begin
+        if (timing_words[c * decisions_per_slot + n][39:24] >= MAX_SAMPLES) begin
+          fail($sformatf("case %s: timing.hex missing or short at channel %0d symbol %0d", name, c, n));
+          return;
+        end
+      end
+    end
+  endtask
+
+  // Point A of symbol n, in 2**-20 samples from the channel's first sample
+  function automatic longint point_a(input int c, input int n);
+    logic [39:0] word;
+    word = timing_words[c * decisions_per_slot + n];
+    return (longint'(word[39:24]) <<< 20) + longint'(word[19:0]);
+  endfunction
+
+  // Samples that symbol n needs: its second window starts at the sample at or
+  // before point B and is 8 samples long
+  function automatic int samples_needed(input int c, input int n);
+    longint half_step;
+    half_step = longint'(config_words[6 * c + 2][21:0]) >>> 1;
+    return int'((point_a(c, n) + half_step) >>> 20) + 8;
+  endfunction
+
+  function automatic real sampling_instant(input int c, input int n);
+    return real'(point_a(c, n)) / 1048576.0 - STEADY_RATE * real'(n);
+  endfunction
+
+  // Waits until channel c, held at its feed limit, has decided the given
+  // number of symbols, and checks that no more follow once its last sample
+  // has had time to pass the input FIFO and its next symbol to issue
+  task automatic wait_held(input int c, input int decided);
+    int waited;
+    waited = 0;
+    while (!failed && (sent[c] < feed_limit[c] || (cin_valid && int'(cin_chan) == c) || perr_seen[c] < decided || dec_seen[c] < decided)) begin
+      @(core_sample);
+      waited++;
+      if (waited > HANG_CYCLES) begin
+        fail($sformatf("channel %0d: %0d symbols decided with %0d samples sent, the model decides %0d", c, perr_seen[c], sent[c], decided));
+        return;
+      end
+    end
+    wait_cycles(HOLD_CYCLES);
+    if (!failed && (perr_seen[c] != decided || dec_seen[c] != decided)) begin
+      fail($sformatf("channel %0d decided symbol %0d with %0d samples, the model needs %0d", c, decided, sent[c], samples_needed(c, decided)));
+    end
+  endtask
+
+  task automatic probe_window(input int c, input int n);
+    int need;
+    while (!failed && perr_seen[c] < n - PROBE_LEAD) @(core_sample);
+    need = samples_needed(c, n);
+    if (sent[c] >= need) begin
+      fail($sformatf("channel %0d: %0d samples sent before the probe of symbol %0d, which needs %0d", c, sent[c], n, need));
+      return;
+    end
+    feed_limit[c] = need - 1;
+    wait_held(c, n);
+    feed_limit[c] = need;
+    wait_held(c, n + 1);
+    feed_limit[c] = MAX_SAMPLES;
+  endtask
+
+  // Each enabled channel in turn, 300 symbols after the probe before
+  task automatic probe_windows();
+    int enabled [CHANNELS];
+    int count;
+    int n;
+    count = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (decision_total[c] > 0) begin
+        enabled[count] = c;
+        count++;
+      end
+    end
+    for (int k = 0; k < count * probe_count && !failed; k++) begin
+      n = 400 + 300 * k;
+      if (n + 2 < decision_total[enabled[k % count]]) probe_window(enabled[k % count], n);
+    end
+  endtask
+
+  // First locked symbol of channel c in the decisions, checked to stay locked
+  task automatic lock_symbol(input int c, output int locked_at);
+    locked_at = -1;
+    for (int n = 0; n < decision_total[c]; n++) begin
+      if (expect_words[c * decisions_per_slot + n][8] && locked_at < 0) locked_at = n;
+      if (!expect_words[c * decisions_per_slot + n][8] && locked_at >= 0) begin
+        fail($sformatf("channel %0d loses lock at symbol %0d after locking at %0d", c, n, locked_at));
+        return;
+      end
+    end
+    if (locked_at < 0) fail($sformatf("channel %0d never locks", c));
+  endtask
+
+  // Means of the instant over STEADY_WIDTH symbols, from lock to the end
+  task automatic check_instant(input int c);
+    int locked_at;
+    real sum;
+    real first;
+    real mean;
+    real most;
+    lock_symbol(c, locked_at);
+    if (failed) return;
+    if (decision_total[c] < locked_at + 2 * STEADY_WIDTH) begin
+      fail($sformatf("channel %0d locks at symbol %0d of %0d, too late to measure its instant", c, locked_at, decision_total[c]));
+      return;
+    end
+    sum = 0.0;
+    for (int n = locked_at; n < locked_at + STEADY_WIDTH; n++) sum += sampling_instant(c, n);
+    first = sum / STEADY_WIDTH;
+    mean = first;
+    most = 0.0;
+    for (int n = locked_at + STEADY_WIDTH; n < decision_total[c]; n++) begin
+      sum += sampling_instant(c, n) - sampling_instant(c, n - STEADY_WIDTH);
+      mean = sum / STEADY_WIDTH;
+      if (mean - first > most) most = mean - first;
+      if (first - mean > most) most = first - mean;
+    end
+    $display("channel %0d: locked at symbol %0d, instant %0.4f samples, then walks %0.4f by symbol %0d and %0.4f at most",
+             c, locked_at, first, mean - first, decision_total[c] - 1, most);
+    if (most > STEADY_LIMIT) fail($sformatf("channel %0d: sampling instant walks %0.4f samples after lock, at most %0.2f allowed", c, most, STEADY_LIMIT));
+  endtask
+
+  task automatic run_steady();
+    load_case("steady");
+    load_timing("steady");
+    if (failed) return;
+    configure_channels();
+    feed_mode = FEED_ALWAYS;
+    ready_mode = READY_HIGH;
+    start_streams();
+    probe_windows();
+    finish_case(1'b1);
+    for (int c = 0; c < CHANNELS && !failed; c++) begin
+      if (decision_total[c] > 0) check_instant(c);
+    end
+  endtask
+
+  // Read dropped by a fabric reset
+  // A read of GAIN is dropped by a one-cycle fabric reset just after its
+  // request has risen, while a write to STEP has left its data in the slave,
+  // and a CHAN_EN access is presented in the first cycle after the reset.
+  // The request may still reach the core, which must then perform it as
+  // that read or not at all. Channel 0 is idle so that STEP can be written,
+  // and the running channels are those whose CHAN_EN bits the write data
+  // lacks, so a write of it to CHAN_EN would stop them.
+  localparam logic [31:0] STEP_WRITTEN = 32'h00123456;
+  localparam logic [31:0] RB_CMD_KEPT = 32'h00010B06;
+  localparam int ACK_FALL_CYCLES = 12;
+  localparam int NEXT_HALFWORD = 0;
+  localparam int NEXT_MISALIGNED = 1;
+  localparam int NEXT_REWRITE = 2;
+
+  logic [11:0] kept_address [48];
+  logic [31:0] kept_value [48];
+  int kept_count = 0;
+
+  task automatic keep(input logic [11:0] address, input logic [31:0] value);
+    for (int k = 0; k < kept_count; k++) begin
+      if (kept_address[k] == address) begin
+        kept_value[k] = value;
+        return;
+      end
+    end
+    kept_address[kept_count] = address;
+    kept_value[kept_count] = value;
+    kept_count++;
+  endtask
+
+  task automatic set_hclk_period(input real period);
+    @(negedge hclk);
+    hclk_period = period;
+    repeat (4) @(negedge hclk);
+  endtask
+
+  // Every register as the bench left it, and the running channels locked with no start pending
+  task automatic check_kept(input logic [7:0] running, input string when);
+    logic [31:0] data;
+    for (int k = 0; k < kept_count && !failed; k++) begin
+      read_ok(kept_address[k], data);
+      if (data !== kept_value[k]) fail($sformatf("register %03h %s: expected %08h, got %08h", kept_address[k], when, kept_value[k], data));
+    end
+    read_ok(REG_STATUS, data);
+    if (!failed && (data[7:0] !== running || data[15:8] !== running || data[23:16] !== 8'd0)) begin
+      fail($sformatf("STATUS %08h %s: channels %02h must stay active and locked, with no start pending", data, when, running));
+    end
+  endtask
+
+  task automatic dropped_read(input logic [7:0] running, input int next);
+    logic [11:0] address;
+    logic [2:0] size;
+    logic [31:0] wdata;
+    logic [31:0] data;
+    int expected;
+    int open_resp;
+    int resp;
+    string what;
+    string when;
+    address = next == NEXT_MISALIGNED ? REG_CHAN_EN + 12'd2 : REG_CHAN_EN;
+    size = next == NEXT_HALFWORD ? 3'd1 : 3'd2;
+    wdata = next == NEXT_REWRITE ? {24'd0, running} : 32'h000000FF;
+    expected = next == NEXT_REWRITE ? RESP_OKAY : RESP_ERROR;
+    case (next)
+      NEXT_HALFWORD: what = "a halfword write of CHAN_EN";
+      NEXT_MISALIGNED: what = "a misaligned write on CHAN_EN";
+      default: what = "a write of CHAN_EN's own value";
+    endcase
+    when = $sformatf("after a read of GAIN dropped by a fabric reset and %s, hclk %0.2f ns", what, hclk_period);
+
+    // The read's request must rise in the cycle after its address phase, so
+    // the STEP write's acknowledge is given time to fall first
+    write_ok(channel_reg(0, OFS_STEP), STEP_WRITTEN);
+    keep(channel_reg(0, OFS_STEP), STEP_WRITTEN);
+    repeat (ACK_FALL_CYCLES) @(negedge hclk);
+    fork
+      read_resp(channel_reg(0, OFS_GAIN), data, open_resp);
+      begin
+        wait (ahb_phase == 2);
+        @(negedge hclk);
+        fabric_reset_pulse(1);
+        ahb_present(1'b1, address, size);
+        ahb_complete(1'b1, address, wdata, data, resp);
+      end
+    join
+    if (open_resp != RESP_DROPPED) fail($sformatf("read of GAIN answered %s, the fabric reset must drop it", resp_name(open_resp)));
+    if (resp != expected) fail($sformatf("%s: %s, expected %s", when, resp_name(resp), resp_name(expected)));
+    if (!failed) check_kept(running, when);
+    if (!failed) $display("hclk %0.2f ns, read of GAIN dropped, then %s: %s, no register or channel changed", hclk_period, what, resp_name(resp));
+  endtask
+
+  // Three sequences at an hclk period of 1 core period and three at 1.25,
+  // with the running channels checked bit-exact throughout
+  task automatic run_dropped_read();
+    logic [7:0] running;
+    int c;
+    int r;
+    int locked_at;
+    int target [CHANNELS];
+    load_case("steady");
+    load_timing("steady");
+    if (failed) return;
+    configure_channels();
+    running = enable_mask;
+    kept_count = 0;
+    keep(REG_CHAN_EN, {24'd0, running});
+    keep(REG_RB_CMD, RB_CMD_KEPT);
+    if (config_value[16]) keep(REG_FREEZE, 32'd0);
+    for (int k = 0; k < 5 * channel_count && !failed; k++) begin
+      c = k / 5;
+      r = k % 5;
+      if (running[c]) keep(channel_reg(c, 12'(4 * r)), stored(r, config_words[6 * c + 1 + r]));
+      else begin
+        write_ok(channel_reg(c, 12'(4 * r)), pattern(c, r));
+        keep(channel_reg(c, 12'(4 * r)), stored(r, pattern(c, r)));
+      end
+    end
+    write_ok(REG_RB_CMD, RB_CMD_KEPT);
+    feed_mode = FEED_ALWAYS;
+    ready_mode = READY_HIGH;
+    start_streams();
+
+    for (int k = 0; k < channel_count && !failed; k++) begin
+      if (!running[k]) continue;
+      lock_symbol(k, locked_at);
+      while (!failed && dec_seen[k] < locked_at + 8) @(core_sample);
+    end
+    if (!failed) check_kept(running, "before the sequences");
+
+    for (int round = 0; round < sequence_count && !failed; round++) begin
+      if (round % 3 == 0) set_hclk_period(round < 3 ? 1.0 : 1.25);
+      dropped_read(running, round % 3);
+    end
+    set_hclk_period(2.5);
+
+    // The running channels go on for 48 more symbols each
+    for (int k = 0; k < CHANNELS; k++) begin
+      target[k] = 0;
+      if (!running[k] || failed) continue;
+      target[k] = perr_seen[k] + 48;
+      if (target[k] >= decision_total[k] || sent[k] >= samples_needed(k, target[k])) begin
+        fail($sformatf("channel %0d has no room for 48 more symbols after the sequences", k));
+        return;
+      end
+      feed_limit[k] = samples_needed(k, target[k]) - 1;
+    end
+    for (int k = 0; k < channel_count && !failed; k++) begin
+      if (running[k]) wait_held(k, target[k]);
+    end
+    if (!failed) check_kept(running, "at the end");
+  endtask
+
   // Constant input
   // Every channel is sent one sample over and over. Each row of the resampler
   // table sums to unity, so both T/2 samples of every symbol equal that sample,
@@ -1984,8 +2304,8 @@ module orsay_eq_tb;
 
       // Timing loop
       timing = y_i * previous_dv_i + y_q * previous_dv_q - previous_y_i * dv_i - previous_y_q * dv_q;
-      integ = limit(integ + (timing >>> ki), -(longint'(1) <<< 21), (longint'(1) <<< 21) - 1);
-      nudge = limit((timing >>> kp) + integ, -(longint'(1) <<< 19), (longint'(1) <<< 19) - 1);
+      integ = limit(integ + round_shift(timing, ki), -(longint'(1) <<< 21), (longint'(1) <<< 21) - 1);
+      nudge = limit(round_shift(timing, kp) + integ, -(longint'(1) <<< 19), (longint'(1) <<< 19) - 1);
       new_tau = (tau + step + nudge) & 64'hFFFFFF;
       window += ((new_tau >>> 20) - (tau >>> 20)) & 15;
       tau = new_tau;
@@ -2978,6 +3298,8 @@ module orsay_eq_tb;
       "burst": run_burst();
       "constant": run_constant();
       "registers": run_registers();
+      "steady": run_steady();
+      "dropped_read": run_dropped_read();
       "freeze", "freeze_reset": run_freeze(name == "freeze_reset");
       default: fail($sformatf("unknown test %s", name));
     endcase

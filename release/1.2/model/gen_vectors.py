@@ -9,9 +9,12 @@ gives the same files:
     python3 model/gen_vectors.py ROOT       write ROOT/tests/cases instead
 """
 
+import math
 import os
 import sys
 import time
+
+import numpy as np
 
 from channel_sim import Link
 from orsay_model import (Config, MODE_256QAM, MODE_64QAM, coefficient_words,
@@ -26,12 +29,43 @@ LOCK_THR_64 = 640
 RESTART_THR_64 = 4800
 
 
-class Plan:
-    """One enabled channel of a case: its link and its register settings."""
+# Adaptation freeze: ranges per channel in freeze.hex, and the value of an unused field
+FREEZE_RANGES = 4
+NO_SYMBOL = 0xFFFF
 
-    def __init__(self, link, config):
+# Symbols per channel of the steady case, as many as the testbench's time allows
+STEADY_SYMBOLS = 3000
+
+
+class Plan:
+    """One enabled channel of a case: its link, its register settings and its frozen symbols."""
+
+    def __init__(self, link, config, frozen=(), burst=None):
         self.link = link
         self.config = config
+        self.frozen = list(frozen)
+        self.burst = burst
+
+    def samples(self):
+        samples = self.link.run()
+        if self.burst is not None:
+            samples = noise_burst(samples, *self.burst)
+        return samples
+
+    def symbol_ranges(self):
+        return [(first, NO_SYMBOL if end is None else end) for first, end in self.frozen]
+
+
+def noise_burst(samples, first, end, sigma, seed):
+    """Gaussian noise of sigma (input LSBs) added to samples first to end - 1."""
+    generator = np.random.RandomState(seed)
+    noisy = list(samples)
+    for k in range(first, end):
+        sample_i, sample_q = noisy[k]
+        sample_i += sigma * generator.standard_normal()
+        sample_q += sigma * generator.standard_normal()
+        noisy[k] = (int(np.clip(np.floor(sample_i + 0.5), -512, 511)), int(np.clip(np.floor(sample_q + 0.5), -512, 511)))
+    return noisy
 
 
 def step_register(rate):
@@ -39,20 +73,21 @@ def step_register(rate):
 
 
 def qam256(symbols, seed, phase, offset_ppm, echoes, rate=2.4, rolloff=0.12, snr_db=36.0, gain_db=0.0,
-           **registers):
+           frozen=(), burst=None, **registers):
     link = Link(mode=MODE_256QAM, symbols=symbols, samples_per_symbol=rate, offset_ppm=offset_ppm,
                 phase=phase, echoes=echoes, rolloff=rolloff, snr_db=snr_db, carrier_deg=1.5,
                 gain_db=gain_db, seed=seed)
-    return Plan(link, Config(mode=MODE_256QAM, step=step_register(rate), **registers))
+    return Plan(link, Config(mode=MODE_256QAM, step=step_register(rate), **registers), frozen, burst)
 
 
-def qam64(symbols, seed, phase, offset_ppm, echoes, rate=2.4, rolloff=0.18, snr_db=32.0, **registers):
+def qam64(symbols, seed, phase, offset_ppm, echoes, rate=2.4, rolloff=0.18, snr_db=32.0, frozen=(), burst=None,
+          **registers):
     registers.setdefault("lock_thr", LOCK_THR_64)
     registers.setdefault("restart_thr", RESTART_THR_64)
     registers.setdefault("settle", 100)
     link = Link(mode=MODE_64QAM, symbols=symbols, samples_per_symbol=rate, offset_ppm=offset_ppm,
                 phase=phase, echoes=echoes, rolloff=rolloff, snr_db=snr_db, carrier_deg=-2.0, seed=seed)
-    return Plan(link, Config(mode=MODE_64QAM, step=step_register(rate), **registers))
+    return Plan(link, Config(mode=MODE_64QAM, step=step_register(rate), **registers), frozen, burst)
 
 
 def mixed():
@@ -88,11 +123,68 @@ def lone():
     return plans
 
 
+# Channel 6 is locked when a noise burst (samples 330 to 429) drives its mse
+# over RESTART_THR while it is frozen, so its restart waits for symbol 185.
+# Channel 7 would restart on every symbol and never locks.
+def freeze():
+    return [
+        qam256(250, 601, 0.25, 150, [(1.3, 0.05j), (4.2, -0.03)]),
+        qam64(250, 602, 0.30, -200, [(0.8, 0.10), (2.9, -0.05j)], frozen=[(0, 60), (150, 190)]),
+        qam256(250, 603, 0.20, 300, [(2.1, 0.04 + 0.03j)], mu_ff=9, mu_fb=10, ki=9, frozen=[(100, 160), (200, 230)]),
+        qam64(250, 604, 0.35, -50, [(1.6, -0.08j), (5.4, 0.04)], rate=2.3, rolloff=0.15,
+              frozen=[(40, 80), (120, 130), (180, None)]),
+        qam256(250, 605, 0.28, 250, [(3.3, 0.04j)], rate=2.5, rolloff=0.15, frozen=[(90, 140)]),
+        qam64(250, 606, 0.22, 100, [(0.6, 0.12), (3.7, 0.03j)], mu_ff=9, mu_fb=10,
+              frozen=[(70, 71), (72, 73), (150, 152)]),
+        qam64(250, 607, 0.30, -150, [(0.9, 0.09)], restart_thr=1500, frozen=[(130, 185)],
+              burst=(330, 430, 60.0, 7)),
+        qam256(250, 608, 0.27, -90, [(3.1, 0.03)], settle=1, lock_thr=0, restart_thr=0,
+               frozen=[(40, 70), (100, 101)]),
+    ]
+
+
+# Clean 256-QAM channels at exactly 2.4 samples per symbol, with every register
+# at its reset value. Nothing in these signals moves the sampling instant, so
+# after lock it must hold still. The testbench also runs them while it checks
+# that a stray write of 0x00123456 to CHAN_EN never happens, which would switch
+# off channels 3, 5 and 7.
+def clean256(symbols, seed, phase):
+    link = Link(mode=MODE_256QAM, symbols=symbols, samples_per_symbol=2.4, phase=phase, rolloff=0.12,
+                snr_db=math.inf, seed=seed)
+    return Plan(link, Config())
+
+
+def steady():
+    plans = [None] * CHANNELS
+    plans[3] = clean256(STEADY_SYMBOLS, 1, 0.30)
+    plans[5] = clean256(STEADY_SYMBOLS, 705, 0.30)
+    plans[7] = clean256(STEADY_SYMBOLS, 707, 0.25)
+    return plans
+
+
 CASES = {
     "mixed": mixed,
     "restart": restart,
     "lone": lone,
+    "freeze": freeze,
+    "steady": steady,
 }
+
+# Cases that carry each symbol's window start and NCO, as timing.hex
+TIMING_CASES = ("steady",)
+
+
+def check_range(name, symbols, first, end):
+    """A frozen range must hold its coefficients, and the bench must be able to stop the
+    channel in front of each of its ends by holding back samples."""
+    last = min(end, len(symbols))
+    if not 0 <= first < last:
+        raise ValueError("case %s: frozen range %d to %d outside the %d symbols" % (name, first, end, len(symbols)))
+    if any(symbols[n].coef != symbols[first].coef for n in range(first, last)):
+        raise ValueError("case %s: coefficients move in the frozen range %d to %d" % (name, first, end))
+    for boundary in (first, end):
+        if 0 < boundary < len(symbols) and symbols[boundary].need <= symbols[boundary - 1].need:
+            raise ValueError("case %s: symbol %d needs no sample more than the one before" % (name, boundary))
 
 
 def hex_file(words, digits):
@@ -110,13 +202,15 @@ class Case:
         self.symbols = []
         self.channels = []
         for plan in self.plans:
+            frozen = []
             if plan is None:
                 config = Config(enable=0)
                 samples = []
             else:
                 config = plan.config
-                samples = plan.link.run()
-            symbols, channel = run_channel(config, samples)
+                samples = plan.samples()
+                frozen = plan.symbol_ranges()
+            symbols, channel = run_channel(config, samples, frozen)
             self.samples.append(samples)
             self.symbols.append(symbols)
             self.channels.append(channel)
@@ -155,13 +249,56 @@ class Case:
                 coef_words += [0] * 48
                 final_words.append(0)
 
-        return {
+        files = {
             "sizes.hex": hex_file(sizes, 8),
             "config.hex": hex_file(config, 8),
             "samples.hex": hex_file(samples_words, 5),
             "expect.hex": hex_file(expect_words, 5),
             "coef.hex": hex_file(coef_words, 8),
             "final.hex": hex_file(final_words, 4),
+        }
+        if any(plan is not None and plan.frozen for plan in self.plans):
+            files.update(self.render_freeze(decision_slot))
+        if self.name in TIMING_CASES:
+            files["timing.hex"] = self.render_timing(decision_slot)
+        return files
+
+    def render_timing(self, decision_slot):
+        """Per symbol, the window start (39:24) and the NCO (23:0) that the symbol was decided with."""
+        words = []
+        for symbols in self.symbols:
+            for symbol in symbols:
+                if symbol.start >> 16:
+                    raise ValueError("case %s: window start %d beyond 16 bits" % (self.name, symbol.start))
+            line = [symbol.start << 24 | symbol.tau for symbol in symbols]
+            words += line + [0] * (decision_slot - len(line))
+        return hex_file(words, 10)
+
+    def render_freeze(self, decision_slot):
+        ranges = []
+        held = []
+        need = []
+        state = []
+        for plan, symbols in zip(self.plans, self.symbols):
+            symbol_ranges = [] if plan is None else plan.symbol_ranges()
+            if len(symbol_ranges) > FREEZE_RANGES:
+                raise ValueError("case %s: more than %d frozen ranges on one channel" % (self.name, FREEZE_RANGES))
+            for first, end in symbol_ranges:
+                check_range(self.name, symbols, first, end)
+                ranges += [first, end]
+                held += coefficient_words(symbols[first])
+            for _ in range(FREEZE_RANGES - len(symbol_ranges)):
+                ranges += [NO_SYMBOL, NO_SYMBOL]
+                held += [0] * 48
+            words = [symbol.need for symbol in symbols]
+            need += words + [0] * (decision_slot - len(words))
+            words = [1 << 17 if symbol.restart else symbol.locked << 16 | symbol.mse for symbol in symbols]
+            state += words + [0] * (decision_slot - len(words))
+        return {
+            "freeze.hex": hex_file(ranges, 4),
+            "frozen.hex": hex_file(held, 8),
+            "need.hex": hex_file(need, 4),
+            "state.hex": hex_file(state, 5),
         }
 
     def write(self, root):

@@ -122,7 +122,7 @@ def initial_coefficients():
 
 class Symbol:
     __slots__ = ("perr", "lock", "code_i", "code_q", "y", "dv", "tau", "start",
-                 "mse", "restart", "integ", "te")
+                 "mse", "restart", "integ", "te", "need", "frozen", "locked", "coef")
 
 
 class Channel:
@@ -134,6 +134,7 @@ class Channel:
         self.tau = 0
         self.window = 0
         self.coef = initial_coefficients()
+        self.frozen = False
         self.start()
 
     def start(self):
@@ -185,8 +186,9 @@ class Channel:
         y_i = sat(rnd(wrap(acc_i, 24), 8), 12)
         y_q = sat(rnd(wrap(acc_q, 24), 8), 12)
 
+        # A frozen symbol issues with a zero error, so every coefficient is written back unchanged
         if self.pass_index > 0:
-            e_i, e_q = self.stored_error
+            e_i, e_q = (0, 0) if self.frozen else self.stored_error
             old_operands = old_x + old_d
             updated = []
             for tap, ((c_i, c_q), (o_i, o_q)) in enumerate(zip(self.coef, old_operands)):
@@ -219,13 +221,15 @@ class Channel:
         symbol.dv = (dv_i, dv_q)
         symbol.tau = self.tau
         symbol.start = self.window
+        symbol.need = self.window + offset_b + 8
+        symbol.frozen = self.frozen
 
         # Timing loop
         old_y_i, old_y_q = self.previous_y
         old_dv_i, old_dv_q = self.previous_dv
         te = y_i * old_dv_i + y_q * old_dv_q - old_y_i * dv_i - old_y_q * dv_q
-        self.integ = clamp(self.integ + (te >> config.ki), -(1 << 21), (1 << 21) - 1)
-        v = clamp((te >> config.kp) + self.integ, -(1 << 19), (1 << 19) - 1)
+        self.integ = clamp(self.integ + rnd(te, config.ki), -(1 << 21), (1 << 21) - 1)
+        v = clamp(rnd(te, config.kp) + self.integ, -(1 << 19), (1 << 19) - 1)
         new_tau = (self.tau + config.step + v) & NCO_MASK
         advance = ((new_tau >> FRACTION_BITS) - (self.tau >> FRACTION_BITS)) % (1 << RING_BITS)
         self.tau = new_tau
@@ -237,11 +241,13 @@ class Channel:
         power = e8_i * e8_i + e8_q * e8_q
         self.mse = self.mse + ((power - self.mse) >> 5)
         self.count = min(self.count + 1, 255)
-        restart = self.count >= config.settle and self.mse > config.restart_thr
+        restart = self.count >= config.settle and self.mse > config.restart_thr and not self.frozen
         if not restart and self.count >= config.settle and self.mse < config.lock_thr:
             self.lock = 1
         symbol.mse = self.mse
         symbol.restart = restart
+        symbol.locked = self.lock
+        symbol.coef = self.coef
 
         # State kept for the next symbol
         self.stored_error = stored
@@ -255,13 +261,19 @@ class Channel:
         return symbol
 
 
-def run_channel(config, samples):
-    """Decide every symbol that the samples fill; return the symbols and the channel."""
+def run_channel(config, samples, frozen=()):
+    """Decide every symbol that the samples fill; return the symbols and the channel.
+
+    frozen lists (first, end) pairs of symbol numbers, counted from the enable
+    start: symbols first to end - 1 issue with the channel's adaptation frozen.
+    """
     channel = Channel(config, samples)
     symbols = []
     if not config.enable:
         return symbols, channel
     while channel.ready():
+        number = len(symbols)
+        channel.frozen = any(first <= number < end for first, end in frozen)
         symbols.append(channel.step())
     return symbols, channel
 

@@ -1,6 +1,7 @@
 // AHB-Lite slave on hclk. Every 32-bit aligned access is carried to the core as a four-phase
 // handshake, with hs_req held until the synchronized hs_ack rises, and the data phase waits
-// meanwhile. Other sizes and misaligned addresses get a two-cycle ERROR at once, and so does
+// meanwhile. Address, direction and write data go to the core from registers loaded when the
+// request rises. Other sizes and misaligned addresses get a two-cycle ERROR at once, and so does
 // any access, open or new, while the core reports itself in reset.
 module ahb_slave (
   input  wire        hclk,
@@ -104,6 +105,26 @@ module ahb_slave (
     end
   end
 
+  // Address and direction as the core sees them, loaded when the request is raised and held
+  // until the next one. A request that hresetn drops can still be in the core's synchronizer
+  // while the next address phase is accepted, and the core then captures what these hold, so
+  // they change only when a new request rises, which the guard keeps 7 cycles past any reset.
+  wire held_clock;
+  reg [9:0] held_address;
+  reg       held_write;
+
+  clock_gate u_gate_held (
+    .clk         (hclk),
+    .enable      (raise),
+    .test_enable (scan_en),
+    .gated_clk   (held_clock)
+  );
+
+  always @(posedge held_clock) begin
+    held_address <= address;
+    held_write <= write;
+  end
+
   // Write data, held with the request
   wire wdata_clock;
   reg [31:0] wdata;
@@ -138,8 +159,8 @@ module ahb_slave (
   assign hresp = error_response;
   assign hrdata = rdata;
   assign hs_req = request;
-  assign hs_write = write;
-  assign hs_addr = {address, 2'b00};
+  assign hs_write = held_write;
+  assign hs_addr = {held_address, 2'b00};
   assign hs_wdata = wdata;
 
 endmodule

@@ -109,6 +109,9 @@ module orsay_eq #(
   wire [63:0]  cfg_settle;
   wire [7:0]   chan_active;
   wire [7:0]   chan_locked;
+  wire [7:0]   chan_inflight_next;
+  wire [7:0]   chan_freeze;
+  wire [7:0]   chan_frozen;
   wire [7:0]   chan_start_pending;
   wire [127:0] chan_mse;
   wire         rb_req;
@@ -141,6 +144,9 @@ module orsay_eq #(
     .chan_locked        (chan_locked),
     .chan_start_pending (chan_start_pending),
     .chan_mse           (chan_mse),
+    .chan_inflight_next (chan_inflight_next),
+    .chan_freeze        (chan_freeze),
+    .chan_frozen        (chan_frozen),
     .rb_req             (rb_req),
     .rb_chan            (rb_chan),
     .rb_bank            (rb_bank),
@@ -221,6 +227,8 @@ module orsay_eq #(
     .cfg_mode           (cfg_mode),
     .cfg_step           (cfg_step),
     .cfg_gain           (cfg_gain),
+    .chan_frozen        (chan_frozen),
+    .chan_inflight_next (chan_inflight_next),
     .chan_active        (chan_active),
     .chan_start_pending (chan_start_pending),
     .chan_locked        (chan_locked),
@@ -417,6 +425,7 @@ module orsay_eq #(
     .lookup_lock      (lookup_lock),
     .lookup_mse       (lookup_mse),
     .lookup_count     (lookup_count),
+    .chan_freeze      (chan_freeze),
     .decided_valid    (decided_valid),
     .decided_chan     (decided_chan),
     .decided_mode     (decided_mode),

@@ -28,6 +28,9 @@ module reg_file #(
   input  wire [7:0]        chan_locked,
   input  wire [7:0]        chan_start_pending,
   input  wire [8*16-1:0]   chan_mse,
+  input  wire [7:0]        chan_inflight_next,
+  output wire [7:0]        chan_freeze,
+  output wire [7:0]        chan_frozen,
   output wire              rb_req,
   output wire [2:0]        rb_chan,
   output wire              rb_bank,
@@ -127,7 +130,7 @@ module reg_file #(
   wire global_select = (request_word[9:3] == 7'd0);
   wire channel_select = (request_word[9:6] == 4'd1);
   wire config_select = channel_select & (offset < 3'd5);
-  wire mapped = (global_select & (offset != 3'd7)) | (channel_select & (offset < 3'd6));
+  wire mapped = global_select | (channel_select & (offset < 3'd6));
 
   wire [7:0] active = chan_active | chan_enable;
   wire tap_invalid = global_select & (offset == 3'd4) & (request_wdata[12:8] > 5'd23);
@@ -154,6 +157,24 @@ module reg_file #(
         start <= 8'd0;
       end
     end
+  end
+
+  // Adaptation freeze. The applied bits hold the freeze state that each channel's symbols in
+  // flight issued with: they follow the freeze bits while the channel has no symbol in flight and
+  // hold through a pass, so a write never changes the error of a pass that has issued. The
+  // scheduler gates the broadcast error with them, and the settled bits read freeze & applied.
+  // They take the in-flight flags' next state, since channel 7's flag net reaches M6 in the release
+  // layout, which the change in metal keeps.
+  reg  [7:0] freeze;
+  reg  [7:0] applied;
+  wire [7:0] freeze_next = rst ? 8'd0 : (global_write & (offset == 3'd7)) ? request_wdata[7:0] : freeze;
+
+  always @(posedge clk) begin
+    freeze <= freeze_next;
+  end
+
+  always @(posedge clk) begin
+    applied <= (chan_inflight_next & applied) | (~chan_inflight_next & freeze);
   end
 
   // Coefficient readback
@@ -305,13 +326,13 @@ module reg_file #(
     if (global_select) begin
       case (offset)
         3'd0: read_value = BLOCK_ID;
-        3'd1: read_value = {16'd0, CHANNELS, LANE_COUNT};
+        3'd1: read_value = {15'd0, 1'b1, CHANNELS, LANE_COUNT};
         3'd2: read_value = {8'd0, chan_start_pending, chan_locked, active};
         3'd3: read_value = {24'd0, enable};
         3'd4: read_value = {15'd0, command_bank, 3'd0, command_tap, 5'd0, command_channel};
         3'd5: read_value = {31'd0, done};
         3'd6: read_value = readback_data;
-        default: read_value = 32'd0;
+        default: read_value = {16'd0, freeze & applied, freeze};
       endcase
     end else if (channel_select) begin
       case (offset)
@@ -349,6 +370,8 @@ module reg_file #(
   assign hs_error = response_error;
   assign core_in_reset = in_reset;
   assign chan_enable = enable;
+  assign chan_freeze = freeze;
+  assign chan_frozen = applied;
   assign start_request = start;
   assign rb_req = read_open;
   assign rb_chan = read_channel;

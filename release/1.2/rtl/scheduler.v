@@ -22,6 +22,8 @@ module scheduler #(
   input  wire [7:0]   cfg_mode,
   input  wire [175:0] cfg_step,
   input  wire [127:0] cfg_gain,
+  input  wire [7:0]   chan_frozen,
+  output wire [7:0]   chan_inflight_next,
   output wire [7:0]   chan_active,
   output wire [7:0]   chan_start_pending,
   output wire [7:0]   chan_locked,
@@ -129,6 +131,7 @@ module scheduler #(
   // Per-channel state
   wire [7:0] start_apply;
   wire [7:0] inflight_of;
+  wire [7:0] inflight_next_of;
   wire [7:0] pending_of;
   wire [7:0] lock_of;
   wire [7:0] eligible;
@@ -158,13 +161,10 @@ module scheduler #(
           pending <= (pending & ~start) | start_request[c];
       end
 
+      wire inflight_next = ~rst & ((issue_load & chosen[c]) | (inflight & ~retire_hit));
+
       always @(posedge clk) begin
-        if (rst)
-          inflight <= 1'b0;
-        else if (issue_load & chosen[c])
-          inflight <= 1'b1;
-        else if (retire_hit)
-          inflight <= 1'b0;
+        inflight <= inflight_next;
       end
 
       assign start_apply[c] = pending & ~inflight;
@@ -296,6 +296,7 @@ module scheduler #(
 
       assign eligible[c] = eligible_next;
       assign inflight_of[c] = inflight;
+      assign inflight_next_of[c] = inflight_next;
       assign pending_of[c] = pending;
       assign lock_of[c] = lock;
       assign ring_hold[c] = avail[4] | pending | start_request[c];
@@ -332,6 +333,7 @@ module scheduler #(
   assign chan_active = chan_enable | inflight_of | pending_of;
   assign chan_start_pending = pending_of;
   assign chan_locked = lock_of;
+  assign chan_inflight_next = inflight_next_of;
 
   // Round-robin pick, searching first above the channel issued last
   reg  [7:0] above_last;
@@ -403,6 +405,9 @@ module scheduler #(
     issue_fields_high <= chosen_fields[ISSUE_FIELDS-1:43];
   end
 
+  wire [7:0] issued_error_i;
+  wire [7:0] issued_error_q;
+
   assign issue_chan = issue_chan_q;
   assign {
     issue_tau,
@@ -411,11 +416,19 @@ module scheduler #(
     issue_mode,
     issue_mu_ff,
     issue_mu_fb,
-    issue_error_i,
-    issue_error_q,
+    issued_error_i,
+    issued_error_q,
     issue_code_i,
     issue_code_q
   } = {issue_fields_high, issue_fields_low};
+
+  // A symbol of a frozen channel carries a zero error on both rails, so its pass writes every
+  // coefficient back unchanged. The applied freeze state of the issued channel holds through
+  // its pass. The stored error itself is kept.
+  wire       issued_frozen = chan_frozen[issue_chan_q];
+
+  assign issue_error_i = issued_error_i & {8{~issued_frozen}};
+  assign issue_error_q = issued_error_q & {8{~issued_frozen}};
 
   // Lookup of the channel whose equalizer output has arrived
   wire        lookup_clock_timing;

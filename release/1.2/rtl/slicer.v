@@ -21,6 +21,7 @@ module slicer (
   input  wire               lookup_lock,
   input  wire [15:0]        lookup_mse,
   input  wire [7:0]         lookup_count,
+  input  wire [7:0]         chan_freeze,
 
   // Decided symbol, for the timing loop
   output reg                decided_valid,
@@ -359,7 +360,9 @@ module slicer (
 
   // Lock and restart verdict
   wire settled = (count_next >= settle);
-  wire restart = settled & (mse_next > restart_threshold);
+  // No MSE restart while the channel's adaptation is frozen; the first symbol decided after the
+  // freeze is cleared restarts the channel if its mse is still above the threshold.
+  wire restart = settled & (mse_next > restart_threshold) & ~chan_freeze[decided_chan];
   wire locking = settled & (mse_next < lock_threshold);
 
   wire verdict_clock;

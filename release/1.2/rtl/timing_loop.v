@@ -231,9 +231,19 @@ module timing_loop (
     .gated_clk   (gains_clock)
   );
 
+  // Each gain rounds to nearest, half up: the error shifted by one place less
+  // keeps the round bit as its LSB, and adding one there before the last place
+  // is dropped rounds the result. A floor here would bias every update by half
+  // an LSB, which the integrator would integrate into a steady walk of the
+  // sampling instant.
+  wire signed [24:0] integral_half = $signed({timing_error, 1'b0}) >>> ki;
+  wire signed [24:0] proportional_half = $signed({timing_error, 1'b0}) >>> kp;
+  wire signed [24:0] integral_rounded = integral_half + 25'sd1;
+  wire signed [24:0] proportional_rounded = proportional_half + 25'sd1;
+
   always @(posedge gains_clock) begin
-    error_integral <= timing_error >>> ki;
-    error_proportional <= timing_error >>> kp;
+    error_integral <= integral_rounded[24:1];
+    error_proportional <= proportional_rounded[24:1];
   end
 
   // Integrator, added in one cycle and clamped in the next

@@ -1,390 +1,0 @@
-Orsay-EQ specification
-======================
-
-Orsay-EQ is the timing-recovery and adaptive-equalizer block for the SC-QAM
-downstream channels of a DOCSIS 3.1 cable modem. One instance takes eight
-channels from the channelizer at about 2.4 samples per symbol, already
-gain-controlled and carrier-corrected, and returns one decision per symbol to
-the framer and one carrier phase error per symbol to the channelizer. The eight
-channels share one pipeline clocked by ``core_clk`` at 1.0 GHz. The block is
-implemented flat as ``orsay_eq`` in ASAP7, and the chip carries four instances.
-
-This document is the reference for the RTL, the reference model in ``model/``
-and the testbench. Ports, registers and reset behaviour are in
-``interface.rst``. The review findings and the tests that cover them are in
-``design_review.rst``.
-
-Sizing
-------
-
-One channel-symbol needs 48 complex tap operations: 24 T/2-spaced feedforward
-(FF) taps and 24 decision-feedback (DFE) taps. The taps are spread over
-``LANES`` equalizer lanes, each of which does one filter MAC and one LMS update
-per cycle, so one pass through the lanes takes ``P = 48 / LANES`` cycles.
-
-======  ======  ============  ======  ==================================
-LANES   P       peak rate     macros  words per channel and lane (R)
-======  ======  ============  ======  ==================================
-3       16      62.5 Msym/s   8       R = 8 history, 8 coefficient
-4       12      83.3 Msym/s   10      R = 6 history, 6 coefficient
-======  ======  ============  ======  ==================================
-
-``R = P / 2`` is the number of FF taps (and of DFE taps) held by one lane.
-The RTL accepts ``LANES`` of 3 and 4 and stops elaboration on any other value.
-Two lanes would need 96 coefficient and 96 history words per lane, which one
-``fakeregfile_64x64`` and one ``fakeram7_64x28`` cannot hold. Eight Annex A
-channels need 8 x 6.952 = 55.6 Msym/s, which both legal values carry.
-
-Planned size
-~~~~~~~~~~~~
-
-The first estimate of the block was about 48,000 standard cells beside the
-eight macros. The measured size at ``LANES = 3`` replaces it as the planned
-size: 58,399 cells (53,670 without buffers and tie cells) and 7,499.4 um² of
-cell area after synthesis (run ``synth-1``). The sign-off limits hold the cell
-count under a ceiling of 96,000, twice the first estimate, because synthesis
-settings alone (the adder mapping, the ABC script, the threshold-voltage mix)
-move the count by about half; the ceiling bounds the block, and the planned
-size above is the figure that the floorplan and the power budget use.
-
-Channel processing
-------------------
-
-Every channel is processed by the same arithmetic, and its results depend only
-on its own sample sequence and its own configuration. Starvation, back-pressure
-and the interleaving of channels change when a result appears, never its value.
-The reference model in ``model/orsay_model.py`` implements this section one
-channel at a time, and the RTL is bit-exact against it.
-
-Notation
-~~~~~~~~
-
-* ``rnd(v, s)`` is ``(v + 2**(s-1)) >> s`` for ``s >= 1`` and ``v`` for
-  ``s = 0``, with an arithmetic shift. It rounds to nearest with ties towards
-  plus infinity.
-* ``satN(v)`` clamps ``v`` to the N-bit two's complement range.
-* ``>>`` on a signed value is an arithmetic shift (floor).
-* Complex values are written ``a = a_i + j a_q``. Every rail is processed
-  alike.
-
-Input samples
-~~~~~~~~~~~~~
-
-Samples arrive as 10-bit two's complement I and Q. The channelizer scales a
-256-QAM constellation to the levels 16 x (2k - 15), k = 0..15 (at most 240),
-and a 64-QAM constellation to 32 x (2k - 7), k = 0..7 (at most 224). The outer
-points sit 6 dB below full scale because the pulse-shaped signal and its echoes
-peak well above them. With the outer points near full scale, about one sample
-in ten of a 256-QAM channel would clip, and about 3% of the decisions would be
-wrong even on a clean channel. Sample number 0 of a channel is the first sample taken after the
-channel starts (see `Channel start`_).
-
-Resampler
-~~~~~~~~~
-
-Each channel has a timing NCO ``tau`` of 24 bits: 4 integer bits and 20
-fraction bits, in units of input samples, modulo 16. The integer part
-``ws = tau[23:20]`` is the ring index of the first sample of the symbol's
-window, and the channel's configured ``STEP`` (samples per symbol, 2.20
-unsigned) gives the half step ``h = STEP >> 1``.
-
-For symbol n two T/2 samples are interpolated:
-
-* ``A`` at ``tau``: samples ``ws .. ws+7``, phase ``pA = tau[19:15]``;
-* ``B`` at ``tau + h``: samples ``ws + offB .. ws + offB + 7`` with
-  ``offB = (tau[19:0] + h) >> 20``, phase ``pB = (tau[19:0] + h)[19:15]``.
-
-Each output is ``sat10(rnd(sum(H[p][k] * s[i+k], k = 0..7), 11))``, where
-``H`` is the 32-phase, 8-tap table of 12-bit coefficients (2048 is unity) made
-by ``model/gen_table.py``, and ``i`` is the window start. The interpolation
-point of phase p lies at ``i + 3 + p/32``.
-
-Each row of ``H`` is a sinc with a Kaiser window (beta 5.5), cut off at 0.95 of
-the input Nyquist frequency and rounded so that its taps sum to exactly 2048.
-The cutoff keeps every tap within 12 bits (the largest is 1940), and the
-interpolation error of the rounded table stays below -44 dB over the occupied
-band of a channel at 2.4 samples per symbol. No table row sums to more than 8191 in magnitude (the
-largest is 3280), so the 24-bit accumulator cannot overflow. The same script
-writes ``rtl/resampler_table.v``, a combinational module ``resampler_table``
-that returns ``H[phase][2 pair]`` on ``tap_even`` and ``H[phase][2 pair + 1]``
-on ``tap_odd``, two taps per cycle.
-
-Regressors
-~~~~~~~~~~
-
-The FF regressor of symbol n has 24 T/2 samples, newest first:
-``x_n[0] = B(n)``, ``x_n[1] = A(n)`` and ``x_n[k] = x_{n-1}[k-2]`` for
-``k >= 2``. The DFE regressor holds 24 decision values, newest first:
-``d_n[0] = dv(n-1)`` and ``d_n[k] = d_{n-1}[k-1]``. At a channel start both
-regressors are zero, so entries that do not exist yet count as zero.
-
-Decision values ``dv`` are in input-sample units (the same scale as ``x``):
-``16 x (2k - 15)`` for 256-QAM and ``32 x (2k - 7)`` for 64-QAM, for the level
-code k of each rail.
-
-Filter
-~~~~~~
-
-Coefficients are 16 bits per rail, with 16384 as unity, and only their top 12
-bits ``c12 = c >> 4`` enter the filter. Every tap contributes the complex
-product of ``c12`` and its operand (``x_n[k]`` or ``d_n[k]``):
-
-* ``p_i = c12_i * o_i - c12_q * o_q``
-* ``p_q = c12_i * o_q + c12_q * o_i``
-
-The 48 products are summed in 24-bit accumulators, modulo ``2**24``, in any
-order. The equalizer output is ``y = sat12(rnd(acc, 8))`` per rail, with
-``acc`` read as a signed 24-bit value. A unity tap therefore gives ``y = 4x``,
-which puts 256-QAM levels at 64 x (2k - 15) and 64-QAM levels at
-128 x (2k - 7).
-
-The coefficients used in pass n are those stored after pass n-1 (see `LMS
-update`_), so ``y(n)`` uses the updates up to the error of symbol n-2.
-
-Slicer
-~~~~~~
-
-Per rail, from the 12-bit ``y``:
-
-=========  =====================================  ======================  =====================
-mode       level code k                           level in y units (dy)   dv (x units)
-=========  =====================================  ======================  =====================
-256-QAM    ``clamp((y + 1024) >> 7, 0, 15)``      ``128k - 960``          ``32k - 240``
-64-QAM     ``clamp((y + 1024) >> 8, 0, 7)``       ``256k - 896``          ``64k - 224``
-=========  =====================================  ======================  =====================
-
-The error is ``e = dy - y`` (13 bits), and the rounded error is
-``e8 = sat8(rnd(e, 1))``, in units of two y LSBs. A decision boundary therefore
-lies at ``|e8| = 32`` for 256-QAM and at 64 for 64-QAM.
-
-Stop-and-go gating applies while the channel is not locked. Per rail, the
-Sato error is ``es = gamma x sgn(y) - y`` with ``sgn(0) = +1`` and
-``gamma`` = 680 (256-QAM) or 672 (64-QAM). The rail's ``e8`` is kept where
-``e < 0`` equals ``es < 0`` and is replaced by 0 otherwise. Once locked, the
-full ``e8`` is used. The value kept is the symbol's stored error ``eu(n)``.
-
-The carrier phase error is
-``perr = sat10(rnd(y_q * dv_i - y_i * dv_q, 9))``, sent for every symbol.
-
-MSE monitor and lock
-~~~~~~~~~~~~~~~~~~~~
-
-Each channel keeps ``mse`` (16 bits unsigned), ``lock`` (1 bit) and ``count``,
-the number of symbols decided since the channel started (8 bits, saturating at
-255). For symbol n, with the ungated ``e8``:
-
-1. ``pw = e8_i**2 + e8_q**2``;
-2. ``mse = mse + ((pw - mse) >> 5)``;
-3. ``count = min(count + 1, 255)``;
-4. if ``count >= SETTLE`` and ``mse > RESTART_THR``, the channel restarts
-   acquisition (an MSE restart, see `Channel start`_), unless its adaptation
-   is frozen when the symbol is decided (see `Adaptation freeze`_);
-5. otherwise, if ``count >= SETTLE`` and ``mse < LOCK_THR``, ``lock`` is set.
-
-``lock`` is cleared only by a channel start. ``dec_lock`` of symbol n is the
-lock state before step 5, which is also the state that chose the gating of its
-error.
-
-Timing loop
-~~~~~~~~~~~
-
-The Mueller-Muller timing error of symbol n uses the equalizer output and the
-decision value of this symbol and of the previous one (zero before the first):
-
-``te = y_i(n) dv_i(n-1) + y_q(n) dv_q(n-1) - y_i(n-1) dv_i(n) - y_q(n-1) dv_q(n)``
-
-A proportional-integral loop filter with power-of-two gains ``KP`` and ``KI``
-then moves the NCO:
-
-* ``integ = clamp(integ + (te >> KI), -2**21, 2**21 - 1)``
-* ``v = clamp((te >> KP) + integ, -2**19, 2**19 - 1)``
-* ``tau' = (tau + STEP + v) mod 2**24``
-* ``adv = (tau'[23:20] - tau[23:20]) mod 16``
-
-``adv`` samples leave the ring, so the window of the next symbol starts
-``adv`` samples later. A positive ``te`` means that the symbol was sampled
-early, and the loop then lengthens the next step. Because ``STEP`` is below 4
-samples and ``|v|`` below half a sample, ``adv`` is at most 5 and never exceeds
-the 8 samples that the window of ``A`` already held.
-
-LMS update
-~~~~~~~~~~
-
-In pass n >= 1 every coefficient is updated with the previous symbol's stored
-error ``eu(n-1)`` and the previous regressor entry ``o = x_{n-1}[k]`` (FF) or
-``o = d_{n-1}[k]`` (DFE):
-
-* ``g_i = eu_i * o_i + eu_q * o_q``
-* ``g_q = eu_q * o_i - eu_i * o_q``
-* ``c' = sat16(c + rnd(g, MU))`` per rail,
-
-with ``MU = MU_FF`` for FF taps and ``MU_FB`` for DFE taps. Pass 0 after a
-start performs no update and writes the initial coefficients: FF tap 6 at
-``16384 + j0`` (the reference tap), every other tap zero.
-
-Channel start
-~~~~~~~~~~~~~
-
-A channel start puts one channel into a known state. It is taken when
-software enables a channel (``CHAN_EN`` bit from 0 to 1) and on an MSE
-restart. It clears ``eu``, ``y(n-1)``, ``dv(n-1)``, ``integ``, ``mse``,
-``lock`` and ``count``, and empties both regressors, so the next symbol is
-pass 0 of the channel.
-
-* An enable start empties the channel's sample ring and sets ``tau = 0``.
-  Sample 0 is the first sample of the channel that the input buffer takes
-  after the start is applied.
-* An MSE restart keeps ``tau`` as updated by the symbol that triggered it, and
-  keeps the samples already in the ring, so the next window follows from the
-  sample sequence alone and not from the time at which samples arrived.
-
-A start requested while a symbol of the channel is in flight waits until that
-symbol has retired and made all its state writes, and the channel is not
-eligible meanwhile. An MSE restart is applied by the retiring symbol itself.
-A core reset clears the state of every channel, and every channel starts
-disabled.
-
-Adaptation freeze
-~~~~~~~~~~~~~~~~~
-
-Release 1.3 adds a freeze bit per channel (``FREEZE``, see the interface), so
-that software can read a channel's 48 coefficient pairs as one consistent set
-while the channel keeps running. Release 1.2 has no such bit, and its
-``CONFIG`` bit 16 reads 0.
-
-While the bit of channel c is set, every symbol of c that issues carries
-``eu = 0`` on both rails in its broadcast, so its pass writes every
-coefficient back unchanged (``c' = sat16(c + rnd(0, MU)) = c``). The freeze
-acts at the issue, because the next pass of a channel can issue any time later
-under input starvation or a stall. The stored error itself, the filter, the
-decisions, the phase error, the timing loop and the MSE monitor go on as
-before. A symbol that issued before the bit was set completes with its own
-error.
-
-The settled bit of channel c reads 1 while the freeze bit is set and every
-symbol of c in flight issued with it set, so no symbol that issued before the
-bit was set can still move a coefficient. It rises with the write when channel
-c has no symbol in flight, and otherwise when the symbol in flight retires,
-and it falls with the freeze bit. Software therefore needs no fixed wait:
-
-1. read ``CONFIG`` and go on only if bit 16 is set;
-2. set bit c of ``FREEZE``;
-3. poll ``FREEZE`` until bit 8+c is set;
-4. make the 48 readbacks (24 FF and 24 DFE taps) with ``RB_CMD`` and
-   ``RB_DATA``;
-5. clear bit c.
-
-A symbol that is in flight when the bit is cleared completes frozen, and
-adaptation resumes with the next symbol of c that issues, from the frozen
-coefficients and the latest stored error.
-
-An MSE restart of a frozen channel is not taken: a symbol that is decided
-while the bit is set skips step 4 of the MSE monitor, whenever it issued, and
-step 5 applies to it. ``mse``, ``count`` and ``lock`` are updated as usual,
-and the channel restarts with the first symbol decided after the bit is
-cleared if ``mse`` is then still above ``RESTART_THR``. An enable start is still taken: pass 0 writes the initial
-coefficients, which then stay until the bit is cleared. A core reset clears
-``FREEZE``. A fabric reset alone keeps it, so a frozen channel stays frozen.
-
-Pipeline
---------
-
-Units
-~~~~~
-
-================  ==================  ==================================================
-unit              module              job
-================  ==================  ==================================================
-input buffer      ``input_buffer``    ``cin_*`` into a 4-entry FIFO, then into the
-                                      resampler history; drops samples of disabled
-                                      channels and holds those with a full ring or a
-                                      pending start
-scheduler         ``scheduler``       slot counter, channel choice, per-channel ring and
-                                      head state, global stall register
-resampler         ``resampler``       two T/2 samples per symbol, two taps per cycle
-lanes             ``eq_lane``         one complex MAC and one complex LMS update per cycle
-combiner          ``lane_combiner``   sum of the lane partial sums, round and saturate
-slicer            ``slicer``          decisions, error, stop-and-go, phase error, MSE
-timing loop       ``timing_loop``     Mueller-Muller error, PI filter, NCO update
-output FIFO       ``decision_fifo``   8 entries to ``dec_*``
-registers         ``ahb_slave``,      AHB-Lite slave on ``hclk``, handshake crossing,
-                  ``reg_file``        registers and posted coefficient readback on
-                                      ``core_clk``
-================  ==================  ==================================================
-
-Slots and issue
-~~~~~~~~~~~~~~~
-
-The scheduler divides time into slots of P cycles and issues at most one
-channel-symbol at each slot boundary. A channel is eligible when it is enabled,
-has no start pending, has no symbol in flight, and its ring holds at least
-``offB + 8`` samples from ``ws`` on. The eligible channels are served
-round-robin, starting after the channel issued last. A slot with no eligible
-channel stays empty and travels down the pipeline as a bubble.
-
-The issue broadcasts the slot to every unit: channel number, start flag
-(pass 0), symbol count, the channel's stored decision and error (zero while
-its adaptation is frozen), mode and step sizes. A symbol is in flight from its issue until the
-timing loop has stored its decision, error, MSE, integrator and NCO update. A
-lone channel therefore issues at most every second or third slot (48 to 64
-cycles), which is more than twice the fastest DOCSIS symbol rate.
-
-Resampler history
-~~~~~~~~~~~~~~~~~
-
-Each channel has a 16-sample ring. Even ring indices are in one
-``fakeram7_64x21``, odd ones in the other, at address ``chan x 8 + (r >> 1)``
-with I in bits 19:10 and Q in bits 9:0. A sample is written at ring index
-``ws + avail``, where ``avail`` is the count of samples held from ``ws`` on,
-and only while ``avail < 16``. ``avail`` falls by ``adv`` at each NCO update.
-The resampler reads both macros in the first eight cycles of a slot (one even
-and one odd sample per cycle), and the input buffer writes in the other eight.
-
-Lane history and coefficients
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Lane j holds FF and DFE taps ``j R .. j R + R - 1``. Its ``fakeram7_64x28``
-holds, per channel, R words at ``chan x 8 + slot``: sample I in 27:18, sample Q
-in 17:8, decision code I in 7:4 and decision code Q in 3:0. The sample ring
-and the decision ring have separate heads (``sh`` and ``dh``, modulo R), kept
-per channel beside the lanes and shared by all of them. Local delay m of the
-samples is in slot ``(sh - m) mod R``, and of the decisions in
-``(dh - m) mod R``. Each pass moves ``sh`` by 2 and ``dh`` by 1.
-
-In a pass a lane reads its R words of the channel, uses the old entries for the
-update and the shifted ones for the filter, forwards its two oldest samples and
-its oldest decision to lane j+1, and writes the two samples and the decision
-it receives into the slots that have just been freed. Lane 0 receives ``B(n)``,
-``A(n)`` and the channel's stored decision. A decision that is not valid yet
-(delay ``k >= count``) is read as zero, since the 4-bit code has no zero level.
-
-Its ``fakeregfile_64x64`` holds R words per channel at ``chan x 8 + p``: FF
-local taps ``2p`` and ``2p + 1`` for ``p < R/2``, and DFE local taps
-``2(p - R/2)`` and ``2(p - R/2) + 1`` above. The even tap is in bits 63:32
-(I 63:48, Q 47:32) and the odd one in 31:0 (I 31:16, Q 15:0). Each word is read
-once and written once per pass, and a coefficient readback uses a read cycle
-that the pass leaves free.
-
-Pass 0 of a channel reads nothing: every history operand is zero, every
-coefficient is its initial value, and the lane writes all R history words and
-all R coefficient words of the channel. Nothing left in a macro by power-up,
-scan shift or an earlier use of the channel can reach a result.
-
-Global stall
-~~~~~~~~~~~~
-
-The stall is one register in the scheduler. It is set for the next cycle when
-the decision FIFO will be full after the current cycle, and it reaches every
-pipeline clock-gate enable and every macro enable in the next cycle. Every core
-pipeline stage advances on the same enable, so no stage needs a skid buffer.
-Every valid that leaves the stalled region (``perr_valid``, the FIFO write,
-every macro write) is qualified by the stall, so a held stage never repeats an
-output. A starved input only empties slots. It never stalls, since a stall
-would freeze the symbol that a lone channel waits for.
-
-Decision latency
-~~~~~~~~~~~~~~~~
-
-Decision latency counts from the last lane read of a pass to the decision in
-the ``dec_*`` output register, with the FIFO empty and no stall. It is at most
-12 cycles.
