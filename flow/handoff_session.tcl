@@ -36,10 +36,12 @@ proc write_text {file text} {
 # of being applied. The signoff helper, which the port budgets take their reference from, is
 # replaced by the clock arrivals given here as {clock {max_input ps min_input ps max_output ps
 # min_output ps}}, which each budget is moved by. With drivers off, no input gets a driving cell.
-proc flatten_constraints {mode arrivals drivers header} {
+# The files named in skip are left out.
+proc flatten_constraints {mode arrivals drivers header {skip {}}} {
   set flat [interp create]
   $flat eval [list set arrivals $arrivals]
   $flat eval [list set drivers $drivers]
+  $flat eval [list set skip $skip]
   $flat eval {
     set text ""
     set clock_ports {}
@@ -53,6 +55,10 @@ proc flatten_constraints {mode arrivals drivers header} {
           emit "set_propagated_clock \[get_clocks $clock\]"
           return [list -clock $clock -mean_arrival $clock]
         }
+        return
+      }
+      if {$file in $::skip} {
+        emit "\n# $file left out"
         return
       }
       emit "\n# $file"
@@ -70,7 +76,7 @@ proc flatten_constraints {mode arrivals drivers header} {
       }
       return "\[[join $parts]\]"
     }
-    foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells all_inputs all_outputs all_clocks} {
+    foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells all_inputs all_outputs all_clocks all_registers} {
       proc $command {args} "object $command \$args"
     }
 

@@ -87,8 +87,13 @@ reason = "the AHB request, its acknowledge and the core's reset status are singl
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_ahb_slave.write", "u_core.u_ahb_slave.address", "u_core.u_ahb_slave.wdata", "u_core.u_reg_file.response_data", "u_core.u_reg_file.response_error"]
-reason = "held stable by the four-phase handshake while the request or acknowledge is high, and taken only after the synchronized strobe"
+from = ["u_core.u_ahb_slave.held_write", "u_core.u_ahb_slave.held_address", "u_core.u_ahb_slave.wdata"]
+reason = "loaded when the request rises and held until the next one rises, which waits for the acknowledge to be seen low and, after a fabric reset, for 7 hclk cycles, so they are stable while the core can still see a request, dropped or not, and the core takes them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_reg_file.response_data", "u_core.u_reg_file.response_error"]
+reason = "held by the core while its acknowledge is high, and taken by the slave only after the synchronized acknowledge"
 
 [[allow]]
 what = "unread_input"

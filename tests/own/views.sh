@@ -16,7 +16,7 @@ design_part
 design=$part_top
 export VIEWS_DESIGN=$design
 need_file "$odb" "$views/$design.lef" "$views/${design}"_{SS,FF}.{lib,spef} "$views/${design}"_{SS,FF}_early.lib \
-  "$views/constraints/${design}"_{func,model}_{SS,FF}.sdc
+  "$views/constraints/${design}"_{func,shift,model}_{SS,FF}.sdc
 echo "views: $views of $design against $odb"
 
 # One OpenROAD session, logged under the name that the caller sets in log
@@ -43,28 +43,30 @@ relay() {
 }
 
 for corner in SS FF; do
-  sdc=$views/constraints/${design}_func_$corner.sdc
   model_sdc=$views/constraints/${design}_model_$corner.sdc
   model_variable=VIEWS_LIB_$corner
   early_variable=VIEWS_EARLY_LIB_$corner
   lef=0
   [ "$corner" = SS ] && lef=1
 
-  # Flat, once with the standalone constraints and once with the repository's, which count
-  # from the signoff command's reference pins
-  log=flat_$corner session flat VIEWS_ODB="$odb" VIEWS_DIR="$views" VIEWS_CORNER=$corner VIEWS_SDC="$sdc" \
-    VIEWS_TABLE="$work/flat_$corner.txt" &
-  flat=$!
-  log=signoff_$corner session flat VIEWS_ODB="$odb" VIEWS_DIR="$views" VIEWS_CORNER=$corner \
-    VIEWS_SDC=constraints/func.sdc VIEWS_TABLE="$work/signoff_$corner.txt" &
-  signoff=$!
-  wait $flat
-  flat_status=$?
-  wait $signoff
-  signoff_status=$?
-  relay "$work/flat_$corner.log" $flat_status
-  relay "$work/signoff_$corner.log" $signoff_status
-  if [ $flat_status -eq 0 ] && [ $signoff_status -eq 0 ]; then
+  # Each mode flat, once with the standalone constraints and once with the repository's, which
+  # count from the signoff command's reference pins
+  for mode in func shift; do
+    sdc=$views/constraints/${design}_${mode}_$corner.sdc
+    log=flat_${mode}_$corner session flat VIEWS_ODB="$odb" VIEWS_DIR="$views" VIEWS_CORNER=$corner VIEWS_SDC="$sdc" \
+      VIEWS_TABLE="$work/flat_${mode}_$corner.txt" &
+    flat=$!
+    log=signoff_${mode}_$corner session flat VIEWS_ODB="$odb" VIEWS_DIR="$views" VIEWS_CORNER=$corner \
+      VIEWS_SDC=constraints/$mode.sdc VIEWS_TABLE="$work/signoff_${mode}_$corner.txt" &
+    signoff=$!
+    wait $flat
+    flat_status=$?
+    wait $signoff
+    signoff_status=$?
+    relay "$work/flat_${mode}_$corner.log" $flat_status
+    relay "$work/signoff_${mode}_$corner.log" $signoff_status
+    [ $flat_status -eq 0 ] && [ $signoff_status -eq 0 ] || continue
+
     # The standalone constraints give every port the slack that sign-off's give it
     summary=$(awk '
       FNR == NR && $1 == "derated" { setup[$2] = $3; hold[$2] = $4; next }
@@ -77,14 +79,14 @@ for corner in SS FF; do
           if (difference > worst) { worst = difference; where = $2 }
         }
       }
-      END { printf "%d %.3f %s\n", ports, worst, where }' "$work/flat_$corner.txt" "$work/signoff_$corner.txt")
+      END { printf "%d %.3f %s\n", ports, worst, where }' "$work/flat_${mode}_$corner.txt" "$work/signoff_${mode}_$corner.txt")
     read -r ports worst where <<<"$summary"
     if [ "$ports" -gt 0 ] && awk -v worst="$worst" 'BEGIN { exit !(worst <= 0.1) }'; then
-      pass "$corner: standalone constraints give all $ports ports sign-off's setup and hold slack (largest difference $worst ps)"
+      pass "$corner $mode: standalone constraints give all $ports ports sign-off's setup and hold slack (largest difference $worst ps)"
     else
-      fail "$corner: standalone constraints differ from sign-off's by $worst ps at ${where:-no port} ($ports ports)"
+      fail "$corner $mode: standalone constraints differ from sign-off's by $worst ps at ${where:-no port} ($ports ports)"
     fi
-  fi
+  done
 
   # Flat under the model's own constraints, and the abstract and the model in an empty top
   log=nominal_$corner session flat VIEWS_ODB="$odb" VIEWS_DIR="$views" VIEWS_CORNER=$corner VIEWS_SDC="$model_sdc" \

@@ -49,11 +49,35 @@ proc port_slacks {label} {
     }
   }
 }
+
+# Each input's worst setup and hold slack at the block's own endpoints, for each capture clock.
+# A port's slack above shows only its worst path, and scan_en reaches the flops and clock gates
+# of both clocks as well as the scan outputs, so most of its arcs would go unseen there.
+proc arc_slacks {label} {
+  foreach port [lsort -dictionary [lmap port [all_inputs -no_clocks] { get_full_name $port }]] {
+    foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+      set slacks {}
+      foreach side {max min} {
+        set slack INF
+        foreach end [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay $side \
+                       -sort_by_slack -group_path_count 1000000 -endpoint_path_count 1] {
+          if {[[$end pin] is_top_level_port]} continue
+          set slack [sta::time_sta_ui [$end slack]]
+          break
+        }
+        lappend slacks $slack
+      }
+      if {$slacks ne {INF INF}} { puts $::table [list $label $port $clock {*}$slacks] }
+    }
+  }
+}
+
 if {!$nominal} {
   port_slacks derated
 } else {
   unset_timing_derate
   port_slacks nominal
+  arc_slacks arc
 
   # Insertion over every clock sink, macros included, from the port
   foreach clock {core_clk hclk} {

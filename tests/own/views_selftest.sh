@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# The views check must fail on a bad setup arc in the SS late model and on a bad
-# clock-to-output arc in the SS early model
+# The views check must fail on a bad setup arc in the SS late model, at a functional input and
+# at the scan enable, and on a bad clock-to-output arc in the SS early model
 # Usage: tests/own/views_selftest.sh [FINAL.odb]   (VIEWS_DIR as for tests/own/views.sh)
 set -u
 cd "$(dirname "$0")/../.."
@@ -60,6 +60,13 @@ if damage "$views/${design}_SS.lib" "$late" dec_ready setup_rising "rise_constra
   run late_setup "^views: FAIL SS: setup slack .* at dec_ready" VIEWS_LIB_SS="$late"
 else
   fail "the late model with a bad setup arc was not built"
+fi
+
+scan=$folder/${design}_SS_scan_en_scaled.lib
+if damage "$views/${design}_SS.lib" "$scan" scan_en setup_rising "rise_constraint|fall_constraint" 1.2; then
+  run scan_setup "^views: FAIL SS: setup and hold slack of .* input arcs.* at scan_en " VIEWS_LIB_SS="$scan"
+else
+  fail "the late model with a bad setup arc of scan_en was not built"
 fi
 
 early=$folder/${design}_SS_early_scaled.lib

@@ -6,8 +6,9 @@ set core_period 10000
 set fabric_period 10000
 source [file join $here clocks.sdc]
 
-# In shift mode every scan flop takes its scan input and every clock gate is held open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en has no case analysis here, so that its switch between shift and capture is timed
+# against its budget at every scan flop's SE pin and every clock gate's test enable. The clock
+# gates then follow their enables, and the functional paths are timed at the shift period too.
 
 # The chip's scan routing to the test controller gets 40% of the 10 ns shift period each way
 set scan_budget 4000

@@ -20,18 +20,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# OpenSTA passes no clock edge through an ICG whose test enable is held high, which would leave
-# every gated flop unclocked in shift mode. Hold the flops' own scan enables at 1 instead, so the
-# gates stay transparent to the timer and the flops still shift.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports $scan_enable_port]
-  set scan_flops {}
-  foreach flop [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
-    if {"[get_full_name $flop]/CLK" ni $spare_clocks} { lappend scan_flops $flop }
-  }
-  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
-}
-
 sta::redirect_string_begin
 check_setup -verbose
 set report [sta::redirect_string_end]

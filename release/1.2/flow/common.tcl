@@ -71,10 +71,10 @@ proc report_to {file body} {
 }
 
 # The flow's constraints: the functional mode with the scan enable left free, so that hold
-# repair also covers the shift paths. Setup from the scan enable is left out here: in the
-# functional mode it is held at 0, and in the shift mode its paths have the 10 ns shift period,
-# which sign-off times in that mode; repairing them against the 1 ns core clock only lengthened
-# the scan_en buffer tree (route-1: 43 ps short there, on paths that neither mode has).
+# repair also covers the shift paths and the scan enable tree. Setup from the scan enable is left
+# out. Sign-off times it in the shift mode only, from its 4 ns budget at the 10 ns shift period,
+# which leaves the tree about 6 ns. Repairing it against the 1 ns core clock only lengthened the
+# tree (route-1: 43 ps short there, on paths that the functional mode never has).
 #
 # Repair buffers a net only for the library's slew and capacitance limits, which let one BUFx5
 # drive 50 to 78 loads (signoff-5: the register file's address bits, 125 to 157 ps of slew and

@@ -14,6 +14,8 @@ OPENROAD_STAGE = FLOW_DIR=$(FLOW_DIR) /usr/bin/time -f "$(1) %e s" -a -o $(FLOW_
   openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(FLOW_DIR)/logs/$(1).log flow/$(1).tcl
 STAGE_COMMON := flow/common.tcl flow/settings.tcl
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+# The stages read the functional mode alone, so the shift mode's file is no input of theirs
+STAGE_CONSTRAINTS := $(filter-out constraints/shift.sdc,$(CONSTRAINTS))
 STAMP = @mkdir -p $(FLOW_DIR)/stamps $(FLOW_DIR)/logs $(FLOW_DIR)/reports && $(PYTHON) flow/stamp.py $@
 
 .PHONY: synth floorplan place flow-ci flow-checks check-constraints check-layout check-floorplan \
@@ -71,12 +73,12 @@ $(FLOW_DIR)/2_6_pdn.odb: $(FLOW_DIR)/stamps/pdn
 
 # Placement stages
 $(FLOW_DIR)/stamps/global_place: FORCE $(FLOW_DIR)/2_6_pdn.odb
-	$(STAMP) $(FLOW_DIR)/2_6_pdn.odb flow/global_place.tcl flow/pins.tcl $(CONSTRAINTS) $(STAGE_COMMON)
+	$(STAMP) $(FLOW_DIR)/2_6_pdn.odb flow/global_place.tcl flow/pins.tcl $(STAGE_CONSTRAINTS) $(STAGE_COMMON)
 $(FLOW_DIR)/3_1_global_place.odb: $(FLOW_DIR)/stamps/global_place
 	$(call OPENROAD_STAGE,global_place)
 
 $(FLOW_DIR)/stamps/resize: FORCE $(FLOW_DIR)/3_1_global_place.odb
-	$(STAMP) $(FLOW_DIR)/3_1_global_place.odb flow/resize.tcl flow/spares.tcl $(CONSTRAINTS) $(STAGE_COMMON)
+	$(STAMP) $(FLOW_DIR)/3_1_global_place.odb flow/resize.tcl flow/spares.tcl $(STAGE_CONSTRAINTS) $(STAGE_COMMON)
 $(FLOW_DIR)/3_2_resize.odb: $(FLOW_DIR)/stamps/resize
 	$(call OPENROAD_STAGE,resize)
 
@@ -86,7 +88,7 @@ $(FLOW_DIR)/3_3_detail_place.odb: $(FLOW_DIR)/stamps/detail_place
 	$(call OPENROAD_STAGE,detail_place)
 
 $(FLOW_DIR)/stamps/place_timing: FORCE $(FLOW_DIR)/3_3_detail_place.odb
-	$(STAMP) $(FLOW_DIR)/3_3_detail_place.odb flow/place_timing.tcl $(CONSTRAINTS) $(STAGE_COMMON)
+	$(STAMP) $(FLOW_DIR)/3_3_detail_place.odb flow/place_timing.tcl $(STAGE_CONSTRAINTS) $(STAGE_COMMON)
 $(FLOW_DIR)/reports/3_3_place_timing.txt: $(FLOW_DIR)/stamps/place_timing
 	$(call OPENROAD_STAGE,place_timing)
 
@@ -136,17 +138,17 @@ final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 
 $(FLOW_DIR)/stamps/scan_stitch: FORCE $(FLOW_DIR)/3_3_detail_place.odb
-	$(STAMP) $(FLOW_DIR)/3_3_detail_place.odb flow/scan_stitch.tcl $(CONSTRAINTS) $(STAGE_COMMON)
+	$(STAMP) $(FLOW_DIR)/3_3_detail_place.odb flow/scan_stitch.tcl $(STAGE_CONSTRAINTS) $(STAGE_COMMON)
 $(FLOW_DIR)/4_1_scan_stitch.odb: $(FLOW_DIR)/stamps/scan_stitch
 	$(call OPENROAD_STAGE,scan_stitch)
 
 $(FLOW_DIR)/stamps/cts: FORCE $(FLOW_DIR)/4_1_scan_stitch.odb
-	$(STAMP) $(FLOW_DIR)/4_1_scan_stitch.odb flow/cts.tcl flow/clock_report.tcl $(CONSTRAINTS) $(STAGE_COMMON)
+	$(STAMP) $(FLOW_DIR)/4_1_scan_stitch.odb flow/cts.tcl flow/clock_report.tcl $(STAGE_CONSTRAINTS) $(STAGE_COMMON)
 $(FLOW_DIR)/4_2_cts.odb: $(FLOW_DIR)/stamps/cts
 	$(call OPENROAD_STAGE,cts)
 
 $(FLOW_DIR)/stamps/global_route: FORCE $(FLOW_DIR)/4_2_cts.odb
-	$(STAMP) $(FLOW_DIR)/4_2_cts.odb flow/global_route.tcl $(CONSTRAINTS) $(STAGE_COMMON)
+	$(STAMP) $(FLOW_DIR)/4_2_cts.odb flow/global_route.tcl $(STAGE_CONSTRAINTS) $(STAGE_COMMON)
 $(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/stamps/global_route
 	$(call OPENROAD_STAGE,global_route)
 
@@ -157,12 +159,12 @@ $(FLOW_DIR)/5_2_detail_route.odb: $(FLOW_DIR)/stamps/detail_route
 
 # Setup and hold repair on the routed database, as an ECO that routes only the changed nets
 $(FLOW_DIR)/stamps/eco: FORCE $(FLOW_DIR)/5_2_detail_route.odb
-	$(STAMP) $(FLOW_DIR)/5_2_detail_route.odb flow/eco.tcl $(CONSTRAINTS) $(STAGE_COMMON)
+	$(STAMP) $(FLOW_DIR)/5_2_detail_route.odb flow/eco.tcl $(STAGE_CONSTRAINTS) $(STAGE_COMMON)
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/stamps/eco
 	$(call OPENROAD_STAGE,eco)
 
 $(FLOW_DIR)/stamps/finish: FORCE $(FLOW_DIR)/5_3_eco.odb
-	$(STAMP) $(FLOW_DIR)/5_3_eco.odb flow/finish.tcl $(CONSTRAINTS) $(STAGE_COMMON)
+	$(STAMP) $(FLOW_DIR)/5_3_eco.odb flow/finish.tcl $(STAGE_CONSTRAINTS) $(STAGE_COMMON)
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/finish
 	$(call OPENROAD_STAGE,finish)
 

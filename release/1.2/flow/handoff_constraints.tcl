@@ -48,11 +48,17 @@ foreach mode {func shift} {
   write_text $handoff_dir/constraints/orsay_eq_${mode}_$process.sdc [flatten_constraints $mode $arrivals 1 $header]
 }
 
-# The timing model's constraints: no driving cell, so that no arc holds a driver's delay,
-# but each input keeps the edge rates that its driver gives it here, which differ between
-# early and late analysis where a load's rising and falling pin capacitance differ
-set header "# $generated_by\n# orsay_eq, the timing model's constraints at $process: mode func without drivers"
-set model [flatten_constraints func $arrivals 0 $header]
+# The timing model's constraints: the shift mode, which leaves the scan enable free, so that the
+# model also carries its setup and hold arcs and its path to the scan outputs. The arcs hold no
+# clock period, so they serve the functional mode too. No driving cell, so that no arc holds a
+# driver's delay, but each input keeps the edge rates that its driver gives it here, which
+# differ between early and late analysis where a load's rising and falling pin capacitance differ.
+#
+# The crossings between the clocks are left out. They lie inside the block and change no arc,
+# but in a top their bounds from the core registers would reach every path that the model
+# launches, since the model is one register on both clocks.
+set header "# $generated_by\n# orsay_eq, the timing model's constraints at $process: mode shift without drivers or crossings"
+set model [flatten_constraints shift $arrivals 0 $header constraints/crossings.sdc]
 append model "\n# Edge rates that the BUFx2 of the standalone constraints gives each input\n"
 foreach port [all_inputs] {
   set name [get_full_name $port]

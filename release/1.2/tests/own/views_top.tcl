@@ -78,7 +78,11 @@ verdict [expr {$count == [llength [regexp -all -inline {USE SIGNAL} $lef]] && ![
 set flat {}
 set stream [open $::env(VIEWS_FLAT)]
 while {[gets $stream line] >= 0} {
-  dict set flat {*}[lrange $line 0 1] [lrange $line 2 end]
+  if {[lindex $line 0] eq "arc"} {
+    dict set flat arc [lrange $line 1 2] [lrange $line 3 end]
+  } else {
+    dict set flat {*}[lrange $line 0 1] [lrange $line 2 end]
+  }
 }
 close $stream
 
@@ -132,12 +136,60 @@ foreach {side index ports} [list setup 0 [concat $inputs $outputs] "input hold" 
     [expr {[llength $unmatched] ? ", [llength $unmatched] ports timed on one side only, such as [lindex $unmatched 0]" : ""}]]
 }
 
-# Spread between the two models' clock-to-output times at the top's load, for the record
+# Each input's arcs by capture clock, as tests/own/views_flat.tcl lists them. The model's pins
+# are the block's own endpoints here.
+set arcs {}
+foreach port $inputs {
+  foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    set slacks {}
+    foreach side {max min} {
+      set slack INF
+      foreach end [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay $side \
+                     -sort_by_slack -group_path_count 1000000 -endpoint_path_count 1] {
+        if {[[$end pin] is_top_level_port]} continue
+        set slack [sta::time_sta_ui [$end slack]]
+        break
+      }
+      lappend slacks $slack
+    }
+    if {$slacks ne {INF INF}} { dict set arcs [list $port $clock] $slacks }
+  }
+}
+set flat_arcs [expr {[dict exists $flat arc] ? [dict get $flat arc] : {}}]
+set worst 0.0
+set where ""
+set compared 0
+set unmatched {}
+foreach key [lsort -unique [concat [dict keys $flat_arcs] [dict keys $arcs]]] {
+  set flat_slacks [expr {[dict exists $flat_arcs $key] ? [dict get $flat_arcs $key] : {INF INF}}]
+  set model_slacks [expr {[dict exists $arcs $key] ? [dict get $arcs $key] : {INF INF}}]
+  foreach flat_slack $flat_slacks model_slack $model_slacks {
+    if {![finite $flat_slack] && ![finite $model_slack]} continue
+    if {![finite $flat_slack] || ![finite $model_slack]} {
+      lappend unmatched "[lindex $key 0] ([lindex $key 1])"
+      continue
+    }
+    incr compared
+    set difference [expr {$model_slack - $flat_slack}]
+    if {abs($difference) > abs($worst)} {
+      set worst $difference
+      set where "[lindex $key 0] ([lindex $key 1])"
+    }
+  }
+}
+verdict [expr {$compared > 0 && ![llength $unmatched] && abs($worst) <= $tolerance_ps}] [format \
+  "%s: setup and hold slack of %d input arcs, by capture clock, within %.1f ps of flat timing, largest difference %+.2f ps%s%s" \
+  $corner $compared $tolerance_ps $worst [expr {$where ne "" ? " at $where" : ""}] \
+  [expr {[llength $unmatched] ? ", [llength $unmatched] timed on one side only, such as [lindex $unmatched 0]" : ""}]]
+
+# Spread between the two models' clock-to-output times at the top's load, for the record. Paths
+# start at the block's clock pins, so that scan_en's path to scan_out is left out.
+set clock_pins [get_pins {u_block/core_clk u_block/hclk}]
 set widest {0 ""}
 foreach port $outputs {
   set arrivals {}
   foreach side {max min} {
-    set ends [find_timing_paths -to [get_ports $port] -path_delay $side]
+    set ends [find_timing_paths -from $clock_pins -to [get_ports $port] -path_delay $side]
     if {[llength $ends]} { dict set arrivals $side [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]] }
   }
   if {[dict size $arrivals] == 2 && [dict get $arrivals max] - [dict get $arrivals min] > [lindex $widest 0]} {
