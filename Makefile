@@ -5,10 +5,10 @@ CONFIG := signoff/orsay_eq_l2.toml
 
 .PHONY: ci ci-steps model-check vectors bench lanes-check early signoff signoff-release clean-signoff
 
-# What CI runs on every landing. The testbenches of releases 1.2 and 1.3 under signoff and the
-# flow through placement share no files, so they run side by side, each printing its output
-# when it ends.
-CI_STEPS := release-stamps model-check lanes-check bench release-bench release-freeze-bench release-early flow-ci
+# What CI runs on every landing. The testbenches of both parts under signoff and the flow
+# through placement share no files, so they run side by side, each printing its output when it
+# ends.
+CI_STEPS := model-check release-model-check lanes-check bench release-bench release-early flow-ci
 
 ci:
 	$(MAKE) -j 3 --output-sync=target $(CI_STEPS)
@@ -26,8 +26,8 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 6
 
 # The whole sign-off of orsay_eq_l2: the design rebuilt to GDS, every check of the signoff command
-# in both modes and every corner, then the project's own scripts on the final database. Releases
-# 1.2 and 1.3 are rebuilt and signed off beside it from their own tree (release-signoff). It fails
+# in both modes and every corner, then the project's own scripts on the final database. The
+# three-lane product is rebuilt and signed off beside it from its own tree (release-signoff). It fails
 # on a verdict of FAIL or ERROR, and on an own check that fails without a row in signoff/pending.
 # Each level writes its figures to runs/signoff.csv, which is committed with the run's record.
 SIGNOFF_JOBS ?= 8
@@ -80,40 +80,30 @@ lanes-check:
 -include flow/flow.mk
 -include tests/own/own.mk
 
-# Releases 1.2 and 1.3 build from their own tree, from inside it, so that every relative path
-# that reaches their databases is as it was. Its build folder is a link into ours.
+# The three-lane product builds from its own tree, from inside it, with its own flow settings and
+# sign-off configuration. Its build folder is a link into ours.
 RELEASE := release/1.2
 RELEASE_SIGNOFF_JOBS ?= 4
 
-.PHONY: release-link release-stamps release-bench release-freeze-bench release-early release-checksums release-signoff
+.PHONY: release-link release-model-check release-bench release-early release-signoff
 
 release-link:
 	@mkdir -p build/release-1.2 && ln -sfn ../../build/release-1.2 $(RELEASE)/build
 
-release-stamps:
-	bash tests/release_stamps.sh
+release-model-check:
+	$(MAKE) -C $(RELEASE) model-check
 
-# Their benches with mutants; coverage is judged on the head
+# Its bench with mutants; coverage is judged on the head
 release-bench: release-link
 	cd $(RELEASE) && signoff run signoff/orsay_eq.toml --only design,bench,mutants -j $(RELEASE_SIGNOFF_JOBS) \
 	  --out build/signoff/orsay_eq_bench
 
-release-freeze-bench: release-link
-	$(MAKE) -C $(RELEASE) freeze-src
-	cd $(RELEASE) && signoff run signoff/orsay_eq_freeze.toml --only design,bench,mutants -j $(RELEASE_SIGNOFF_JOBS) \
-	  --out build/signoff/orsay_eq_freeze_bench
-
-# Release 1.2's constraints on its synthesized netlist
+# The product's constraints on its synthesized netlist
 release-early: release-link
 	$(MAKE) -C $(RELEASE) synth
 	cd $(RELEASE) && signoff run signoff/orsay_eq.toml --early build/flow/1_synth.v
 
-# The release DEFs built here against the checksums of the build before the move
-release-checksums: release-link
-	@grep -v '^#' runs/release-1.2-defs.sha256 | (cd $(RELEASE)/build && sha256sum -c --quiet -) \
-	  && echo "release-checksums: $$(grep -vc '^#' runs/release-1.2-defs.sha256) DEFs equal runs/release-1.2-defs.sha256"
-
-# Both released levels to GDS and signed off, as make signoff did before the move
+# The product to GDS and signed off
 release-signoff: release-link
 	$(MAKE) -C $(RELEASE) signoff
 

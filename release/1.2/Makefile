@@ -5,10 +5,9 @@ CONFIG := signoff/orsay_eq.toml
 
 .PHONY: ci ci-steps model-check vectors bench lanes-check early signoff signoff-release clean-signoff
 
-# What CI runs on every landing. The testbenches of releases 1.2 and 1.3 under signoff and the
-# flow through placement share no files, so they run side by side, each printing its output
-# when it ends.
-CI_STEPS := model-check lanes-check bench freeze-bench flow-ci
+# The checks of this tree on their own. The testbench under signoff and the flow through
+# placement share no files, so they run side by side, each printing its output when it ends.
+CI_STEPS := model-check lanes-check bench flow-ci
 
 ci:
 	$(MAKE) -j 3 --output-sync=target $(CI_STEPS)
@@ -26,8 +25,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 6
 
 # The whole sign-off: the design rebuilt to GDS, every check of the signoff command in both
-# modes and every corner, then the project's own scripts on the final database. Release 1.3
-# follows: the freeze patch on that database and its own sign-off (eco/freeze/freeze.mk). It fails on a
+# modes and every corner, then the project's own scripts on the final database. It fails on a
 # verdict of FAIL or ERROR, and on an own check that fails without a row in signoff/pending.
 # The run writes its figures to runs/signoff.csv, which is committed with the run's record.
 SIGNOFF_JOBS ?= 8
@@ -35,7 +33,6 @@ SIGNOFF_OUT := build/signoff/orsay_eq
 FINAL_ODB := build/flow/6_final.odb
 
 signoff: signoff-release
-	$(MAKE) freeze-signoff
 
 signoff-release: gds
 	@mkdir -p build/reports
@@ -79,4 +76,3 @@ lanes-check:
 
 -include flow/flow.mk
 -include tests/own/own.mk
--include eco/freeze/freeze.mk

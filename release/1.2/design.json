@@ -48,15 +48,15 @@
       "+test=restart",
       "+test=enable",
       "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=lone",
+      "+test=fabric_reset,dropped_read",
+      "+test=lone,constant",
       "+test=burst",
-      "+test=constant",
-      "+test=registers",
-      "+test=stall_sweep"
+      "+test=registers,steady +limit_ns=400000",
+      "+test=stall_sweep",
+      "+test=freeze,freeze_reset"
     ]
   },
-  "spec": "doc/specification.rst",
+  "spec": "../../doc/specification.rst",
   "model": "model/orsay_model.py",
   "macros": [
     "fakeram7_64x21",

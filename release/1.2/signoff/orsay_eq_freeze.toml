@@ -3,7 +3,9 @@ name = "orsay_eq_freeze"
 design = "eco/freeze/design.json"
 
 # Release 1.3: release 1.2 with the adaptation freeze, made in metal and vias on the release 1.2
-# database. Flat at about 60,000 cells, so every tool gets twice its usual time.
+# database. Flat at about 60,000 cells, so every tool gets twice its usual time. The tree's RTL now
+# holds the freeze, so this level and eco/freeze/ run only at commit b170095, where the tree still
+# built release 1.2; its views are there in views/freeze/.
 patience = 2
 
 # The ECO's folder; another one is given by -D eco=FOLDER
