@@ -172,7 +172,17 @@ dict for {name net} $ties {
 # (route-1's four-state run of the stitched netlist).
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
-set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
+# The gates take scan_en behind its port buffer, since the shift mode times it as a switching
+# input and a port must meet a buffer alone
+set scan_enable_net ""
+foreach iterm [[[$block findBTerm $scan_enable_port] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+    set scan_enable_net [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+if {$scan_enable_net eq "" || $scan_enable_net eq "NULL"} {
+  error "$scan_enable_port has no port buffer"
+}
 foreach chain [lsort -integer [dict keys $chains]] {
   lassign [dict get $chains $chain] clock flops
   # The first flop takes the scan input behind its port buffer
