@@ -39,8 +39,9 @@ DR-10   ``LANES = 2`` cannot hold the memories.       medium    None in the desi
                                                                 RTL accepts 3 and 4 lanes only.                  stops (``make lanes-check``)
 DR-11   The stall wire runs 125 um, not 90 um.        low       Figure corrected; stall tree sized for 125 um.   placed and routed timing of the
                                                                                                                  stall paths
-DR-12   A lone channel issues only on slot            low       Figure corrected to 48 to 64 cycles.             ``lone``
-        boundaries, every 48 to 64 cycles.
+DR-12   A lone channel issues only on slot            low       Figure corrected: the specification derives      ``lone`` (64 cycles at three lanes,
+        boundaries, so its interval is a whole                  the interval as ``ceil((P + LANES + 39) / P)``   72 at two)
+        number of slots.                                        slots.
 DR-13   Samples overwrite resampler history that      high      A sample is written only while its channel's     ``burst``
         has not been read when one channel sends                ring holds fewer than 16 samples from the
         20 samples in a row.                                    window start; otherwise it waits and
@@ -94,10 +95,11 @@ DR-11   the worst setup path from the stall register has +187.9 ps at SS and the
 Release 1.3
 -----------
 
-The adaptation freeze of release 1.3 is a change in metal on the release 1.2
+The adaptation freeze of release 1.3 was a change in metal on the release 1.2
 layout, and its plan had a review of its own, which added DR-18 to DR-22. The
-runs named here are those of the patched testbench (``eco/freeze/tb.patch``)
-and of the sign-off of the patched database.
+freeze is now in the RTL of both parts, and the runs named here are those of
+both benches. DR-19 and DR-21 concern only the metal change and were covered by
+release 1.3's sign-off (``signoff-9``), whose scripts run at ``b170095``.
 
 ======  ============================================  ========  ===============================================  ===================================
 id      failing case                                  severity  fix                                              covered by
@@ -116,8 +118,7 @@ DR-20   An MSE restart while frozen replaces the      medium    No restart is ta
 DR-21   Spare flops on no chain load unknown          medium    The 16 new flops join the nearest chains, with   scan shift simulation of the
         values after each scan load.                            scan enable, scan input and output in metal.     release 1.3 database
 DR-22   Probing 0x01C faults a release 1.2 part.      low       CONFIG bit 16 reads 1 on a part with FREEZE.     ``registers`` (CONFIG bit 16, 0x024
-                                                                                                                 still ERROR); the release 1.2
-                                                                                                                 ``registers`` run is unchanged
+                                                                                                                 still ERROR)
 ======  ============================================  ========  ===============================================  ===================================
 
 Two-lane part
@@ -137,16 +138,49 @@ DR-23   Counters and addresses sized for P = 16:      high      Every count, fie
         history slots 8 to 11 alias 0 to 3; a                                                                    (FF tap 20 of channel 5 is word 84);
         readback of FF tap 20 of channel 5 reads                                                                 the three-lane logic proved equal
         word 40.                                                                                                 to the previous head
-DR-24   The derivative edits files that build         high      Release 1.2's whole tree is kept in              ``move-1``: 17 DEFs equal by
-        release 1.2: the macro derate, macro                    ``release/1.2/`` and built from there; the       SHA-256; ``make release-stamps``
-        placement, drop estimate, lane-count                    head moves on with FREEZE in its RTL.            in CI, seen to fail on a changed
-        check and bench, and FREEZE in                                                                           input
-        ``reg_file.v`` breaks release 1.3's patch.
-DR-25   Three levels take CI far past its aim.        medium    CI places only the derivative, runs the          CI on the release commit, its time
-                                                                released levels' benches with mutants and        in the README
-                                                                release 1.2's early run on its synthesized
+DR-24   The derivative edits files that build         high      The product builds from its own tree,            ``move-1``: 17 DEFs equal by
+        release 1.2: the macro derate, macro                    ``release/1.2/``, with its own flow,             SHA-256 at the move; the
+        placement, drop estimate, lane-count                    constraints, bench and configuration, so the     product's sign-off from its tree
+        check and bench, and FREEZE in                          root's changes for two lanes never reach it.     (``signoff-12``)
+        ``reg_file.v`` breaks release 1.3's patch.              FREEZE is now in that tree's own sources, and
+                                                                release 1.3's patch runs only at ``b170095``.
+DR-25   Three levels take CI far past its aim.        medium    CI places only the derivative, and runs the      CI on the release commit, its time
+                                                                product's model check, its bench with            in the README
+                                                                mutants and its early run on its synthesized
                                                                 netlist.
 DR-26   At P = 24 a lone channel issues about         low       The specification derives the interval           ``lone`` (72 cycles at two lanes),
         every 72 cycles, and the reset sweep                    (``ceil((P + LANES + 39) / P)`` slots), and      ``stall_sweep`` (resets at all 24
         covers only 16 of the 24 slot offsets.                  the bench's bounds and sweep follow P.           offsets)
+======  ============================================  ========  ===============================================  ===================================
+
+Release 1.5
+-----------
+
+Three faults were found after release 1.4, two in the RTL and one in the
+constraints, and release 1.5 repairs them in both parts. The runs named are
+those of the root's bench and of ``signoff-12``, the sign-off of release 1.5,
+and the product's bench runs them in the same entries
+(``+test=fabric_reset,dropped_read`` and ``+test=registers,steady
++limit_ns=400000``).
+
+======  ============================================  ========  ===============================================  ===================================
+id      failing case                                  severity  fix                                              covered by
+======  ============================================  ========  ===============================================  ===================================
+DR-27   The loop filter floors ``te >> KI`` and       high      Both shifts round to nearest, ties up            model check (a clean channel of
+        ``te >> KP``, so every update is biased                 (``rnd``), in the specification, the model       150,000 symbols keeps its instant
+        by half an LSB. On a clean 256-QAM                      and the RTL of both parts.                       within 0.1 samples, no restart);
+        channel the sampling instant drifts about                                                                ``steady`` (three clean channels,
+        4 samples in 100,000 symbols in the model,                                                               3,000 symbols, within 0.04
+        until an MSE restart at symbol 120,203.                                                                  samples after lock)
+DR-28   The core reads the address and direction      high      The slave loads the address and direction        ``dropped_read`` (a read dropped
+        from the slave's address-phase registers,               that the core sees into registers of their       right after its request rises,
+        which the next access loads. A request                  own when it raises the request, as it does       then three kinds of next access,
+        dropped by a fabric reset just after it                 the write data, and holds them until the         at hclk of 1.0 and 1.25 ns);
+        rises can then be performed with the next               next request, which the 7-cycle guard            ``fabric_reset``
+        access's address and the old write data.                holds back after the reset.
+DR-29   ``scan_en`` is held by case analysis in       medium    The shift mode leaves ``scan_en`` free and       shift-mode setup and hold in
+        both modes, so no mode times its switch                 times it from its 4 ns input budget on both      ``signoff-12``, both parts;
+        through its tree to the scan flops and the              shift clocks at the 10 ns period, setup and      ``make views``
+        clock gates' test enables, and its                      hold. The timing models are written from the
+        published 4 ns budget holds nothing.                    shift mode and carry its arcs.
 ======  ============================================  ========  ===============================================  ===================================

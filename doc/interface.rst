@@ -20,8 +20,9 @@ port             direction   description
 ``hresetn``      in          AHB-Lite reset, active low, synchronous to hclk
 ===============  ==========  ================================================
 
-Both resets are synchronous, because ASAP7 scan flops have no asynchronous
-reset. Each reset acts on its own domain only.
+``hclk`` may stop while no access is open. Both resets are synchronous,
+because ASAP7 scan flops have no asynchronous reset. Each reset acts on its
+own domain only.
 
 A core reset (``core_rst_n`` low for one or more ``core_clk`` edges) is
 stretched inside the block to 4 cycles, with every pipeline clock gate forced
@@ -35,23 +36,41 @@ stall holds the gates closed. While it lasts and until it has ended:
 * an AHB write that was open is not performed, before or after the reset.
 
 The core reports itself in reset to the slave until 15 cycles after the
-stretched reset and until it has seen the request line low, so accesses keep
-getting ERROR for about 20 ``hclk`` cycles after ``core_rst_n`` rises. The
-15-cycle guard covers the slave's slowest request drop for an ``hclk`` period of
-up to 3.75 core periods (the functional ratio is 2.5). An access that completed
-with OKAY just before a core reset is cleared by that reset like any other
-register contents.
+stretched reset and until it has seen the request line low. The 15-cycle guard
+covers the slave's slowest request drop for an ``hclk`` period of up to 3.75
+core periods (the functional ratio is 2.5). Counted from the first ``hclk``
+rising edge after ``core_rst_n`` rises, an address phase at edge 22 or later
+is carried to the core, and the first access that gets OKAY completes by edge
+31, for ``hclk`` periods of 1 to 3.75 core periods. Both figures are largest
+at equal periods and fall as ``hclk`` slows (edges 10 and 16 at the functional
+ratio). A master that retries at once after each ERROR may finish two cycles
+later. An access that completed with OKAY just before a core reset is cleared
+by that reset like any other register contents.
 
 A fabric reset (``hresetn`` low) returns the AHB slave to idle and leaves the
-core and its registers running. An access that was open is dropped. A write
-that was open may or may not have been performed, and software that resets
-the fabric in the middle of a write must write that register again. After ``hresetn`` rises the
-slave accepts the address phase of the next access at once, but holds
-``hreadyout`` low until 7 ``hclk`` cycles have passed and the acknowledge from
-the core is seen low, so an acknowledge from before the reset can never
-complete the new access. The 7 cycles cover the core's acknowledge drop (within
-5 core cycles), one metastable sample and the two synchronizer stages, for any
-core clock at least as fast as ``hclk``.
+core and its registers running. ``hreadyout`` is high while it lasts. An
+access that was open is dropped without a response, but its request may
+already be crossing to the core, which can still perform it. It is then
+performed as the access it was, never with the address or direction of the
+next access, because the slave holds what the core sees until it raises its
+next request (see `AHB-Lite slave`_). A write that was open is therefore
+performed with its own data or not at all, and software that resets the
+fabric in the middle of a write must write that register again. A read that
+was open is performed as that read or not at all, and no read changes a
+register.
+
+After ``hresetn`` rises the slave accepts the address phase of the next access
+at once, and ``hreadyout`` stays high while no access is open. An access that
+is carried to the core completes no earlier than 7 ``hclk`` cycles after
+``hresetn`` rises and after the acknowledge from the core is seen low, since
+the slave raises no request before then. An acknowledge from before the reset
+therefore never completes the new access, and the core has taken or let go of
+the dropped request before the held address and direction change. The 7
+cycles cover the core's acknowledge drop (within 5 core cycles), one
+metastable sample and the two synchronizer stages, for any core clock at least
+as fast as ``hclk``. An access that the slave refuses by itself (a size other
+than a word, a misaligned address, or any access while the core is in reset)
+is answered at once, without the guard.
 
 Channelizer input
 -----------------
@@ -66,12 +85,18 @@ port           dir   description
 ``cin_q``      in    Q sample, 10-bit two's complement
 =============  ====  =========================================================
 
-Samples of one channel are taken in order. Samples of a channel that is
-disabled when they reach the head of the input FIFO are dropped. Samples of a
-channel whose ring is full (16 samples from the current window start) or whose
-start is pending wait at the head of the FIFO, and ``cin_ready`` falls once the
-FIFO is full. Because the scheduler always issues a channel with a full ring,
-such a wait ends within a few slots unless the framer stalls the pipeline.
+Samples of one channel are taken in order. An offer may be withdrawn or
+changed until it is taken. Samples of a channel that is disabled when they
+reach the head of the input FIFO are dropped. Samples of a channel whose ring
+is full (16 samples from the current window start) or whose start is pending
+wait at the head of the FIFO, and ``cin_ready`` falls once the FIFO is full.
+At the rate goal with ``dec_ready`` high, every channel is issued before
+its ring fills, so the only wait is for the FIFO's write window (slot cycles 7
+to P - 2), and ``cin_ready`` is low for at most 8 cycles at a time, half a slot
+at three lanes and a third of a slot at two. A channel whose samples arrive in
+a burst faster than its rate can fill its ring, and its samples then wait for
+its next issue, within 10 slots. A framer that holds ``dec_ready`` low stalls
+the pipeline and can make any wait longer.
 
 Phase error output
 ------------------
@@ -101,9 +126,10 @@ port           dir   description
 ``dec_lock``   out   the channel was locked when the decision was made
 =============  ====  =========================================================
 
-Decisions of one channel leave in symbol order. Decisions of different
-channels leave in the order of their issue. A decision and the phase error of
-the same symbol may leave in either order.
+``dec_valid`` stays high, and the decision unchanged, until the framer takes
+it or a core reset empties the FIFO. Decisions of one channel leave in symbol
+order. Decisions of different channels leave in the order of their issue. A
+decision and the phase error of the same symbol may leave in either order.
 
 Scan
 ----
@@ -124,10 +150,26 @@ AHB-Lite slave
 The slave has 32-bit registers on word addresses in a 4 KB window
 (``haddr[11:0]``). Only 32-bit transfers (``hsize = 2``) to a mapped, aligned
 address get an OKAY response. Anything else gets a two-cycle ERROR response and
-changes nothing. ``hburst`` and ``hprot`` are not connected. Every access is
-carried to the core domain through a four-phase handshake, so an access takes
-a few ``hclk`` cycles of wait states but never waits on the core pipeline or on
-the framer.
+changes nothing. ``hburst`` and ``hprot`` are not connected, and ``hreadyout``
+is high while no access is open, so IDLE transfers get a zero-wait OKAY.
+
+The slave refuses two kinds of access by itself, without asking the core. A
+size other than a word or a misaligned address gets its ERROR in the first
+cycle of the data phase. Any other access made while the core reports itself
+in reset gets its ERROR after one wait state, and so does an access that is
+waiting for the core when that report arrives.
+
+Every other access is carried to the core domain through a four-phase
+handshake. The slave loads the address and direction of the access, and the
+write data, into registers that drive the core's side when it raises the
+request, and holds them until it raises the next request. The core performs
+the access and raises its acknowledge with the read data and response, and the
+slave completes the data phase once the acknowledge has passed its
+synchronizer. At the allowed clock ratios (an ``hclk`` period of 1 to 3.75
+core periods) an access takes at most 12 wait states, and the first
+access after a fabric reset at most 14. Both are largest at equal periods (7
+and 11 at the functional ratio). An access never waits on
+the core pipeline or on the framer.
 
 Registers
 ~~~~~~~~~
@@ -138,21 +180,23 @@ address     name        access  contents
 0x000       ID          RO      0x4F455131
 0x004       CONFIG      RO      7:0 lanes (3 on ``orsay_eq``, 2 on
                                 ``orsay_eq_l2``), 15:8 channels (8), 16 the
-                                part has FREEZE (1 on release 1.3 and on
-                                ``orsay_eq_l2``, 0 on 1.2)
+                                part has FREEZE (1 from release 1.3 on, 0 on
+                                1.2 and earlier)
 0x008       STATUS      RO      7:0 active, 15:8 locked, 23:16 start pending
 0x00C       CHAN_EN     RW      7:0 channel enable
 0x010       RB_CMD      RW      2:0 channel, 12:8 tap (0 to 23), 16 bank
-                                (0 FF, 1 DFE); a write starts a readback,
-                                and a tap above 23 gets ERROR
-0x014       RB_STATUS   RO      0 done
+                                (0 FF, 1 DFE) (reset 0); a write starts a
+                                readback, and a tap above 23 gets ERROR and
+                                changes nothing
+0x014       RB_STATUS   RO      0 done (reset 0)
 0x018       RB_DATA     RO      31:16 coefficient I, 15:0 coefficient Q of
                                 the last completed readback (reset 0)
 0x01C       FREEZE      RW      7:0 freeze the adaptation of channel c
                                 (reset 0), 15:8 read only, bit 8+c set while
-                                bit c is set and every symbol of channel c in
-                                flight issued with it set (release 1.3 and
-                                ``orsay_eq_l2``; on 1.2 an access gets ERROR)
+                                bit c is set and no symbol of channel c that
+                                issued with it clear is in flight (from
+                                release 1.3 on; on 1.2 and earlier an access
+                                gets ERROR)
 0x100+32c   MODE        RW*     0 set for 256-QAM, clear for 64-QAM (reset 1)
 0x104+32c   STEP        RW*     21:0 samples per symbol, 2.20 (reset 0x266666);
                                 a value below 0x100000 is stored as 0x100000
@@ -162,14 +206,17 @@ address     name        access  contents
                                 (reset 0x04B000A0: 160, 1200)
 0x110+32c   SETTLE      RW*     7:0 symbols before lock or restart is judged
                                 (reset 0xA0: 160)
-0x114+32c   MSE         RO      15:0 current mse of the channel
+0x114+32c   MSE         RO      15:0 mse of the channel (reset 0), updated
+                                by every decided symbol, held once the
+                                channel is no longer active, and cleared by
+                                a channel start
 ==========  ==========  ======  =================================================
 
 ``c`` is the channel number (0 to 7). Unused bits read as zero, and a write
 to a read-only register is answered OKAY and changes nothing. The reset
 values of GAIN, MSE_THR and SETTLE suit a 256-QAM channel. The errors of a
-64-QAM channel are twice as large, so its LOCK_THR and RESTART_THR are normally
-set four times higher.
+64-QAM channel are twice as large. Its LOCK_THR is normally set four times
+higher and its RESTART_THR twice as high (640 and 2400).
 
 A channel is active from its enable until it is disabled and its last symbol
 has retired. The registers marked RW* configure one channel and can be written
@@ -197,6 +244,8 @@ a second RB_CMD write before done            the new request replaces the old on
                                              refers to the new one
 readback while the stall is set              waits for the first free read cycle after the
                                              stall; the AHB access itself completes at once
+readback of a channel that has not issued    returns whatever the macro holds
+since the core reset
 write to CHAN_EN that enables a channel      the start is applied when the channel's symbol
 with a symbol in flight                      retires; its samples wait meanwhile
 write to CHAN_EN that disables a channel     no new issue; the symbol in flight completes,
@@ -205,15 +254,22 @@ samples of a disabled channel                dropped at the head of the input FI
 write to an RW* register of an active        not performed, ERROR response
 channel
 any access during a core reset               ERROR response, nothing written
-any access in the first hclk cycle after     served normally once the crossing's round trip
-hresetn rises                                has passed
-FREEZE bit set while a symbol of the         that symbol completes with its own error and
-channel is in flight                         adapts; the settled bit rises after it retires,
-                                             and every later symbol of the channel is frozen
-FREEZE bit set during the stall              written at once; the symbol in flight is held
-                                             with the pipeline and completes with its own
-                                             error after the stall, and the settled bit waits
-                                             for it
+access left open by a fabric reset, and      the open one is performed as it was or not at
+the access that follows it                   all, never with the address, direction or data
+                                             of the next; the next is performed as its own
+any access in the first hclk cycle after     served normally once the 7-cycle guard and the
+hresetn rises                                crossing's round trip have passed
+FREEZE bit set while a symbol of the         a symbol that issued with the bit clear
+channel is in flight                         completes with its own error and adapts, and the
+                                             settled bit rises after it retires; a symbol
+                                             that issued frozen (the bit set, cleared and
+                                             set again) completes frozen, and the settled
+                                             bit rises with the write; every later symbol of
+                                             the channel is frozen
+FREEZE bit set during the stall              written at once; a symbol in flight that issued
+                                             with the bit clear is held with the pipeline
+                                             and completes with its own error after the
+                                             stall, and the settled bit waits for it
 FREEZE bit set during a readback             order free: the readback returns the value
                                              before or after the pass in flight, as any
                                              readback does; readbacks after the settled bit
@@ -233,6 +289,7 @@ fabric reset while a channel is frozen       FREEZE is kept and the channel stay
                                              have been performed, as for every register
 access to FREEZE in the first core_clk       ERROR response, nothing written, as for every
 cycle after a core reset ends                register until the reset guard has passed
-access to FREEZE in the first hclk cycle     served normally once the crossing's round trip
-after hresetn rises                          has passed, as for every register
+access to FREEZE in the first hclk cycle     served normally once the 7-cycle guard and the
+after hresetn rises                          crossing's round trip have passed, as for every
+                                             register
 ===========================================  ===============================================

@@ -9,11 +9,13 @@ end, and the slicer and decision FIFO sit in an east band next to the framer
 pins. Signals route on M2 to M7, since M1 holds the cell pins and rails, and M8
 and M9 carry only the supply mesh and the block's supply pins.
 
-The flow in ``flow/`` now builds the two-lane part ``orsay_eq_l2`` (see
-`Two-lane part`_). The sections before it describe the product as released:
-releases 1.2 and 1.3 build from their own copy of this flow in
-``release/1.2/``, unchanged, and the figures there name the run that gave
-them.
+Each part has its own copy of the flow. ``release/1.2/flow/`` builds the
+product, run from inside that tree (``make -C release/1.2 TARGET``), and
+``flow/`` at the root builds the two-lane part ``orsay_eq_l2`` (see
+`Two-lane part`_). The two copies differ where the part's top, lane count and
+macro set call for it. The sections before the two-lane part describe the
+product, and their figures name the run that gave them. Both parts are laid
+out again as release 1.5, whose figures will come from run ``signoff-12``.
 
 Flow
 ----
@@ -556,8 +558,9 @@ empty cells, and they are black boxes in the GDS.
 Hand-off views
 --------------
 
-``make handoff`` writes the views that chip integration takes into
-``build/handoff``: the GDS, an abstract LEF (``write_abstract_lef`` with the
+``make handoff`` writes the views that chip integration takes into the part's
+hand-off folder (``build/handoff`` in the product's tree, ``build/flow/handoff``
+at the root): the GDS, an abstract LEF (``write_abstract_lef`` with the
 occupied layers bloated, each pin cut out of its layer's obstruction), the
 netlist without fill, decap and tap cells, the SPEF extracted as at sign-off,
 the constraints of both modes, a late and an early timing model at SS, TT and
@@ -567,95 +570,54 @@ view takes the slow corner's clock-to-output times, and from constraints that
 give no input a driving cell. The early model is the late one with its
 clock-to-output tables rebuilt from the earliest arrivals (``integration.rst``).
 The signoff command's ``rebuilt`` check compares the committed LEF, models and
-spare list with a fresh build, and ``make views`` holds them against flat
-timing of the final database (``verification.rst``).
+spare list, and at the root the standalone constraints, with a fresh build,
+and ``make views`` holds them against flat timing of the final database
+(``verification.rst``).
 
-Release 1.3: the adaptation freeze in metal
--------------------------------------------
+Metal-only changes
+------------------
 
-Release 1.3 adds the ``FREEZE`` register (``specification.rst``) as a change
-in metal and vias on the release 1.2 database, with the spare cells. Release
-1.2 keeps building from its own RTL and scripts. ``eco/freeze/`` holds the
-RTL, model and testbench changes as patches, which ``make freeze-src``
-applies to a copy in ``build/freeze/src``, and the scripts of the change.
-``make signoff`` runs the steps below after release 1.2's own sign-off.
+Release 1.3 added the ``FREEZE`` register to release 1.2 as a change in metal
+and vias with the spare cells. It took 144 spare gates and 16 spare flops,
+touched 335 nets on M2 to M5 and left every cell and every layer from V5 up as
+released (``runs/freeze-1.rst``, ``runs/signoff-9.rst``). Release 1.5 has
+FREEZE in the product's RTL and a layout of its own, so that change is
+history. Its patches, ECO scripts and sign-off configuration stay in
+``release/1.2/eco/freeze/`` and ``release/1.2/signoff/``, outside the build,
+and they run at commit ``b170095``, which also holds its views. ``integration.rst`` gives the steps of
+such a change. What release 1.3 showed that a later one needs:
 
-#. The patched RTL goes through the release's own synthesis
-   (``make freeze-synth``, ``flow/config.mk`` unchanged), and its netlist is
-   what the signoff command's ``equiv`` check compares the patched database
-   with.
-#. ``eco/freeze/eco.tcl`` opens the rebuilt release database, finds every net
-   that it needs by the register or wire that carries it (a flop's ``QN`` is
-   the complement of its RTL register), wires in spares, and takes up the
-   wires of every net whose pins changed. No cell is placed, removed, moved,
-   resized or renamed. Each function is made in the cheapest of the ways that
-   the spare types allow (an AND-OR term as one AO22, an AOI22 or AOI21 and an
-   inverter, or three NAND2; a gate with joined inputs as a smaller one), from
-   the free spares nearest to a region beside the logic that it joins, and in
-   order of timing need: the ``FREEZE`` decode beside the request register and
-   the read terms on the release's read path beside the response register
-   first, then the restart gate, the applied registers' next state, the two
-   lookups, the freeze registers' next state and the error gates. It writes
-   the mapping table (``mapping.csv``), the list of touched nets and the scan
-   chains with the new flops. ``eco/freeze/estimate.tcl`` times a mapping on
-   the connected database with estimated wires before it is routed.
-#. ``eco/freeze/route_patch.tcl`` routes the touched nets on M2 to M5 in a
-   scratch session read from the DEF and splices the new wires into the
-   patched database. For global routing every other net is special, with
-   exactly its shapes, so it gets no guide but still takes its capacity. For
-   detailed routing the held nets are regular again with their own wires, so
-   that every rule of the router, corner spacing included, applies between
-   them and the new wires, and the router rips up only nets with guides. A
-   held net that the router still changes is spliced with the patch unless it
-   is a clock net or reaches above M5, and then the script stops. It ends
-   with the sign-off's own routing check (``drt::check_drc`` with every net
-   regular, over the new wires and 10 um around them) and fails on any
-   marker. The flow's own ECO stage routes every signal net again and moves
-   neighbours and clock trunks, whatever is marked fixed, so it is not used.
-   In a first version the held nets stayed special through detailed routing,
-   and the sign-off's routing check then found 121 corner-spacing markers
-   between them and the new wires, which the router had not judged.
-#. The GDS is streamed as in the flow, and ``make freeze-handoff`` writes the
-   release 1.3 views with the release's own scripts.
-
-The patch may not touch a release net that has wires above M5, since those
-layers stay as released and the patch is routed below them. Two nets that the
-first mapping used do: the decode ``request_word[9:3] == 0`` and the
-in-flight flag of channel 7, both with a short M6 jog. The patch builds its
-own copy of the decode from its parts (three gates), and the applied registers
-read the in-flight flags' next state (their flops' ``D`` nets) rather than the
-flags, which the RTL patch says in the same way. ``eco.tcl`` stops on any
-touched net that reaches above M5.
-
-The rounds of mapping and their timing are in ``runs/freeze-1.rst``. The
-mapping of release 1.3 takes 144 spare gates (32 NOR2, 30 INV, 23 AO22,
-17 NAND2, 16 AOI21, 15 AOI22, 5 OAI21, 4 BUFx4, 2 BUFx2) and 16 spare flops,
-moves one input of a release gate, and touches 335 nets, four of them release
-nets over spare pins that are routed again with the patch
-(``eco/freeze/reroute_nets.txt``); ``runs/signoff-9.rst`` has the table. Its
-wires lie on M2 to M5 with vias V1 to V4, whose landings on M1 are the only
-change there, so the layers that change are M1, V1, M2, V2, M3, V3, M4, V4
-and M5; the signoff command's ``frozen`` check found every layer from V5 to
-the pads, the base layers, the pins and the outline unchanged. In
-``signoff-9`` (SIGNOFF PASS) the worst path through the patch has +10.6 ps of
-setup at SS (``response_data[7]``, whose AO22 lies 12 um off the release read
-path) and +14.0 ps of hold at FF (a scan path out of a new flop); in shift
-mode its scan paths have +9,024.8 ps and +19.7 ps. The new flops sit on 11
-leaf nets of ``core_clk`` whose sinks spread by 0.3 to 2.5 ps
-(``make freeze-timing``).
-
-The earlier mapping of ``signoff-8`` took the nearest free spare of each type
-in a fixed order and missed setup at SS by 207.4 ps and the slew limit at 24
-pins of the patch, because the decode copy and the select buffer's loads took
-spares 20 to 40 um from the response register.
+* The patch is routed in a scratch session with every other net held, and its
+  wires are spliced into the database. The flow's own ECO stage routes every
+  signal net again and moves neighbours and clock trunks, whatever is marked
+  fixed. For detailed routing the held nets must be regular nets with their
+  own wires, so that the router applies every rule between them and the new
+  wires. Held as special nets, they left 121 corner-spacing markers that only
+  the sign-off's routing check found.
+* The patch may not touch a net that has wires on a layer that must stay.
+  Two nets that the first mapping used had a short M6 jog, so the patch built
+  its own copy of one and read the other's next state instead.
+* Spares are taken in order of timing need, from beside the logic on the
+  tightest path. Taking the nearest free spare of each type in a fixed order
+  missed setup at SS by 207.4 ps in ``signoff-8``, because the decode copy and
+  the select buffer's loads took spares 20 to 40 um from the response register.
+  The final mapping met setup by +10.6 ps (``signoff-9``), less than the flow's
+  repair margin.
+* An estimate of a mapping on unrouted wires read the read-data paths 19 to
+  52 ps better than sign-off did, so it can rank mappings but not clear one.
 
 Two-lane part
 -------------
 
 ``orsay_eq_l2`` goes through the same stages with the same settings, except
 where its two lanes and its macro set call for a change. The runs that set the
-floorplan were made in the development build (``runs/l2-route-1.rst``). The sign-off figures come from run
-``signoff-11``.
+floorplan were made in the development build (``runs/l2-route-1.rst``), and
+the sign-off figures of its first layout, release 1.4, come from run
+``signoff-11``. Release 1.5 is laid out again from RTL in which each later lane
+takes its first two pass-progress stages (``kick``) from the lane before
+instead of repeating them in registers of its own, which synthesis had merged
+across the lanes in ``signoff-11``. Its figures will come from
+``signoff-12``.
 
 Outline
 ~~~~~~~
@@ -849,3 +811,9 @@ eight sites (163.890 x 110.700 um). The floorplan now keeps the frozen core,
 and ``signoff-5`` has the frozen 164.322 x 110.970 um die and passes. In
 ``signoff-3`` the failures were rows of ``signoff/pending`` with nothing left
 under them, and the views that the clone's flow did not yet build.
+
+Release 1.3 was signed off on release 1.2's database in ``signoff-9``, after
+``signoff-8`` had missed setup on an earlier mapping, and ``signoff-10``
+repeated both from scratch. ``signoff-11`` ran the two-lane candidate beside
+them. Release 1.5 of both parts is run ``signoff-12``, which has not been made
+yet.

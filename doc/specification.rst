@@ -90,8 +90,8 @@ and a 64-QAM constellation to 32 x (2k - 7), k = 0..7 (at most 224). The outer
 points sit 6 dB below full scale because the pulse-shaped signal and its echoes
 peak well above them. With the outer points near full scale, about one sample
 in ten of a 256-QAM channel would clip, and about 3% of the decisions would be
-wrong even on a clean channel. Sample number 0 of a channel is the first sample taken after the
-channel starts (see `Channel start`_).
+wrong even on a clean channel. Samples of a channel are numbered from its
+start (see `Channel start`_).
 
 Resampler
 ~~~~~~~~~
@@ -210,8 +210,8 @@ decision value of this symbol and of the previous one (zero before the first):
 A proportional-integral loop filter with power-of-two gains ``KP`` and ``KI``
 then moves the NCO:
 
-* ``integ = clamp(integ + (te >> KI), -2**21, 2**21 - 1)``
-* ``v = clamp((te >> KP) + integ, -2**19, 2**19 - 1)``
+* ``integ = clamp(integ + rnd(te, KI), -2**21, 2**21 - 1)``
+* ``v = clamp(rnd(te, KP) + integ, -2**19, 2**19 - 1)``
 * ``tau' = (tau + STEP + v) mod 2**24``
 * ``adv = (tau'[23:20] - tau[23:20]) mod 16``
 
@@ -246,8 +246,8 @@ restart. It clears ``eu``, ``y(n-1)``, ``dv(n-1)``, ``integ``, ``mse``,
 pass 0 of the channel.
 
 * An enable start empties the channel's sample ring and sets ``tau = 0``.
-  Sample 0 is the first sample of the channel that the input buffer takes
-  after the start is applied.
+  Sample 0 is the first sample of the channel that leaves the input FIFO for
+  the ring after the start is applied, so samples already in the FIFO count.
 * An MSE restart keeps ``tau`` as updated by the symbol that triggered it, and
   keeps the samples already in the ring, so the next window follows from the
   sample sequence alone and not from the time at which samples arrived.
@@ -261,10 +261,10 @@ disabled.
 Adaptation freeze
 ~~~~~~~~~~~~~~~~~
 
-Release 1.3 adds a freeze bit per channel (``FREEZE``, see the interface), so
-that software can read a channel's 48 coefficient pairs as one consistent set
-while the channel keeps running. Release 1.2 has no such bit, and its
-``CONFIG`` bit 16 reads 0.
+A freeze bit per channel (``FREEZE``, see the interface) lets software read a
+channel's 48 coefficient pairs as one consistent set while the channel keeps
+running. Every part from release 1.3 on has it. Release 1.2 and earlier have
+no such bit, and their ``CONFIG`` bit 16 reads 0.
 
 While the bit of channel c is set, every symbol of c that issues carries
 ``eu = 0`` on both rails in its broadcast, so its pass writes every
@@ -276,10 +276,11 @@ before. A symbol that issued before the bit was set completes with its own
 error.
 
 The settled bit of channel c reads 1 while the freeze bit is set and every
-symbol of c in flight issued with it set, so no symbol that issued before the
-bit was set can still move a coefficient. It rises with the write when channel
-c has no symbol in flight, and otherwise when the symbol in flight retires,
-and it falls with the freeze bit. Software therefore needs no fixed wait:
+symbol of c in flight issued with it set, so no symbol that issued with the
+bit clear can still move a coefficient. It rises with the write when no symbol
+of c that issued with the bit clear is in flight, and otherwise when that
+symbol retires, and it falls with the freeze bit. Software therefore needs no
+fixed wait:
 
 1. read ``CONFIG`` and go on only if bit 16 is set;
 2. set bit c of ``FREEZE``;
@@ -337,11 +338,11 @@ round-robin, starting after the channel issued last. A slot with no eligible
 channel stays empty and travels down the pipeline as a bubble.
 
 The issue broadcasts the slot to every unit: channel number, start flag
-(pass 0), symbol count, the channel's stored decision and error (zero while
-its adaptation is frozen), mode and step sizes. A symbol is in flight from its issue until the
-timing loop has stored its decision, error, MSE, integrator and NCO update. A
-lone channel therefore issues at most every second or third slot (48 to 64
-cycles), which is more than twice the fastest DOCSIS symbol rate.
+(pass 0), symbol count, the stored decision and the stored error (the error
+zero while its adaptation is frozen), mode and step sizes. A symbol is in
+flight from its issue until the timing loop has stored its decision, error,
+MSE, integrator and NCO update. This time sets how often a lone channel can
+issue, which `Lone-channel interval`_ derives for both lane counts.
 
 Resampler history
 ~~~~~~~~~~~~~~~~~
@@ -453,8 +454,8 @@ coefficient readback takes one of the 12 free read cycles. Pass 0 of a channel
 writes all 12 history words (in the channel's bank) and all 12 coefficient
 words of each lane, which fits the pass.
 
-Lone channel at two lanes
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Lone-channel interval
+~~~~~~~~~~~~~~~~~~~~~
 
 A symbol stays in flight from the slot boundary at which its resampler reads
 start until the timing loop stores its results. The resampler hands the pass

@@ -1,12 +1,17 @@
 Orsay-EQ verification
 =====================
 
-The top-level testbench ``tb/orsay_eq_tb.sv`` drives ``orsay_eq`` or the
-two-lane part ``orsay_eq_l2``, as its design file names it, through its ports
-only and compares every decision and phase error with the reference
-model, channel by channel. The model in ``model/`` runs each channel on its
-own, so one set of vectors serves every run, whatever the starvation,
+The top-level testbench drives the part that its design file names, through
+its ports only, and compares every decision and phase error with the
+reference model, channel by channel. The model runs each channel on its own,
+so one set of vectors serves every run, whatever the starvation,
 back-pressure or interleaving that the run applies.
+
+Each tree has its own testbench, model and vectors. ``tb/orsay_eq_tb.sv``,
+``model/`` and ``tests/cases/`` at the root serve ``orsay_eq_l2`` and the
+root's RTL at three lanes, and ``release/1.2/`` holds the product's (see
+`The product's bench`_). The sections below describe the root's bench, and
+the product's follows it except where that section says.
 
 Test vectors
 ------------
@@ -29,6 +34,8 @@ file             contents
 ``coef.hex``     line ``c * 48 + t``: coefficient after the last symbol,
                  ``{I[15:0], Q[15:0]}``, FF taps 0 to 23 then DFE taps 0 to 23
 ``final.hex``    line c: the channel's mse after the last symbol
+``timing.hex``   ``steady`` only, line ``c * ND + n``: the window start (bits 39:24)
+                 and the NCO (23:0) that symbol n of channel c was decided with
 ===============  ==================================================================
 
 A channel sends all its samples and is expected to decide exactly the listed
@@ -142,21 +149,30 @@ run                 case      what it does and checks                       revi
 ``stall_sweep``     restart   readbacks, core resets and decisions taken
                               at every phase of the slot while the FIFO
                               is nearly full (see `Mutants`_)
+``steady``          steady    three clean channels at the reset             DR-27
+                              configuration; the sampling instant after
+                              lock and the issue window
+``dropped_read``    steady    a read dropped by a fabric reset, followed    DR-28
+                              by three kinds of access
 ==================  ========  ============================================  =====================
 
 Only ``workload`` runs the long ``mixed`` case. The runs with eight channels
 of vectors use the ``restart`` case, which has about 150 symbols per channel,
 because the RTL simulates at about 30 us of simulated time per second and all
-runs together must finish within 40 seconds. They take about 23 seconds at
-three lanes and 29 at two.
+runs together must finish within 40 seconds. Before the runs of release 1.5's
+repairs they took about 23 seconds at three lanes and 29 at two.
 
 ``design.json`` lists the runs as ``+test=workload``, ``+test=starve
 +seed=1``, ``+test=backpressure``, ``+test=restart``, ``+test=enable``,
-``+test=core_reset``, ``+test=fabric_reset``, ``+test=lone,constant,clamp``,
-``+test=burst``, ``+test=registers``, ``+test=stall_sweep`` and
+``+test=core_reset``, ``+test=fabric_reset,dropped_read``,
+``+test=lone,constant,clamp``, ``+test=burst``, ``+test=registers,steady
++limit_ns=400000``, ``+test=stall_sweep`` and
 ``+test=freeze,freeze_reset``. The mutant check takes at most twelve runs, so
 a new test has to join one of these (``+test=`` takes a list, and each test
-after the first starts from a reset of both domains). The ``clamp`` case
+after the first starts from a reset of both domains). ``steady`` and
+``dropped_read`` join ``registers`` and ``fabric_reset``, and the
+``limit_ns`` plusarg lifts that run's watchdog (15,625 slots, 250 us at three
+lanes) to 400 us, since ``steady`` alone runs 259 us at three lanes. The ``clamp`` case
 drives the loop integrators of channels 2 and 5, which lie in different
 history banks at two lanes, into the upper and the lower clamp, with samples
 always offered, random back-pressure and all 48 taps read back.
@@ -333,6 +349,62 @@ channel  sample I, Q   mode     settings that differ from the reset values      
 Each channel is sent 300 samples. Channel 5 restarts four times, and
 channels 0, 1 and 7 lock.
 
+Steady channels
+~~~~~~~~~~~~~~~
+
+The ``steady`` case holds three clean 256-QAM channels (3, 5 and 7) at exactly
+2.4 samples per symbol, without noise or echoes and with every register at its
+reset value, for about 3,000 symbols each. Nothing in these signals moves the
+sampling instant, so after lock it must hold still. The instant of symbol n
+is its window start plus the NCO fraction, less 2.4 n samples. The model gives
+the window start and the NCO of every symbol (``timing.hex``), and while the
+decisions and phase errors match, they are also the RTL's.
+
+``steady`` streams the case with samples always offered and ``dec_ready``
+high, and checks every output bit for bit. Each channel must lock and stay
+locked without a restart, and the mean of its instant over 64 symbols must
+stay within 0.04 samples of its value at lock. Three times per channel, at
+symbols that differ between the channels, the bench holds the channel one
+sample short of what the model says the next symbol needs. The symbol must not
+be decided within four lone-channel intervals, and once the sample is sent it
+must be, which ties the RTL's window to the model's at the ports.
+
+The model check (``make model-check``) holds the same rule on the model and
+adds a long run, the stream of channel 3 carried on for 150,000 symbols, whose
+mean over 256 symbols must stay within 0.1 samples of its value at lock,
+without a restart. With the floor shifts that the loop filter had up to
+release 1.4, run on a copy of the model, both fail by a wide margin:
+
+=====================================  =======================  =======================
+figure                                 rounding (release 1.5)   floor (up to 1.4)
+=====================================  =======================  =======================
+``steady``, largest walk of the        0.008 to 0.015 samples   0.094 to 0.112 samples
+64-symbol mean after lock
+long run, instant at symbol 100,000    +0.032 samples           -4.23 samples
+against lock
+long run, first MSE restart            none in 149,997 symbols  symbol 120,203
+=====================================  =======================  =======================
+
+Dropped read
+~~~~~~~~~~~~
+
+``dropped_read`` runs the channels of ``steady`` and first writes every RW*
+register of the idle channels, and ``RB_CMD``, with values of its own. Once
+the running channels have locked, it repeats one sequence six times. A write
+of 0x00123456 to ``STEP`` of channel 0, which is idle, leaves that word in the
+slave's write data. A read of channel 0's ``GAIN`` is then dropped by a
+one-cycle fabric reset right after its request has risen, and in the first
+``hclk`` cycle after the reset comes one of three accesses to ``CHAN_EN``: a
+halfword write or a misaligned write, both answered ERROR, or a write of its
+own value, answered OKAY. Each kind runs at ``hclk`` periods of 1.0 and
+1.25 ns. After each sequence every register must read as the bench left it,
+and the running channels must stay active and locked with no start pending.
+At the end they must go on bit for bit for 48 more symbols.
+
+The running channels are those whose bits the old write data (0x56) lacks.
+The fault of release 1.4 could perform the dropped read as a write of that
+word to ``CHAN_EN``, which would stop them and start the others.
+
 Figures
 -------
 
@@ -353,8 +425,9 @@ Mutants
 -------
 
 The mutant check of ``signoff`` draws 30 mutants over all modules and 20 more
-in control logic, and the runs must catch at least 26 and 14 of them. The
-twelve runs catch 29 of the 30 and 19 of the 20. The check sets two mutants
+in control logic, and the runs must catch at least 26 and 14 of them. On
+release 1.2 (``signoff-7``) the twelve runs caught 29 of the 30 and 19 of the
+20, and the analysis below is of that draw. The check sets two mutants
 aside as changing only unused logic and draws new ones in their place:
 ``lane_combiner.v:89`` always, and ``lane_history.v:186`` when its analysis
 finishes in time. When it does not, that mutant counts as a survivor and the
@@ -467,26 +540,22 @@ finished, since the vectors give the final coefficients only. ``STATUS``
 lock bits are not compared, because a symbol that sets the lock or triggers a
 restart changes them after its own ``dec_lock`` was sent.
 
-Release 1.3: the adaptation freeze
-----------------------------------
+Adaptation freeze
+-----------------
 
-The freeze of release 1.3 is tested in release 1.3's tree on the patched copy
-of the RTL and the testbench (``release/1.2/eco/freeze/*.patch``, applied by
-``make -C release/1.2 freeze-src``), with its own configuration,
-``release/1.2/signoff/orsay_eq_freeze.toml``. The head has the same RTL,
-model and bench changes merged, and its ``freeze,freeze_reset`` run is the
-same on both lane counts. The patched model takes
-a list of frozen symbol ranges per channel: a frozen symbol updates with a
-zero error and takes no MSE restart, while mse, count and lock go on. With
-nothing frozen its results equal the release model's, and the three release
-cases regenerate unchanged. The new case ``freeze`` gives, besides the usual
-files, the frozen ranges, the coefficient set held through each range, the
-samples that each symbol needs and the monitor state after each symbol.
+Both parts have the freeze in their RTL, and both benches run it. It came in
+as the metal change of release 1.3, whose bench was a patched copy of release
+1.2's, and those patches are now merged into the sources of both trees. The
+model takes a list of frozen symbol ranges per channel: a frozen symbol
+updates with a zero error and takes no MSE restart, while mse, count and lock
+go on. With nothing frozen the freeze changes no result, and when it came in
+the three earlier cases regenerated unchanged. The case ``freeze`` gives,
+besides the usual files, the frozen ranges, the coefficient set held through
+each range, the samples that each symbol needs and the monitor state after
+each symbol.
 
-The signoff command allows 12 bench runs, and release 1.2 uses all of them,
-so the patched bench runs ``lone`` and ``constant`` in one entry and the two
-new runs in another (``+test=`` takes a list, and each test after the first
-starts from a reset of both domains).
+The signoff command allows 12 bench runs, so ``freeze`` and ``freeze_reset``
+share one entry of each design file.
 
 ==================  =========================================================================
 run                 checks
@@ -523,8 +592,8 @@ seen only as not performed.
 The two-lane part
 -----------------
 
-One testbench serves both parts. Each design file names the part in the
-``defines`` of its bench section: ``ORSAY_TOP`` is the module that the bench
+The root's testbench serves both lane counts. Each design file names the part
+in the ``defines`` of its bench section: ``ORSAY_TOP`` is the module that the bench
 instantiates as ``dut``, and ``ORSAY_LANES`` is its lane count. ``design.json``
 gives ``orsay_eq_l2`` and 2. ``design_lanes3.json`` gives ``orsay_eq`` and 3,
 and only ``signoff/orsay_eq_lanes3.toml`` reads it, for the head's three-lane
@@ -592,13 +661,19 @@ as fast as the pipeline decides, for 100 slots. Every phase error leaves at
 the same cycle of its slot, so while nothing stalls, each follows the one
 before by a whole number of slots, and one stalled cycle breaks that. The run
 fails on such a spacing, and also if more than five decisions ever waited or
-fewer than 50 phase errors came out. The product saw 96 phase errors in the
-window and the two-lane part 100, with at most four decisions waiting.
+fewer than 50 phase errors came out. The bench saw 96 phase errors in the
+window at three lanes and 100 at two, with at most four decisions waiting.
 
 Results
 ~~~~~~~
 
-Every run passes on both parts.
+These figures were taken on the RTL of release 1.4, before the repairs of
+release 1.5, and every run passed at both lane counts. The two-lane figures
+are those of the bench in ``signoff-11``. In ``signoff-12`` the product's bench
+gives 60.85 Msym/s, a lone-channel interval of 64 cycles, 28 of 30 and 19
+of 20 mutants caught, and 99.7% of lines and 99.3% of branches covered,
+and the two-lane part's 41.18 Msym/s, 72 cycles, 28 of 30 and 16 of 20
+mutants, and 100% of lines and 99.7% of branches.
 
 =========================  ===================  ===================
 run                        three lanes, cycles  two lanes, cycles
@@ -631,8 +706,10 @@ The simulation times were taken on a machine shared with other work.
 Mutants and coverage at two lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The runs catch 28 of the 30 mutants drawn over all modules and 16 of the 20
-in control logic (bars 26 and 14). Line coverage is 100% (1,195 lines) and
+In ``signoff-11`` the runs caught 28 of the 30 mutants drawn over all modules
+and 16 of the 20 in control logic (bars 26 and 14), and on release 1.5's RTL
+and bench the same draw leaves the same six survivors (a run of the bench,
+mutant and coverage checks before ``signoff-12``). Line coverage is 100% (1,195 lines) and
 branch coverage 99.7% (599 of 601). Three of the first draw's survivors led
 to the paced framer, the running resets at every slot offset and the OKAY
 check on read-only writes, and the two uncovered integrator clamps to the
@@ -646,18 +723,20 @@ place                      change                                  why nothing c
                            a new sample's                          to that slot with the same sample and decision
                                                                    that the sample's step wrote there, since the
                                                                    forwarded entries load once per pass.
-``eq_lane.v:175``          lane 0's multiply valid is set by       Equivalent. One token leaves the multiplier
+``eq_lane.v:199``          lane 0's multiply valid is set by       Equivalent. One token leaves the multiplier
                            reset                                   after every reset, with tap 0, because the tap
                                                                    pipeline fills with zeros during the stretched
                                                                    reset. Tap 0 is even and not the last tap, so
                                                                    it makes no coefficient write and no lane sum.
                                                                    The registers it loads are loaded again by
                                                                    the first pass before they are used.
-``ahb_slave.v:59``         the slave's waiting term also holds     Equivalent. The only change is that the write
-                           while it is ready                       data register loads in idle cycles after the
-                                                                   handshake has closed. The core takes the write
-                                                                   data only while the request is high, and it is
-                                                                   held then.
+``ahb_slave.v:60``         the slave's waiting term also holds     Equivalent. The only change is that the held
+                           while it is ready                       address, direction and write data load in idle
+                                                                   cycles after the handshake has closed. The core
+                                                                   takes them only while the request is high, and
+                                                                   they are held then. The guard keeps these loads
+                                                                   off for 7 cycles after a fabric reset too, while
+                                                                   a dropped request can still be crossing.
 ``lane_history.v:213``     lane 1's sample register of delay 4     Equivalent. The extra loads come in pass 0,
                            loads whenever its delay is selected    whose operands are zero whatever the buffer
                                                                    holds and which the last lane forwards to no
@@ -668,7 +747,7 @@ place                      change                                  why nothing c
                            when the stall holds it                 held by a stall only if a sample was taken in
                                                                    the cycle before, in slot cycles 7 to 22, and
                                                                    every stall holds at slot cycle 4.
-``eq_lane.v:457``          lane 0's upper coefficient write        Equivalent. During a stall the register takes
+``eq_lane.v:481``          lane 0's upper coefficient write        Equivalent. During a stall the register takes
                            register also loads while the stall     the update result again, which is itself a
                            holds                                   register output and does not change in a
                                                                    stall.
@@ -685,16 +764,54 @@ Limits
 
 The bench has not been run at four lanes, where its bounds follow from the
 same rules. Gate-level simulation of the
-two-lane netlists was not run here. On the three-lane head only the design and
-bench checks were run, without mutants or coverage. The in-flight time and the
+two-lane netlists was not run here. On the root's RTL at three lanes only the
+design and bench checks were run, without mutants or coverage. The in-flight time and the
 stall position come from a probe outside the bench and are not checked by any
 run. The paced framer checks the stall in one window of ``backpressure``.
+
+The product's bench
+-------------------
+
+``release/1.2/tb/orsay_eq_tb.sv`` is release 1.2's bench with release 1.3's
+freeze runs merged into it. It runs from ``release/1.2/design.json`` on the
+product's own RTL, model and vectors (the cases ``mixed``, ``restart``,
+``lone`` and ``freeze``), with the root's twelve entries, but
+``+test=lone,constant`` in place of ``+test=lone,constant,clamp``. It
+predates the root's bench for two lanes and lacks what that bench added: the lane-count defines
+and the bounds that follow P, the paced framer, the running core resets at
+every slot offset (its ``stall_sweep`` resets alternate between a running and
+a stalled pipeline over the 16 offsets), the ``clamp`` case, and the OKAY
+required of a write to a read-only register, where it accepts either
+response. The tests of release 1.5's repairs run here as in the root's bench, in
+``+test=fabric_reset,dropped_read`` and ``+test=registers,steady
++limit_ns=400000``.
+
+Both trees are checked on every landing:
+
+==============================  =======  ====================================================
+target                          tree     what it runs
+==============================  =======  ====================================================
+``make model-check``            root     the model's self-check against its vectors
+``make release-model-check``    product  the same in ``release/1.2/``
+``make lanes-check``            root     elaboration at 2, 3 and 4 lanes, and a stop at any
+                                         other count
+``make bench``                  root     the signoff command's lock, design, bench, mutants
+                                         and coverage checks on ``orsay_eq_l2``
+``make release-bench``          product  design, bench and mutants; coverage is judged on
+                                         the root
+==============================  =======  ====================================================
+
+CI runs these beside the product's early run on its synthesized netlist and
+the root's flow through placement. It no longer runs a bench of release 1.3
+on a patched copy, nor compares the product's tree with content stamps, since
+that tree now changes with the product.
 
 Own checks
 ----------
 
 The signoff command leaves a few of the specification's targets to the
-project, and seven short scripts in ``tests/own/`` cover them. Each prints its
+project, and seven short scripts in ``tests/own/`` cover them. Each tree has
+its own copy, which ``make own-final`` runs in that tree. Each prints its
 items as PASS or FAIL lines, ends with ``NAME: N passed, M failed`` and exits
 non-zero on any failure. A check that cannot run fails too, whether a tool,
 a file or a line of a report is missing or a tool stops early. ``make
@@ -842,10 +959,9 @@ Hand-off views
 
 ``views.sh`` judges the views that ``make handoff`` wrote from the final
 database, at SS and at FF. For each corner it runs the final database flat
-with the corner's SPEF from the views three times: under the standalone
-constraints of the functional mode, under ``constraints/func.sdc`` as sign-off
-reads it, and under the constraints that the timing model was written from,
-without derates. It then builds an empty top, ``orsay_eq_top``, whose ports
+with the corner's SPEF from the views: under the standalone constraints of
+each mode, under that mode's constraints as sign-off reads them, and under
+the constraints that the timing model was written from, without derates. It then builds an empty top, ``orsay_eq_top``, whose ports
 are wired straight to the pins of one ``orsay_eq`` macro from ``orsay_eq.lef``
 and the corner's model, and times it under the model's constraints. The items
 are:
@@ -855,8 +971,9 @@ are:
   routing layer from the lowest to the highest that a cell, a macro, a supply
   strap or a pin uses has an obstruction;
 * the SPEF reads without a warning;
-* the standalone constraints give every port the setup and hold slack of
-  ``constraints/func.sdc`` within 0.1 ps, since both count from the same
+* the standalone constraints of each mode give every port the setup and hold
+  slack of that mode's constraints (``constraints/func.sdc``,
+  ``constraints/shift.sdc``) within 0.1 ps, since both count from the same
   register's clock arrival and the numbers are written to a hundredth of a
   picosecond;
 * the model's pins have the abstract's names and directions;
@@ -872,8 +989,9 @@ arcs and clock tree paths are taken from exactly these paths, so they agree to
 a hundredth of a picosecond. The 2 ps allow for the clock-to-output arcs. Each
 is a table over the load at the macro pin, where the top puts the port's 10 fF
 as one capacitance, while in the flat design the port buffer drives that load
-through its wire to the pin. ``scan_en`` is left out, because flat timing stops
-at its case analysis while the model keeps its arcs.
+through its wire to the pin. A port that the model's constraints hold constant
+is left out, because flat timing stops at its case analysis while the model
+keeps its arcs.
 
 The writer gives every output one clock-to-output time, the latest, so the
 hand-off adds an early model whose clock-to-output tables hold the earliest
@@ -935,6 +1053,5 @@ The four-state run is short and uses one channel. It injects no unknown on
 the inputs and resets neither domain in mid-traffic. The latency is measured
 on the RTL and the ``lone`` case only. Without a SPEF the clock tree is judged
 on placement estimates at SS, which are no sign-off figures. The scan
-simulation covers shift only, not capture. The views check compares the
-functional mode only, at SS and FF, and judges neither the TT model nor the
-shift-mode constraints, which count from the same clock arrivals.
+simulation covers shift only, not capture. The views check works at SS and
+FF only and does not judge the TT model.
