@@ -1,61 +1,102 @@
 Orsay-EQ integration notes
 ==========================
 
-Orsay-EQ (``orsay_eq``) is a hard block in ASAP7 of 164.322 by 110.970 um,
-placed and routed flat with its eight SRAM macros inside. It runs its pipeline
-on ``core_clk`` at 1.0 GHz and its AHB-Lite slave on ``hclk`` at 400 MHz,
-asynchronous to each other, and both clocks shift scan at 100 MHz. Signals
-route on M2 to M7, and M8 and M9 carry only its supply mesh, whose M9 straps
-are the block's supply pins. The chip carries four instances. The ports,
-registers and reset behaviour are in ``interface.rst``, and the layout in
-``physical.rst``.
+Orsay-EQ is a hard block in ASAP7, placed and routed flat with its eight SRAM
+macros inside, and it comes as two parts with the same ports, registers and
+pin edges: the product ``orsay_eq``, with three equalizer lanes, in a die of
+164.322 by 110.970 um, and ``orsay_eq_l2``, with two lanes, in a die of
+155.358 by 105.030 um. Each runs its pipeline on ``core_clk`` at 1.0 GHz and
+its AHB-Lite slave on ``hclk`` at 400 MHz, asynchronous to each other, and
+both clocks shift scan at 100 MHz. Signals route on M2 to M7, and M8 and M9
+carry only the supply mesh, whose M9 straps are the block's supply pins. The
+chip carries four instances. The ports, registers and reset behaviour are in
+``interface.rst``, and the layout in ``physical.rst``. Where the parts
+differ, these notes give the product's figures and `Two-lane part`_ gives the
+other's, and every figure names the run it comes from.
 
-The views in ``release/1.2/views/`` are those of release 1.2 (commit ``2585b3f``, run
-``signoff-7``), which the signoff command signed off (SIGNOFF PASS), in the
-outline frozen at the RTL freeze (``README.md``). Release 1.3 adds the
-adaptation freeze as a change in metal on that layout, and its views are in
-``release/1.2/views/freeze/`` (see `Release 1.3`_). Release 1.3 is signed off too (run
-``signoff-9``, SIGNOFF PASS at ``orsay_eq_freeze``). Release 1.1 (``16f0526``,
-``signoff-5``) had the same outline and ports, without spare cells or early
-models. The figures name the run they come from.
+Parts and releases
+------------------
 
-Releases 1.2 and 1.3 build from their own tree in ``release/1.2/``, kept as it
-was when they were signed off, so every ``make`` target named in the sections
-on them runs there as ``make -C release/1.2 TARGET`` (the top ``Makefile``
-links its build folder first, ``make release-link``). The two-lane part
-``orsay_eq_l2`` has its own views, in ``views/l2/`` (see `Two-lane part`_).
+Each part builds from a tree of its own, which holds its RTL, model, vectors,
+testbench, constraints, flow, sign-off configuration and committed views:
+
+=================  ================  ========================================  ==========================
+part               tree              sign-off configuration                    committed views
+=================  ================  ========================================  ==========================
+``orsay_eq``       ``release/1.2/``  ``release/1.2/signoff/orsay_eq.toml``     ``release/1.2/views/``
+``orsay_eq_l2``    the root          ``signoff/orsay_eq_l2.toml``              ``views/l2/``
+=================  ================  ========================================  ==========================
+
+The product's tree keeps the name of the release it was made for. It is run
+from inside, as ``make -C release/1.2 TARGET``, once ``make release-link`` at
+the root has linked its build folder to ``build/release-1.2``, and a build
+path in these notes (``build/...``) lies in the part's own tree.
+``make signoff`` at the root builds and signs off both parts, the product
+through ``make -C release/1.2 signoff``. The root's RTL also elaborates at
+three lanes, but the product is built from its own tree only.
+
+Release 1.5 is both parts laid out again from these trees. It is not signed
+off yet (run ``signoff-12``), and until it is, ``release/1.2/views/`` holds the
+views of release 1.2 and ``views/l2/`` those of release 1.4. In release 1.5
+the product has the adaptation freeze (``FREEZE`` at 0x01C) in its RTL. The
+releases before it were these:
+
+* Release 1.4 (``8c196bc``, ``signoff-11``) was the first ``orsay_eq_l2``. It
+  was not signed off, because the signoff command's ``rtl`` check found no
+  partner for 18 registers that synthesis had merged.
+* Release 1.3 (``e271ea0``, ``signoff-9``, SIGNOFF PASS at
+  ``orsay_eq_freeze``) was release 1.2 with the freeze made in metal and vias
+  on M2 to M5 with the spare cells. Its patches, ECO scripts and sign-off
+  configuration (``release/1.2/eco/freeze/``,
+  ``release/1.2/signoff/orsay_eq_freeze.toml``) are kept outside the build
+  and CI. They run at commit ``b170095``, where ``make -C release/1.2
+  signoff`` built release 1.2 and then release 1.3, and where its views are in
+  ``release/1.2/views/freeze/``.
+* Release 1.2 (``2585b3f``, ``signoff-7``, SIGNOFF PASS) was the product in
+  the outline frozen at the RTL freeze, the first with spare cells and early
+  timing models.
+* Release 1.1 (``16f0526``, ``signoff-5``) had the same outline and ports,
+  without spare cells or early models.
+
+Every part from release 1.3 on has FREEZE, and its ``CONFIG`` bit 16 reads 1.
+On release 1.2 and earlier the bit reads 0, and 0x01C is unmapped and answers
+a two-cycle ERROR, which a bus master takes as a fault, so software must read
+``CONFIG`` before it touches ``FREEZE``. ``CONFIG`` bits 7:0 give the lane
+count, and ``ID`` is the same on every part.
 
 Views
 -----
 
-``make handoff`` writes every view from the final database into
-``build/handoff``, and the abstract, the six timing models and the spare-cell
-list are also committed in ``release/1.2/views/`` (``make update-views``). The signoff command checks that
-the committed ones equal a fresh build, and ``make views`` (``doc/verification.rst``)
-holds them against flat timing of the final database at SS and FF.
+``make handoff`` writes every view from the part's final database into its
+hand-off folder, ``build/handoff`` in the product's tree and
+``build/flow/handoff`` at the root, and ``make update-views`` commits those
+marked below. The signoff command checks that the committed views equal a
+fresh build, and ``make views`` (``verification.rst``) holds them against
+flat timing of the final database at SS and FF. The files take the part's
+name, here the product's:
 
-=======================================  ==============================================
-file                                     contents
-=======================================  ==============================================
-``orsay_eq.gds``                         layout; the macros are empty cells, and their
+=======================================  ==============================================  ===============
+file                                     contents                                        committed
+=======================================  ==============================================  ===============
+``orsay_eq.gds``                         layout; the macros are empty cells, and their   no
                                          GDS comes from the memory provider
-``orsay_eq.lef`` (``release/1.2/views/``)            abstract: size, pins, supply pins on M9, an
+``orsay_eq.lef``                         abstract: size, pins, supply pins on M9, an     yes
                                          obstruction on every layer that the block
                                          uses, with each pin and its spacing left free
-``orsay_eq.v``                           netlist without supply pins and without fill,
+``orsay_eq.v``                           netlist without supply pins and without fill,   no
                                          decap and tap cells
-``orsay_eq.pg.v``                        netlist with supply pins and every cell, for
+``orsay_eq.pg.v``                        netlist with supply pins and every cell, for    no
                                          LVS
-``orsay_eq_SS.spef`` (TT, FF)            parasitics as sign-off extracts them
-``constraints/orsay_eq_func_SS.sdc``     standalone constraints of each mode and
-(``shift``, TT, FF)                      corner, every budget resolved to a number
-``orsay_eq_SS.lib`` (TT, FF)             late timing model (``release/1.2/views/``)
-``orsay_eq_SS_early.lib`` (TT, FF)       early timing model (``release/1.2/views/``)
-``constraints/orsay_eq_model_SS.sdc``    the constraints that each timing model was
-(TT, FF)                                 written from
-``orsay_eq_spares.csv`` (``release/1.2/views/``)     spare and tie cells: instance, master and
+``orsay_eq_SS.spef`` (TT, FF)            parasitics as sign-off extracts them            no
+``constraints/orsay_eq_func_SS.sdc``     standalone constraints of each mode and         ``orsay_eq_l2``
+(``shift``, TT, FF)                      corner, every budget resolved to a number       only
+``orsay_eq_SS.lib`` (TT, FF)             late timing model                               yes
+``orsay_eq_SS_early.lib`` (TT, FF)       early timing model                              yes
+``constraints/orsay_eq_model_SS.sdc``    the constraints that each timing model was      ``orsay_eq_l2``
+(TT, FF)                                 written from                                    only
+``orsay_eq_spares.csv``                  spare and tie cells: instance, master and       yes
                                          place
-=======================================  ==============================================
+=======================================  ==============================================  ===============
 
 ============  ============================  ==========================
 corner        cells                         macros
@@ -153,12 +194,12 @@ clock spine reaches the block. A ``BUFx16f_ASAP7_75t_SL`` stands at the pin
 and drives the trunk to the root of the tree near the centre of the core, so
 the chip's driver sees one short wire. The trunk has a rule of double spacing
 and runs on M4 to M7, like every clock net. From the root, balanced trees of
-``BUFx12_ASAP7_75t_SL`` reach 264 clock gates (``ICGx4_ASAP7_75t_SL``, each with
-a small tree of its own below it) and the ungated flops. Each macro has a leaf
-buffer of its own beside its clock pins, fed from the net that feeds the
-nearest register leaf, so that its pins sit at the depth of the flops around
-them. ``hclk`` enters on the south edge and has a small tree of its own for its
-85 flops.
+``BUFx12_ASAP7_75t_SL`` reach the clock gates (``ICGx4_ASAP7_75t_SL``, 264 in
+release 1.2, each with a small tree of its own below it) and the ungated
+flops. Each macro has a leaf buffer of its own beside its clock pins, fed from
+the net that feeds the nearest register leaf, so that its pins sit at the
+depth of the flops around them. ``hclk`` enters on the south edge and has a small tree of its own for its
+flops (85 in release 1.2).
 
 =========  ======  ================  ==============  ==============  ==============
 clock      corner  insertion (ps)    skew (ps)       levels          source
@@ -188,7 +229,8 @@ are those of the ``signoff-7`` views at SS and FF, as ``make views`` read them. 
 timing models' clock tree paths (``release/1.2/views/``) have no derate and no driver. They
 too include the macros' clock pins, whose load comes from the typical view, so
 they are estimates. The specification's limits are 350 ps of insertion and
-80 ps of skew at SS.
+80 ps of skew at SS. In release 1.5 the tree gives 311.5 ps of insertion
+and 65.7 ps of skew at SS (own check on the extracted layout, ``signoff-12``).
 
 The chip's clock spine must deliver ``core_clk`` to the pin with the block's
 insertion in its budget, that is with the min and max clock tree path of the
@@ -221,8 +263,8 @@ AHB-Lite slave (south)     ``hsel``, ``haddr``, ``htrans``,      hclk      1.25 
                            ``hready``, ``hreadyout``,
                            ``hrdata``, ``hresp``, ``hresetn``
 core reset (north-east)    ``core_rst_n``                        core_clk  500 ps
-scan (north)               ``scan_en``, ``scan_in[7:0]``,        core_clk  400 ps, 4 ns in shift
-                           ``scan_out[7:0]``
+scan enable (north)        ``scan_en``                           core_clk  4 ns, in shift only
+scan (north)               ``scan_in[7:0]``, ``scan_out[7:0]``   core_clk  400 ps, 4 ns in shift
 scan (north)               ``scan_in[8]``, ``scan_out[8]``       hclk      400 ps, 4 ns in shift
 =========================  ====================================  ========  =======================
 
@@ -242,12 +284,19 @@ reset             clock       what it does alone
                               pipeline, the registers and both FIFOs and
                               disables every channel. ``cin_ready``,
                               ``dec_valid`` and ``perr_valid`` stay low, and the
-                              AHB slave answers ERROR until about 20 ``hclk``
-                              cycles after it ends.
+                              AHB slave answers ERROR to address phases up
+                              to the 21st ``hclk`` edge after it ends, and the
+                              first OKAY completes by the 31st (an ``hclk``
+                              period of 1 to 3.75 core periods).
 ``hresetn``       hclk        It returns the AHB slave to idle and drops an open
-                              access, while the core keeps running. The slave
-                              holds ``hreadyout`` low for 7 ``hclk`` cycles
-                              after it.
+                              access, while the core keeps running. The core
+                              may still perform the dropped access, but only
+                              as the access it was. An access carried to the
+                              core completes no earlier than 7 ``hclk`` cycles
+                              after ``hresetn`` rises and after the acknowledge
+                              is seen low. An access that the slave refuses by
+                              itself is answered at once, and ``hreadyout``
+                              stays high while no access is open.
 ================  ==========  ==================================================
 
 Scan
@@ -274,6 +323,22 @@ chain  clock       flops
 8      hclk        85
 =====  ==========  ======
 
+``scan_en`` must be low in the functional mode, and it is not timed there. The
+shift mode leaves it free and times its change between shift and capture at
+the 10 ns period, setup and hold, at every scan flop's ``SE`` pin, at the test
+enable of every clock gate and through the AND to each ``scan_out``. Its 4 ns
+budget counts from the mean arrival of ``core_clk``, also at the ``hclk``
+flops of chain 8 and the bus-side clock gates, so the chip must bring
+``core_clk`` and ``hclk`` to the block in phase during shift. An offset
+between them comes out of the margin of the ``hclk`` paths.
+
+The timing models of ``make handoff`` are written with the shift mode's
+constraints, so they carry the setup and hold arcs of ``scan_en`` at both
+clocks and its arc to each ``scan_out``, whose earliest delay is in the early
+model. The committed views in ``release/1.2/views/`` and ``views/l2/`` were
+written before the shift mode timed ``scan_en`` and give it only a pin
+capacitance.
+
 Global stall
 ------------
 
@@ -293,6 +358,10 @@ loads of the stall tree                                 648, 19 buffers
 worst setup slack at SS                +258.8 ps        +187.9 ps        +162.7 ps
 worst hold slack at FF                 +23.5 ps         +20.1 ps         +23.1 ps
 =====================================  ===============  ===============  ===============
+
+In release 1.5 the worst stall paths have +77.8 ps of setup at SS (to
+lane 0's clock gates) and +27.6 ps of hold at FF (``signoff-12``, own stall
+report on the extracted layout).
 
 Supply
 ------
@@ -316,15 +385,18 @@ power on the workload       51.5 mW at SS           51.5 mW at SS    51.6 mW at 
 With the block's own drop at 0.93% at most (``signoff-7``), the chip's grid may
 take up to 1.07% (6.7 mV at SS) between its bumps and the block's M9 pins.
 ``runs/drop-VDD.png`` and ``runs/drop-VSS.png`` map the block's drop in that
-run.
+run. In release 1.5 the block's own drop is
+0.89% on VDD and 0.97% on VSS (``signoff-12``), and the chip's grid may take
+the rest of the 2%.
 
 Spare cells
 -----------
 
-The block carries 85 groups of spare cells for a functional change after
-tape-out that is made in metal and vias alone (``physical.rst`` gives the mix,
-the grid and its reasons). ``make handoff`` lists every spare and tie cell in
-``orsay_eq_spares.csv``, with its master and the lower-left corner of its
+The product carries 85 groups of spare cells and ``orsay_eq_l2`` 77, for a
+functional change after tape-out that is made in metal and vias alone
+(``physical.rst`` gives the mix, the grid and its reasons). ``make handoff``
+lists every spare and tie cell in the part's spare list
+(``orsay_eq_spares.csv``), with its master and the lower-left corner of its
 place in um. The groups are named by grid point (``spare_r3c07_*``, row 3 and
 column 7 from the south-west), cells ``_0`` to ``_13`` in the order of the mix
 and the ties ``_tie0`` to ``_tie2``.
@@ -337,8 +409,9 @@ on a tie cell, so it is on no clock net and on no scan chain.
 
 A metal-only change goes as follows:
 
-#. Rebuild the release database from the release commit (``make final``, at
-   the flow's 8 threads, so that it equals the signed-off one).
+#. Rebuild the release database from the release commit in the part's tree
+   (``make final``, at the flow's 8 threads, so that it equals the signed-off
+   one).
 #. Map the change onto spares near the logic it touches. No tool computes the
    patch. Synthesize the new RTL, compare the changed registers' fan-in cones
    with the release netlist, and pick gates from the nearest groups.
@@ -348,8 +421,11 @@ A metal-only change goes as follows:
    nearest leaf net of its clock's tree (``clknet_*``), which changes that
    leaf's load and skew, so the tree is timed again. Then take up the wires of
    every net whose pins changed (``odb::dbWire_destroy``) and route them in a
-   scratch session with every other net held as special wiring, below the
-   lowest layer that must stay (``eco/freeze/route_patch.tcl``). The flow's
+   scratch session below the lowest layer that must stay, with every other
+   net held: as special wiring for global routing, and as regular nets with
+   their own wires for detailed routing, so that the router keeps its spacing
+   rules against them (as release 1.3's
+   ``release/1.2/eco/freeze/route_patch.tcl`` does at ``b170095``). The flow's
    incremental routing moves neighbours and clock trunks, whatever is marked
    fixed. A net that has wires on a layer that must stay cannot be touched, so
    its signal is taken elsewhere.
@@ -360,31 +436,38 @@ A metal-only change goes as follows:
 
 A patch through one spare adds at most about 36 um of wire to the path it
 joins, which costs 10 to 25 ps at SS (``physical.rst``). A change on a path
-with less setup slack than that needs a second look.
+with less setup slack than that needs a second look. A change to release 1.5
+starts from that release's database of its part, on which every spare is
+free. ``physical.rst`` (Metal-only changes) lists what the change of release
+1.3 showed.
 
-Release 1.3
------------
+Two-lane part
+-------------
 
-Release 1.3 is release 1.2 with the adaptation freeze (``FREEZE`` at 0x01C,
-``interface.rst``), made in metal and vias on M2 to M5 with the spare cells.
-Every cell, the outline, the pins and every mask above M5 are those of release
-1.2, so the two parts share every base layer and the masks of V5 to M9; the
-change is in M1 (via landings only), V1 to V4 and M2 to M5. The ports, the pin
-places, the abstract's outline and the clocks are the same. Its timing models
-agree with flat timing of the release 1.3 database (``make views``, 21 of 21
-items at SS and FF in ``signoff-9``); they were not compared with release
-1.2's. Inside the block, setup at SS has +10.6 ps on the read data of
-``FREEZE`` (``runs/signoff-9.rst``).
+``orsay_eq_l2`` has the product's ports, pin edges, clocks, port budgets,
+resets and supply mesh in its own die of 155.358 by 105.030 um. Each lane has
+a ``fakeregfile_128x64`` and two ``fakeram7_64x28`` banks, which with the
+resampler's two ``fakeram7_64x21`` make its eight macros. Its views are
+committed in ``views/l2/``, the standalone constraints of every mode and
+corner included, and ``make handoff`` at the root builds them all in
+``build/flow/handoff``. The figures of release 1.4 come from ``signoff-11``:
 
-Software tells the parts apart by ``CONFIG`` bit 16, which reads 1 on release
-1.3 and 0 on release 1.2. On release 1.2, 0x01C is unmapped and answers a
-two-cycle ERROR, which a bus master takes as a fault, so software must read
-``CONFIG`` before it touches ``FREEZE``. ``ID`` is the same on both.
+======================================  ==============================================
+figure                                  ``signoff-11``
+======================================  ==============================================
+``core_clk`` insertion, skew at SS      300.6 ps, 50.5 ps (own check, extracted)
+worst stall paths                       setup +126.5 ps at SS, hold +19.3 ps
+block's own drop, VDD and VSS           1.04%, 1.03% (estimate)
+power on the workload                   48.5 mW at SS, 36.2 mW in the macros
+                                        (estimate)
+views against flat timing               21 of 21 items at SS and FF, output hold
+                                        within 1.44 ps
+======================================  ==============================================
 
-The release 1.3 views are in ``release/1.2/views/freeze/``: the abstract, the late and
-early timing models at SS, TT and FF, and the spare list, in which the spares
-that the change uses name their function in the column ``used_as``
-(``make freeze-handoff`` writes them with the flow's own hand-off scripts).
-The GDS, netlist, SPEF and constraints are in ``build/freeze/handoff`` after
-``make signoff``. A later change in metal should start from the release 1.3
-database and take only spares whose ``used_as`` is empty.
+The drop and power are estimates, because the 2.4 mW of each
+``fakeregfile_128x64`` is assumed (``physical.rst``). With its own drop at
+1.04%, the block left the chip's grid 0.96% (6.0 mV at SS). Release 1.5 is
+laid out again, and in ``signoff-12`` it has
+@@FIG:orsay_eq_l2 core_clk insertion range and skew at SS, signoff-12@@ at SS
+and @@FIG:orsay_eq_l2 own static drop of the worse rail, signoff-12@@ of own
+drop.

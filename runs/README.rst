@@ -58,21 +58,29 @@ ideal clocks; area is the design area of the resize report.
 
 Runs of the two-lane part ``orsay_eq_l2`` and of the move of the release tree:
 
-=============  =========  ====================  ==============  ===========  =============  ==========  =====  =============
-run            commit     stage reached         core WNS        core TNS     hold           overflow    DRC    area (um2)
-=============  =========  ====================  ==============  ===========  =============  ==========  =====  =============
-move-1         fed62f3    release 1.2 and 1.3   n/a             n/a          n/a            n/a         n/a    n/a
-                          DEFs, 17 of 17 equal
-synth-2        0cfe71a    synthesis             n/a             n/a          n/a            n/a         n/a    6,632
-l2-route-1 (9) 70fe52e    detailed placement    +46.8 ps        0            +21.2 ps (8)   0 (trial)   n/a    n/a
-l2-route-1 (9) 70fe52e    global route          -141.9 ps (10)  -2,799 ps    n/a            0           n/a    n/a
-l2-route-1     526ab44    detailed placement    +44.0 ps        0            n/a            0 (trial)   n/a    7,264
-l2-route-1     526ab44    global route          +13.3 ps        0            +10.0 ps FF    0           n/a    n/a
-l2-route-1     526ab44    ECO, routed (7)       +12.4 ps        0            +5.1 ps FF     0           0      n/a
-signoff-11     8c196bc    sign-off (4)          +12.4 ps        0            +6.9 ps FF     0           0      7,703
-=============  =========  ====================  ==============  ===========  =============  ==========  =====  =============
+================  =========  ====================  ==============  ===========  =============  ==========  =====  =============
+run               commit     stage reached         core WNS        core TNS     hold           overflow    DRC    area (um2)
+================  =========  ====================  ==============  ===========  =============  ==========  =====  =============
+move-1            fed62f3    release 1.2 and 1.3   n/a             n/a          n/a            n/a         n/a    n/a
+                             DEFs, 17 of 17 equal
+synth-2           0cfe71a    synthesis             n/a             n/a          n/a            n/a         n/a    6,632
+l2-route-1 (9)    70fe52e    detailed placement    +46.8 ps        0            +21.2 ps (8)   0 (trial)   n/a    n/a
+l2-route-1 (9)    70fe52e    global route          -141.9 ps (10)  -2,799 ps    n/a            0           n/a    n/a
+l2-route-1        526ab44    detailed placement    +44.0 ps        0            n/a            0 (trial)   n/a    7,264
+l2-route-1        526ab44    global route          +13.3 ps        0            +10.0 ps FF    0           n/a    n/a
+l2-route-1        526ab44    ECO, routed (7)       +12.4 ps        0            +5.1 ps FF     0           0      n/a
+signoff-11        8c196bc    sign-off (4)          +12.4 ps        0            +6.9 ps FF     0           0      7,703
+signoff-12 (11)   b4f8a75   global route          +28.6 ps        0            +10.0 ps FF    0           n/a    9,956
+signoff-12 (11)   b4f8a75   ECO, routed (7)       +38.4 ps        0            +1.4 ps FF     0           0      n/a
+signoff-12 (11)   b4f8a75   sign-off (4)          +38.4 ps        0            +5.1 ps FF     0           0      8,802
+signoff-12        b4f8a75    global route          +14.1 ps        0            +7.0 ps FF     0           n/a    8,818
+signoff-12        b4f8a75    ECO, routed (7)       +5.6 ps         0            +5.1 ps FF     0           0      n/a
+signoff-12        b4f8a75    sign-off (4)          +5.6 ps         0            +6.6 ps FF     0           0      7,724
+signoff-13        @@C13@@    sign-off (4)          @@S13@@
+================  =========  ====================  ==============  ===========  =============  ==========  =====  =============
 
-(9) The first floorplan, lane stacks facing inward. (10) Before repair.
+(9) The first floorplan, lane stacks facing inward. (10) Before repair. (11) The product,
+``orsay_eq``, release 1.5; the other ``signoff-12`` and ``signoff-13`` rows are ``orsay_eq_l2``.
 
 Records: ``route-2.rst`` (clock tree, repair at global route, clean detailed routing),
 ``signoff-1.rst`` (first whole sign-off), ``eco-1.rst`` (ECO on the routed database, failed),

@@ -1,5 +1,5 @@
 signoff-12: release 1.5, first sign-off of both parts
-====================================================
+=====================================================
 
 Release 1.5 lays out both parts again with three repairs: the timing loop's
 filter rounds its shifts, the AHB slave holds the address and direction that
