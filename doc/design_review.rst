@@ -158,7 +158,8 @@ Release 1.5
 
 Three faults were found after release 1.4, two in the RTL and one in the
 constraints, and release 1.5 repairs them in both parts. The runs named are
-those of the root's bench and of ``signoff-12``, the sign-off of release 1.5,
+those of the root's bench and of ``signoff-12`` and ``signoff-13``, the
+sign-offs of release 1.5,
 and the product's bench runs them in the same entries
 (``+test=fabric_reset,dropped_read`` and ``+test=registers,steady
 +limit_ns=400000``).

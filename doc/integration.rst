@@ -35,10 +35,12 @@ path in these notes (``build/...``) lies in the part's own tree.
 through ``make -C release/1.2 signoff``. The root's RTL also elaborates at
 three lanes, but the product is built from its own tree only.
 
-Release 1.5 is both parts laid out again from these trees. It is not signed
-off yet (run ``signoff-12``), and until it is, ``release/1.2/views/`` holds the
-views of release 1.2 and ``views/l2/`` those of release 1.4. In release 1.5
-the product has the adaptation freeze (``FREEZE`` at 0x01C) in its RTL. The
+Release 1.5 is both parts laid out again from these trees, and their views
+in ``release/1.2/views/`` and ``views/l2/`` are those of release 1.5. The
+two-lane part is signed off (run ``signoff-13``, SIGNOFF PASS). The product is
+not: run ``signoff-12`` failed it on clock slew at TT (79.2 ps against 60 ps
+at 46 clock pins), which is open in ``release/1.2/signoff/pending``. In
+release 1.5 the product has the adaptation freeze (``FREEZE`` at 0x01C) in its RTL. The
 releases before it were these:
 
 * Release 1.4 (``8c196bc``, ``signoff-11``) was the first ``orsay_eq_l2``. It
@@ -467,7 +469,5 @@ views against flat timing               21 of 21 items at SS and FF, output hold
 The drop and power are estimates, because the 2.4 mW of each
 ``fakeregfile_128x64`` is assumed (``physical.rst``). With its own drop at
 1.04%, the block left the chip's grid 0.96% (6.0 mV at SS). Release 1.5 is
-laid out again, and in ``signoff-12`` it has
-@@FIG:orsay_eq_l2 core_clk insertion range and skew at SS, signoff-12@@ at SS
-and @@FIG:orsay_eq_l2 own static drop of the worse rail, signoff-12@@ of own
-drop.
+laid out again, and in ``signoff-13`` it has 308.0 ps of insertion and
+55.5 ps of skew at SS and 1.04% of own drop (VDD; 1.03% on VSS).

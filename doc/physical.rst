@@ -15,7 +15,8 @@ product, run from inside that tree (``make -C release/1.2 TARGET``), and
 `Two-lane part`_). The two copies differ where the part's top, lane count and
 macro set call for it. The sections before the two-lane part describe the
 product, and their figures name the run that gave them. Both parts are laid
-out again as release 1.5, whose figures will come from run ``signoff-12``.
+out again as release 1.5, the product in run ``signoff-12`` and the two-lane
+part in run ``signoff-13``.
 
 Flow
 ----
@@ -616,8 +617,9 @@ the sign-off figures of its first layout, release 1.4, come from run
 ``signoff-11``. Release 1.5 is laid out again from RTL in which each later lane
 takes its first two pass-progress stages (``kick``) from the lane before
 instead of repeating them in registers of its own, which synthesis had merged
-across the lanes in ``signoff-11``. Its figures will come from
-``signoff-12``.
+across the lanes in ``signoff-11``. Its figures come from ``signoff-13``,
+after ``signoff-12`` had found the scan-out gates wired to ``scan_en``'s port
+ahead of its buffer.
 
 Outline
 ~~~~~~~
@@ -815,5 +817,5 @@ under them, and the views that the clone's flow did not yet build.
 Release 1.3 was signed off on release 1.2's database in ``signoff-9``, after
 ``signoff-8`` had missed setup on an earlier mapping, and ``signoff-10``
 repeated both from scratch. ``signoff-11`` ran the two-lane candidate beside
-them. Release 1.5 of both parts is run ``signoff-12``, which has not been made
-yet.
+them. Release 1.5 is run ``signoff-12`` for the product (failed on clock slew
+at TT) and ``signoff-13`` for the two-lane part (SIGNOFF PASS).

@@ -708,8 +708,7 @@ Mutants and coverage at two lanes
 
 In ``signoff-11`` the runs caught 28 of the 30 mutants drawn over all modules
 and 16 of the 20 in control logic (bars 26 and 14), and on release 1.5's RTL
-and bench the same draw leaves the same six survivors (a run of the bench,
-mutant and coverage checks before ``signoff-12``). Line coverage is 100% (1,195 lines) and
+and bench the same draw leaves the same six survivors (``signoff-13``). Line coverage is 100% (1,195 lines) and
 branch coverage 99.7% (599 of 601). Three of the first draw's survivors led
 to the paced framer, the running resets at every slot offset and the OKAY
 check on read-only writes, and the two uncovered integrator clamps to the

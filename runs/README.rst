@@ -70,13 +70,13 @@ l2-route-1        526ab44    detailed placement    +44.0 ps        0            
 l2-route-1        526ab44    global route          +13.3 ps        0            +10.0 ps FF    0           n/a    n/a
 l2-route-1        526ab44    ECO, routed (7)       +12.4 ps        0            +5.1 ps FF     0           0      n/a
 signoff-11        8c196bc    sign-off (4)          +12.4 ps        0            +6.9 ps FF     0           0      7,703
-signoff-12 (11)   b4f8a75   global route          +28.6 ps        0            +10.0 ps FF    0           n/a    9,956
-signoff-12 (11)   b4f8a75   ECO, routed (7)       +38.4 ps        0            +1.4 ps FF     0           0      n/a
-signoff-12 (11)   b4f8a75   sign-off (4)          +38.4 ps        0            +5.1 ps FF     0           0      8,802
+signoff-12 (11)   b4f8a75    global route          +28.6 ps        0            +10.0 ps FF    0           n/a    9,956
+signoff-12 (11)   b4f8a75    ECO, routed (7)       +38.4 ps        0            +1.4 ps FF     0           0      n/a
+signoff-12 (11)   b4f8a75    sign-off (4)          +38.4 ps        0            +5.1 ps FF     0           0      8,802
 signoff-12        b4f8a75    global route          +14.1 ps        0            +7.0 ps FF     0           n/a    8,818
 signoff-12        b4f8a75    ECO, routed (7)       +5.6 ps         0            +5.1 ps FF     0           0      n/a
 signoff-12        b4f8a75    sign-off (4)          +5.6 ps         0            +6.6 ps FF     0           0      7,724
-signoff-13        @@C13@@    sign-off (4)          @@S13@@
+signoff-13        047f9c9    sign-off (4)          +4.7 ps         0            +6.5 ps FF     0           0      7,726
 ================  =========  ====================  ==============  ===========  =============  ==========  =====  =============
 
 (9) The first floorplan, lane stacks facing inward. (10) Before repair. (11) The product,
@@ -95,14 +95,16 @@ build that equals it), with ``drop-VDD.png`` and ``drop-VSS.png`` drawn from its
 (release 1.3 on an earlier mapping, not signed off: setup and slew on the FREEZE read data),
 ``signoff-9.rst`` (release 1.3, SIGNOFF PASS at ``orsay_eq_freeze`` beside release 1.2's) and
 ``signoff-10.rst`` (``make signoff`` from scratch in a clean checkout: both levels SIGNOFF PASS, the
-same databases and figures).
-``signoff.csv`` holds the figures that the last whole runs recorded (``--record``): ``signoff-7``
-for ``orsay_eq`` and ``signoff-9`` for ``orsay_eq_freeze`` (``signoff-10`` recorded the same), against
-which later runs are compared.
-``layout-l2.png`` is the final GDS of ``orsay_eq_l2`` in ``signoff-11``, drawn by ``flow/layout_image.py``
-(``make layout-image``); ``layout.png`` is the final GDS of ``signoff-7``, drawn by the release tree's copy of it
+same databases and figures), ``signoff-11.rst`` (release 1.4 candidate, FAIL on ``rtl``),
+``signoff-12.rst`` (release 1.5, both parts: the product FAIL on clock slew, the two-lane part FAIL
+on ``scan_en``'s port buffer) and ``signoff-13.rst`` (release 1.5 of the two-lane part, SIGNOFF PASS).
+``signoff.csv`` holds the figures that the last whole runs recorded (``--record``): ``signoff-12``
+for ``orsay_eq``, ``signoff-13`` for ``orsay_eq_l2`` and ``signoff-9`` for ``orsay_eq_freeze`` (release
+1.3, kept as recorded), against which later runs are compared.
+``layout-l2.png`` is the final GDS of ``orsay_eq_l2`` in ``signoff-13``, drawn by ``flow/layout_image.py``
+(``make layout-image``); ``layout.png`` is the product's final GDS in ``signoff-12``, drawn by the release tree's copy of it
 (``make layout-image``); ``patch-1.3.png`` is the release 1.3 patch on the database of ``signoff-9``,
-drawn by ``eco/freeze/patch_image.py`` (``make freeze-patch-image``); ``placement.png`` is the placed
+drawn by ``eco/freeze/patch_image.py`` (``make freeze-patch-image`` at ``b170095``); ``placement.png`` is the placed
 design of ``place-1``.
 
 ``signoff`` runs on the RTL:

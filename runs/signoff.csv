@@ -36,17 +36,17 @@ orsay_eq_freeze,wire_length_um,299057
 orsay_eq_l2,bench_ahb_longest_access_cycles,7
 orsay_eq_l2,bench_cycles,102409
 orsay_eq_l2,bench_lone_interval_cycles,72
-orsay_eq_l2,bench_msym_per_s,41.17
-orsay_eq_l2,cell_area_um2,7702.79
+orsay_eq_l2,bench_msym_per_s,41.18
+orsay_eq_l2,cell_area_um2,7725.75
 orsay_eq_l2,core_area_um2,15211
 orsay_eq_l2,die_area_um2,16317.3
 orsay_eq_l2,excepted_endpoints,320
-orsay_eq_l2,exceptions,6
-orsay_eq_l2,hold_slack_ns,0.006898
+orsay_eq_l2,exceptions,5
+orsay_eq_l2,hold_slack_ns,0.006477
 orsay_eq_l2,max_delays_ns,1
 orsay_eq_l2,period_ns,1
-orsay_eq_l2,power_mw,48.454
-orsay_eq_l2,setup_slack_ns,0.012378
-orsay_eq_l2,synth_cells,52271
-orsay_eq_l2,timed_endpoints,29687
-orsay_eq_l2,wire_length_um,264721
+orsay_eq_l2,power_mw,48.6232
+orsay_eq_l2,setup_slack_ns,0.004706
+orsay_eq_l2,synth_cells,52415
+orsay_eq_l2,timed_endpoints,37090
+orsay_eq_l2,wire_length_um,265958
