@@ -412,6 +412,25 @@ builder then makes one tree for the 264 clock gates and one for the ungated
 flops, with sink clustering, and balances them with delay buffers. Below each
 gate it builds a small tree of its own.
 
+The builder can leave the leaf buffers of a gated branch beside their clock
+gate rather than among their registers. On the product's release 1.5
+placement, lane 1's filter partial sums had leaf buffers 33 to 46 um west of
+registers packed within 13 x 5 um, and the farthest register, 58 um from its
+buffer, saw 79.2 ps of clock slew at TT after routing against the 60 ps limit
+(``signoff-12``; 59 ps on placement parasitics). Half of all leaf nets reach
+their farthest load within 4 um, and nine in ten within 12 um. The product's
+clock tree stage (``release/1.2/flow/cts.tcl``) therefore regroups, right
+after the builder, every leaf net (no buffer among its loads) whose farthest
+load lies more than 30 um from its buffer: the loads are halved along the
+longer side of their box until each group reaches its loads within 30 um of
+the box's centre, the buffer moves to the first group's centre, and each other
+group gets a buffer of the same kind at its centre, fed from the same net, so
+every register stays at the same depth. On the release 1.5 placement this
+moved 17 leaf buffers and added 2, and the worst clock pin slew at TT on
+placement parasitics fell from 59.3 to 25.3 ps (a scratch TT session on the
+tree stage's database, before and after). The two-lane part's flow has no such
+step; its tree met 39.5 ps in ``signoff-13``.
+
 Each macro then gets a leaf buffer of its own, placed beside its clock pins and
 fed from the net that feeds the nearest register leaf, so that its pins sit at
 the depth of the flops around them. In ``route-1`` the macro pins hung on a

@@ -40,6 +40,117 @@ foreach iterm $macro_clock_pins {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
 
+# Leaf buffers far from their registers. The tree builder left the leaf buffers of some gated
+# branches beside their clock gate rather than among their registers: on the release 1.5
+# placement, lane 1's filter partial sums had leaf buffers 33 to 46 um west of registers packed
+# within 13 x 5 um (farthest load 58 um), which gave 79.2 ps of clock slew at TT after routing
+# against the 60 ps limit (signoff-12; 59 ps on placement parasitics). Half of all leaf nets
+# reach their farthest load within 4 um and nine in ten within 12 um. A leaf net whose farthest
+# load lies more than leaf_reach um from its buffer is regrouped: its loads are halved along the
+# longer side of their box until each group reaches its loads within leaf_reach um of the box's
+# centre, the buffer moves to the first group's centre, and each other group gets a buffer of
+# the same kind at its centre, fed from the same net, so every register stays at the same depth.
+set leaf_reach 30.0
+proc load_points {iterms} {
+  set points {}
+  foreach iterm $iterms {
+    set b [$iterm getBBox]; set x [expr {([$b xMin] + [$b xMax]) / 2}]; set y [expr {([$b yMin] + [$b yMax]) / 2}]
+    lappend points [list $iterm $x $y]
+  }
+  return $points
+}
+# Centre of the points' box and the farthest point's Manhattan distance from it
+proc box_centre {points} {
+  set xs [lsort -integer [lmap p $points {lindex $p 1}]]
+  set ys [lsort -integer [lmap p $points {lindex $p 2}]]
+  set cx [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+  set cy [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+  set reach 0
+  foreach p $points {
+    set d [expr {abs([lindex $p 1] - $cx) + abs([lindex $p 2] - $cy)}]
+    if {$d > $reach} { set reach $d }
+  }
+  return [list $cx $cy $reach [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
+}
+# Halves along the longer side of the box, until each group reaches its loads from its centre
+proc split_groups {points limit} {
+  lassign [box_centre $points] cx cy reach width height
+  if {$reach <= $limit || [llength $points] < 2} {
+    return [list $points]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_groups [lrange $sorted $half end] $limit]]
+}
+proc split_far_leaves {block limit_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {int($limit_um * $dbu)}]
+  set split 0
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    if {$driver eq "" || [llength $loads] < 2} continue
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![regexp {^BUF} [$master getName]]} continue
+    # Only leaves: every load a register or clock gate pin, no buffer of the tree
+    set leaf 1
+    foreach iterm $loads {
+      if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
+    }
+    if {!$leaf} continue
+    set b [$driver getBBox]; set dx [expr {([$b xMin] + [$b xMax]) / 2}]; set dy [expr {([$b yMin] + [$b yMax]) / 2}]
+    set points [load_points $loads]
+    set reach 0
+    foreach p $points {
+      set d [expr {abs([lindex $p 1] - $dx) + abs([lindex $p 2] - $dy)}]
+      if {$d > $reach} { set reach $d }
+    }
+    if {$reach <= $limit} continue
+    set groups [split_groups $points $limit]
+    set feed [[$inst findITerm A] getNet]
+    set width [[$inst getMaster] getWidth]
+    set line [format "%s: farthest load %.1f um from %s, %d loads in %d groups:" [$net getName] \
+      [expr {$reach / double($dbu)}] [$inst getName] [llength $loads] [llength $groups]]
+    set index 0
+    foreach group $groups {
+      lassign [box_centre $group] cx cy greach
+      if {$index == 0} {
+        set buffer $inst
+      } else {
+        set name [$net getName]_split$index
+        set buffer [odb::dbInst_create $block $master [regsub -all {[^A-Za-z0-9_]} clkbuf_$name _]]
+        set gnet [odb::dbNet_create $block [regsub -all {[^A-Za-z0-9_]} clknet_$name _]]
+        $gnet setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $gnet
+        foreach p $group {
+          set iterm [lindex $p 0]
+          $iterm disconnect
+          $iterm connect $gnet
+        }
+        incr added
+      }
+      # Centred on the group; detailed placement moves it onto a free site
+      $buffer setLocation [expr {$cx - $width / 2}] $cy
+      $buffer setPlacementStatus PLACED
+      append line [format " %d loads within %.1f um" [llength $group] [expr {$greach / double($dbu)}]]
+      incr index
+    }
+    puts $line
+    incr split
+  }
+  puts "$split leaf nets split, $added buffers added"
+}
+split_far_leaves $block $leaf_reach
+
 # Leaf buffers of the register tree: buffers that drive flops and reach the port through
 # buffers only
 proc ungated {net} {
