@@ -37,9 +37,9 @@ three lanes, but the product is built from its own tree only.
 
 Release 1.5 is both parts laid out again from these trees, and their views
 in ``release/1.2/views/`` and ``views/l2/`` are those of release 1.5. The
-two-lane part is signed off (run ``signoff-13``, SIGNOFF PASS). The product is
-not: run ``signoff-12`` failed it on clock slew at TT (79.2 ps against 60 ps
-at 46 clock pins), which is open in ``release/1.2/signoff/pending``. In
+two-lane part is signed off (run ``signoff-13``, SIGNOFF PASS), and so is the
+product (run ``signoff-14``, SIGNOFF PASS), laid out with the clock tree
+stage's leaf regrouping after ``signoff-12`` failed it on clock slew at TT. In
 release 1.5 the product has the adaptation freeze (``FREEZE`` at 0x01C) in its RTL. The
 releases before it were these:
 

@@ -77,10 +77,14 @@ signoff-12        b4f8a75    global route          +14.1 ps        0            
 signoff-12        b4f8a75    ECO, routed (7)       +5.6 ps         0            +5.1 ps FF     0           0      n/a
 signoff-12        b4f8a75    sign-off (4)          +5.6 ps         0            +6.6 ps FF     0           0      7,724
 signoff-13        047f9c9    sign-off (4)          +4.7 ps         0            +6.5 ps FF     0           0      7,726
+signoff-14 (11)   82428b1    global route          +26.3 ps        0            +10.0 ps FF    0           n/a    9,957
+signoff-14 (11)   82428b1    ECO, routed (7)       +28.8 ps        0            +0.2 ps FF     0           0      n/a
+signoff-14 (11)   82428b1    sign-off (4)          +28.8 ps        0            +3.9 ps FF     0           0      8,804
 ================  =========  ====================  ==============  ===========  =============  ==========  =====  =============
 
 (9) The first floorplan, lane stacks facing inward. (10) Before repair. (11) The product,
-``orsay_eq``, release 1.5; the other ``signoff-12`` and ``signoff-13`` rows are ``orsay_eq_l2``.
+``orsay_eq``, release 1.5 (``signoff-14``: with the regrouped clock leaves); the other ``signoff-12`` and
+``signoff-13`` rows are ``orsay_eq_l2``.
 
 Records: ``route-2.rst`` (clock tree, repair at global route, clean detailed routing),
 ``signoff-1.rst`` (first whole sign-off), ``eco-1.rst`` (ECO on the routed database, failed),
@@ -97,12 +101,13 @@ build that equals it), with ``drop-VDD.png`` and ``drop-VSS.png`` drawn from its
 ``signoff-10.rst`` (``make signoff`` from scratch in a clean checkout: both levels SIGNOFF PASS, the
 same databases and figures), ``signoff-11.rst`` (release 1.4 candidate, FAIL on ``rtl``),
 ``signoff-12.rst`` (release 1.5, both parts: the product FAIL on clock slew, the two-lane part FAIL
-on ``scan_en``'s port buffer) and ``signoff-13.rst`` (release 1.5 of the two-lane part, SIGNOFF PASS).
-``signoff.csv`` holds the figures that the last whole runs recorded (``--record``): ``signoff-12``
+on ``scan_en``'s port buffer), ``signoff-13.rst`` (release 1.5 of the two-lane part, SIGNOFF PASS) and
+``signoff-14.rst`` (release 1.5 of the product with regrouped clock leaves, SIGNOFF PASS).
+``signoff.csv`` holds the figures that the last whole runs recorded (``--record``): ``signoff-14``
 for ``orsay_eq``, ``signoff-13`` for ``orsay_eq_l2`` and ``signoff-9`` for ``orsay_eq_freeze`` (release
 1.3, kept as recorded), against which later runs are compared.
 ``layout-l2.png`` is the final GDS of ``orsay_eq_l2`` in ``signoff-13``, drawn by ``flow/layout_image.py``
-(``make layout-image``); ``layout.png`` is the product's final GDS in ``signoff-12``, drawn by the release tree's copy of it
+(``make layout-image``); ``layout.png`` is the product's final GDS in ``signoff-14``, drawn by the release tree's copy of it
 (``make layout-image``); ``patch-1.3.png`` is the release 1.3 patch on the database of ``signoff-9``,
 drawn by ``eco/freeze/patch_image.py`` (``make freeze-patch-image`` at ``b170095``); ``placement.png`` is the placed
 design of ``place-1``.

@@ -3,19 +3,19 @@ orsay_eq,bench_ahb_longest_access_cycles,7
 orsay_eq,bench_cycles,77954
 orsay_eq,bench_lone_interval_cycles,64
 orsay_eq,bench_msym_per_s,60.85
-orsay_eq,cell_area_um2,8801.73
+orsay_eq,cell_area_um2,8804.02
 orsay_eq,core_area_um2,17064.2
 orsay_eq,die_area_um2,18234.8
 orsay_eq,excepted_endpoints,320
 orsay_eq,exceptions,5
-orsay_eq,hold_slack_ns,0.005072
+orsay_eq,hold_slack_ns,0.003922
 orsay_eq,max_delays_ns,1
 orsay_eq,period_ns,1
-orsay_eq,power_mw,51.7602
-orsay_eq,setup_slack_ns,0.038416
+orsay_eq,power_mw,51.7588
+orsay_eq,setup_slack_ns,0.028845
 orsay_eq,synth_cells,59071
 orsay_eq,timed_endpoints,41925
-orsay_eq,wire_length_um,295642
+orsay_eq,wire_length_um,295653
 orsay_eq_freeze,bench_ahb_longest_access_cycles,7
 orsay_eq_freeze,bench_cycles,77969
 orsay_eq_freeze,bench_lone_interval_cycles,64

@@ -42,44 +42,45 @@ and the M9 supply straps in blue.
 ![Layout of orsay_eq, release 1.5](runs/layout.png)
 
 The product's final GDS in release 1.5 (`make -C release/1.2 layout-image`,
-the database of run `signoff-12`), in the same colours.
+the database of run `signoff-14`), in the same colours.
 
 ## Targets and results
 
 ### Release 1.5: `orsay_eq`
 
-Every figure comes from run `signoff-12` (`runs/signoff-12.rst`) unless the
-row names another run. It was made in a clean checkout of commit `b4f8a75`
-with the development build's stages copied in and found up to date by
-content; `make signoff` there ran every check on both parts. Since that commit the product's tree has changed only in its
-`signoff/pending`. The product is **not signed off**:
-one target is missed (clock slew at TT, see Status).
+Every figure comes from run `signoff-14` (`runs/signoff-14.rst`) unless the
+row names another run. It was made in a clean checkout of commit `82428b1`
+with the development build's stages and views copied in and found up to date
+by content; `make signoff` in `release/1.2/` there ran every check of the
+product. It is the product's layout of release 1.5 with the clock tree
+stage's leaf regrouping, laid out again from synthesis. The product is
+**signed off**: `SIGNOFF PASS orsay_eq: 28 passed`.
 
 | target (the specification's)            | limit                 | measured                          | run |
 |-----------------------------------------|-----------------------|-----------------------------------|-----|
-| core_clk setup at SS, func and shift    | slack at least 0      | +38.4 ps (shift +764.2 ps)        | `signoff-12` |
-| hold at FF, both modes                  | slack at least 0      | +5.1 ps                           | `signoff-12` |
-| throughput, eight-channel workload      | at least 55.6 Msym/s  | 60.85 Msym/s                      | `signoff-12`, bench run `workload` |
-| lone-channel issue interval             | at most 64 cycles (4 slots of 16) | 64 cycles             | `signoff-12`, bench run `lone` |
-| bit-exact against the model             | every run, RTL and gate simulation | 12 of 12 runs; gate simulation 24 of 24 | `signoff-12` |
-| clean channel holds its sampling instant | no walk, no restart  | 64-symbol mean within 0.04 samples over 3,000 symbols (RTL), 256-symbol mean within 0.0563 samples over 150,000 (model), no restart | `signoff-12`, bench run `registers,steady`; `make model-check` |
-| dropped request after a fabric reset    | performed as issued or not at all | pass at hclk 1.0 and 1.25 ns, refused and self-rewriting accesses | `signoff-12`, bench run `fabric_reset,dropped_read` |
-| final netlist against the RTL           | proved                | pass, 7 of 7 (2 of 24,852 points on random cycles) | `signoff-12` |
-| decision latency                        | at most 12 cycles     | 9 cycles                         | `signoff-12` (`make latency`) |
-| clock insertion delay / skew at SS (own)| 350 ps / 80 ps        | 305.9 ps / 51.4 ps                | `signoff-12` (`make clock-tree`, extracted) |
-| clock slew at TT                        | 60 ps                 | **79.2 ps** at 46 of 8,041 clock pins (missed) | `signoff-12` |
-| scan_en in shift, against its 4 ns budget | slack at least 0    | met (timed in the shift mode at SS, TT and FF) | `signoff-12` |
-| SLVT share                              | at most 28%           | 11.7% of 64,182 cells                        | `signoff-12` (`make vt-mix`) |
-| outline (locked goal)                   | die 18,230 to 18,240 um² | 18,235 um², 164.322 x 110.970 um | `signoff-12` |
-| cells at synthesis                      | at most 96,000        | 59,071                            | `signoff-12` |
-| static IR drop                          | 2%                    | 0.97% (worse rail)                | `signoff-12` |
-| DRC, routing, LVS                       | no marker beyond a stock block's | 0 judged DRC markers in the draw's windows; routing and LVS clean | `signoff-12` |
-| mutants caught, all / control           | 85% of 30 / 70% of 20 | 93.3% / 95.0%                     | `signoff-12` |
-| line and branch coverage                | 90% / 90%             | 99.7% / 99.3%                     | `signoff-12` |
-| scan chains shift at 100 MHz            | every chain           | 9 of 9                        | `signoff-12` (`make scan-shift`) |
-| no control output unknown after reset   | every output          | pass on the final netlist                       | `signoff-12` (`make xprop`) |
-| hand-off views against flat timing      | within 2 ps (own)     | 25 of 25 items at SS and FF in both modes, each input arc within 2 ps, output hold within 1.18 ps                       | `signoff-12` (`make views`) |
-| power on the workload                   | none                  | 51.8 mW at SS, 37.1 mW in macros (estimate) | `signoff-12` |
+| core_clk setup at SS, func and shift    | slack at least 0      | +28.8 ps (shift +765.0 ps)        | `signoff-14` |
+| hold at FF, both modes                  | slack at least 0      | +3.9 ps                           | `signoff-14` |
+| throughput, eight-channel workload      | at least 55.6 Msym/s  | 60.85 Msym/s                      | `signoff-14`, bench run `workload` |
+| lone-channel issue interval             | at most 64 cycles (4 slots of 16) | 64 cycles             | `signoff-14`, bench run `lone` |
+| bit-exact against the model             | every run, RTL and gate simulation | 12 of 12 runs; gate simulation 24 of 24 | `signoff-14` |
+| clean channel holds its sampling instant | no walk, no restart  | 64-symbol mean within 0.04 samples over 3,000 symbols (RTL), 256-symbol mean within 0.0563 samples over 150,000 (model), no restart | `signoff-14`, bench run `registers,steady`; `make model-check` |
+| dropped request after a fabric reset    | performed as issued or not at all | pass at hclk 1.0 and 1.25 ns, refused and self-rewriting accesses | `signoff-14`, bench run `fabric_reset,dropped_read` |
+| final netlist against the RTL           | proved                | pass, 7 of 7 (2 of 24,852 points on random cycles) | `signoff-14` |
+| decision latency                        | at most 12 cycles     | 9 cycles                         | `signoff-14` (`make latency`) |
+| clock insertion delay / skew at SS (own)| 350 ps / 80 ps        | 314.2 ps / 64.9 ps                | `signoff-14` (`make clock-tree`, extracted) |
+| clock slew at TT                        | 60 ps                 | 34.1 ps, no clock pin over 60 ps | `signoff-14` |
+| scan_en in shift, against its 4 ns budget | slack at least 0    | met (timed in the shift mode at SS, TT and FF) | `signoff-14` |
+| SLVT share                              | at most 28%           | 11.7% of 64,209 cells                        | `signoff-14` (`make vt-mix`) |
+| outline (locked goal)                   | die 18,230 to 18,240 um² | 18,235 um², 164.322 x 110.970 um | `signoff-14` |
+| cells at synthesis                      | at most 96,000        | 59,071                            | `signoff-14` |
+| static IR drop                          | 2%                    | 0.97% (worse rail)                | `signoff-14` |
+| DRC, routing, LVS                       | no marker beyond a stock block's | 0 judged DRC markers in the draw's windows; routing and LVS clean | `signoff-14` |
+| mutants caught, all / control           | 85% of 30 / 70% of 20 | 93.3% / 95.0%                     | `signoff-14` |
+| line and branch coverage                | 90% / 90%             | 99.7% / 99.3%                     | `signoff-14` |
+| scan chains shift at 100 MHz            | every chain           | 9 of 9                        | `signoff-14` (`make scan-shift`) |
+| no control output unknown after reset   | every output          | pass on the final netlist                       | `signoff-14` (`make xprop`) |
+| hand-off views against flat timing      | within 2 ps (own)     | 25 of 25 items at SS and FF in both modes, each input arc within 2 ps, output hold within 1.18 ps                       | `signoff-14` (`make views`) |
+| power on the workload                   | none                  | 51.8 mW at SS, 37.1 mW in macros (estimate) | `signoff-14` |
 
 ### Release 1.5: `orsay_eq_l2`
 
@@ -135,28 +136,25 @@ signoff` built release 1.2 and then release 1.3.
 
 ## Status
 
-Release 1.5 is signed off for `orsay_eq_l2` and **not signed off** for
-`orsay_eq`.
+Release 1.5 is signed off for both parts.
 
-* `orsay_eq` (the product): `SIGNOFF FAIL orsay_eq: 27 passed; failed:
-  clocks` in `signoff-12` (clean checkout of `b4f8a75`). Every other check
-  passed, including the repairs' tests in the bench and gate simulation, the
-  `rtl` proof, both modes' timing at every corner and `scan_en` in shift.
-  The clock slew at TT reaches 79.2 ps (limit 60 ps) at the 46 registers of
-  one gated group, lane 1's filter partial sums, whose four leaf nets each
-  span 48 um from a driver at their west end. It is open in
-  `release/1.2/signoff/pending` (`orsay_eq:clocks`). The own checks passed,
-  7 of 7 (latency 9 cycles, SLVT 11.7%, outline, clock 311.5 and 65.7 ps, nine chains shift, no control output unknown after reset, views).
+* `orsay_eq` (the product): `SIGNOFF PASS orsay_eq: 28 passed` in
+  `signoff-14` (clean checkout of `82428b1`). The product's clock tree stage
+  regroups leaf nets whose farthest register lies over 30 um from its buffer,
+  which brought the clock slew at TT from 79.2 ps (`signoff-12`, the only
+  failed item there) to 34.1 ps. The own checks passed, 7 of 7 (latency 9
+  cycles, SLVT 11.7%, outline, clock 314.2 and 64.9 ps, nine chains shift,
+  no control output unknown after reset, views 25 of 25).
 * `orsay_eq_l2`: `SIGNOFF PASS orsay_eq_l2: 29 passed` in `signoff-13` (clean
   checkout of `047f9c9`, the part laid out again after `signoff-12` found
   `scan_en`'s port wired straight to the scan-out gates). Own checks 7 of 7
   (latency 9 cycles, SLVT 9.6%, outline, clock 308.0 and 55.5 ps, nine chains
   shift, no control output unknown after reset, views 25 of 25).
-  The part is signed off; release 1.5 as a whole waits for the product.
 
-The figures of the product in this file come from `signoff-12` at `b4f8a75`,
+The figures of the product in this file come from `signoff-14` at `82428b1`,
 those of `orsay_eq_l2` from `signoff-13` at `047f9c9`; the commits after them
-add run records, documents and this file.
+add run records, documents and this file. The two-lane part's tree has not
+changed since `047f9c9` but for documents.
 
 ### Closed
 
@@ -182,6 +180,11 @@ add run records, documents and this file.
   two-lane part's later lanes share the earlier lane's `kick` stages, so the
   `rtl` check pairs every register (7 of 7 in `signoff-12` and `signoff-13`), and its row is
   gone from `signoff/pending`.
+* The product's clock slew at TT: its clock tree stage moves a leaf buffer
+  that the tree builder left far from its registers to their centre, and
+  splits loads spread wider than 30 um between buffers at the same depth
+  (`doc/physical.rst`, Clock tree); 17 buffers moved and 2 added, slew 34.1 ps
+  in `signoff-14` (79.2 ps in `signoff-12`).
 * The scan-out gates of the two-lane part take `scan_en` behind its port
   buffer (`signoff-12` failed `port_buffers` there once the shift mode timed
   the port); the part was laid out again from the scan stitch and passed in
@@ -201,10 +204,6 @@ add run records, documents and this file.
 
 ### Open
 
-* `orsay_eq:clocks` (product): clock slew at TT 79.2 ps at 46 pins; the next
-  step is a scripted ECO on the routed database that buffers the far end of
-  those leaf nets, with hold checked at FF after it (the product's hold
-  margin is +5.1 ps).
 * Every path into or out of a macro is timed on the macros' typical-only
   views, and their power is what Liberty and the specification state, so
   those timing, power and drop figures are estimates; the 2.4 mW of each
@@ -213,6 +212,11 @@ add run records, documents and this file.
   signoff command's own draws; no further seeds were drawn.
 
 ### Noticed and left alone
+
+* The product's hold margin at FF is +3.9 ps in `signoff-14` (+5.1 ps in
+  `signoff-12`); the flow's own reading after its ECO was +0.2 ps.
+* The two-lane part's flow has no leaf regrouping; its tree met 39.5 ps in
+  `signoff-13`, and it was not laid out again.
 
 * The two-lane part's setup margin is a few picoseconds (lane 1's history
   word), well under the 13 ps that the flow's repair keeps; its ECO trades
