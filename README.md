@@ -191,8 +191,8 @@ changed since `047f9c9` but for documents.
   `signoff-13`.
 * CI runs both trees' model checks, both benches with mutants (coverage on
   the head), the product's early run and the two-lane flow through
-  placement; a clean clone with an empty HOME passed in 19.2 minutes at
-  `eb83ad7`. The content stamps of the product's tree and its freeze bench
+  placement; a clean clone with an empty HOME passed in 26.8 minutes at
+  `82428b1`, beside a sign-off run. The content stamps of the product's tree and its freeze bench
   are gone, since the tree is no longer frozen.
 * Documents: the interface gives the derived bus figures (first OKAY by the
   31st `hclk` edge after `core_rst_n`, at most 12 wait states and 14 for the
@@ -250,7 +250,8 @@ channel) and the lane-count guard, and then runs side by side: the two-lane
 part's bench with mutants and coverage, the product's bench with mutants in
 its own tree, the product's early sign-off run on its synthesized netlist, and
 the two-lane part's flow through placement with its checks and its early run.
-A clean clone with an empty HOME took 19.2 minutes at `eb83ad7`. What costs
+A clean clone with an empty HOME took 26.8 minutes at `82428b1`, beside a
+sign-off run (19.2 minutes alone at `eb83ad7`). What costs
 most is the two-lane part's global placement and the mutant runs.
 
 `make signoff` builds and signs off both parts. The two-lane part is rebuilt
