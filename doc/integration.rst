@@ -337,9 +337,8 @@ between them comes out of the margin of the ``hclk`` paths.
 The timing models of ``make handoff`` are written with the shift mode's
 constraints, so they carry the setup and hold arcs of ``scan_en`` at both
 clocks and its arc to each ``scan_out``, whose earliest delay is in the early
-model. The committed views in ``release/1.2/views/`` and ``views/l2/`` were
-written before the shift mode timed ``scan_en`` and give it only a pin
-capacitance.
+model. The committed views in ``release/1.2/views/`` and ``views/l2/`` carry
+these arcs.
 
 Global stall
 ------------
