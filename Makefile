@@ -3,7 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 CONFIG := signoff/orsay_eq_l2.toml
 
-.PHONY: ci ci-steps model-check vectors bench lanes-check early signoff signoff-release clean-signoff
+.PHONY: ci ci-steps model-check long-run vectors bench lanes-check early signoff signoff-release clean-signoff
 
 # What CI runs on every landing. The testbenches of both parts under signoff and the flow
 # through placement share no files, so they run side by side, each printing its output when it
@@ -18,6 +18,13 @@ ci-steps:
 
 model-check:
 	$(PYTHON) model/check_model.py
+
+# Clean and noisy channels of both modes for 50 million symbols each, in the model's arithmetic
+# (C, checked against the model first), and the acquisition sweep. A few minutes, so not in CI.
+long-run:
+	$(PYTHON) model/long_run.py cross-check
+	$(PYTHON) model/long_run.py long -j 4
+	$(PYTHON) model/long_run.py sweep
 
 vectors:
 	$(PYTHON) model/gen_vectors.py

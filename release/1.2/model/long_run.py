@@ -1,0 +1,495 @@
+#!/usr/bin/env python3
+"""Long runs of one channel with long_run.c, the model's arithmetic in C.
+
+    python3 model/long_run.py cross-check            the C program against orsay_model, symbol by symbol
+    python3 model/long_run.py long [--symbols N] [-j J]
+    python3 model/long_run.py sweep [--symbols N] [-j J]
+
+Exits with 1 when a check fails.
+"""
+
+import argparse
+import math
+import os
+import statistics
+import subprocess
+import sys
+import tempfile
+import time
+from concurrent.futures import ThreadPoolExecutor
+
+import numpy as np
+
+from channel_sim import PULSE_SPAN, Link, raised_cosine
+from gen_table import H
+from orsay_model import MODE_64QAM, MODE_256QAM, Config, run_channel
+
+MODEL_DIRECTORY = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(MODEL_DIRECTORY)
+BUILD = os.path.join(ROOT, "build", "long_run")
+PROGRAM = os.path.join(BUILD, "long_run")
+SOURCE = os.path.join(MODEL_DIRECTORY, "long_run.c")
+
+# The C source numbers sample k at LEAD_SYMBOLS + instant + k / 2.4 symbols
+LEAD_SYMBOLS = PULSE_SPAN + 4
+
+CHECK_INTERVAL = 1000000
+DEFAULT_SYMBOLS = 50000000
+
+# Trend: from TREND_FROM on, the mean over the last half of the checkpoints may exceed the mean
+# over the first half by at most a rise limit, and no checkpoint may pass a ceiling
+TREND_FROM = 5000000
+TREND_POINTS = 4
+# A settled channel holds a feedback energy of about 1e-6 clean and 1e-5 with noise of sigma 2
+FEEDBACK_RISE_LIMIT = 1e-5
+FEEDBACK_CEILING = 1e-3
+# Its FF ripple over |f| <= 0.5/T is 0.1 to 0.2 dB, and the mean over half a run moves by less than 0.03 dB
+RIPPLE_RISE_LIMIT_DB = 0.05
+RIPPLE_CEILING_DB = 1.0
+
+FIELDS = ("y_i", "y_q", "code_i", "code_q", "perr", "tau", "start", "integ", "te", "mse",
+          "lock", "locked", "restart", "need")
+
+
+def build():
+    os.makedirs(BUILD, exist_ok=True)
+    rows = ",\n".join("    {%s}" % ", ".join(str(tap) for tap in row) for row in H)
+    header = os.path.join(BUILD, "resampler_table.h")
+    with open(header, "w") as handle:
+        handle.write("static const int16_t resampler_table[32][8] = {\n%s\n};\n" % rows)
+    subprocess.run(["gcc", "-std=c99", "-O2", "-Wall", "-Wextra", "-Werror", "-I", BUILD, "-o", PROGRAM, SOURCE, "-lm"],
+                   check=True)
+
+
+def register_options(config):
+    return ["--mode", str(config.mode), "--step", str(config.step), "--mu-ff", str(config.mu_ff),
+            "--mu-fb", str(config.mu_fb), "--kp", str(config.kp), "--ki", str(config.ki),
+            "--lock-thr", str(config.lock_thr), "--restart-thr", str(config.restart_thr),
+            "--settle", str(config.settle)]
+
+
+def run_program(arguments):
+    result = subprocess.run([PROGRAM] + arguments, stdout=subprocess.PIPE, universal_newlines=True)
+    if result.returncode != 0:
+        raise RuntimeError("long_run exits with %d: %s" % (result.returncode, " ".join(arguments)))
+    return result.stdout
+
+
+def parse_trace(text):
+    symbols = []
+    coefficients = []
+    final_mse = None
+    for line in text.splitlines():
+        words = line.split()
+        if words[0] == "sym":
+            symbols.append(tuple(int(word) for word in words[2:]))
+        elif words[0] == "coef":
+            coefficients.append((int(words[2]), int(words[3])))
+        elif words[0] == "final":
+            final_mse = int(words[1].split("=")[1])
+    return symbols, coefficients, final_mse
+
+
+def model_record(symbol):
+    return (symbol.y[0], symbol.y[1], symbol.code_i, symbol.code_q, symbol.perr, symbol.tau, symbol.start,
+            symbol.integ, symbol.te, symbol.mse, symbol.lock, symbol.locked, int(symbol.restart), symbol.need)
+
+
+def write_samples(path, samples):
+    with open(path, "w") as handle:
+        handle.write("".join("%d %d\n" % sample for sample in samples))
+
+
+def read_pairs(path):
+    with open(path) as handle:
+        return [tuple(int(word) for word in line.split()) for line in handle]
+
+
+def compare(name, config, samples, frozen, text):
+    """First difference between the C trace and the model on the same samples, or None."""
+    expected, channel = run_channel(config, samples, frozen)
+    symbols, coefficients, final_mse = parse_trace(text)
+    for n, (actual, symbol) in enumerate(zip(symbols, expected)):
+        reference = model_record(symbol)
+        if actual != reference:
+            field = next(k for k in range(len(FIELDS)) if actual[k] != reference[k])
+            return "%s: symbol %d differs first in %s, C %d, model %d" % (
+                name, n, FIELDS[field], actual[field], reference[field])
+    if len(symbols) != len(expected):
+        return "%s: the C program decides %d symbols, the model %d" % (name, len(symbols), len(expected))
+    for tap, (actual, reference) in enumerate(zip(coefficients, channel.coef)):
+        if actual != tuple(reference):
+            return "%s: final coefficient %d is %s in C, %s in the model" % (name, tap, actual, tuple(reference))
+    if len(coefficients) != len(channel.coef) or final_mse != channel.mse:
+        return "%s: final state differs (mse %s in C, %d in the model)" % (name, final_mse, channel.mse)
+    return None
+
+
+# Cross-check streams from channel_sim
+
+def step_register(rate):
+    return int(round(rate * (1 << 20)))
+
+
+def cross_streams():
+    streams = []
+
+    def add(name, link, config, frozen=()):
+        streams.append((name, link, config, list(frozen)))
+
+    add("256-QAM echoes", Link(mode=MODE_256QAM, symbols=4000, offset_ppm=150, phase=0.25,
+                               echoes=[(1.3, 0.05j), (4.2, -0.03)], snr_db=36.0, carrier_deg=1.5, seed=11),
+        Config(mode=MODE_256QAM, step=step_register(2.4)))
+    add("64-QAM echoes, 2.3 samples", Link(mode=MODE_64QAM, symbols=4000, samples_per_symbol=2.3, offset_ppm=-200,
+                                           phase=0.3, echoes=[(0.8, 0.10), (2.9, -0.05j)], rolloff=0.15,
+                                           snr_db=32.0, carrier_deg=-2.0, seed=12),
+        Config(mode=MODE_64QAM, step=step_register(2.3), lock_thr=640, restart_thr=4800, settle=100))
+    add("256-QAM fast loops, 2.5 samples", Link(mode=MODE_256QAM, symbols=3500, samples_per_symbol=2.5,
+                                                offset_ppm=300, phase=0.45, echoes=[(2.1, 0.04 + 0.03j)],
+                                                rolloff=0.18, snr_db=33.0, seed=13),
+        Config(mode=MODE_256QAM, step=step_register(2.5), mu_ff=9, mu_fb=10, kp=2, ki=9))
+    add("256-QAM restarts", Link(mode=MODE_256QAM, symbols=3000, offset_ppm=80, phase=0.4,
+                                 echoes=[(1.9, -0.05j)], snr_db=30.0, seed=14),
+        Config(mode=MODE_256QAM, step=step_register(2.4), settle=45, lock_thr=400, restart_thr=420))
+    add("64-QAM restarts", Link(mode=MODE_64QAM, symbols=2500, offset_ppm=-120, phase=0.1,
+                                echoes=[(0.9, 0.09)], rolloff=0.18, snr_db=22.0, seed=15),
+        Config(mode=MODE_64QAM, step=step_register(2.4), settle=40, lock_thr=1200, restart_thr=1300))
+    add("64-QAM restarts, frozen", Link(mode=MODE_64QAM, symbols=2500, offset_ppm=-120, phase=0.1,
+                                        echoes=[(0.9, 0.09)], rolloff=0.18, snr_db=22.0, seed=15),
+        Config(mode=MODE_64QAM, step=step_register(2.4), settle=40, lock_thr=1200, restart_thr=1300),
+        frozen=[(300, 420), (1500, 1650)])
+    add("64-QAM freeze", Link(mode=MODE_64QAM, symbols=3000, offset_ppm=100, phase=0.22,
+                              echoes=[(0.6, 0.12), (3.7, 0.03j)], rolloff=0.18, snr_db=30.0, seed=16),
+        Config(mode=MODE_64QAM, step=step_register(2.4), lock_thr=640, restart_thr=2400, settle=100),
+        frozen=[(0, 70), (500, 700), (1023, 1090), (1200, 1201), (2600, 1 << 30)])
+    add("256-QAM overdriven", Link(mode=MODE_256QAM, symbols=2000, offset_ppm=250, phase=0.3,
+                                   echoes=[(1.2, 0.06)], snr_db=36.0, gain_db=7.0, seed=17),
+        Config(mode=MODE_256QAM, step=step_register(2.4), mu_ff=2, mu_fb=3, kp=0, ki=0, settle=255,
+               restart_thr=65535))
+    add("64-QAM clean", Link(mode=MODE_64QAM, symbols=3000, phase=0.6, rolloff=0.15, snr_db=math.inf, seed=18),
+        Config(mode=MODE_64QAM, lock_thr=640, restart_thr=2400))
+    return streams
+
+
+def pulse_scale(instant, rolloff, unit):
+    """Scale from unit-variance symbols to the nominal level, from the pulse's mean power over the 12 phases."""
+    power = 0.0
+    for phase in range(12):
+        time_offset = instant + 5.0 * phase / 12.0
+        nearest = math.floor(time_offset)
+        offsets = time_offset - np.arange(nearest - PULSE_SPAN, nearest + PULSE_SPAN + 2)
+        power += np.sum(raised_cosine(offsets, rolloff) ** 2)
+    return unit / math.sqrt(power / 12.0)
+
+
+def source_errors(samples, symbols, mode, rolloff, instant):
+    """Count of samples of the C source that differ from channel_sim's pulse on the same symbols."""
+    levels_unit = 16.0 if mode == MODE_256QAM else 32.0
+    values = np.array([complex(a, b) for a, b in symbols])
+    count = len(samples)
+    times = LEAD_SYMBOLS + instant + np.arange(count) / 2.4
+    signal = np.zeros(count, dtype=complex)
+    nearest = np.floor(times).astype(int)
+    for offset in range(-PULSE_SPAN - 1, PULSE_SPAN + 2):
+        index = np.clip(nearest + offset, 0, len(values) - 1)
+        signal += np.where(index == nearest + offset, values[index], 0.0) * raised_cosine(times - (nearest + offset), rolloff)
+    signal *= pulse_scale(instant, rolloff, levels_unit)
+
+    errors = 0
+    for value, (sample_i, sample_q) in zip(signal, samples):
+        for rail, sample in ((value.real, sample_i), (value.imag, sample_q)):
+            expected = int(np.clip(math.floor(rail + 0.5), -512, 511))
+            near_tie = abs(rail - math.floor(rail) - 0.5) < 1e-6
+            if sample != expected and not near_tie:
+                errors += 1
+    return errors
+
+
+def cross_check(arguments):
+    failures = []
+    checked = 0
+    with tempfile.TemporaryDirectory(prefix="long_run_") as scratch:
+        path = os.path.join(scratch, "samples.txt")
+
+        # channel_sim streams through both
+        for name, link, config, frozen in cross_streams():
+            samples = link.run()
+            write_samples(path, samples)
+            options = ["--samples", path, "--trace"] + register_options(config)
+            for first, end in frozen:
+                options += ["--freeze", "%d:%d" % (first, end)]
+            text = run_program(options)
+            symbols, _, _ = parse_trace(text)
+            restarts = sum(record[FIELDS.index("restart")] for record in symbols)
+            locked = sum(record[FIELDS.index("lock")] for record in symbols)
+            problem = compare(name, config, samples, frozen, text)
+            checked += len(symbols)
+            print("  %-40s %5d symbols  %4d restarts  %5d locked  %s" % (
+                name, len(symbols), restarts, locked, "FAIL" if problem else "match"))
+            if problem:
+                failures.append(problem)
+
+        # The C source: its samples against channel_sim's pulse, then the channel on them
+        symbols_path = os.path.join(scratch, "symbols.txt")
+        for mode, rolloff, instant, sigma, seed in ((MODE_256QAM, 0.12, 0.0, 0.0, 21), (MODE_64QAM, 0.18, 0.75, 0.0, 22),
+                                                    (MODE_256QAM, 0.15, 0.5, 2.0, 23)):
+            config = Config(mode=mode, lock_thr=160 if mode == MODE_256QAM else 640,
+                            restart_thr=1200 if mode == MODE_256QAM else 2400)
+            name = "source %s-QAM r %.2f p %.2f sigma %g" % ("256" if mode == MODE_256QAM else "64", rolloff, instant, sigma)
+            source = ["--symbols", "3000", "--every", "0", "--rolloff", str(rolloff), "--instant", str(instant),
+                      "--seed", str(seed)] + register_options(config)
+            text = run_program(source + ["--sigma", str(sigma), "--trace", "--dump", path, "--dump-symbols", symbols_path])
+            samples = read_pairs(path)
+            problem = compare(name, config, samples, [], text)
+            if sigma == 0.0:
+                wrong = source_errors(samples, read_pairs(symbols_path), mode, rolloff, instant)
+                if wrong:
+                    problem = problem or "%s: %d sample rails differ from channel_sim's pulse" % (name, wrong)
+            else:
+                run_program(source + ["--sigma", "0", "--dump", path])
+                clean = read_pairs(path)
+                length = min(len(samples), len(clean))
+                noise = np.array(samples[:length], dtype=float) - np.array(clean[:length], dtype=float)
+                spread = float(np.std(noise))
+                # Rounding both streams adds 1/6 to the variance
+                expected = math.sqrt(sigma ** 2 + 1.0 / 6.0)
+                if abs(spread / expected - 1.0) > 0.05 or abs(float(np.mean(noise))) > 0.1:
+                    problem = problem or "%s: noise spread %.3f, expected %.3f" % (name, spread, expected)
+            checked += len(parse_trace(text)[0])
+            print("  %-40s %5d symbols  %s" % (name, len(parse_trace(text)[0]), "FAIL" if problem else "match"))
+            if problem:
+                failures.append(problem)
+
+    for problem in failures:
+        print("FAIL", problem)
+    print("CROSS-CHECK %s (%d symbols)" % ("FAIL" if failures else "PASS", checked))
+    return 1 if failures else 0
+
+
+# Long runs
+
+def long_streams():
+    qam64 = ["--mode", str(MODE_64QAM), "--lock-thr", "640", "--restart-thr", "2400"]
+    return [
+        ("256-clean-a", ["--rolloff", "0.12", "--instant", "0.00", "--seed", "1"]),
+        ("256-clean-b", ["--rolloff", "0.15", "--instant", "0.50", "--seed", "2"]),
+        ("256-clean-c", ["--rolloff", "0.18", "--instant", "0.75", "--seed", "3"]),
+        ("256-noise-a", ["--rolloff", "0.12", "--instant", "0.25", "--sigma", "2", "--seed", "4"]),
+        ("256-noise-b", ["--rolloff", "0.18", "--instant", "0.60", "--sigma", "2", "--seed", "5"]),
+        ("64-clean-a", qam64 + ["--rolloff", "0.12", "--instant", "0.25", "--seed", "6"]),
+        ("64-clean-b", qam64 + ["--rolloff", "0.15", "--instant", "0.75", "--seed", "7"]),
+        ("64-clean-c", qam64 + ["--rolloff", "0.18", "--instant", "0.00", "--seed", "8"]),
+        ("64-noise-a", qam64 + ["--rolloff", "0.15", "--instant", "0.40", "--sigma", "2", "--seed", "9"]),
+        ("64-noise-b", qam64 + ["--rolloff", "0.18", "--instant", "0.10", "--sigma", "2", "--seed", "10"]),
+    ]
+
+
+def parse_log(text):
+    events = []
+    for line in text.splitlines():
+        words = line.split()
+        if not words:
+            continue
+        values = {}
+        for word in words[1:]:
+            key, _, value = word.partition("=")
+            values[key] = value
+        events.append((words[0], values))
+    return events
+
+
+def run_logged(name, arguments):
+    log = os.path.join(BUILD, name + ".log")
+    with open(log, "w") as handle:
+        status = subprocess.run([PROGRAM] + arguments, stdout=handle).returncode
+    with open(log) as handle:
+        return status, handle.read()
+
+
+def ripple_db(values):
+    return 20.0 * math.log10(float(values["ff_max"]) / float(values["ff_min"]))
+
+
+def judge(name, status, text):
+    """Figures of one long stream and the reasons it fails."""
+    events = parse_log(text)
+    reasons = []
+    result = {"name": name}
+    stream = next((values for tag, values in events if tag == "stream"), {})
+    end = next((values for tag, values in events if tag == "end"), None)
+    result["mode"] = "256" if stream.get("mode") == str(MODE_256QAM) else "64"
+    result["rolloff"] = float(stream.get("rolloff", "nan"))
+    result["instant"] = float(stream.get("instant", "nan"))
+    result["sigma"] = float(stream.get("sigma", "nan"))
+    if status != 0 or end is None:
+        return result, ["the program stops (status %d) before its end line" % status]
+
+    for key in ("symbols", "first_lock", "restarts", "lost_lock", "slips", "wrong", "checked", "clipped"):
+        result[key] = int(end[key])
+    result["rate"] = float(end["rate"])
+    first_lock = result["first_lock"]
+    if first_lock < 0:
+        return result, ["never locks"]
+
+    locks = [values for tag, values in events if tag == "lock"]
+    result["restarts_before"] = int(locks[0]["restarts"])
+    after = result["restarts"] - result["restarts_before"]
+    if after:
+        reasons.append("%d restarts after lock" % after)
+    if result["lost_lock"]:
+        reasons.append("loses lock %d times" % result["lost_lock"])
+    if result["slips"]:
+        reasons.append("%d timing slips" % result["slips"])
+
+    checks = [values for tag, values in events if tag == "check"]
+    result["instant_span"] = max((abs(float(values["instant"])) for values in checks), default=float("nan"))
+    result["ff_peak"] = max((int(values["ff_peak"]) for values in checks), default=0)
+    result["dfe_peak"] = max((int(values["dfe_peak"]) for values in checks), default=0)
+
+    # Trend over the checkpoints from TREND_FROM on
+    energy = [float(values["fb_energy"]) for values in checks]
+    ripple = [ripple_db(values) for values in checks]
+    result["energy_max"] = max(energy, default=float("nan"))
+    result["ripple_max"] = max(ripple, default=float("nan"))
+    if result["energy_max"] > FEEDBACK_CEILING:
+        reasons.append("feedback energy reaches %.2e" % result["energy_max"])
+    if result["ripple_max"] > RIPPLE_CEILING_DB:
+        reasons.append("FF ripple reaches %.2f dB" % result["ripple_max"])
+    late = [k for k, values in enumerate(checks) if int(values["symbol"]) >= TREND_FROM]
+    if len(late) < TREND_POINTS:
+        reasons.append("trend not checked: %d checkpoints from symbol %d, %d needed" % (len(late), TREND_FROM, TREND_POINTS))
+        return result, reasons
+    half = len(late) // 2
+    halves = (late[:half], late[half:])
+    result["energy"] = [statistics.mean(energy[k] for k in part) for part in halves]
+    result["ripple"] = [statistics.mean(ripple[k] for k in part) for part in halves]
+    if result["energy"][1] - result["energy"][0] > FEEDBACK_RISE_LIMIT:
+        reasons.append("feedback energy rises from %.2e to %.2e" % tuple(result["energy"]))
+    if result["ripple"][1] - result["ripple"][0] > RIPPLE_RISE_LIMIT_DB:
+        reasons.append("FF ripple rises from %.3f to %.3f dB" % tuple(result["ripple"]))
+    return result, reasons
+
+
+def summary_table(rows):
+    lines = [
+        "stream       QAM  roll-off  instant  sigma    symbols  lock at  restarts  slips   wrong"
+        "  fb energy first / last (max)    FF ripple dB first / last (max)  instant span  ksym/s  result",
+    ]
+    for result, reasons in rows:
+        energy = result.get("energy")
+        ripple = result.get("ripple")
+        lines.append("%-11s  %-3s  %8.2f  %7.2f  %5.1f  %9s  %7s  %8s  %5s  %6s  %29s  %31s  %12s  %6s  %s" % (
+            result["name"], result["mode"], result["rolloff"], result["instant"], result["sigma"],
+            result.get("symbols", "-"), result.get("first_lock", "-"),
+            "%d+%d" % (result["restarts_before"], result["restarts"] - result["restarts_before"])
+            if "restarts_before" in result else "-",
+            result.get("slips", "-"), result.get("wrong", "-"),
+            "%.2e / %.2e (%.2e)" % (energy[0], energy[1], result["energy_max"]) if energy else "-",
+            "%.3f / %.3f (%.3f)" % (ripple[0], ripple[1], result["ripple_max"]) if ripple else "-",
+            "%.4f T" % result["instant_span"] if "instant_span" in result else "-",
+            "%.0f" % (result["rate"] / 1000.0) if "rate" in result else "-",
+            "FAIL: " + "; ".join(reasons) if reasons else "pass"))
+    return "\n".join(lines)
+
+
+def long_run(arguments):
+    streams = long_streams()
+    every = ["--symbols", str(arguments.symbols), "--every", str(CHECK_INTERVAL)]
+    begin = time.time()
+    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        futures = [(name, pool.submit(run_logged, name, every + options)) for name, options in streams]
+        rows = []
+        for name, future in futures:
+            status, text = future.result()
+            rows.append(judge(name, status, text))
+    elapsed = time.time() - begin
+
+    table = summary_table(rows)
+    note = ("%d streams of %d symbols, %d at a time, in %.0f s. Restarts are counted before + after the first lock. "
+            "First and last are the means over the halves of the checkpoints from symbol %d on."
+            % (len(streams), arguments.symbols, arguments.jobs, elapsed, TREND_FROM))
+    with open(os.path.join(BUILD, "summary.txt"), "w") as handle:
+        handle.write(table + "\n" + note + "\n")
+    print(table)
+    print(note)
+    failed = sum(1 for _, reasons in rows if reasons)
+    print("LONG RUN %s (%d of %d streams fail)" % ("FAIL" if failed else "PASS", failed, len(rows)))
+    return 1 if failed else 0
+
+
+# Acquisition sweep
+
+SWEEP_ROLLOFFS = (0.12, 0.15, 0.18)
+SWEEP_INSTANTS = (0.0, 0.25, 0.5, 0.75)
+SWEEP_SEEDS = (101, 102, 103)
+SWEEP_SYMBOLS = 4000
+
+
+def sweep_one(mode, rolloff, instant, seed, symbols):
+    options = ["--mode", str(mode), "--rolloff", str(rolloff), "--instant", str(instant), "--seed", str(seed),
+               "--symbols", str(symbols), "--every", "0"]
+    if mode == MODE_64QAM:
+        options += ["--lock-thr", "640", "--restart-thr", "2400"]
+    end = next(values for tag, values in parse_log(run_program(options)) if tag == "end")
+    first_lock = int(end["first_lock"])
+    return (None if first_lock < 0 else first_lock), int(end["restarts"])
+
+
+def sweep(arguments):
+    grid = [(mode, rolloff, instant) for mode in (MODE_256QAM, MODE_64QAM)
+            for rolloff in SWEEP_ROLLOFFS for instant in SWEEP_INSTANTS]
+    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        futures = {(mode, rolloff, instant, seed): pool.submit(sweep_one, mode, rolloff, instant, seed, arguments.symbols)
+                   for mode, rolloff, instant in grid for seed in SWEEP_SEEDS}
+        results = {key: future.result() for key, future in futures.items()}
+
+    print("QAM  roll-off  instant  lock symbol (restarts) for seeds %s" % ", ".join(str(seed) for seed in SWEEP_SEEDS))
+    for mode, rolloff, instant in grid:
+        cells = []
+        for seed in SWEEP_SEEDS:
+            first_lock, restarts = results[(mode, rolloff, instant, seed)]
+            cells.append("%12s" % ("%s (%d)" % ("none" if first_lock is None else first_lock, restarts)))
+        print("%-3s  %8.2f  %7.2f  %s" % ("256" if mode == MODE_256QAM else "64", rolloff, instant, " ".join(cells)))
+
+    print()
+    print("QAM  runs  locked  min  median  max")
+    missing = 0
+    for mode in (MODE_256QAM, MODE_64QAM):
+        values = [first_lock for (run_mode, _, _, _), (first_lock, _) in results.items() if run_mode == mode]
+        locked = sorted(value for value in values if value is not None)
+        missing += len(values) - len(locked)
+        if locked:
+            print("%-3s  %4d  %6d  %4d  %6.0f  %4d" % ("256" if mode == MODE_256QAM else "64", len(values), len(locked),
+                                                      locked[0], statistics.median(locked), locked[-1]))
+        else:
+            print("%-3s  %4d  %6d     -       -     -" % ("256" if mode == MODE_256QAM else "64", len(values), 0))
+    print("SWEEP %s (%d of %d runs lock within %d symbols)" % (
+        "FAIL" if missing else "PASS", len(results) - missing, len(results), arguments.symbols))
+    return 1 if missing else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command")
+    commands.add_parser("cross-check")
+    long_parser = commands.add_parser("long")
+    long_parser.add_argument("--symbols", type=int, default=DEFAULT_SYMBOLS)
+    long_parser.add_argument("-j", "--jobs", type=int, default=4)
+    sweep_parser = commands.add_parser("sweep")
+    sweep_parser.add_argument("--symbols", type=int, default=SWEEP_SYMBOLS)
+    sweep_parser.add_argument("-j", "--jobs", type=int, default=4)
+    arguments = parser.parse_args()
+    if arguments.command is None:
+        parser.print_help()
+        return 2
+
+    build()
+    if arguments.command == "cross-check":
+        return cross_check(arguments)
+    if arguments.command == "long":
+        return long_run(arguments)
+    return sweep(arguments)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
