@@ -25,6 +25,7 @@ long-run:
 	$(PYTHON) model/long_run.py cross-check
 	$(PYTHON) model/long_run.py long -j 4
 	$(PYTHON) model/long_run.py sweep
+	$(PYTHON) model/long_run.py bias
 
 vectors:
 	$(PYTHON) model/gen_vectors.py

@@ -185,3 +185,44 @@ DR-29   ``scan_en`` is held by case analysis in       medium    The shift mode l
         clock gates' test enables, and its                      hold. The timing models are written from the
         published 4 ns budget holds nothing.                    shift mode and carry its arcs.
 ======  ============================================  ========  ===============================================  ===================================
+
+Release 1.6
+-----------
+
+A clean channel that had locked restarted acquisition about every 8.5 million
+symbols, so release 1.6 changes the adaptation: unbiased rounding in the LMS
+update and the loop filter, and coefficient leakage. The change was reviewed
+like the plan, by a reviewer who saw only the requirements and the
+specification, with a channel model of its own. DR-30 is the fault that the
+change repairs, and DR-31 to DR-34 are the review's findings on its first
+form, which leaked every coefficient in every 64th pass. ``make long-run`` runs
+outside CI, and the ``leak`` run is part of the bench.
+
+======  ============================================  ========  ===============================================  ===================================
+id      failing case                                  severity  fix                                              covered by
+======  ============================================  ========  ===============================================  ===================================
+DR-30   While decisions are right, an FF              high      ``rnd_even`` in the LMS update and both loop     ``make long-run`` (ten clean and
+        post-cursor traded against the DFE taps                 filter shifts, and leakage of every tap          noisy streams of both modes,
+        leaves every output unchanged, and                      towards its initial value. The specification     50 million symbols each, no restart
+        ``rnd`` rounds ties up. On a clean                      derives the leak rates.                          and no trend); ``leak``; the
+        256-QAM channel the DFE taps grow until                                                                  model check of the ``leak`` case
+        a wrong decision restarts the channel,
+        first near symbol 7.9 million.
+DR-31   A leak every 64 passes at any MU: at          high      The leak period follows MU (``2**MU_FF``          ``make long-run`` (``bias``: MU_FB
+        MU_FB 13 or 14 a channel with a                         passes for FF taps, ``2**max(MU_FB - 4, 0)``     12 and 13, MU_FF 12); ``leak``
+        10-symbol echo no longer locks, because                 for DFE taps), and taps above MU 12 do not      (channels at MU 13 whose taps of
+        the rounding dead zone leaves the leak                  leak.                                            that kind never leak)
+        unopposed.
+DR-32   The leak's cost was derived per tap, but      medium    The FF taps leak 16 times more slowly than       ``make long-run`` (``bias``: mse
+        the T/2 taps are correlated: with a leak                the DFE taps, and the specification derives      with and without leakage, white
+        every 64 passes the mse rose about 60%                  the cost as a penalty and quotes the measured    noise at 28 to 37 dB and four
+        at 37 dB SNR.                                           rise (10 to 12% at 37 dB, 2% at 28 dB).          channels with micro-reflections)
+DR-33   The pass number that selects leak passes      medium    A 12-bit pass counter per channel, which wraps   ``leak`` (an MSE restart followed
+        had no defined state, and ``count``                     and which a channel start clears.                by a leak pass counted from the
+        stops at 255, so an implementation on it                                                                 restart); ``make long-run``
+        stops leaking after pass 192.
+DR-34   "The pull is 1/64 LSB per pass whatever       low       The sentence is gone.                            none needed
+        the distance" is false for a post-cursor
+        within FF reach, whose split between FF
+        and DFE taps the leak does not set.
+======  ============================================  ========  ===============================================  ===================================

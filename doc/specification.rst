@@ -76,6 +76,11 @@ Notation
 * ``rnd(v, s)`` is ``(v + 2**(s-1)) >> s`` for ``s >= 1`` and ``v`` for
   ``s = 0``, with an arithmetic shift. It rounds to nearest with ties towards
   plus infinity.
+* ``rnd_even(v, s)`` rounds ``v / 2**s`` to nearest with ties to even, and is ``v``
+  for ``s = 0``. It is used where the rounded value is accumulated (the loop
+  filter and the LMS update), because a tie that always goes up adds a small
+  bias on every update, and an accumulator integrates it.
+* ``sgn(v)`` is -1, 0 or +1.
 * ``satN(v)`` clamps ``v`` to the N-bit two's complement range.
 * ``>>`` on a signed value is an arithmetic shift (floor).
 * Complex values are written ``a = a_i + j a_q``. Every rail is processed
@@ -210,8 +215,8 @@ decision value of this symbol and of the previous one (zero before the first):
 A proportional-integral loop filter with power-of-two gains ``KP`` and ``KI``
 then moves the NCO:
 
-* ``integ = clamp(integ + rnd(te, KI), -2**21, 2**21 - 1)``
-* ``v = clamp(rnd(te, KP) + integ, -2**19, 2**19 - 1)``
+* ``integ = clamp(integ + rnd_even(te, KI), -2**21, 2**21 - 1)``
+* ``v = clamp(rnd_even(te, KP) + integ, -2**19, 2**19 - 1)``
 * ``tau' = (tau + STEP + v) mod 2**24``
 * ``adv = (tau'[23:20] - tau[23:20]) mod 16``
 
@@ -230,11 +235,58 @@ error ``eu(n-1)`` and the previous regressor entry ``o = x_{n-1}[k]`` (FF) or
 
 * ``g_i = eu_i * o_i + eu_q * o_q``
 * ``g_q = eu_q * o_i - eu_i * o_q``
-* ``c' = sat16(c + rnd(g, MU))`` per rail,
+* ``c' = sat16(cl + rnd_even(g, MU))`` per rail,
 
-with ``MU = MU_FF`` for FF taps and ``MU_FB`` for DFE taps. Pass 0 after a
-start performs no update and writes the initial coefficients: FF tap 6 at
-``16384 + j0`` (the reference tap), every other tap zero.
+with ``MU = MU_FF`` for FF taps and ``MU_FB`` for DFE taps, and ``cl`` the
+leaked coefficient below. Pass 0 after a start performs no update and writes
+the initial coefficients: FF tap 6 at ``16384 + j0`` (the reference tap), every
+other tap zero.
+
+Coefficient leakage
+~~~~~~~~~~~~~~~~~~~
+
+While the decisions are right, a post-cursor added to the FF response and
+subtracted in the DFE taps leaves every output unchanged. So does any FF
+response outside the signal band, which the T/2 taps can hold between
+``(1 + alpha) / 2T`` and ``1 / T``. The error does not see these directions,
+so the update has no restoring force along them, and the coefficients walk
+along them with the rounding noise. On a clean channel the DFE taps then grow
+until a wrong decision, fed back through them, makes the channel restart.
+Every channel therefore leaks its coefficients towards their initial values.
+
+Each channel counts its passes from its start in a 12-bit pass counter, which
+wraps and which a channel start clears (it is not ``count``, which stops at
+255). In pass n the FF taps leak when ``MU_FF <= 12`` and n is a multiple of
+``2**MU_FF``, and the DFE taps leak when ``MU_FB <= 12`` and n is a multiple of
+``2**max(MU_FB - 4, 0)``. A tap that leaks first moves each rail one LSB
+towards its initial value ``c0``: ``cl = c - sgn(c - c0)``, with
+``c0 = 16384`` on the I rail of the reference tap and 0 on every other rail.
+Otherwise ``cl = c``. Pass 0 updates nothing, so it never leaks, and a frozen
+symbol does not leak (see `Adaptation freeze`_). A coefficient at its initial
+value does not move, and ``cl`` never leaves the 16-bit range. With the reset
+gains the FF taps leak every 1,024 passes and the DFE taps every 128.
+
+The update moves a coefficient by ``g / 2**MU`` per pass on average, so a tap
+that leaks every ``2**(MU - s)`` passes settles where its mean gradient is
+``2**s``. Because ``g = -4096 d(pw)/dc``, the leak acts like a penalty of
+``2**(s - 12)`` per LSB of ``|c - c0|`` added to the mse, whatever MU is:
+``2**-12`` for the FF taps and ``2**-8`` for the DFE taps. The DFE leak holds
+the direction that trades an FF post-cursor against the DFE taps, and the FF
+leak holds the FF response outside the signal band. Both are as weak as the
+model allows. With the DFE taps leaking every ``2**(MU_FB - 2)`` passes, clean
+channels still drifted over 50 million symbols, and with no FF leak their FF
+response rippled more and more. The cost of the leak is the mse that the
+penalty adds on a channel that needs its coefficients away from ``c0``. In the
+model (``make long-run``, run ``long-1``) it is 10 to 12% with white noise at
+37 dB SNR, 3% at 31 dB, 2% at 28 dB and 5 to 8% on channels with
+micro-reflections at 32 to 38 dB. The cost is therefore largest where the
+margin is largest, and 0.1 dB or less near the SNR at which 256-QAM starts to
+make errors.
+
+Above MU 12, ``rnd_even(g, MU)`` is zero for ``|g| <= 2**(MU-1)``, which
+covers most right decisions, so a tap hardly moves once the channel has
+converged and has no drift to hold. A leak there would act alone and pull the
+tap away until errors grew, so such taps do not leak.
 
 Channel start
 ~~~~~~~~~~~~~
@@ -242,8 +294,8 @@ Channel start
 A channel start puts one channel into a known state. It is taken when
 software enables a channel (``CHAN_EN`` bit from 0 to 1) and on an MSE
 restart. It clears ``eu``, ``y(n-1)``, ``dv(n-1)``, ``integ``, ``mse``,
-``lock`` and ``count``, and empties both regressors, so the next symbol is
-pass 0 of the channel.
+``lock``, ``count`` and the pass counter, and empties both regressors, so the
+next symbol is pass 0 of the channel.
 
 * An enable start empties the channel's sample ring and sets ``tau = 0``.
   Sample 0 is the first sample of the channel that leaves the input FIFO for
@@ -267,8 +319,8 @@ running. Every part from release 1.3 on has it. Release 1.2 and earlier have
 no such bit, and their ``CONFIG`` bit 16 reads 0.
 
 While the bit of channel c is set, every symbol of c that issues carries
-``eu = 0`` on both rails in its broadcast, so its pass writes every
-coefficient back unchanged (``c' = sat16(c + rnd(0, MU)) = c``). The freeze
+``eu = 0`` on both rails in its broadcast and no leak, so its pass writes
+every coefficient back unchanged (``c' = sat16(c + rnd_even(0, MU)) = c``). The freeze
 acts at the issue, because the next pass of a channel can issue any time later
 under input starvation or a stall. The stored error itself, the filter, the
 decisions, the phase error, the timing loop and the MSE monitor go on as

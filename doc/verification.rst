@@ -89,7 +89,7 @@ the ``MSE`` register of every channel against ``final.hex``, checks that
 ``STATUS`` shows exactly the enabled channels active and no start pending,
 and reads coefficients through ``RB_CMD``, ``RB_STATUS`` and ``RB_DATA``
 against ``coef.hex``. The ``workload``, ``starve``, ``restart``, ``lone``,
-``burst`` and ``constant`` runs read all 48 taps of every channel that
+``burst``, ``constant`` and ``leak`` runs read all 48 taps of every channel that
 decided. The other runs read the reference tap (FF tap 6) and five random
 taps of every such channel.
 
@@ -154,6 +154,9 @@ run                 case      what it does and checks                       revi
                               lock and the issue window
 ``dropped_read``    steady    a read dropped by a fabric reset, followed    DR-28
                               by three kinds of access
+``leak``            leak      coefficient leakage and ties-to-even
+                              rounding on six channels, random
+                              back-pressure, freezes over leak passes
 ==================  ========  ============================================  =====================
 
 Only ``workload`` runs the long ``mixed`` case. The runs with eight channels
@@ -165,7 +168,7 @@ repairs they took about 23 seconds at three lanes and 29 at two.
 ``design.json`` lists the runs as ``+test=workload``, ``+test=starve
 +seed=1``, ``+test=backpressure``, ``+test=restart``, ``+test=enable``,
 ``+test=core_reset``, ``+test=fabric_reset,dropped_read``,
-``+test=lone,constant,clamp``, ``+test=burst``, ``+test=registers,steady
+``+test=lone,constant,clamp``, ``+test=burst,leak``, ``+test=registers,steady
 +limit_ns=400000``, ``+test=stall_sweep`` and
 ``+test=freeze,freeze_reset``. The mutant check takes at most twelve runs, so
 a new test has to join one of these (``+test=`` takes a list, and each test
@@ -176,6 +179,18 @@ lanes) to 400 us, since ``steady`` alone runs 259 us at three lanes. The ``clamp
 drives the loop integrators of channels 2 and 5, which lie in different
 history banks at two lanes, into the upper and the lower clamp, with samples
 always offered, random back-pressure and all 48 taps read back.
+
+``leak`` joins ``burst``. Its case sets MU_FF and MU_FB per channel, so that
+FF taps leak from every fourth to every 512th pass and DFE taps from every
+pass to every 256th. Channel 1 has MU_FB 13 and channel 5 MU_FF 13, and those
+taps must never leak. The model check shows that the case reaches each corner
+of the leak and of the ties-to-even rounding (see ``model/README.rst``). Note
+that an FF tap at MU_FF 13 would first leak in pass 8192, far beyond this run,
+so only the model check covers that pass, while the bench sees the DFE taps of
+channel 1 held in pass 512. No bench run reaches pass 4096, where the pass
+counter wraps. Channel 2 is frozen over leak passes, so the run uses the freeze
+schedule, and its held set is read while frozen and again at the first clear.
+The run takes about 80,000 cycles at two lanes and 62,000 at three.
 
 Back-pressure and posted readback
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -372,18 +387,25 @@ must be, which ties the RTL's window to the model's at the ports.
 The model check (``make model-check``) holds the same rule on the model and
 adds a long run, the stream of channel 3 carried on for 150,000 symbols, whose
 mean over 256 symbols must stay within 0.1 samples of its value at lock,
-without a restart. With the floor shifts that the loop filter had up to
-release 1.4, run on a copy of the model, both fail by a wide margin:
+without a restart. On the release 1.6 model the largest walk of the
+64-symbol mean in ``steady`` is 0.004 to 0.018 samples, and the long run's
+256-symbol mean stays within 0.021 samples, without a restart.
 
-=====================================  =======================  =======================
-figure                                 rounding (release 1.5)   floor (up to 1.4)
-=====================================  =======================  =======================
-``steady``, largest walk of the        0.008 to 0.015 samples   0.094 to 0.112 samples
-64-symbol mean after lock
-long run, instant at symbol 100,000    +0.032 samples           -4.23 samples
-against lock
-long run, first MSE restart            none in 149,997 symbols  symbol 120,203
-=====================================  =======================  =======================
+Long runs
+~~~~~~~~~
+
+A clean channel must stay locked for good, which a bench run cannot show.
+``make long-run`` (outside CI, about five minutes) runs the model's arithmetic
+in C (``model/long_run.c``), after checking it symbol by symbol against
+``orsay_model.py`` on streams with echoes, noise, restarts, freezes and
+saturation. Ten clean and noisy streams of both modes (roll-off 0.12 to 0.18,
+first instant 0 to 0.75 symbol, noise of sigma 2 sample units on four of them)
+run for 50 million symbols each. A stream fails when it restarts or loses lock
+after its first lock, when the decision delay slips, or when its feedback
+energy or FF ripple passes a ceiling or rises from the first half of the run
+to the second. The run also sweeps acquisition over 72 clean channels and
+measures what the leakage costs on noisy channels and on channels with
+micro-reflections. ``runs/long-1.rst`` has the figures.
 
 Dropped read
 ~~~~~~~~~~~~
@@ -774,7 +796,7 @@ The product's bench
 ``release/1.2/tb/orsay_eq_tb.sv`` is release 1.2's bench with release 1.3's
 freeze runs merged into it. It runs from ``release/1.2/design.json`` on the
 product's own RTL, model and vectors (the cases ``mixed``, ``restart``,
-``lone`` and ``freeze``), with the root's twelve entries, but
+``lone``, ``freeze`` and ``leak``), with the root's twelve entries, but
 ``+test=lone,constant`` in place of ``+test=lone,constant,clamp``. It
 predates the root's bench for two lanes and lacks what that bench added: the lane-count defines
 and the bounds that follow P, the paced framer, the running core resets at

@@ -8,18 +8,22 @@ Exits with 1 when any check fails.
 """
 
 import argparse
+import copy
 import filecmp
 import os
 import sys
 import tempfile
+from fractions import Fraction
 
 import numpy as np
 
 import gen_table
 import gen_vectors
+import orsay_model
 from channel_sim import PULSE_SPAN, raised_cosine
-from orsay_model import (FRACTION_BITS, FRACTION_MASK, MODE_256QAM, Config,
-                         clamp, rnd, run_channel, sat, wrap)
+from orsay_model import (FF_TAPS, FRACTION_BITS, FRACTION_MASK, MODE_256QAM, NCO_MASK,
+                         REFERENCE_TAP, Channel, Config, clamp, coefficient_words, expect_word,
+                         initial_coefficients, rnd, run_channel, sat, wrap)
 
 failures = []
 
@@ -191,6 +195,9 @@ def check_convergence(cases):
         if case.name == "clamp":
             check_clamp(case)
 
+        if case.name == "leak":
+            check_leak(case)
+
         if case.name == "steady":
             check_steady(case)
 
@@ -233,6 +240,264 @@ def check_clamp(case):
             integ = 0 if symbol.restart else symbol.integ
     check(high and low, "%s: the loop integrator passes its upper limit %s and its lower limit %s"
           % (case.name, "yes" if high else "no", "yes" if low else "no"))
+
+
+# Coefficient leakage and ties-to-even rounding
+#
+# The leak case is run again one symbol at a time. From the channel's state
+# before each pass, the coefficient update and the loop filter are worked out
+# afresh, with round() on fractions for the ties and with the pass count and
+# the frozen symbols kept here, from the starts and the case's freeze ranges.
+# Every result must be the model's, and every event below must occur.
+LEAK_EVENTS = (
+    ("FF leak", "FF leak passes"),
+    ("FF leak, MU_FF <= 4", "FF leak passes at an MU_FF of 4 or less"),
+    ("DFE leak, MU_FB <= 4", "DFE leak passes at an MU_FB of 4 or less, where every pass leaks"),
+    ("DFE leak, MU_FB 5-12", "DFE leak passes at an MU_FB of 5 to 12"),
+    ("FF leak alone", "passes in which the FF taps leak and the DFE taps do not"),
+    ("DFE leak alone", "passes in which the DFE taps leak and the FF taps do not"),
+    ("FF and DFE leak", "passes in which both kinds of tap leak"),
+    ("FF held, MU_FF >= 13", "passes at a multiple of 2**MU_FF with MU_FF above 12, where the FF taps must not leak"),
+    ("DFE held, MU_FB >= 13", "passes at a multiple of 2**(MU_FB - 4) with MU_FB above 12, where the DFE taps must not leak"),
+    ("reference above", "reference I rail above 16384 in an FF leak pass"),
+    ("reference at", "reference I rail at 16384 in an FF leak pass"),
+    ("reference below", "reference I rail below 16384 in an FF leak pass"),
+    ("FF above", "other FF rails above their initial value in an FF leak pass"),
+    ("FF at", "other FF rails at their initial value in an FF leak pass"),
+    ("FF below", "other FF rails below their initial value in an FF leak pass"),
+    ("DFE above", "DFE rails above zero in a DFE leak pass"),
+    ("DFE at", "DFE rails at zero in a DFE leak pass"),
+    ("DFE below", "DFE rails below zero in a DFE leak pass"),
+    ("leak from a limit", "leak passes with a leaking rail at a 16-bit limit"),
+    ("leak clipped", "leak passes with a leaking rail saturated after the update"),
+    ("frozen leak pass", "frozen symbols on a leak pass, which must not leak"),
+    ("leak after a freeze", "leak passes right after a frozen range"),
+    ("leak after a restart", "leak passes counted from an MSE restart that a count from the enable would not give"),
+    ("FF tie even", "FF ties with an even quotient"),
+    ("FF tie odd", "FF ties with an odd quotient"),
+    ("DFE tie even", "DFE ties with an even quotient"),
+    ("DFE tie odd", "DFE ties with an odd quotient"),
+    ("KP tie even", "KP ties with an even quotient"),
+    ("KP tie odd", "KP ties with an odd quotient"),
+    ("KI tie even", "KI ties with an even quotient"),
+    ("KI tie odd", "KI ties with an odd quotient"),
+)
+COEF_HIGH = (1 << 15) - 1
+COEF_LOW = -(1 << 15)
+LEAK_MU_LIMIT = 12
+DFE_PERIOD_SHIFT = 4
+SHORT_FF_MU = 4
+
+# An FF tap at MU_FF 13 would first leak in pass 8192, which no bench run can
+# reach, so such a channel is also run on a longer stream of the same settings,
+# in the model alone, for this many passes past its first multiple
+LONG_LEAK_MARGIN = 64
+
+
+def tie_parity(value, shift):
+    """'even' or 'odd' after the quotient of value >> shift when the remainder is exactly half, else None."""
+    if shift == 0 or value % (1 << shift) != 1 << (shift - 1):
+        return None
+    return "odd" if (value >> shift) & 1 else "even"
+
+
+def nearest_even(value, shift):
+    return round(Fraction(value, 1 << shift))
+
+
+def leak_periods(config):
+    """Passes from one leak to the next for the FF and the DFE taps, ignoring the MU limit."""
+    return {"FF": 1 << config.mu_ff, "DFE": 1 << max(config.mu_fb - DFE_PERIOD_SHIFT, 0)}
+
+
+def leak_trace(plan, samples):
+    """The channel's symbols, its events (name: count) and the symbols at which the
+    re-run arithmetic differs from the model."""
+    config = plan.config
+    ranges = plan.symbol_ranges()
+    initial = initial_coefficients()
+    mus = {"FF": config.mu_ff, "DFE": config.mu_fb}
+    periods = leak_periods(config)
+    channel = Channel(config, samples)
+    symbols = []
+    events = {name: 0 for name, _ in LEAK_EVENTS}
+    differences = []
+    passes = 0
+    integ = 0
+    restarted = False
+    next_tau = 0
+    while channel.ready():
+        number = len(symbols)
+        frozen = any(first <= number < end for first, end in ranges)
+        channel.frozen = frozen
+        before = list(channel.coef)
+        error_i, error_q = (0, 0) if frozen else channel.stored_error
+        operands = channel.x + channel.d
+        symbol = channel.step()
+        symbols.append(symbol)
+
+        # Leak passes of each kind of tap
+        expected = initial
+        if passes > 0:
+            due = {bank: passes % periods[bank] == 0 for bank in periods}
+            allowed = {bank: mus[bank] <= LEAK_MU_LIMIT for bank in periods}
+            leak = {bank: due[bank] and allowed[bank] and not frozen for bank in periods}
+            if frozen and any(due[bank] and allowed[bank] for bank in periods):
+                events["frozen leak pass"] += 1
+            if not frozen:
+                events["FF held, MU_FF >= 13"] += due["FF"] and not allowed["FF"]
+                events["DFE held, MU_FB >= 13"] += due["DFE"] and not allowed["DFE"]
+            events["FF leak"] += leak["FF"]
+            events["FF leak, MU_FF <= 4"] += leak["FF"] and config.mu_ff <= SHORT_FF_MU
+            events["DFE leak, MU_FB <= 4"] += leak["DFE"] and periods["DFE"] == 1
+            events["DFE leak, MU_FB 5-12"] += leak["DFE"] and periods["DFE"] > 1
+            events["FF leak alone"] += leak["FF"] and not leak["DFE"]
+            events["DFE leak alone"] += leak["DFE"] and not leak["FF"]
+            events["FF and DFE leak"] += leak["FF"] and leak["DFE"]
+            if any(leak.values()):
+                if number > 0 and any(first <= number - 1 < end for first, end in ranges):
+                    events["leak after a freeze"] += 1
+                if restarted and any(leak[bank] and number % periods[bank] for bank in periods):
+                    events["leak after a restart"] += 1
+
+            # Coefficient update
+            from_limit = False
+            clipped = False
+            expected = []
+            for tap, (coefficient, start, (operand_i, operand_q)) in enumerate(zip(before, initial, operands)):
+                bank = "FF" if tap < FF_TAPS else "DFE"
+                shift = mus[bank]
+                gradient = (error_i * operand_i + error_q * operand_q, error_q * operand_i - error_i * operand_q)
+                rails = []
+                for rail in (0, 1):
+                    value = coefficient[rail]
+                    parity = tie_parity(gradient[rail], shift)
+                    if parity:
+                        events["%s tie %s" % (bank, parity)] += 1
+                    if leak[bank]:
+                        place = "reference" if tap == REFERENCE_TAP and rail == 0 else bank
+                        side = "above" if value > start[rail] else "below" if value < start[rail] else "at"
+                        events["%s %s" % (place, side)] += 1
+                        from_limit = from_limit or value in (COEF_LOW, COEF_HIGH)
+                        value -= (value > start[rail]) - (value < start[rail])
+                    value += nearest_even(gradient[rail], shift)
+                    clipped = clipped or (leak[bank] and not COEF_LOW <= value <= COEF_HIGH)
+                    rails.append(clamp(value, COEF_LOW, COEF_HIGH))
+                expected.append(tuple(rails))
+            events["leak from a limit"] += from_limit
+            events["leak clipped"] += clipped
+        if expected != symbol.coef:
+            differences.append("coefficients at symbol %d" % number)
+
+        # Loop filter
+        for name, shift in (("KP", config.kp), ("KI", config.ki)):
+            parity = tie_parity(symbol.te, shift)
+            if parity:
+                events["%s tie %s" % (name, parity)] += 1
+        integ = clamp(integ + nearest_even(symbol.te, config.ki), -(1 << 21), (1 << 21) - 1)
+        nudge = clamp(nearest_even(symbol.te, config.kp) + integ, -(1 << 19), (1 << 19) - 1)
+        if symbol.integ != integ:
+            differences.append("integrator at symbol %d" % number)
+        if symbol.tau != next_tau:
+            differences.append("NCO at symbol %d" % number)
+        next_tau = (symbol.tau + config.step + nudge) & NCO_MASK
+
+        passes += 1
+        if symbol.restart:
+            passes = 0
+            integ = 0
+            restarted = True
+    return symbols, events, differences
+
+
+def long_leak_plan(plan, decided):
+    """The plan on a stream that reaches the first pass at which a tap above the MU limit
+    would leak, or None when the case's own run already does."""
+    periods = leak_periods(plan.config)
+    held = [periods[bank] for bank, mu in (("FF", plan.config.mu_ff), ("DFE", plan.config.mu_fb))
+            if mu > LEAK_MU_LIMIT]
+    if not held or max(held) < decided:
+        return None
+    link = copy.copy(plan.link)
+    link.symbols = max(held) + LONG_LEAK_MARGIN
+    return gen_vectors.Plan(link, plan.config, plan.frozen, plan.burst)
+
+
+def channel_results(symbols, channel):
+    return [expect_word(symbol) for symbol in symbols], coefficient_words(channel), channel.mse
+
+
+def leak_variant(runs, **changes):
+    """Labels of the runs whose results (decisions, phase errors, final coefficients
+    and mse) change when the model's names are given other values."""
+    saved = {name: getattr(orsay_model, name) for name in changes}
+    changed = []
+    try:
+        for name, value in changes.items():
+            setattr(orsay_model, name, value)
+        for label, plan, samples, results in runs:
+            if channel_results(*run_channel(plan.config, samples, plan.symbol_ranges())) != results:
+                changed.append(label)
+    finally:
+        for name, value in saved.items():
+            setattr(orsay_model, name, value)
+    return changed
+
+
+def check_leak(case):
+    columns = []
+    counts = {}
+    runs = []
+    for number, (plan, samples, symbols, channel) in enumerate(zip(case.plans, case.samples, case.symbols, case.channels)):
+        if plan is None:
+            continue
+        traced, events, differences = leak_trace(plan, samples)
+        label = "ch %d" % number
+        columns.append(label)
+        counts[label] = events
+        runs.append((label, plan, samples, channel_results(symbols, channel)))
+        check([expect_word(symbol) for symbol in traced] == [expect_word(symbol) for symbol in symbols],
+              "leak channel %d: the traced run decides differently from the case" % number)
+        check(not differences, "leak channel %d: the re-run arithmetic differs from the model at %s"
+              % (number, ", ".join(differences[:3])))
+
+    # Longer streams in the model alone
+    long_runs = []
+    for number, plan in enumerate(case.plans):
+        long_plan = None if plan is None else long_leak_plan(plan, len(case.symbols[number]))
+        if long_plan is None:
+            continue
+        samples = long_plan.samples()
+        traced, events, differences = leak_trace(long_plan, samples)
+        label = "%d long" % number
+        columns.append(label)
+        counts[label] = events
+        long_runs.append((label, long_plan, samples,
+                          channel_results(*run_channel(long_plan.config, samples, long_plan.symbol_ranges()))))
+        print("  channel %d on a stream of %d symbols in the model alone: %d decided" % (number, long_plan.link.symbols, len(traced)))
+        check(not differences, "leak channel %d on the long stream: the re-run arithmetic differs from the model at %s"
+              % (number, ", ".join(differences[:3])))
+
+    print("  event                  " + "".join("%8s" % label for label in columns) + "    total")
+    for name, meaning in LEAK_EVENTS:
+        total = sum(counts[label][name] for label in columns)
+        print("  %-22s " % name + "".join("%8d" % counts[label][name] for label in columns) + "%9d" % total)
+        check(total > 0, "leak: no %s" % meaning)
+
+    # The results must show the ties, the leak and the MU limit
+    labels = [label for label, _, _, _ in runs]
+    held = [label for label in columns
+            if counts[label]["FF held, MU_FF >= 13"] or counts[label]["DFE held, MU_FB >= 13"]]
+    variants = (
+        ("ties rounded up", {"rnd_even": rnd}, runs, labels),
+        ("no leakage", {"LEAK_MAX_MU": -1}, runs, labels),
+        ("leakage up to MU 13", {"LEAK_MAX_MU": LEAK_MU_LIMIT + 1}, runs + long_runs, held),
+    )
+    for name, changes, variant_runs, expected in variants:
+        changed = leak_variant(variant_runs, **changes)
+        print("  with %s, the results of %s change" % (name, ", ".join(changed) or "no run"))
+        check(changed == expected, "leak: with %s the results of %s change, expected %s"
+              % (name, changed or "no run", expected))
 
 
 # Sampling instant on a clean channel

@@ -22,6 +22,8 @@
 #define NCO_MASK ((INT64_C(1) << NCO_BITS) - 1)
 #define FRACTION_MASK ((INT64_C(1) << FRACTION_BITS) - 1)
 #define RING_BITS 4
+#define LEAK_MAX_MU 12
+#define LEAK_FB_SHIFT 4
 
 #define MODE_256QAM 1
 
@@ -56,6 +58,15 @@ static int64_t rnd(int64_t value, int shift)
     return (value + (INT64_C(1) << (shift - 1))) >> shift;
 }
 
+/* A tie rounds up only when the truncated quotient is odd, so the bias is taken one below half */
+static int64_t rnd_even(int64_t value, int shift)
+{
+    if (shift == 0)
+        return value;
+    int64_t odd = (value >> shift) & 1;
+    return (value + (INT64_C(1) << (shift - 1)) - 1 + odd) >> shift;
+}
+
 static int64_t clamp(int64_t value, int64_t low, int64_t high)
 {
     return value < low ? low : value > high ? high : value;
@@ -73,6 +84,11 @@ static int64_t wrap(int64_t value, int bits)
     return ((value & mask) ^ top) - top;
 }
 
+static int sign(int64_t value)
+{
+    return (value > 0) - (value < 0);
+}
+
 /* Channel */
 
 struct config {
@@ -85,6 +101,7 @@ struct config {
     int64_t lock_thr;
     int64_t restart_thr;
     int64_t settle;
+    int leak;
 };
 
 struct operands {
@@ -121,6 +138,7 @@ struct symbol {
     int64_t integ;
     int64_t te;
     int64_t mse;
+    int64_t pw;
     int lock;
     int locked;
     int restart;
@@ -215,28 +233,40 @@ static void equalize(const struct channel *channel, const struct operands *opera
     *y_q = (int32_t)sat(rnd(wrap(acc_q, 24), 8), 12);
 }
 
-static int32_t adapt(int32_t coefficient, int64_t gradient, int mu)
+static int32_t adapt(int32_t coefficient, int32_t initial, int64_t gradient, int mu, int leak)
 {
-    return (int32_t)sat(coefficient + rnd(gradient, mu), 16);
+    int64_t value = coefficient;
+    if (leak)
+        value -= sign(value - initial);
+    return (int32_t)sat(value + rnd_even(gradient, mu), 16);
 }
 
 static void lms_update_taps(struct channel *channel, const struct operands *old, int first, int end, int mu,
-                            int32_t e_i, int32_t e_q)
+                            int32_t e_i, int32_t e_q, int leak)
 {
     for (int tap = first; tap < end; tap++) {
         int64_t g_i = (int64_t)e_i * old->i[tap] + (int64_t)e_q * old->q[tap];
         int64_t g_q = (int64_t)e_q * old->i[tap] - (int64_t)e_i * old->q[tap];
-        channel->coef_i[tap] = adapt(channel->coef_i[tap], g_i, mu);
-        channel->coef_q[tap] = adapt(channel->coef_q[tap], g_q, mu);
+        channel->coef_i[tap] = adapt(channel->coef_i[tap], initial_coefficient_i(tap), g_i, mu, leak);
+        channel->coef_q[tap] = adapt(channel->coef_q[tap], 0, g_q, mu, leak);
     }
 }
 
-static void lms_update(struct channel *channel, const struct operands *old, int32_t e_i, int32_t e_q)
+/* An FF tap leaks every 2^MU_FF passes, a DFE tap every 2^(MU_FB - 4), neither above MU 12 */
+static int leak_pass(int64_t pass, int mu, int shift)
 {
-    if (e_i == 0 && e_q == 0)
+    int bits = mu > shift ? mu - shift : 0;
+    return mu <= LEAK_MAX_MU && (pass & ((INT64_C(1) << bits) - 1)) == 0;
+}
+
+static void lms_update(struct channel *channel, const struct operands *old, int32_t e_i, int32_t e_q, int leak)
+{
+    int leak_ff = leak && leak_pass(channel->pass_index, channel->config.mu_ff, 0);
+    int leak_fb = leak && leak_pass(channel->pass_index, channel->config.mu_fb, LEAK_FB_SHIFT);
+    if (e_i == 0 && e_q == 0 && !leak_ff && !leak_fb)
         return;
-    lms_update_taps(channel, old, 0, FF_TAPS, channel->config.mu_ff, e_i, e_q);
-    lms_update_taps(channel, old, FF_TAPS, TAPS, channel->config.mu_fb, e_i, e_q);
+    lms_update_taps(channel, old, 0, FF_TAPS, channel->config.mu_ff, e_i, e_q, leak_ff);
+    lms_update_taps(channel, old, FF_TAPS, TAPS, channel->config.mu_fb, e_i, e_q, leak_fb);
 }
 
 /* Slicer */
@@ -283,8 +313,8 @@ static int64_t timing_error(const struct channel *channel, int32_t y_i, int32_t 
 
 static int64_t loop_filter(struct channel *channel, int64_t te)
 {
-    channel->integ = clamp(channel->integ + rnd(te, channel->config.ki), -(INT64_C(1) << 21), (INT64_C(1) << 21) - 1);
-    return clamp(rnd(te, channel->config.kp) + channel->integ, -(INT64_C(1) << 19), (INT64_C(1) << 19) - 1);
+    channel->integ = clamp(channel->integ + rnd_even(te, channel->config.ki), -(INT64_C(1) << 21), (INT64_C(1) << 21) - 1);
+    return clamp(rnd_even(te, channel->config.kp) + channel->integ, -(INT64_C(1) << 19), (INT64_C(1) << 19) - 1);
 }
 
 static void nco_advance(struct channel *channel, int64_t v)
@@ -297,10 +327,9 @@ static void nco_advance(struct channel *channel, int64_t v)
 
 /* MSE monitor and lock; returns the restart */
 
-static int mse_monitor(struct channel *channel, int32_t e8_i, int32_t e8_q)
+static int mse_monitor(struct channel *channel, int64_t power)
 {
     const struct config *config = &channel->config;
-    int64_t power = (int64_t)e8_i * e8_i + (int64_t)e8_q * e8_q;
     channel->mse += (power - channel->mse) >> 5;
     if (channel->count < 255)
         channel->count++;
@@ -343,7 +372,9 @@ static void channel_step(struct channel *channel, const int32_t *ring_i, const i
     if (channel->pass_index > 0) {
         int32_t e_i = channel->frozen ? 0 : channel->stored_i;
         int32_t e_q = channel->frozen ? 0 : channel->stored_q;
-        lms_update(channel, old, e_i, e_q);
+        /* The leak keeps FF and DFE taps from drifting together where the error cannot see them */
+        int leak = config->leak && !channel->frozen;
+        lms_update(channel, old, e_i, e_q, leak);
     }
 
     /* Slicer and error */
@@ -374,7 +405,8 @@ static void channel_step(struct channel *channel, const int32_t *ring_i, const i
     symbol->integ = channel->integ;
 
     /* MSE monitor */
-    symbol->restart = mse_monitor(channel, e8_i, e8_q);
+    symbol->pw = (int64_t)e8_i * e8_i + (int64_t)e8_q * e8_q;
+    symbol->restart = mse_monitor(channel, symbol->pw);
     symbol->mse = channel->mse;
     symbol->locked = channel->lock;
 
@@ -846,7 +878,7 @@ struct options {
 static void usage(void)
 {
     fprintf(stderr,
-            "usage: long_run [--samples FILE [--trace]] [--freeze FIRST:END]...\n"
+            "usage: long_run [--samples FILE [--trace]] [--freeze FIRST:END]... [--no-leak]\n"
             "                [--symbols N] [--every N] [--rolloff R] [--instant P] [--sigma S] [--seed N]\n"
             "                [--dump FILE] [--dump-symbols FILE] [--mode M] [--step S] [--mu-ff M] [--mu-fb M] [--kp K] [--ki K]\n"
             "                [--lock-thr T] [--restart-thr T] [--settle S]\n");
@@ -883,6 +915,7 @@ static void parse_options(int argc, char **argv, struct options *options)
     options->config.lock_thr = 160;
     options->config.restart_thr = 1200;
     options->config.settle = 160;
+    options->config.leak = 1;
     options->symbols = 50000000;
     options->every = 1000000;
     options->rolloff = 0.12;
@@ -892,6 +925,10 @@ static void parse_options(int argc, char **argv, struct options *options)
         const char *name = argv[k];
         if (strcmp(name, "--trace") == 0) {
             options->trace = 1;
+            continue;
+        }
+        if (strcmp(name, "--no-leak") == 0) {
+            options->config.leak = 0;
             continue;
         }
         if (k + 1 >= argc)
@@ -964,17 +1001,25 @@ struct report {
     int64_t pending_restart;
     int pending_count;
     int64_t pending_mse[MSE_HISTORY];
+    int64_t pw_sum;
+    int64_t pw_count;
 };
 
-static void print_status(const char *tag, int64_t number, const struct channel *channel, const struct report *report,
+/* The decision figures need the sent symbols, so a sample file has none (tracker NULL) */
+static void print_status(const char *tag, int64_t number, const struct channel *channel, struct report *report,
                          const struct tracker *tracker, double instant)
 {
     struct figures figures = coefficient_figures(channel);
-    printf("%s symbol=%" PRId64 " lock=%d mse=%" PRId64 " restarts=%" PRId64 " fb_energy=%.6e ff_min=%.6f ff_max=%.6f"
-           " ff_peak=%d dfe_peak=%d instant=%+.6f wrong=%" PRId64 " slips=%" PRId64 "\n",
-           tag, number, channel->lock, channel->mse, report->restarts, figures.feedback_energy, figures.ff_min,
-           figures.ff_max, figures.ff_peak, figures.dfe_peak, report->first_lock < 0 ? 0.0 : instant - report->lock_instant,
-           tracker->wrong, tracker->slips);
+    double mean_pw = report->pw_count > 0 ? (double)report->pw_sum / report->pw_count : NAN;
+    printf("%s symbol=%" PRId64 " lock=%d mse=%" PRId64 " mean_pw=%.4f restarts=%" PRId64 " fb_energy=%.6e ff_min=%.6f"
+           " ff_max=%.6f ff_peak=%d dfe_peak=%d instant=%+.6f",
+           tag, number, channel->lock, channel->mse, mean_pw, report->restarts, figures.feedback_energy, figures.ff_min,
+           figures.ff_max, figures.ff_peak, figures.dfe_peak, report->first_lock < 0 ? 0.0 : instant - report->lock_instant);
+    if (tracker)
+        printf(" wrong=%" PRId64 " slips=%" PRId64, tracker->wrong, tracker->slips);
+    printf("\n");
+    report->pw_sum = 0;
+    report->pw_count = 0;
 }
 
 static void print_mse_list(const char *label, const int64_t *values, int count)
@@ -1021,12 +1066,14 @@ int main(int argc, char **argv)
     static struct generator generator;
     if (options.samples_path) {
         read_samples(&source, options.samples_path);
+        printf("stream mode=%d leak=%d file=%s samples=%" PRId64 "\n", options.config.mode, options.config.leak,
+               options.samples_path, source.file_count);
     } else {
         generator_init(&generator, options.config.mode, options.rolloff, options.instant, options.sigma, options.seed);
         source.generator = &generator;
-        printf("stream mode=%d rolloff=%.4f instant=%.4f sigma=%.4f seed=%" PRIu64 " scale=%.6f symbols=%" PRId64 "\n",
-               options.config.mode, options.rolloff, options.instant, options.sigma, options.seed, generator.scale,
-               options.symbols);
+        printf("stream mode=%d leak=%d rolloff=%.4f instant=%.4f sigma=%.4f seed=%" PRIu64 " scale=%.6f symbols=%" PRId64
+               "\n", options.config.mode, options.config.leak, options.rolloff, options.instant, options.sigma, options.seed,
+               generator.scale, options.symbols);
     }
     if (options.dump_path) {
         source.dump = fopen(options.dump_path, "w");
@@ -1080,24 +1127,30 @@ int main(int argc, char **argv)
         }
         memmove(report.mse_history, report.mse_history + 1, (MSE_HISTORY - 1) * sizeof(int64_t));
         report.mse_history[MSE_HISTORY - 1] = symbol.mse;
-        if (!source.generator)
-            continue;
+        report.pw_sum += symbol.pw;
+        report.pw_count++;
 
-        /* Decisions and status */
-        tracker_decide(&tracker, &generator, n, &symbol);
-        if (symbol.restart)
-            tracker_restart(&tracker);
+        /* Decisions */
+        const struct tracker *decisions = NULL;
+        if (source.generator) {
+            tracker_decide(&tracker, &generator, n, &symbol);
+            if (symbol.restart)
+                tracker_restart(&tracker);
+            decisions = &tracker;
+        }
+
+        /* Status */
         if (symbol.lock && !was_locked) {
             double instant = sampling_instant(&symbol, n);
             if (report.first_lock < 0) {
                 report.first_lock = n;
                 report.lock_instant = instant;
             }
-            print_status("lock", n, &channel, &report, &tracker, instant);
+            print_status("lock", n, &channel, &report, decisions, instant);
         }
         was_locked = symbol.lock;
         if (options.every > 0 && (n + 1) % options.every == 0)
-            print_status("check", n + 1, &channel, &report, &tracker, sampling_instant(&symbol, n));
+            print_status("check", n + 1, &channel, &report, decisions, sampling_instant(&symbol, n));
     }
     double seconds = seconds_now() - begin;
     flush_restart(&report);
@@ -1107,12 +1160,12 @@ int main(int argc, char **argv)
             printf("coef %d %d %d\n", tap, channel.coef_i[tap], channel.coef_q[tap]);
         printf("final mse=%" PRId64 "\n", channel.mse);
     }
-    if (source.generator) {
-        printf("end symbols=%" PRId64 " first_lock=%" PRId64 " restarts=%" PRId64 " lost_lock=%" PRId64 " slips=%" PRId64
-               " wrong=%" PRId64 " checked=%" PRId64 " clipped=%" PRId64 " seconds=%.2f rate=%.0f\n",
-               n, report.first_lock, report.restarts, report.lost, tracker.slips, tracker.wrong, tracker.checked,
-               generator.clipped, seconds, seconds > 0 ? n / seconds : 0.0);
-    }
+    printf("end symbols=%" PRId64 " first_lock=%" PRId64 " restarts=%" PRId64 " lost_lock=%" PRId64, n, report.first_lock,
+           report.restarts, report.lost);
+    if (source.generator)
+        printf(" slips=%" PRId64 " wrong=%" PRId64 " checked=%" PRId64 " clipped=%" PRId64, tracker.slips, tracker.wrong,
+               tracker.checked, generator.clipped);
+    printf(" seconds=%.2f rate=%.0f\n", seconds, seconds > 0 ? n / seconds : 0.0);
     if (source.dump)
         fclose(source.dump);
     if (generator.dump)

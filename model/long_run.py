@@ -4,6 +4,7 @@
     python3 model/long_run.py cross-check            the C program against orsay_model, symbol by symbol
     python3 model/long_run.py long [--symbols N] [-j J]
     python3 model/long_run.py sweep [--symbols N] [-j J]
+    python3 model/long_run.py bias [-j J]          mean pw with and without the coefficient leakage
 
 Exits with 1 when a check fails.
 """
@@ -468,6 +469,242 @@ def sweep(arguments):
     return 1 if missing else 0
 
 
+# Cost of the coefficient leakage
+
+BIAS_DIRECTORY = os.path.join(BUILD, "bias")
+BIAS_INTERVAL = 100000
+NOISE_SYMBOLS = 2000000
+NOISE_AVERAGED = 1500000
+NOISE_SIGMAS = (2, 4, 6)
+ECHO_SYMBOLS = 400000
+ECHO_AVERAGED = 200000
+ECHO_CHECK_SYMBOLS = 300
+BIAS_ROLLOFF = 0.15
+BIAS_INSTANT = 0.3
+
+# A file of exactly ECHO_SYMBOLS symbols fills the windows of a few less, so a few more are sent
+ECHO_MARGIN = 16
+
+# Micro-reflections as (delay in symbols, gain), SNR in dB and seed
+ECHO_CHANNELS = (
+    ("echo-a", MODE_256QAM, [(1.3, 0.1j), (4.2, -0.05)], 38.0, 51),
+    ("echo-b", MODE_256QAM, [(10.0, 0.08)], 38.0, 52),
+    ("echo-c", MODE_256QAM, [(2.1, 0.06 + 0.05j), (6.5, 0.03j)], 35.0, 53),
+    ("echo-d", MODE_64QAM, [(0.8, 0.12), (2.9, -0.06j)], 32.0, 54),
+)
+ECHO_STEP_STREAMS = ("echo-b", "echo-a")
+
+
+def bias_config(mode, **gains):
+    if mode == MODE_64QAM:
+        return Config(mode=mode, lock_thr=640, restart_thr=2400, **gains)
+    return Config(mode=mode, **gains)
+
+
+def echo_samples(mode, echoes, snr_db, symbols, seed):
+    """channel_sim's Link at 2.4 samples per symbol with no carrier or gain error, summed per
+    pulse offset so that it takes seconds; on equal lengths it gives Link's samples."""
+    generator = np.random.RandomState(seed)
+    levels = 16 if mode == MODE_256QAM else 8
+    unit = 16 if mode == MODE_256QAM else 32
+    lead = PULSE_SPAN + 4
+    total = symbols + 2 * lead
+    codes_i = generator.randint(0, levels, total)
+    codes_q = generator.randint(0, levels, total)
+    values = (2 * codes_i - (levels - 1)) + 1j * (2 * codes_q - (levels - 1))
+
+    count = int(symbols * 2.4)
+    signal = np.zeros(count, dtype=complex)
+    for delay, gain in [(0.0, 1.0 + 0j)] + [(delay, complex(gain)) for delay, gain in echoes]:
+        times = lead + BIAS_INSTANT + np.arange(count) / 2.4 - delay
+        nearest = np.floor(times).astype(int)
+        for offset in range(-PULSE_SPAN - 1, PULSE_SPAN + 2):
+            index = nearest + offset
+            inside = (index >= 0) & (index < total)
+            pulse = raised_cosine(np.where(inside, times - index, 2.0 * PULSE_SPAN), BIAS_ROLLOFF)
+            signal += gain * np.where(inside, values[np.clip(index, 0, total - 1)], 0.0) * pulse
+
+    nominal = 2.0 * (levels ** 2 - 1) / 3.0
+    signal *= unit * np.sqrt(nominal / np.mean(np.abs(signal) ** 2))
+    sigma = unit * np.sqrt(nominal / 2.0 / 10.0 ** (snr_db / 10.0))
+    signal += sigma * (generator.standard_normal(count) + 1j * generator.standard_normal(count))
+    samples_i = np.clip(np.floor(signal.real + 0.5), -512, 511).astype(int)
+    samples_q = np.clip(np.floor(signal.imag + 0.5), -512, 511).astype(int)
+    return np.stack([samples_i, samples_q], axis=1)
+
+
+def echo_generator_problems():
+    problems = []
+    for name, mode, echoes, snr_db, seed in ECHO_CHANNELS:
+        link = Link(mode=mode, symbols=ECHO_CHECK_SYMBOLS, phase=BIAS_INSTANT, echoes=echoes, rolloff=BIAS_ROLLOFF,
+                    snr_db=snr_db, seed=seed)
+        expected = np.array(link.run())
+        actual = echo_samples(mode, echoes, snr_db, ECHO_CHECK_SYMBOLS, seed)
+        if expected.shape != actual.shape:
+            problems.append("%s: %d samples, channel_sim's Link gives %d" % (name, len(actual), len(expected)))
+            continue
+        differ = int(np.count_nonzero(np.any(expected != actual, axis=1)))
+        if differ:
+            problems.append("%s: %d of %d samples differ from channel_sim's Link" % (name, differ, len(expected)))
+    return problems
+
+
+def noise_snr_db(mode, sigma):
+    levels = 16 if mode == MODE_256QAM else 8
+    unit = 16 if mode == MODE_256QAM else 32
+    return 10.0 * math.log10(unit ** 2 * (levels ** 2 - 1) / 3.0 / sigma ** 2)
+
+
+def bias_streams():
+    """(name, SNR, config, source options, averaged symbols first and end) of every stream."""
+    streams = []
+    seed = 41
+    for mode in (MODE_256QAM, MODE_64QAM):
+        for sigma in NOISE_SIGMAS:
+            source = ["--symbols", str(NOISE_SYMBOLS), "--rolloff", str(BIAS_ROLLOFF), "--instant", str(BIAS_INSTANT),
+                      "--sigma", str(sigma), "--seed", str(seed)]
+            name = "%s-sigma-%d" % ("256" if mode == MODE_256QAM else "64", sigma)
+            streams.append((name, noise_snr_db(mode, sigma), bias_config(mode), source,
+                            NOISE_SYMBOLS - NOISE_AVERAGED, NOISE_SYMBOLS))
+            seed += 1
+
+    reset = Config()
+    steps = [(reset.mu_ff, reset.mu_fb)]
+    for name, mode, _, snr_db, _ in ECHO_CHANNELS:
+        source = ["--samples", os.path.join(BIAS_DIRECTORY, name + ".txt")]
+        variants = steps + [(reset.mu_ff, 12), (reset.mu_ff, 13), (12, reset.mu_fb)] if name in ECHO_STEP_STREAMS else steps
+        for mu_ff, mu_fb in variants:
+            streams.append((name, snr_db, bias_config(mode, mu_ff=mu_ff, mu_fb=mu_fb), source,
+                            ECHO_SYMBOLS - ECHO_AVERAGED, ECHO_SYMBOLS))
+    return streams
+
+
+def bias_figures(status, text, first, end):
+    """Lock, restarts and mean pw over symbols first .. end - 1 of one run, and what went wrong."""
+    if status != 0:
+        return None, "the program exits with %d" % status
+    events = parse_log(text)
+    final = next((values for tag, values in events if tag == "end"), None)
+    if final is None:
+        return None, "no end line"
+    try:
+        figures = {"first_lock": int(final["first_lock"]), "restarts": int(final["restarts"])}
+        total = 0.0
+        covered = 0
+        start = 0
+        locked_from = None
+        for tag, values in events:
+            if tag == "restart" and int(values["symbol"]) < end:
+                locked_from = None
+            if tag not in ("lock", "check"):
+                continue
+            if tag == "lock" and locked_from is None:
+                locked_from = int(values["symbol"])
+
+            # A lock line includes its own symbol, a checkpoint only the symbols before it
+            stop = int(values["symbol"]) + (1 if tag == "lock" else 0)
+            if start >= first and start < stop <= end:
+                total += float(values["mean_pw"]) * (stop - start)
+                covered += stop - start
+            start = stop
+    except (KeyError, ValueError) as error:
+        return None, "a status line cannot be read (%s)" % error
+    if covered != end - first or not math.isfinite(total):
+        return None, "the status lines give mean_pw over %d of symbols %d to %d" % (covered, first, end - 1)
+    figures["mean_pw"] = total / covered
+    figures["locked_from"] = locked_from
+    return figures, None
+
+
+def bias_run(name, config, source, first, end, leak):
+    log = os.path.join("bias", "%s-%d-%d-%s" % (name, config.mu_ff, config.mu_fb, "leak" if leak else "no-leak"))
+    options = source + register_options(config) + ["--every", str(BIAS_INTERVAL)] + ([] if leak else ["--no-leak"])
+    return bias_figures(*run_logged(log, options), first, end)
+
+
+def bias_row(name, snr_db, config, first, pair):
+    """The table line of one stream, whether it fails, and whether it held lock over the averaged symbols."""
+    arithmetics = ("no leak", "leak")
+    reasons = ["%s: %s" % (arithmetic, reason) for arithmetic, (_, reason) in zip(arithmetics, pair) if reason]
+    plain, leaky = (figures or {} for figures, _ in pair)
+    for arithmetic, figures in zip(arithmetics, (plain, leaky)):
+        if figures.get("first_lock", 0) < 0:
+            reasons.append("never locks with %s" % arithmetic)
+
+    # A lock taken inside the averaged symbols means that the mean includes acquisition
+    unsettled = []
+    for arithmetic, figures in zip(arithmetics, (plain, leaky)):
+        if "mean_pw" not in figures or figures["first_lock"] < 0:
+            continue
+        if figures["locked_from"] is None:
+            unsettled.append("%s is out of lock at the end" % arithmetic)
+        elif figures["locked_from"] >= first:
+            unsettled.append("%s locks at %d" % (arithmetic, figures["locked_from"]))
+    rise = "-"
+    if "mean_pw" in plain and "mean_pw" in leaky and not unsettled and not reasons:
+        rise = "%+.2f" % (100.0 * (leaky["mean_pw"] / plain["mean_pw"] - 1.0))
+    if reasons:
+        result = "FAIL: " + "; ".join(reasons)
+    elif unsettled:
+        result = "unsettled: " + "; ".join(unsettled)
+    else:
+        result = "ok"
+    line = "%-12s  %-3s  %6.1f  %11s  %15s  %12s  %6s  %19s  %23s  %s" % (
+        name, "256" if config.mode == MODE_256QAM else "64", snr_db, "%d/%d" % (config.mu_ff, config.mu_fb),
+        "%.2f" % plain["mean_pw"] if "mean_pw" in plain else "-",
+        "%.2f" % leaky["mean_pw"] if "mean_pw" in leaky else "-", rise,
+        "%s / %s" % (plain.get("first_lock", "-"), leaky.get("first_lock", "-")),
+        "%s / %s" % (plain.get("restarts", "-"), leaky.get("restarts", "-")), result)
+    return line, bool(reasons), bool(unsettled) and not reasons
+
+
+def bias(arguments):
+    begin = time.time()
+    os.makedirs(BIAS_DIRECTORY, exist_ok=True)
+    problems = echo_generator_problems()
+    for name, mode, echoes, snr_db, seed in ECHO_CHANNELS:
+        samples = echo_samples(mode, echoes, snr_db, ECHO_SYMBOLS + ECHO_MARGIN, seed)
+        path = os.path.join(BIAS_DIRECTORY, name + ".txt")
+        write_samples(path, zip(samples[:, 0].tolist(), samples[:, 1].tolist()))
+    generated = time.time() - begin
+
+    streams = bias_streams()
+    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        futures = [[pool.submit(bias_run, name, config, source, first, end, leak) for leak in (False, True)]
+                   for name, _, config, source, first, end in streams]
+        results = [[future.result() for future in pair] for pair in futures]
+    elapsed = time.time() - begin
+
+    lines = ["stream        QAM  SNR dB  MU_FF/MU_FB  mean pw no leak  mean pw leak  rise %  lock no leak / leak"
+             "  restarts no leak / leak  result"]
+    failed = 0
+    unsettled = 0
+    for (name, snr_db, config, _, first, _), pair in zip(streams, results):
+        line, failure, late = bias_row(name, snr_db, config, first, pair)
+        lines.append(line)
+        failed += failure
+        unsettled += late
+
+    note = ("Mean pw over symbols %d to %d of the %s-sigma streams (roll-off %.2f, instant %.1f) and over symbols "
+            "%d to %d of the echo streams (%d symbols at 2.4 samples per symbol, roll-off %.2f, instant %.1f). "
+            "%d runs, %d at a time, in %.0f s (%.0f s to write the echo samples)."
+            % (NOISE_SYMBOLS - NOISE_AVERAGED, NOISE_SYMBOLS - 1, "/".join(str(sigma) for sigma in NOISE_SIGMAS),
+               BIAS_ROLLOFF, BIAS_INSTANT, ECHO_SYMBOLS - ECHO_AVERAGED, ECHO_SYMBOLS - 1, ECHO_SYMBOLS, BIAS_ROLLOFF,
+               BIAS_INSTANT, 2 * len(streams), arguments.jobs, elapsed, generated))
+    table = "\n".join(lines)
+    with open(os.path.join(BIAS_DIRECTORY, "summary.txt"), "w") as handle:
+        handle.write(table + "\n" + note + "\n")
+    print(table)
+    print(note)
+    for problem in problems:
+        print("FAIL", problem)
+    failing = failed or problems
+    print("BIAS %s (%d of %d streams fail, %d lock inside the averaged symbols%s)" % (
+        "FAIL" if failing else "PASS", failed, len(streams), unsettled,
+        ", the echo generator differs from channel_sim" if problems else ""))
+    return 1 if failing else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command")
@@ -478,6 +715,8 @@ def main():
     sweep_parser = commands.add_parser("sweep")
     sweep_parser.add_argument("--symbols", type=int, default=SWEEP_SYMBOLS)
     sweep_parser.add_argument("-j", "--jobs", type=int, default=4)
+    bias_parser = commands.add_parser("bias")
+    bias_parser.add_argument("-j", "--jobs", type=int, default=4)
     arguments = parser.parse_args()
     if arguments.command is None:
         parser.print_help()
@@ -488,6 +727,8 @@ def main():
         return cross_check(arguments)
     if arguments.command == "long":
         return long_run(arguments)
+    if arguments.command == "bias":
+        return bias(arguments)
     return sweep(arguments)
 
 

@@ -8,7 +8,7 @@ module eq_lane #(
   parameter LANES = 3,
   parameter INDEX = 0,
   parameter RING_BITS = $clog2(24 / LANES),
-  parameter PASS_BITS = 37 + 2 * RING_BITS,
+  parameter PASS_BITS = 39 + 2 * RING_BITS,
   parameter ADDRESS_BITS = $clog2(8 * (24 / LANES))
 ) (
   input  wire                    clk,
@@ -84,10 +84,12 @@ module eq_lane #(
   wire [3:0]           step_fb;
   wire [7:0]           error_i;
   wire [7:0]           error_q;
+  wire                 leak_ff;
+  wire                 leak_fb;
   wire [RING_BITS-1:0] sample_head;
   wire [RING_BITS-1:0] decision_head;
 
-  assign {chan, start, count, mode, step_ff, step_fb, error_i, error_q, sample_head, decision_head} = pass;
+  assign {chan, start, count, mode, step_ff, step_fb, error_i, error_q, leak_ff, leak_fb, sample_head, decision_head} = pass;
 
   // Lane 0 keeps the new samples and decision with the pass. The other lanes take
   // theirs from the lane before when its buffers are complete.
@@ -235,6 +237,8 @@ module eq_lane #(
   reg [15:0] multiply_error;
   reg [3:0]  accumulate_step_ff;
   reg [3:0]  accumulate_step_fb;
+  reg        product_leak_ff;
+  reg        product_leak_fb;
   reg [2:0]  write_chan;
   wire       history_bank;
 
@@ -254,10 +258,26 @@ module eq_lane #(
   end
 
   always @(posedge clk) begin
+    if (advance & multiply_valid & (multiply_tap == 0)) begin
+      product_leak_ff <= leak_ff;
+      product_leak_fb <= leak_fb;
+    end
+  end
+
+  always @(posedge clk) begin
     if (advance & product_valid & (product_tap == 0)) begin
       accumulate_step_ff <= step_ff;
       accumulate_step_fb <= step_fb;
     end
+  end
+
+  // Leak of the tap entering the accumulate stage. It is picked by tap kind a stage early so
+  // that the leak adder in the update starts from a register.
+  reg accumulate_leak;
+
+  always @(posedge clk) begin
+    if (advance & product_valid)
+      accumulate_leak <= (product_tap >= R) ? product_leak_fb : product_leak_ff;
   end
 
   always @(posedge clk) begin
@@ -446,6 +466,7 @@ module eq_lane #(
     .p_q          (gradient_q)
   );
 
+  wire        accumulate_reference = (INDEX == REFERENCE_LANE) && (accumulate_tap == REFERENCE_TAP);
   wire [31:0] updated;
 
   lane_update u_update (
@@ -456,6 +477,8 @@ module eq_lane #(
     .load_second (advance & product_valid),
     .load_third  (advance & accumulate_valid),
     .load_sum    (advance & add_valid),
+    .leak        (accumulate_leak),
+    .reference   (accumulate_reference),
     .coefficient (coefficient),
     .gradient_i  (gradient_i),
     .gradient_q  (gradient_q),

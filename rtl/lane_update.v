@@ -1,6 +1,7 @@
 // Coefficient update after the error product: round by the step size, add the old
 // coefficient and saturate to 16 bits. The old coefficient is delayed here to meet
-// the gradient, three stages behind the multiplier input.
+// the gradient, three stages behind the multiplier input, and when its tap leaks in the
+// pass it is moved one LSB towards its initial value on the way.
 module lane_update (
   input  wire               clk,
   input  wire               rst,
@@ -9,6 +10,8 @@ module lane_update (
   input  wire               load_second,
   input  wire               load_third,
   input  wire               load_sum,
+  input  wire               leak,
+  input  wire               reference,
   input  wire [31:0]        coefficient,
   input  wire signed [18:0] gradient_i,
   input  wire signed [18:0] gradient_q,
@@ -39,19 +42,39 @@ module lane_update (
     .q       (coefficient_second)
   );
 
+  // Leakage towards 16384 on the I rail of the reference tap and zero elsewhere. It is
+  // formed here, where the coefficient only waits for the gradient.
+  wire [15:0] second_i = coefficient_second[31:16];
+  wire [15:0] second_q = coefficient_second[15:0];
+  wire        below_i = second_i[15] | (reference & ~second_i[14]);
+  wire        below_q = second_q[15];
+  wire        at_target_i = ~second_i[15] & (second_i[14] == reference) & (second_i[13:0] == 14'd0);
+  wire        at_target_q = (second_q == 16'd0);
+  wire        move_i = leak & ~at_target_i;
+  wire        move_q = leak & ~at_target_q;
+  wire [15:0] leaked_i = second_i + {{15{move_i & ~below_i}}, move_i};
+  wire [15:0] leaked_q = second_q + {{15{move_q & ~below_q}}, move_q};
+
   lane_register #(.WIDTH(32)) u_coefficient_third (
     .clk     (clk),
     .rst     (rst),
     .scan_en (scan_en),
     .enable  (load_third),
-    .d       (coefficient_second),
+    .d       ({leaked_i, leaked_q}),
     .q       (coefficient_third)
   );
 
   // Scaled gradient. One extra low bit is shifted along, so that bit 0 of the
-  // result is the rounding bit g[mu-1] and is zero when mu is zero.
-  wire signed [19:0] scaled_i = $signed({gradient_i, 1'b0}) >>> step_shift;
-  wire signed [19:0] scaled_q = $signed({gradient_q, 1'b0}) >>> step_shift;
+  // shift is the rounding bit g[mu-1] and is zero when mu is zero. The register
+  // keeps in its place the round-up of ties to even: the rounding bit, and either
+  // a one below it or an odd quotient.
+  wire signed [19:0] shifted_i = $signed({gradient_i, 1'b0}) >>> step_shift;
+  wire signed [19:0] shifted_q = $signed({gradient_q, 1'b0}) >>> step_shift;
+  wire [19:0]        dropped = ~(20'hFFFFF << step_shift);
+  wire               sticky_i = |({gradient_i, 1'b0} & dropped);
+  wire               sticky_q = |({gradient_q, 1'b0} & dropped);
+  wire               round_up_i = shifted_i[0] & (sticky_i | shifted_i[1]);
+  wire               round_up_q = shifted_q[0] & (sticky_q | shifted_q[1]);
   wire [39:0]        scaled;
 
   lane_register #(.WIDTH(40)) u_scaled (
@@ -59,7 +82,7 @@ module lane_update (
     .rst     (rst),
     .scan_en (scan_en),
     .enable  (load_third),
-    .d       ({scaled_i, scaled_q}),
+    .d       ({shifted_i[19:1], round_up_i, shifted_q[19:1], round_up_q}),
     .q       (scaled)
   );
 

@@ -174,6 +174,8 @@ module orsay_eq #(
   wire [3:0]   issue_mu_fb;
   wire [7:0]   issue_error_i;
   wire [7:0]   issue_error_q;
+  wire         issue_leak_ff;
+  wire         issue_leak_fb;
   wire [3:0]   issue_code_i;
   wire [3:0]   issue_code_q;
 
@@ -247,6 +249,8 @@ module orsay_eq #(
     .issue_mu_fb        (issue_mu_fb),
     .issue_error_i      (issue_error_i),
     .issue_error_q      (issue_error_q),
+    .issue_leak_ff      (issue_leak_ff),
+    .issue_leak_fb      (issue_leak_fb),
     .issue_code_i       (issue_code_i),
     .issue_code_q       (issue_code_q),
     .lookup_load        (y_valid & advance),
@@ -320,6 +324,8 @@ module orsay_eq #(
   wire [3:0]  pass_mu_fb;
   wire [7:0]  pass_err_i;
   wire [7:0]  pass_err_q;
+  wire        pass_leak_ff;
+  wire        pass_leak_fb;
   wire [3:0]  pass_dec_i;
   wire [3:0]  pass_dec_q;
   wire [9:0]  pass_a_i;
@@ -342,6 +348,8 @@ module orsay_eq #(
     .issue_mu_fb     (issue_mu_fb),
     .issue_error_i   (issue_error_i),
     .issue_error_q   (issue_error_q),
+    .issue_leak_ff   (issue_leak_ff),
+    .issue_leak_fb   (issue_leak_fb),
     .issue_code_i    (issue_code_i),
     .issue_code_q    (issue_code_q),
     .history_write   (history_write),
@@ -357,6 +365,8 @@ module orsay_eq #(
     .pass_mu_fb      (pass_mu_fb),
     .pass_err_i      (pass_err_i),
     .pass_err_q      (pass_err_q),
+    .pass_leak_ff    (pass_leak_ff),
+    .pass_leak_fb    (pass_leak_fb),
     .pass_dec_i      (pass_dec_i),
     .pass_dec_q      (pass_dec_q),
     .pass_a_i        (pass_a_i),
@@ -367,35 +377,37 @@ module orsay_eq #(
 
   // Equalizer lanes
   equalizer #(.LANES(LANES)) u_equalizer (
-    .clk        (core_clk),
-    .rst        (rst),
-    .advance    (advance),
-    .scan_en    (scan_en),
-    .pass_valid (pass_valid),
-    .pass_chan  (pass_chan),
-    .pass_start (pass_start),
-    .pass_count (pass_count),
-    .pass_mode  (pass_mode),
-    .pass_mu_ff (pass_mu_ff),
-    .pass_mu_fb (pass_mu_fb),
-    .pass_err_i (pass_err_i),
-    .pass_err_q (pass_err_q),
-    .pass_dec_i (pass_dec_i),
-    .pass_dec_q (pass_dec_q),
-    .pass_a_i   (pass_a_i),
-    .pass_a_q   (pass_a_q),
-    .pass_b_i   (pass_b_i),
-    .pass_b_q   (pass_b_q),
-    .y_valid    (y_valid),
-    .y_chan     (y_chan),
-    .y_i        (y_i),
-    .y_q        (y_q),
-    .rb_req     (rb_req),
-    .rb_chan    (rb_chan),
-    .rb_bank    (rb_bank),
-    .rb_tap     (rb_tap),
-    .rb_done    (rb_done),
-    .rb_data    (rb_data)
+    .clk          (core_clk),
+    .rst          (rst),
+    .advance      (advance),
+    .scan_en      (scan_en),
+    .pass_valid   (pass_valid),
+    .pass_chan    (pass_chan),
+    .pass_start   (pass_start),
+    .pass_count   (pass_count),
+    .pass_mode    (pass_mode),
+    .pass_mu_ff   (pass_mu_ff),
+    .pass_mu_fb   (pass_mu_fb),
+    .pass_err_i   (pass_err_i),
+    .pass_err_q   (pass_err_q),
+    .pass_leak_ff (pass_leak_ff),
+    .pass_leak_fb (pass_leak_fb),
+    .pass_dec_i   (pass_dec_i),
+    .pass_dec_q   (pass_dec_q),
+    .pass_a_i     (pass_a_i),
+    .pass_a_q     (pass_a_q),
+    .pass_b_i     (pass_b_i),
+    .pass_b_q     (pass_b_q),
+    .y_valid      (y_valid),
+    .y_chan       (y_chan),
+    .y_i          (y_i),
+    .y_q          (y_q),
+    .rb_req       (rb_req),
+    .rb_chan      (rb_chan),
+    .rb_bank      (rb_bank),
+    .rb_tap       (rb_tap),
+    .rb_done      (rb_done),
+    .rb_data      (rb_data)
   );
 
   // Slicer

@@ -20,6 +20,8 @@ module resampler (
   input  wire [3:0]  issue_mu_fb,
   input  wire [7:0]  issue_error_i,
   input  wire [7:0]  issue_error_q,
+  input  wire        issue_leak_ff,
+  input  wire        issue_leak_fb,
   input  wire [3:0]  issue_code_i,
   input  wire [3:0]  issue_code_q,
 
@@ -39,6 +41,8 @@ module resampler (
   output wire [3:0]  pass_mu_fb,
   output wire [7:0]  pass_err_i,
   output wire [7:0]  pass_err_q,
+  output wire        pass_leak_ff,
+  output wire        pass_leak_fb,
   output wire [3:0]  pass_dec_i,
   output wire [3:0]  pass_dec_q,
   output wire [9:0]  pass_a_i,
@@ -361,6 +365,8 @@ module resampler (
   reg [3:0] field_mu_fb;
   reg [7:0] field_error_i;
   reg [7:0] field_error_q;
+  reg       field_leak_ff;
+  reg       field_leak_fb;
   reg [3:0] field_code_i;
   reg [3:0] field_code_q;
 
@@ -379,6 +385,8 @@ module resampler (
     field_mu_fb <= issue_mu_fb;
     field_error_i <= issue_error_i;
     field_error_q <= issue_error_q;
+    field_leak_ff <= issue_leak_ff;
+    field_leak_fb <= issue_leak_fb;
     field_code_i <= issue_code_i;
     field_code_q <= issue_code_q;
   end
@@ -399,7 +407,7 @@ module resampler (
   reg [9:0] pass_a_q_q;
   reg [9:0] pass_b_i_q;
   reg [9:0] pass_b_q_q;
-  reg [43:0] pass_fields;
+  reg [45:0] pass_fields;
 
   clock_gate u_gate_pass_samples (
     .clk         (clk),
@@ -431,6 +439,8 @@ module resampler (
       field_mu_fb,
       field_error_i,
       field_error_q,
+      field_leak_ff,
+      field_leak_fb,
       field_code_i,
       field_code_q
     };
@@ -444,6 +454,8 @@ module resampler (
     pass_mu_fb,
     pass_err_i,
     pass_err_q,
+    pass_leak_ff,
+    pass_leak_fb,
     pass_dec_i,
     pass_dec_q
   } = pass_fields;

@@ -231,15 +231,22 @@ module timing_loop (
     .gated_clk   (gains_clock)
   );
 
-  // Each gain rounds to nearest, half up: the error shifted by one place less
-  // keeps the round bit as its LSB, and adding one there before the last place
-  // is dropped rounds the result. A floor here would bias every update by half
-  // an LSB, which the integrator would integrate into a steady walk of the
+  // Each gain rounds to nearest with ties to even. The error shifted by one place
+  // less keeps the round bit as its LSB, and a one added there carries into the
+  // quotient when the round bit is set. The one is added only when a bit below the
+  // round bit is set or the quotient is odd, so an exact half goes to the even
+  // side. A biased rounding here would be integrated into a steady walk of the
   // sampling instant.
   wire signed [24:0] integral_half = $signed({timing_error, 1'b0}) >>> ki;
   wire signed [24:0] proportional_half = $signed({timing_error, 1'b0}) >>> kp;
-  wire signed [24:0] integral_rounded = integral_half + 25'sd1;
-  wire signed [24:0] proportional_rounded = proportional_half + 25'sd1;
+  wire        [24:0] integral_dropped = ~(25'h1FFFFFF << ki);
+  wire        [24:0] proportional_dropped = ~(25'h1FFFFFF << kp);
+  wire               integral_sticky = |({timing_error, 1'b0} & integral_dropped);
+  wire               proportional_sticky = |({timing_error, 1'b0} & proportional_dropped);
+  wire               integral_tie_up = integral_sticky | integral_half[1];
+  wire               proportional_tie_up = proportional_sticky | proportional_half[1];
+  wire signed [24:0] integral_rounded = integral_half + $signed({24'd0, integral_tie_up});
+  wire signed [24:0] proportional_rounded = proportional_half + $signed({24'd0, proportional_tie_up});
 
   always @(posedge gains_clock) begin
     error_integral <= integral_rounded[24:1];

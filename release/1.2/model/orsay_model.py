@@ -33,11 +33,36 @@ RESET_LOCK_THR = 160
 RESET_RESTART_THR = 1200
 RESET_SETTLE = 160
 
+# Coefficient leakage: an FF tap leaks one LSB towards its initial value every 2**MU_FF passes,
+# a DFE tap every 2**(MU_FB - 4), and neither above MU 12
+LEAK_MAX_MU = 12
+LEAK_FB_SHIFT = 4
+
 
 def rnd(value, shift):
     if shift == 0:
         return value
     return (value + (1 << (shift - 1))) >> shift
+
+
+def rnd_even(value, shift):
+    """Round to nearest with ties to even: the unbiased rounding of the adaptive loops."""
+    if shift == 0:
+        return value
+    quotient = value >> shift
+    remainder = value - (quotient << shift)
+    half = 1 << (shift - 1)
+    if remainder > half or (remainder == half and quotient & 1):
+        quotient += 1
+    return quotient
+
+
+def leak_pass(pass_index, mu, shift=0):
+    return mu <= LEAK_MAX_MU and pass_index % (1 << max(mu - shift, 0)) == 0
+
+
+def sign(value):
+    return (value > 0) - (value < 0)
 
 
 def sat(value, bits):
@@ -186,16 +211,24 @@ class Channel:
         y_i = sat(rnd(wrap(acc_i, 24), 8), 12)
         y_q = sat(rnd(wrap(acc_q, 24), 8), 12)
 
-        # A frozen symbol issues with a zero error, so every coefficient is written back unchanged
+        # A frozen symbol issues with a zero error and no leakage, so every coefficient is
+        # written back unchanged
         if self.pass_index > 0:
             e_i, e_q = (0, 0) if self.frozen else self.stored_error
+            leak_ff = leak_pass(self.pass_index, config.mu_ff) and not self.frozen
+            leak_fb = leak_pass(self.pass_index, config.mu_fb, LEAK_FB_SHIFT) and not self.frozen
             old_operands = old_x + old_d
+            initial = initial_coefficients()
             updated = []
             for tap, ((c_i, c_q), (o_i, o_q)) in enumerate(zip(self.coef, old_operands)):
                 mu = config.mu_ff if tap < FF_TAPS else config.mu_fb
+                leak = leak_ff if tap < FF_TAPS else leak_fb
                 g_i = e_i * o_i + e_q * o_q
                 g_q = e_q * o_i - e_i * o_q
-                updated.append((sat(c_i + rnd(g_i, mu), 16), sat(c_q + rnd(g_q, mu), 16)))
+                if leak:
+                    c_i -= sign(c_i - initial[tap][0])
+                    c_q -= sign(c_q - initial[tap][1])
+                updated.append((sat(c_i + rnd_even(g_i, mu), 16), sat(c_q + rnd_even(g_q, mu), 16)))
             self.coef = updated
 
         # Slicer and error
@@ -228,8 +261,8 @@ class Channel:
         old_y_i, old_y_q = self.previous_y
         old_dv_i, old_dv_q = self.previous_dv
         te = y_i * old_dv_i + y_q * old_dv_q - old_y_i * dv_i - old_y_q * dv_q
-        self.integ = clamp(self.integ + rnd(te, config.ki), -(1 << 21), (1 << 21) - 1)
-        v = clamp(rnd(te, config.kp) + self.integ, -(1 << 19), (1 << 19) - 1)
+        self.integ = clamp(self.integ + rnd_even(te, config.ki), -(1 << 21), (1 << 21) - 1)
+        v = clamp(rnd_even(te, config.kp) + self.integ, -(1 << 19), (1 << 19) - 1)
         new_tau = (self.tau + config.step + v) & NCO_MASK
         advance = ((new_tau >> FRACTION_BITS) - (self.tau >> FRACTION_BITS)) % (1 << RING_BITS)
         self.tau = new_tau

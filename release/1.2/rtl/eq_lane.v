@@ -15,14 +15,14 @@ module eq_lane #(
 
   // Pass from the lane before, or from the unit's input at lane 0
   input  wire        pass_in_valid,
-  input  wire [42:0] pass_in,
+  input  wire [44:0] pass_in,
   input  wire [19:0] newer_sample_in,
   input  wire [19:0] older_sample_in,
   input  wire [7:0]  decision_in,
 
   // Pass to the lane after
   output wire        pass_out_valid,
-  output wire [42:0] pass_out,
+  output wire [44:0] pass_out,
   output wire [19:0] newer_sample_out,
   output wire [19:0] older_sample_out,
   output wire [7:0]  decision_out,
@@ -57,9 +57,9 @@ module eq_lane #(
   endfunction
 
   // Pass register
-  wire [42:0] pass;
+  wire [44:0] pass;
 
-  lane_register #(.WIDTH(43)) u_pass (
+  lane_register #(.WIDTH(45)) u_pass (
     .clk     (clk),
     .rst     (rst),
     .scan_en (scan_en),
@@ -68,14 +68,16 @@ module eq_lane #(
     .q       (pass)
   );
 
-  wire [2:0] chan = pass[42:40];
-  wire       start = pass[39];
-  wire [7:0] count = pass[38:31];
-  wire       mode = pass[30];
-  wire [3:0] step_ff = pass[29:26];
-  wire [3:0] step_fb = pass[25:22];
-  wire [7:0] error_i = pass[21:14];
-  wire [7:0] error_q = pass[13:6];
+  wire [2:0] chan = pass[44:42];
+  wire       start = pass[41];
+  wire [7:0] count = pass[40:33];
+  wire       mode = pass[32];
+  wire [3:0] step_ff = pass[31:28];
+  wire [3:0] step_fb = pass[27:24];
+  wire [7:0] error_i = pass[23:16];
+  wire [7:0] error_q = pass[15:8];
+  wire       leak_ff = pass[7];
+  wire       leak_fb = pass[6];
   wire [2:0] sample_head = pass[5:3];
   wire [2:0] decision_head = pass[2:0];
 
@@ -203,6 +205,8 @@ module eq_lane #(
   reg [15:0] multiply_error;
   reg [3:0]  accumulate_step_ff;
   reg [3:0]  accumulate_step_fb;
+  reg        product_leak_ff;
+  reg        product_leak_fb;
   reg [2:0]  write_chan;
   wire       history_bank;
 
@@ -222,10 +226,26 @@ module eq_lane #(
   end
 
   always @(posedge clk) begin
+    if (advance & multiply_valid & (multiply_tap == 4'd0)) begin
+      product_leak_ff <= leak_ff;
+      product_leak_fb <= leak_fb;
+    end
+  end
+
+  always @(posedge clk) begin
     if (advance & product_valid & (product_tap == 4'd0)) begin
       accumulate_step_ff <= step_ff;
       accumulate_step_fb <= step_fb;
     end
+  end
+
+  // Leak of the tap entering the accumulate stage. It is picked by tap kind a stage early so
+  // that the leak adder in the update starts from a register.
+  reg accumulate_leak;
+
+  always @(posedge clk) begin
+    if (advance & product_valid)
+      accumulate_leak <= (product_tap >= R) ? product_leak_fb : product_leak_ff;
   end
 
   always @(posedge clk) begin
@@ -414,6 +434,7 @@ module eq_lane #(
     .p_q          (gradient_q)
   );
 
+  wire        accumulate_reference = (INDEX == REFERENCE_LANE) && (accumulate_tap == REFERENCE_TAP);
   wire [31:0] updated;
 
   lane_update u_update (
@@ -424,6 +445,8 @@ module eq_lane #(
     .load_second (advance & product_valid),
     .load_third  (advance & accumulate_valid),
     .load_sum    (advance & add_valid),
+    .leak        (accumulate_leak),
+    .reference   (accumulate_reference),
     .coefficient (coefficient),
     .gradient_i  (gradient_i),
     .gradient_q  (gradient_q),

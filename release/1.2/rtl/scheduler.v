@@ -46,6 +46,8 @@ module scheduler #(
   output wire [3:0]   issue_mu_fb,
   output wire [7:0]   issue_error_i,
   output wire [7:0]   issue_error_q,
+  output wire         issue_leak_ff,
+  output wire         issue_leak_fb,
   output wire [3:0]   issue_code_i,
   output wire [3:0]   issue_code_q,
 
@@ -90,7 +92,7 @@ module scheduler #(
 );
 
   localparam P = 48 / LANES;
-  localparam ISSUE_FIELDS = 86;
+  localparam ISSUE_FIELDS = 88;
   localparam LOOKUP_FIELDS = 103;
 
   integer i;
@@ -259,11 +261,12 @@ module scheduler #(
         end
       end
 
-      // MSE monitor
+      // MSE monitor and pass number
       wire        monitor_clock;
       reg  [15:0] mse;
       reg  [7:0]  count;
       reg         lock;
+      reg  [11:0] pass_number;
 
       clock_gate u_gate_monitor (
         .clk         (clk),
@@ -277,10 +280,12 @@ module scheduler #(
           mse <= 16'd0;
           count <= 8'd0;
           lock <= 1'b0;
+          pass_number <= 12'd0;
         end else begin
           mse <= monitor_mse;
           count <= monitor_count;
           lock <= monitor_lock;
+          pass_number <= monitor_restart ? 12'd0 : pass_number + 12'd1;
         end
       end
 
@@ -303,15 +308,27 @@ module scheduler #(
       assign ring_pointer[c * 4 +: 4] = pointer;
       assign chan_mse[c * 16 +: 16] = mse;
 
+      // Leak flags of the next pass. The feedback mask is the MU_FB mask moved down four bits,
+      // which also floors its shift at zero. Pass 0 leaks as well, which is harmless because it
+      // writes the initial coefficients.
+      wire [3:0]  mu_ff = cfg_gain[c * 16 +: 4];
+      wire [3:0]  mu_fb = cfg_gain[c * 16 + 4 +: 4];
+      wire [11:0] ff_mask = ~(12'hFFF << mu_ff);
+      wire [15:0] fb_mask = ~(16'hFFFF << mu_fb);
+      wire        leak_ff = (mu_ff <= 4'd12) & ((pass_number & ff_mask) == 12'd0);
+      wire        leak_fb = (mu_fb <= 4'd12) & ((pass_number & fb_mask[15:4]) == 12'd0);
+
       assign issue_fields_of[c] = {
         tau,
         cfg_step[c * 22 + 1 +: 21],
         count,
         cfg_mode[c],
-        cfg_gain[c * 16 +: 4],
-        cfg_gain[c * 16 + 4 +: 4],
+        mu_ff,
+        mu_fb,
         error_i,
         error_q,
+        leak_ff,
+        leak_fb,
         code_i,
         code_q
       };
@@ -407,6 +424,8 @@ module scheduler #(
 
   wire [7:0] issued_error_i;
   wire [7:0] issued_error_q;
+  wire       issued_leak_ff;
+  wire       issued_leak_fb;
 
   assign issue_chan = issue_chan_q;
   assign {
@@ -418,17 +437,21 @@ module scheduler #(
     issue_mu_fb,
     issued_error_i,
     issued_error_q,
+    issued_leak_ff,
+    issued_leak_fb,
     issue_code_i,
     issue_code_q
   } = {issue_fields_high, issue_fields_low};
 
-  // A symbol of a frozen channel carries a zero error on both rails, so its pass writes every
-  // coefficient back unchanged. The applied freeze state of the issued channel holds through
-  // its pass. The stored error itself is kept.
+  // A symbol of a frozen channel carries a zero error on both rails and no leak, so its pass
+  // writes every coefficient back unchanged. The applied freeze state of the issued channel
+  // holds through its pass. The stored error itself is kept.
   wire       issued_frozen = chan_frozen[issue_chan_q];
 
   assign issue_error_i = issued_error_i & {8{~issued_frozen}};
   assign issue_error_q = issued_error_q & {8{~issued_frozen}};
+  assign issue_leak_ff = issued_leak_ff & ~issued_frozen;
+  assign issue_leak_fb = issued_leak_fb & ~issued_frozen;
 
   // Lookup of the channel whose equalizer output has arrived
   wire        lookup_clock_timing;

@@ -1993,6 +1993,25 @@ module orsay_eq_tb;
     return (value + (longint'(1) <<< (shift - 1))) >>> shift;
   endfunction
 
+  // Ties to even, for the sums that accumulate
+  function automatic longint round_even(input longint value, input int shift);
+    longint quotient;
+    longint remainder;
+    longint half;
+    if (shift == 0) return value;
+    quotient = value >>> shift;
+    remainder = value - (quotient <<< shift);
+    half = longint'(1) <<< (shift - 1);
+    if (remainder > half || (remainder == half && quotient[0])) quotient++;
+    return quotient;
+  endfunction
+
+  function automatic longint toward(input longint value, input longint target);
+    if (value > target) return value - 1;
+    if (value < target) return value + 1;
+    return value;
+  endfunction
+
   function automatic longint saturate(input longint value, input int bits);
     longint high;
     longint low;
@@ -2164,14 +2183,18 @@ module orsay_eq_tb;
       y_i = saturate(round_shift(acc_i, 8), 12);
       y_q = saturate(round_shift(acc_q, 8), 12);
 
-      // LMS update with the previous error and regressor
+      // LMS update with the previous error and regressor, after the leak of its passes
       if (pass > 0) begin
         for (int t = 0; t < TAPS; t++) begin
           mu = t < 24 ? mu_ff : mu_fb;
           gradient_i = stored_i * old_i[t] + stored_q * old_q[t];
           gradient_q = stored_q * old_i[t] - stored_i * old_q[t];
-          coef_i[t] = saturate(coef_i[t] + round_shift(gradient_i, mu), 16);
-          coef_q[t] = saturate(coef_q[t] + round_shift(gradient_q, mu), 16);
+          if (mu <= 12 && pass % (1 << (t < 24 ? mu : (mu > 4 ? mu - 4 : 0))) == 0) begin
+            coef_i[t] = toward(coef_i[t], t == 6 ? 16384 : 0);
+            coef_q[t] = toward(coef_q[t], 0);
+          end
+          coef_i[t] = saturate(coef_i[t] + round_even(gradient_i, mu), 16);
+          coef_q[t] = saturate(coef_q[t] + round_even(gradient_q, mu), 16);
         end
       end
 
@@ -2196,8 +2219,8 @@ module orsay_eq_tb;
 
       // Timing loop
       timing = y_i * previous_dv_i + y_q * previous_dv_q - previous_y_i * dv_i - previous_y_q * dv_q;
-      integ = limit(integ + round_shift(timing, ki), -(longint'(1) <<< 21), (longint'(1) <<< 21) - 1);
-      nudge = limit(round_shift(timing, kp) + integ, -(longint'(1) <<< 19), (longint'(1) <<< 19) - 1);
+      integ = limit(integ + round_even(timing, ki), -(longint'(1) <<< 21), (longint'(1) <<< 21) - 1);
+      nudge = limit(round_even(timing, kp) + integ, -(longint'(1) <<< 19), (longint'(1) <<< 19) - 1);
       new_tau = (tau + step + nudge) & 64'hFFFFFF;
       window += ((new_tau >>> 20) - (tau >>> 20)) & 15;
       tau = new_tau;
@@ -3069,6 +3092,27 @@ module orsay_eq_tb;
     if (stall_in_flight == 0) fail("no freeze was set during a stall with the channel's symbol in flight");
   endtask
 
+  // Coefficient leakage and ties-to-even rounding, checked bit for bit under
+  // random back-pressure. Channel 2 of the leak case is frozen over a leak
+  // pass, up to one and from one, so the case runs on the freeze schedule
+  // with the set reads on. Channel 2's held set is then read twice while it is
+  // frozen and again just before its first range is cleared, so a leak on a
+  // frozen symbol shows at once, and not only in the final coefficients.
+  task automatic run_leak();
+    logic [31:0] data;
+    load_freeze_case("leak");
+    if (failed) return;
+    feed_mode = FEED_ALWAYS;
+    ready_mode = READY_RANDOM;
+    freeze_reads = 1'b1;
+    freeze_resets = 1'b0;
+    start_freeze_schedule(0);
+    while (!failed && schedules_running > 0) @(core_sample);
+    finish_case(1'b1);
+    if (failed) return;
+    read_freeze("at the end", data);
+  endtask
+
   // What a channel register holds after a write: unused bits clear, and STEP
   // no lower than one sample per symbol
   function automatic logic [31:0] stored(input int r, input logic [31:0] value);
@@ -3187,6 +3231,7 @@ module orsay_eq_tb;
       "steady": run_steady();
       "dropped_read": run_dropped_read();
       "freeze", "freeze_reset": run_freeze(name == "freeze_reset");
+      "leak": run_leak();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
