@@ -35,14 +35,22 @@ path in these notes (``build/...``) lies in the part's own tree.
 through ``make -C release/1.2 signoff``. The root's RTL also elaborates at
 three lanes, but the product is built from its own tree only.
 
-Release 1.5 is both parts laid out again from these trees, and their views
-in ``release/1.2/views/`` and ``views/l2/`` are those of release 1.5. The
-two-lane part is signed off (run ``signoff-13``, SIGNOFF PASS), and so is the
-product (run ``signoff-14``, SIGNOFF PASS), laid out with the clock tree
-stage's leaf regrouping after ``signoff-12`` failed it on clock slew at TT. In
-release 1.5 the product has the adaptation freeze (``FREEZE`` at 0x01C) in its RTL. The
+Release 1.6 is both parts laid out again from these trees, and their views
+in ``release/1.2/views/`` and ``views/l2/`` are those of release 1.6. It
+changes the adaptation (unbiased rounding in the LMS update and the loop
+filter, and coefficient leakage, see the specification) so that a clean
+channel that has locked stays locked. Ports, registers, pin edges and
+outlines are those of release 1.5, and software needs no change. The pins
+keep their edges but not their positions along them, which the flow places
+for each netlist, so the chip must take the new abstract. The product is signed
+off in run ``signoff-15`` and the two-lane part in run ``signoff-16``. The
 releases before it were these:
 
+* Release 1.5 (product ``82428b1``, ``signoff-14``; two-lane part
+  ``047f9c9``, ``signoff-13``; both SIGNOFF PASS) had rounding with ties up
+  and no leakage, and its clean channels restarted about every 8.5 million
+  symbols. From release 1.5 on the product has the adaptation freeze
+  (``FREEZE`` at 0x01C) in its RTL.
 * Release 1.4 (``8c196bc``, ``signoff-11``) was the first ``orsay_eq_l2``. It
   was not signed off, because the signoff command's ``rtl`` check found no
   partner for 18 registers that synthesis had merged.
@@ -161,17 +169,18 @@ with ``-corner`` added when several corners are loaded. In PrimeTime the early
 model is the ``-min_version`` of the late one in ``set_min_library``. Both
 libraries hold the same cell with the same pins, so the netlist links to
 ``orsay_eq`` as before. ``make views`` reads the models this way in its empty
-top and holds every port against flat timing of the ``signoff-7`` database
-(clock-to-output times at the 10 fF load of the constraints):
+top and holds every port against flat timing of the final database
+(clock-to-output times at the 10 fF load of the constraints), here the
+product's in ``signoff-15``:
 
 =========================================  ==========================  ==========================
 figure                                     SS                          FF
 =========================================  ==========================  ==========================
-output hold slack, largest difference      -1.30 ps (``hrdata[10]``)   -1.26 ps (``hrdata[10]``)
+output hold slack, largest difference      -1.12 ps (``hrdata[21]``)   -1.19 ps (``hrdata[21]``)
 input hold slack, largest difference       0.00 ps                     0.00 ps
-setup slack, largest difference            +1.19 ps (``hrdata[10]``)   +1.04 ps (``hrdata[10]``)
-``dec_valid`` earliest clock-to-output     439.3 ps                    263.9 ps
-``dec_valid`` latest clock-to-output       550.8 ps                    324.3 ps
+setup slack, largest difference            +1.12 ps (``hrdata[21]``)   +0.97 ps (``hrdata[21]``)
+``perr_valid`` earliest clock-to-output    447.5 ps                    273.2 ps
+``perr_valid`` latest clock-to-output      645.5 ps                    363.5 ps
 =========================================  ==========================  ==========================
 
 Release 1.1 shipped only the late models. A chip run that read them for min
@@ -203,41 +212,33 @@ the net that feeds the nearest register leaf, so that its pins sit at the
 depth of the flops around them. ``hclk`` enters on the south edge and has a small tree of its own for its
 flops (85 in release 1.2).
 
-=========  ======  ================  ==============  ==============  ==============
+=========  ======  ================  ==============  ==============  ===========================
 clock      corner  insertion (ps)    skew (ps)       levels          source
-=========  ======  ================  ==============  ==============  ==============
-core_clk   SS      244.6 to 293.5    48.9                            route-2
-core_clk   FF      164.9 to 193.2    28.4                            route-2
-core_clk   SS      245.9 to 294.5    48.6                            signoff-2
-core_clk   SS      247.9 to 302.8    54.9            1,232 buffers   signoff-5
-core_clk   SS      248.0 to 311.6    63.6            1,236 buffers   signoff-7
-core_clk   TT      197.1 (mean)                                      signoff-7
-core_clk   FF      168.0 (mean)                                      signoff-7
-core_clk   SS      219.0 to 286.6                                    model, estimate
-core_clk   FF      148.9 to 190.8                                    model, estimate
-hclk       SS      123.6 to 126.5    2.9                             route-2
-hclk       FF      76.1 to 77.9      1.8                             route-2
-hclk       SS      104.5 to 113.3                                    model, estimate
-hclk       FF      67.3 to 72.5                                      model, estimate
-=========  ======  ================  ==============  ==============  ==============
+=========  ======  ================  ==============  ==============  ===========================
+core_clk   SS      252.2 to 309.1    56.9            1,266 buffers   signoff-15, own check
+core_clk   SS      250.2 (mean)                                      signoff-15
+core_clk   TT      197.1 (mean)                                      signoff-15
+core_clk   FF      168.1 (mean)                                      signoff-15
+core_clk   SS      221.2 to 284.2                                    signoff-15 model, estimate
+core_clk   FF      151.7 to 193.6                                    signoff-15 model, estimate
+hclk       SS      130.0 (mean)                                      signoff-15
+hclk       SS      107.5 to 117.4                                    signoff-15 model, estimate
+hclk       FF      68.6 to 74.5                                      signoff-15 model, estimate
+=========  ======  ================  ==============  ==============  ===========================
 
-The insertion is counted from the clock pin. The ``route-2`` figures are the
-mean of early and late arrival with placement parasitics, and the
-``signoff-2``, ``signoff-5`` and ``signoff-7`` figures at SS are the earliest and latest
-late arrival with extracted parasitics and 5% derates (``make clock-tree``),
-all over every register and macro clock pin. The ``signoff-7`` figures at TT
-and FF are the signoff command's mean arrival at the registers. The model rows
-are those of the ``signoff-7`` views at SS and FF, as ``make views`` read them. The
-timing models' clock tree paths (``release/1.2/views/``) have no derate and no driver. They
-too include the macros' clock pins, whose load comes from the typical view, so
-they are estimates. The specification's limits are 350 ps of insertion and
-80 ps of skew at SS. In release 1.5 the tree gives 311.5 ps of insertion
-and 65.7 ps of skew at SS (own check on the extracted layout, ``signoff-12``).
+The insertion is counted from the clock pin. The own check's figures
+(``make clock-tree``) are the earliest and latest late arrival at SS with
+extracted parasitics and 5% derates, over every register and macro clock
+pin. The mean arrivals are the signoff command's, at the registers. The model
+rows are the timing models' clock tree paths as ``make views`` reads them.
+Those paths have no derate and no driver, and they too include the macros'
+clock pins, whose load comes from the typical view, so they are estimates.
+The specification's limits are 350 ps of insertion and 80 ps of skew at SS.
 
 The chip's clock spine must deliver ``core_clk`` to the pin with the block's
 insertion in its budget, that is with the min and max clock tree path of the
 timing model at each corner. Every port budget counts from the mean arrival of
-the clock at the block's registers (250.6 ps at SS in ``signoff-7``), and the
+the clock at the block's registers (250.2 ps at SS in ``signoff-15``), and the
 standalone constraints write that reference as a number for each corner. A
 chip register that talks to a port must therefore be clocked at the block's
 mean arrival, or its own skew against it comes out of the budget.
@@ -352,17 +353,16 @@ register near the centre of the core. ``flow/stall_report.tcl`` reports the
 paths from the register on the final database (``make own-final``, into
 ``build/flow/reports/6_stall_paths.txt``).
 
-=====================================  ===============  ===============  ===============
-figure                                 signoff-2        signoff-5        signoff-7
-=====================================  ===============  ===============  ===============
-loads of the stall tree                                 648, 19 buffers
-worst setup slack at SS                +258.8 ps        +187.9 ps        +162.7 ps
-worst hold slack at FF                 +23.5 ps         +20.1 ps         +23.1 ps
-=====================================  ===============  ===============  ===============
+=====================================  ===============  ===============
+figure                                 ``orsay_eq``     ``orsay_eq_l2``
+=====================================  ===============  ===============
+worst setup slack at SS                +138.2 ps        +191.7 ps
+worst hold slack at FF                 +23.5 ps         +33.4 ps
+=====================================  ===============  ===============
 
-In release 1.5 the worst stall paths have +77.8 ps of setup at SS (to
-lane 0's clock gates) and +27.6 ps of hold at FF (``signoff-12``, own stall
-report on the extracted layout).
+The figures come from the own stall report on the extracted layouts of
+``signoff-15`` and ``signoff-16``. The product's worst setup path ends at the
+clock gates of lane 0's decision history.
 
 Supply
 ------
@@ -374,21 +374,19 @@ supply (12.6 mV at SS) of static drop, shared between the chip and the block.
 The block's own drop, fed at every M9 strap, takes the share below, and the
 chip's grid has the rest.
 
-==========================  ======================  ===============  ===============
-figure                      signoff-2               signoff-5        signoff-7
-==========================  ======================  ===============  ===============
-block's own drop, VDD       2.39% (15.1 mV)         0.86% (5.4 mV)   0.91% (5.7 mV)
-block's own drop, VSS       2.44% (15.4 mV)         1.06% (6.7 mV)   0.93% (5.9 mV)
-share of the 2% limit       all of it, and over     53%              47%
-power on the workload       51.5 mW at SS           51.5 mW at SS    51.6 mW at SS
-==========================  ======================  ===============  ===============
+==========================  ======================  ======================
+figure                      ``orsay_eq``            ``orsay_eq_l2``
+==========================  ======================  ======================
+block's own drop, VDD       0.86% (5.4 mV)          1.04% (6.6 mV)
+block's own drop, VSS       1.06% (6.6 mV)          1.03% (6.5 mV)
+share of the 2% limit       53%                     52%
+power on the workload       51.8 mW at SS           48.5 mW at SS
+==========================  ======================  ======================
 
-With the block's own drop at 0.93% at most (``signoff-7``), the chip's grid may
-take up to 1.07% (6.7 mV at SS) between its bumps and the block's M9 pins.
-``runs/drop-VDD.png`` and ``runs/drop-VSS.png`` map the block's drop in that
-run. In release 1.5 the block's own drop is
-0.89% on VDD and 0.97% on VSS (``signoff-12``), and the chip's grid may take
-the rest of the 2%.
+The figures come from ``signoff-15`` and ``signoff-16`` and are estimates,
+because the macros' power is what their views and the specification state.
+With the product's own drop at 1.06% at most, the chip's grid may take up to
+0.94% (5.9 mV at SS) between its bumps and the block's M9 pins.
 
 Spare cells
 -----------
@@ -437,7 +435,7 @@ A metal-only change goes as follows:
 
 A patch through one spare adds at most about 36 um of wire to the path it
 joins, which costs 10 to 25 ps at SS (``physical.rst``). A change on a path
-with less setup slack than that needs a second look. A change to release 1.5
+with less setup slack than that needs a second look. A change to release 1.6
 starts from that release's database of its part, on which every spare is
 free. ``physical.rst`` (Metal-only changes) lists what the change of release
 1.3 showed.
@@ -451,22 +449,24 @@ a ``fakeregfile_128x64`` and two ``fakeram7_64x28`` banks, which with the
 resampler's two ``fakeram7_64x21`` make its eight macros. Its views are
 committed in ``views/l2/``, the standalone constraints of every mode and
 corner included, and ``make handoff`` at the root builds them all in
-``build/flow/handoff``. The figures of release 1.4 come from ``signoff-11``:
+``build/flow/handoff``. The figures of release 1.6 come from ``signoff-16``:
 
 ======================================  ==============================================
-figure                                  ``signoff-11``
+figure                                  ``signoff-16``
 ======================================  ==============================================
-``core_clk`` insertion, skew at SS      300.6 ps, 50.5 ps (own check, extracted)
-worst stall paths                       setup +126.5 ps at SS, hold +19.3 ps
+``core_clk`` insertion, skew at SS      244.8 to 280.3 ps, 35.5 ps (own check,
+                                        extracted), 1,115 buffers
+``core_clk`` mean arrival               241.0 ps at SS, 189.7 ps at TT, 161.8 ps at FF
+``core_clk`` in the models              216.9 to 257.0 ps at SS, 145.4 to 170.3 ps
+                                        at FF (estimate)
+worst stall paths                       setup +191.7 ps at SS, hold +33.4 ps at FF
 block's own drop, VDD and VSS           1.04%, 1.03% (estimate)
 power on the workload                   48.5 mW at SS, 36.2 mW in the macros
                                         (estimate)
-views against flat timing               21 of 21 items at SS and FF, output hold
-                                        within 1.44 ps
+views against flat timing               25 of 25 items at SS and FF, output hold
+                                        within 1.35 ps
 ======================================  ==============================================
 
 The drop and power are estimates, because the 2.4 mW of each
 ``fakeregfile_128x64`` is assumed (``physical.rst``). With its own drop at
-1.04%, the block left the chip's grid 0.96% (6.0 mV at SS). Release 1.5 is
-laid out again, and in ``signoff-13`` it has 308.0 ps of insertion and
-55.5 ps of skew at SS and 1.04% of own drop (VDD; 1.03% on VSS).
+1.04%, the block leaves the chip's grid 0.96% (6.0 mV at SS).

@@ -80,11 +80,17 @@ signoff-13        047f9c9    sign-off (4)          +4.7 ps         0            
 signoff-14 (11)   82428b1    global route          +26.3 ps        0            +10.0 ps FF    0           n/a    9,957
 signoff-14 (11)   82428b1    ECO, routed (7)       +28.8 ps        0            +0.2 ps FF     0           0      n/a
 signoff-14 (11)   82428b1    sign-off (4)          +28.8 ps        0            +3.9 ps FF     0           0      8,804
+signoff-15 (11)   da21100    global route          +20.2 ps        0            +9.8 ps FF     0           n/a    n/a
+signoff-15 (11)   da21100    ECO, routed (7)       +18.6 ps        0            +3.9 ps FF     0           0      n/a
+signoff-15 (11)   da21100    sign-off (4)          +18.6 ps        0            +5.0 ps FF     0           0      8,947
+signoff-16        da21100    global route          +14.3 ps        0            +10.0 ps FF    0           n/a    n/a
+signoff-16        da21100    ECO, routed (7)       +21.6 ps        0            +5.2 ps FF     0           0      n/a
+signoff-16        da21100    sign-off (4)          +21.6 ps        0            +6.6 ps FF     0           0      7,840
 ================  =========  ====================  ==============  ===========  =============  ==========  =====  =============
 
 (9) The first floorplan, lane stacks facing inward. (10) Before repair. (11) The product,
-``orsay_eq``, release 1.5 (``signoff-14``: with the regrouped clock leaves); the other ``signoff-12`` and
-``signoff-13`` rows are ``orsay_eq_l2``.
+``orsay_eq``, release 1.5 (``signoff-14``: with the regrouped clock leaves) and release 1.6
+(``signoff-15``); the other ``signoff-12``, ``signoff-13`` and ``signoff-16`` rows are ``orsay_eq_l2``.
 
 Records: ``route-2.rst`` (clock tree, repair at global route, clean detailed routing),
 ``signoff-1.rst`` (first whole sign-off), ``eco-1.rst`` (ECO on the routed database, failed),
@@ -102,12 +108,15 @@ build that equals it), with ``drop-VDD.png`` and ``drop-VSS.png`` drawn from its
 same databases and figures), ``signoff-11.rst`` (release 1.4 candidate, FAIL on ``rtl``),
 ``signoff-12.rst`` (release 1.5, both parts: the product FAIL on clock slew, the two-lane part FAIL
 on ``scan_en``'s port buffer), ``signoff-13.rst`` (release 1.5 of the two-lane part, SIGNOFF PASS) and
-``signoff-14.rst`` (release 1.5 of the product with regrouped clock leaves, SIGNOFF PASS).
-``signoff.csv`` holds the figures that the last whole runs recorded (``--record``): ``signoff-14``
-for ``orsay_eq``, ``signoff-13`` for ``orsay_eq_l2`` and ``signoff-9`` for ``orsay_eq_freeze`` (release
+``signoff-14.rst`` (release 1.5 of the product with regrouped clock leaves, SIGNOFF PASS),
+``long-1.rst`` (clean channels over 50 million symbols in the model: release 1.5 fails, the choice of
+the leak, release 1.6 passes), ``signoff-15.rst`` and ``signoff-16.rst`` (release 1.6 of the product
+and of the two-lane part, both SIGNOFF PASS).
+``signoff.csv`` holds the figures that the last whole runs recorded (``--record``): ``signoff-15``
+for ``orsay_eq``, ``signoff-16`` for ``orsay_eq_l2`` and ``signoff-9`` for ``orsay_eq_freeze`` (release
 1.3, kept as recorded), against which later runs are compared.
-``layout-l2.png`` is the final GDS of ``orsay_eq_l2`` in ``signoff-13``, drawn by ``flow/layout_image.py``
-(``make layout-image``); ``layout.png`` is the product's final GDS in ``signoff-14``, drawn by the release tree's copy of it
+``layout-l2.png`` is the final GDS of ``orsay_eq_l2`` in ``signoff-16``, drawn by ``flow/layout_image.py``
+(``make layout-image``); ``layout.png`` is the product's final GDS in ``signoff-15``, drawn by the release tree's copy of it
 (``make layout-image``); ``patch-1.3.png`` is the release 1.3 patch on the database of ``signoff-9``,
 drawn by ``eco/freeze/patch_image.py`` (``make freeze-patch-image`` at ``b170095``); ``placement.png`` is the placed
 design of ``place-1``.
@@ -127,6 +136,10 @@ bench-2      6f430ba  lock, design, bench, mutants,    pass, 11 runs, 60.83 Msym
 bench-3      aa7c9ee  lock, design, bench, mutants,    pass, 12 runs with ``stall_sweep``, 17.1 s of
                       coverage                         simulation; 29 of 30 and 19 of 20 mutants caught;
                                                        99.66% lines, 99.33% branches
+long-1       a3ede20  ``make long-run``, model only    fail as intended: 10 of 10 streams restart
+                                                       after lock within 50 million symbols
+long-1       018b572  ``make long-run``, model only    pass, 10 of 10 streams; sweep 72 of 72 lock;
+                                                       leak cost measured (``long-1.rst``)
 ===========  =======  ===============================  ==============================================
 
 Records: ``synth-1.rst`` (size and lane count), ``place-1.rst``, ``route-1.rst``,

@@ -3,19 +3,19 @@ orsay_eq,bench_ahb_longest_access_cycles,7
 orsay_eq,bench_cycles,77954
 orsay_eq,bench_lone_interval_cycles,64
 orsay_eq,bench_msym_per_s,60.85
-orsay_eq,cell_area_um2,8804.02
+orsay_eq,cell_area_um2,8946.77
 orsay_eq,core_area_um2,17064.2
 orsay_eq,die_area_um2,18234.8
 orsay_eq,excepted_endpoints,320
 orsay_eq,exceptions,5
-orsay_eq,hold_slack_ns,0.003922
+orsay_eq,hold_slack_ns,0.005011
 orsay_eq,max_delays_ns,1
 orsay_eq,period_ns,1
-orsay_eq,power_mw,51.7588
-orsay_eq,setup_slack_ns,0.028845
-orsay_eq,synth_cells,59071
-orsay_eq,timed_endpoints,41925
-orsay_eq,wire_length_um,295653
+orsay_eq,power_mw,51.8489
+orsay_eq,setup_slack_ns,0.018602
+orsay_eq,synth_cells,59951
+orsay_eq,timed_endpoints,42510
+orsay_eq,wire_length_um,310941
 orsay_eq_freeze,bench_ahb_longest_access_cycles,7
 orsay_eq_freeze,bench_cycles,77969
 orsay_eq_freeze,bench_lone_interval_cycles,64
@@ -34,19 +34,19 @@ orsay_eq_freeze,synth_cells,58692
 orsay_eq_freeze,timed_endpoints,33561
 orsay_eq_freeze,wire_length_um,299057
 orsay_eq_l2,bench_ahb_longest_access_cycles,7
-orsay_eq_l2,bench_cycles,102409
+orsay_eq_l2,bench_cycles,102389
 orsay_eq_l2,bench_lone_interval_cycles,72
 orsay_eq_l2,bench_msym_per_s,41.18
-orsay_eq_l2,cell_area_um2,7725.75
+orsay_eq_l2,cell_area_um2,7839.67
 orsay_eq_l2,core_area_um2,15211
 orsay_eq_l2,die_area_um2,16317.3
 orsay_eq_l2,excepted_endpoints,320
 orsay_eq_l2,exceptions,5
-orsay_eq_l2,hold_slack_ns,0.006477
+orsay_eq_l2,hold_slack_ns,0.006568
 orsay_eq_l2,max_delays_ns,1
 orsay_eq_l2,period_ns,1
-orsay_eq_l2,power_mw,48.6232
-orsay_eq_l2,setup_slack_ns,0.004706
-orsay_eq_l2,synth_cells,52415
-orsay_eq_l2,timed_endpoints,37090
-orsay_eq_l2,wire_length_um,265958
+orsay_eq_l2,power_mw,48.5365
+orsay_eq_l2,setup_slack_ns,0.021631
+orsay_eq_l2,synth_cells,53424
+orsay_eq_l2,timed_endpoints,37650
+orsay_eq_l2,wire_length_um,267351
