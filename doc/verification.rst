@@ -155,7 +155,7 @@ run                 case      what it does and checks                       revi
 ``dropped_read``    steady    a read dropped by a fabric reset, followed    DR-28
                               by three kinds of access
 ``leak``            leak      coefficient leakage and ties-to-even
-                              rounding on six channels, random
+                              rounding on seven channels, random
                               back-pressure, freezes over leak passes
 ==================  ========  ============================================  =====================
 
@@ -168,7 +168,7 @@ repairs they took about 23 seconds at three lanes and 29 at two.
 ``design.json`` lists the runs as ``+test=workload``, ``+test=starve
 +seed=1``, ``+test=backpressure``, ``+test=restart``, ``+test=enable``,
 ``+test=core_reset``, ``+test=fabric_reset,dropped_read``,
-``+test=lone,constant,clamp``, ``+test=burst,leak``, ``+test=registers,steady
+``+test=lone,constant,clamp``, ``+test=burst,leak +limit_ns=400000``, ``+test=registers,steady
 +limit_ns=400000``, ``+test=stall_sweep`` and
 ``+test=freeze,freeze_reset``. The mutant check takes at most twelve runs, so
 a new test has to join one of these (``+test=`` takes a list, and each test
@@ -190,7 +190,12 @@ so only the model check covers that pass, while the bench sees the DFE taps of
 channel 1 held in pass 512. No bench run reaches pass 4096, where the pass
 counter wraps. Channel 2 is frozen over leak passes, so the run uses the freeze
 schedule, and its held set is read while frozen and again at the first clear.
-The run takes about 80,000 cycles at two lanes and 62,000 at three.
+Channel 7 takes an MSE restart at symbol 184 and then runs 1,142 symbols at
+MU_FF 9, so its FF taps leak in passes 512 and 1024 counted from the restart
+before all its taps are read back. A pass counter that goes wrong in bit 8
+after a restart moves these leaks to passes 256 and 768, and only this channel
+shows it. The run takes about 244,000 cycles at two lanes and 208,000 at
+three, so its entry raises the watchdog to 400 us (``+limit_ns=400000``).
 
 Back-pressure and posted readback
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

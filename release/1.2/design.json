@@ -50,7 +50,7 @@
       "+test=core_reset",
       "+test=fabric_reset,dropped_read",
       "+test=lone,constant",
-      "+test=burst,leak",
+      "+test=burst,leak +limit_ns=400000",
       "+test=registers,steady +limit_ns=400000",
       "+test=stall_sweep",
       "+test=freeze,freeze_reset"

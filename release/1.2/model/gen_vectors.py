@@ -157,7 +157,11 @@ def freeze():
 # pass, often from a 16-bit limit. Its reference rail is still at 16384 in
 # pass 4, because no sample reaches tap 6 before that pass. A noise burst
 # takes channel 4 from lock to an MSE restart at symbol 182, and its next DFE
-# leak is pass 32 after that, at symbol 215.
+# leak is pass 32 after that, at symbol 215. Channel 7 (MU_FF 9) restarts from
+# lock at symbol 184 and then runs 1,142 symbols without another restart, so
+# its FF taps leak in passes 512 and 1024 counted from the restart, at
+# symbols 697 and 1209. A pass count that goes wrong above its low eight bits
+# after a restart moves these leaks.
 def leak():
     plans = [None] * CHANNELS
     plans[0] = qam256(420, 920, 0.25, 150, [(1.3, 0.05j), (4.2, -0.03)], gain_db=-0.3, mu_ff=7, mu_fb=12)
@@ -168,6 +172,7 @@ def leak():
                       settle=255, restart_thr=65535)
     plans[4] = qam256(330, 911, 0.27, 60, [(3.1, 0.03)], mu_ff=7, mu_fb=9, burst=(400, 470, 60.0, 9))
     plans[5] = qam64(400, 901, 0.22, -100, [(0.8, 0.10)], kp=6, mu_ff=13, mu_fb=9)
+    plans[7] = qam256(1330, 913, 0.26, 90, [(2.4, 0.04j)], mu_ff=9, burst=(400, 470, 60.0, 11))
     return plans
 
 
