@@ -81,7 +81,9 @@ write to write, so it lines up with the passes that can leak only after a
 write of zero through that path, and then only FF leaks at MU_FF 9 or more
 are moved. No bench run took channel 7 through an MSE restart and 512 more
 passes at such a step size. The ``leak`` case was given such a channel after
-this run (see ``runs/README.rst``), so this run's bench did not include it.
+this run (``24a8aa4``), so this run's bench did not include it. With the
+mutation made by hand in scratch copies of both trees, the new ``burst,leak``
+run fails at channel 7 symbol 448 and the other runs pass.
 
 Not checked
 -----------
