@@ -182,7 +182,9 @@ runs' benches did not have; CI ran it.
   is killed by channel 7 of the `leak` case, seen with the mutation made by
   hand in both trees.
 * CI passed in a clean clone with an empty HOME at `018b572` (16.3 minutes,
-  beside both parts' flows), and @CI_FINAL@.
+  beside both parts' flows), and again at `ef098cd` (13.6 minutes, alone),
+  which has the seventh `leak` channel; the commit after it changes this file
+  only.
 
 ### Open
 
@@ -194,8 +196,9 @@ runs' benches did not have; CI ran it.
   signoff command's own draws; no further seeds were drawn.
 * The leakage costs mse where a channel needs its coefficients away from
   their initial values: up to 12% at 37 dB SNR in the model, 2% near the
-  SNR at which 256-QAM starts to make errors. The leak rates are as weak as
-  the 50-million-symbol runs allowed; nothing was tried between them.
+  SNR at which 256-QAM starts to make errors. The leak rates were chosen
+  among eight pairs tried on the 50-million-symbol runs (`runs/long-1.rst`);
+  rates between them were not tried.
 
 ### Noticed and left alone
 
@@ -234,8 +237,8 @@ channel) and the lane-count guard, and then runs side by side: the two-lane
 part's bench with mutants and coverage, the product's bench with mutants in
 its own tree, the product's early sign-off run on its synthesized netlist, and
 the two-lane part's flow through placement with its checks and its early run.
-A clean clone with an empty HOME took 16.3 minutes at `018b572`, beside the
-flows of both parts. What costs
+A clean clone with an empty HOME took 13.6 minutes at `ef098cd` with nothing
+else running. What costs
 most is the two-lane part's global placement and the mutant runs.
 
 `make long-run` (outside CI, about five minutes, gcc) checks the model's
