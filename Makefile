@@ -20,12 +20,16 @@ model-check:
 	$(PYTHON) model/check_model.py
 
 # Clean and noisy channels of both modes for 50 million symbols each, in the model's arithmetic
-# (C, checked against the model first), and the acquisition sweep. A few minutes, so not in CI.
+# (C, checked against the model first), the acquisition sweep, the cost of the leakage, and every
+# step size from 12 to 15 for 200 million symbols. About half an hour on 14 cores, so not in CI.
+LONG_RUN_JOBS ?= 14
+
 long-run:
 	$(PYTHON) model/long_run.py cross-check
 	$(PYTHON) model/long_run.py long -j 4
 	$(PYTHON) model/long_run.py sweep
 	$(PYTHON) model/long_run.py bias
+	$(PYTHON) model/long_run.py steps -j $(LONG_RUN_JOBS)
 
 vectors:
 	$(PYTHON) model/gen_vectors.py

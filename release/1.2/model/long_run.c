@@ -784,6 +784,7 @@ struct figures {
     double feedback_energy;
     double ff_min;
     double ff_max;
+    double ff_center;
     int32_t ff_peak;
     int32_t dfe_peak;
 };
@@ -844,6 +845,15 @@ static struct figures coefficient_figures(const struct channel *channel)
         if (magnitude > figures.ff_max)
             figures.ff_max = magnitude;
     }
+    /* Centre of the FF response: the taps' energy-weighted mean index */
+    double weight = 0.0;
+    double moment = 0.0;
+    for (int tap = 0; tap < FF_TAPS; tap++) {
+        double power = (double)channel->coef_i[tap] * channel->coef_i[tap] + (double)channel->coef_q[tap] * channel->coef_q[tap];
+        weight += power;
+        moment += power * tap;
+    }
+    figures.ff_center = weight > 0.0 ? moment / weight : NAN;
     figures.ff_peak = magnitude_peak(channel, 0, FF_TAPS);
     figures.dfe_peak = magnitude_peak(channel, FF_TAPS, TAPS);
     return figures;
@@ -1012,9 +1022,9 @@ static void print_status(const char *tag, int64_t number, const struct channel *
     struct figures figures = coefficient_figures(channel);
     double mean_pw = report->pw_count > 0 ? (double)report->pw_sum / report->pw_count : NAN;
     printf("%s symbol=%" PRId64 " lock=%d mse=%" PRId64 " mean_pw=%.4f restarts=%" PRId64 " fb_energy=%.6e ff_min=%.6f"
-           " ff_max=%.6f ff_peak=%d dfe_peak=%d instant=%+.6f",
+           " ff_max=%.6f ff_center=%.4f ff_peak=%d dfe_peak=%d instant=%+.6f",
            tag, number, channel->lock, channel->mse, mean_pw, report->restarts, figures.feedback_energy, figures.ff_min,
-           figures.ff_max, figures.ff_peak, figures.dfe_peak, report->first_lock < 0 ? 0.0 : instant - report->lock_instant);
+           figures.ff_max, figures.ff_center, figures.ff_peak, figures.dfe_peak, report->first_lock < 0 ? 0.0 : instant - report->lock_instant);
     if (tracker)
         printf(" wrong=%" PRId64 " slips=%" PRId64, tracker->wrong, tracker->slips);
     printf("\n");

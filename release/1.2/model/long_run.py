@@ -5,6 +5,7 @@
     python3 model/long_run.py long [--symbols N] [-j J]
     python3 model/long_run.py sweep [--symbols N] [-j J]
     python3 model/long_run.py bias [-j J]          mean pw with and without the coefficient leakage
+    python3 model/long_run.py steps [--symbols N] [-j J]   step sizes 12 to 15, clean and noisy
 
 Exits with 1 when a check fails.
 """
@@ -41,12 +42,30 @@ DEFAULT_SYMBOLS = 50000000
 # over the first half by at most a rise limit, and no checkpoint may pass a ceiling
 TREND_FROM = 5000000
 TREND_POINTS = 4
-# A settled channel holds a feedback energy of about 1e-6 clean and 1e-5 with noise of sigma 2
-FEEDBACK_RISE_LIMIT = 1e-5
-FEEDBACK_CEILING = 1e-3
-# Its FF ripple over |f| <= 0.5/T is 0.1 to 0.2 dB, and the mean over half a run moves by less than 0.03 dB
-RIPPLE_RISE_LIMIT_DB = 0.05
-RIPPLE_CEILING_DB = 1.0
+
+
+class Limits:
+    """What a stream may show from the start of its trend on."""
+
+    def __init__(self, energy_ceiling, energy_rise, energy_ratio, ripple_ceiling, ripple_rise, instant_move,
+                 center_move, power_ratio):
+        self.energy_ceiling = energy_ceiling
+        self.energy_rise = energy_rise
+        self.energy_ratio = energy_ratio
+        self.ripple_ceiling = ripple_ceiling
+        self.ripple_rise = ripple_rise
+        self.instant_move = instant_move
+        self.center_move = center_move
+        self.power_ratio = power_ratio
+
+
+# A settled channel holds a feedback energy of about 1e-6 clean and 1e-5 with noise of sigma 2,
+# and its FF ripple over |f| <= 0.5/T is 0.1 to 0.2 dB, whose mean over half a run moves by less
+# than 0.03 dB. The sampling instant and the centre of the FF response (its taps' energy-weighted
+# mean index) may move only as far as a drift of the FF response's delay against the instant
+# never stays: half a symbol and one tap.
+LONG_LIMITS = Limits(energy_ceiling=1e-3, energy_rise=1e-5, energy_ratio=1.0, ripple_ceiling=1.0, ripple_rise=0.05,
+                     instant_move=0.5, center_move=1.0, power_ratio=1.03)
 
 FIELDS = ("y_i", "y_q", "code_i", "code_q", "perr", "tau", "start", "integ", "te", "mse",
           "lock", "locked", "restart", "need")
@@ -169,6 +188,13 @@ def cross_streams():
                restart_thr=65535))
     add("64-QAM clean", Link(mode=MODE_64QAM, symbols=3000, phase=0.6, rolloff=0.15, snr_db=math.inf, seed=18),
         Config(mode=MODE_64QAM, lock_thr=640, restart_thr=2400))
+    add("256-QAM step sizes 15 and 14", Link(mode=MODE_256QAM, symbols=4500, offset_ppm=60, phase=0.35,
+                                             echoes=[(1.7, 0.05)], snr_db=31.0, seed=19),
+        Config(mode=MODE_256QAM, step=step_register(2.4), mu_ff=15, mu_fb=14))
+    add("64-QAM step sizes 13 and 15", Link(mode=MODE_64QAM, symbols=8600, offset_ppm=-40, phase=0.15,
+                                            echoes=[(2.2, -0.04j)], rolloff=0.15, snr_db=27.0, seed=20),
+        Config(mode=MODE_64QAM, step=step_register(2.4), mu_ff=13, mu_fb=15, lock_thr=640, restart_thr=2400),
+        frozen=[(3000, 3101)])
     return streams
 
 
@@ -311,7 +337,7 @@ def ripple_db(values):
     return 20.0 * math.log10(float(values["ff_max"]) / float(values["ff_min"]))
 
 
-def judge(name, status, text):
+def judge(name, status, text, trend_from=TREND_FROM, limits=LONG_LIMITS):
     """Figures of one long stream and the reasons it fails."""
     events = parse_log(text)
     reasons = []
@@ -342,39 +368,58 @@ def judge(name, status, text):
     if result["slips"]:
         reasons.append("%d timing slips" % result["slips"])
 
+    # Checkpoints from the start of the trend on
     checks = [values for tag, values in events if tag == "check"]
-    result["instant_span"] = max((abs(float(values["instant"])) for values in checks), default=float("nan"))
-    result["ff_peak"] = max((int(values["ff_peak"]) for values in checks), default=0)
-    result["dfe_peak"] = max((int(values["dfe_peak"]) for values in checks), default=0)
-
-    # Trend over the checkpoints from TREND_FROM on
-    energy = [float(values["fb_energy"]) for values in checks]
-    ripple = [ripple_db(values) for values in checks]
-    result["energy_max"] = max(energy, default=float("nan"))
-    result["ripple_max"] = max(ripple, default=float("nan"))
-    if result["energy_max"] > FEEDBACK_CEILING:
-        reasons.append("feedback energy reaches %.2e" % result["energy_max"])
-    if result["ripple_max"] > RIPPLE_CEILING_DB:
-        reasons.append("FF ripple reaches %.2f dB" % result["ripple_max"])
-    late = [k for k, values in enumerate(checks) if int(values["symbol"]) >= TREND_FROM]
+    late = [values for values in checks if int(values["symbol"]) >= trend_from]
     if len(late) < TREND_POINTS:
-        reasons.append("trend not checked: %d checkpoints from symbol %d, %d needed" % (len(late), TREND_FROM, TREND_POINTS))
+        reasons.append("trend not checked: %d checkpoints from symbol %d, %d needed" % (len(late), trend_from, TREND_POINTS))
         return result, reasons
+    energy = [float(values["fb_energy"]) for values in late]
+    ripple = [ripple_db(values) for values in late]
+    instant = [float(values["instant"]) for values in late]
+    center = [float(values["ff_center"]) for values in late]
+    power = [float(values["mean_pw"]) for values in late]
+    if not all(math.isfinite(value) for value in center + power):
+        reasons.append("a checkpoint has no FF response energy or no mean pw")
+        return result, reasons
+    result["ff_peak"] = max(int(values["ff_peak"]) for values in late)
+    result["dfe_peak"] = max(int(values["dfe_peak"]) for values in late)
+    result["energy_max"] = max(energy)
+    result["ripple_max"] = max(ripple)
+    result["instant_move"] = max(abs(value - instant[0]) for value in instant)
+    result["center_move"] = max(abs(value - center[0]) for value in center)
+    if result["energy_max"] > limits.energy_ceiling:
+        reasons.append("feedback energy reaches %.2e" % result["energy_max"])
+    if result["ripple_max"] > limits.ripple_ceiling:
+        reasons.append("FF ripple reaches %.2f dB" % result["ripple_max"])
+    if result["instant_move"] > limits.instant_move:
+        reasons.append("sampling instant moves by %.3f T" % result["instant_move"])
+    if result["center_move"] > limits.center_move:
+        reasons.append("FF response centre moves by %.2f taps" % result["center_move"])
+
     half = len(late) // 2
-    halves = (late[:half], late[half:])
-    result["energy"] = [statistics.mean(energy[k] for k in part) for part in halves]
-    result["ripple"] = [statistics.mean(ripple[k] for k in part) for part in halves]
-    if result["energy"][1] - result["energy"][0] > FEEDBACK_RISE_LIMIT:
+
+    def halves(values):
+        return [statistics.mean(values[:half]), statistics.mean(values[half:])]
+
+    result["energy"] = halves(energy)
+    result["ripple"] = halves(ripple)
+    result["instant_halves"] = halves(instant)
+    result["center"] = halves(center)
+    result["power"] = halves(power)
+    if result["energy"][1] > limits.energy_ratio * result["energy"][0] + limits.energy_rise:
         reasons.append("feedback energy rises from %.2e to %.2e" % tuple(result["energy"]))
-    if result["ripple"][1] - result["ripple"][0] > RIPPLE_RISE_LIMIT_DB:
+    if result["ripple"][1] - result["ripple"][0] > limits.ripple_rise:
         reasons.append("FF ripple rises from %.3f to %.3f dB" % tuple(result["ripple"]))
+    if result["power"][1] > limits.power_ratio * result["power"][0]:
+        reasons.append("mean pw rises from %.2f to %.2f" % tuple(result["power"]))
     return result, reasons
 
 
 def summary_table(rows):
     lines = [
         "stream       QAM  roll-off  instant  sigma    symbols  lock at  restarts  slips   wrong"
-        "  fb energy first / last (max)    FF ripple dB first / last (max)  instant span  ksym/s  result",
+        "  fb energy first / last (max)    FF ripple dB first / last (max)  instant move  ksym/s  result",
     ]
     for result, reasons in rows:
         energy = result.get("energy")
@@ -387,7 +432,7 @@ def summary_table(rows):
             result.get("slips", "-"), result.get("wrong", "-"),
             "%.2e / %.2e (%.2e)" % (energy[0], energy[1], result["energy_max"]) if energy else "-",
             "%.3f / %.3f (%.3f)" % (ripple[0], ripple[1], result["ripple_max"]) if ripple else "-",
-            "%.4f T" % result["instant_span"] if "instant_span" in result else "-",
+            "%.4f T" % result["instant_move"] if "instant_move" in result else "-",
             "%.0f" % (result["rate"] / 1000.0) if "rate" in result else "-",
             "FAIL: " + "; ".join(reasons) if reasons else "pass"))
     return "\n".join(lines)
@@ -415,6 +460,115 @@ def long_run(arguments):
     print(note)
     failed = sum(1 for _, reasons in rows if reasons)
     print("LONG RUN %s (%d of %d streams fail)" % ("FAIL" if failed else "PASS", failed, len(rows)))
+    return 1 if failed else 0
+
+
+# Step sizes 12 to 15
+
+STEP_SYMBOLS = 200000000
+STEP_TREND_FROM = 20000000
+
+# Noise moves a channel's coefficients and instant more, and more slowly at a small step size.
+# With noise an FF response that minimises the mse is no longer flat, so its ripple reaches
+# about 1.2 dB at sigma 5, and the taps wander for tens of millions of symbols. A drift is
+# told from that wander by these limits, which no stream at step size 12, whose arithmetic
+# release 1.6 had too, comes near.
+STEP_LIMITS = Limits(energy_ceiling=2e-3, energy_rise=1e-5, energy_ratio=1.5, ripple_ceiling=1.5, ripple_rise=0.2,
+                     instant_move=0.5, center_move=1.0, power_ratio=1.05)
+STEP_SIZES = (12, 13, 14, 15)
+STEP_SIGMAS = (0, 2, 3, 4, 5)
+STEP_ROLLOFFS = (0.12, 0.15, 0.18)
+STEP_INSTANTS = (0.1, 0.35, 0.6)
+
+
+def step_streams():
+    """Every step size from 12 to 15 for MU_FF and MU_FB together and for each alone with the other at
+    its reset value, clean and with noise, in both modes; then streams named by their settings."""
+    reset = Config()
+    qam64 = ["--mode", str(MODE_64QAM), "--lock-thr", "640", "--restart-thr", "2400"]
+    streams = []
+    index = 0
+    for mode in (MODE_256QAM, MODE_64QAM):
+        for size in STEP_SIZES:
+            for mu_ff, mu_fb in ((size, size), (size, reset.mu_fb), (reset.mu_ff, size)):
+                for sigma in STEP_SIGMAS:
+                    name = "%s-%d/%d-s%d" % ("256" if mode == MODE_256QAM else "64", mu_ff, mu_fb, sigma)
+                    options = (qam64 if mode == MODE_64QAM else []) + [
+                        "--mu-ff", str(mu_ff), "--mu-fb", str(mu_fb), "--sigma", str(sigma),
+                        "--rolloff", str(STEP_ROLLOFFS[index % 3]), "--instant", str(STEP_INSTANTS[index // 3 % 3]),
+                        "--seed", str(1000 + index)]
+                    streams.append((name, options))
+                    index += 1
+    for name, mu_ff, mu_fb, sigma, rolloff, instant in (("256-13/13-s5-a", 13, 13, 5, 0.18, 0.1),
+                                                        ("256-13/13-s3-a", 13, 13, 3, 0.15, 0.6),
+                                                        ("256-13/11-s3-a", 13, 11, 3, 0.15, 0.6),
+                                                        ("256-12/13-s4-a", 12, 13, 4, 0.15, 0.3)):
+        streams.append((name, ["--mu-ff", str(mu_ff), "--mu-fb", str(mu_fb), "--sigma", str(sigma),
+                               "--rolloff", str(rolloff), "--instant", str(instant), "--seed", str(1000 + index)]))
+        index += 1
+    return streams
+
+
+def read_logged(name):
+    path = os.path.join(BUILD, name + ".log")
+    if not os.path.exists(path):
+        return 2, ""
+    with open(path) as handle:
+        return 0, handle.read()
+
+
+def steps(arguments):
+    streams = step_streams()
+    trend_from = min(STEP_TREND_FROM, arguments.symbols // 10)
+    every = ["--symbols", str(arguments.symbols), "--every", str(CHECK_INTERVAL)]
+    begin = time.time()
+    os.makedirs(os.path.join(BUILD, "steps"), exist_ok=True)
+
+    # With --judge the logs of an earlier run are judged again; one that misses its end line fails
+    def one(name, options):
+        log = os.path.join("steps", name.replace("/", "-"))
+        return read_logged(log) if arguments.judge else run_logged(log, every + options)
+
+    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        futures = [(name, pool.submit(one, name, options)) for name, options in streams]
+        rows = []
+        for name, future in futures:
+            status, text = future.result()
+            result, reasons = judge(name, status, text, trend_from, STEP_LIMITS)
+            if result.get("symbols", arguments.symbols) != arguments.symbols:
+                reasons.append("%d symbols run, %d asked" % (result["symbols"], arguments.symbols))
+            rows.append((result, reasons))
+    elapsed = time.time() - begin
+
+    lines = ["stream          sigma  lock at  restarts  fb energy first / last (max)  FF ripple dB first / last"
+             "  instant first / last (move)  FF centre first / last (move)  mean pw first / last  result"]
+    for result, reasons in rows:
+        lines.append("%-14s  %5.1f  %7s  %8s  %29s  %26s  %27s  %29s  %20s  %s" % (
+            result["name"], result["sigma"], result.get("first_lock", "-"),
+            "%d+%d" % (result["restarts_before"], result["restarts"] - result["restarts_before"])
+            if "restarts_before" in result else "-",
+            "%.2e / %.2e (%.2e)" % (result["energy"][0], result["energy"][1], result["energy_max"])
+            if "energy" in result else "-",
+            "%.3f / %.3f" % tuple(result["ripple"]) if "ripple" in result else "-",
+            "%+.3f / %+.3f (%.3f)" % (result["instant_halves"][0], result["instant_halves"][1], result["instant_move"])
+            if "instant_halves" in result else "-",
+            "%.2f / %.2f (%.2f)" % (result["center"][0], result["center"][1], result["center_move"])
+            if "center" in result else "-",
+            "%.2f / %.2f" % tuple(result["power"]) if "power" in result else "-",
+            "FAIL: " + "; ".join(reasons) if reasons else "pass"))
+    note = ("%d streams of %d symbols, %s in %.0f s. Restarts are counted before + after the first lock. "
+            "First and last are the means over the halves of the checkpoints from symbol %d on, and a move is "
+            "counted from the first of them; the instant is in symbols." % (
+                len(streams), arguments.symbols,
+                "judged again from their logs" if arguments.judge else "%d at a time," % arguments.jobs,
+                elapsed, trend_from))
+    table = "\n".join(lines)
+    with open(os.path.join(BUILD, "steps", "summary.txt"), "w") as handle:
+        handle.write(table + "\n" + note + "\n")
+    print(table)
+    print(note)
+    failed = sum(1 for _, reasons in rows if reasons)
+    print("STEPS %s (%d of %d streams fail)" % ("FAIL" if failed else "PASS", failed, len(rows)))
     return 1 if failed else 0
 
 
@@ -464,9 +618,53 @@ def sweep(arguments):
                                                       locked[0], statistics.median(locked), locked[-1]))
         else:
             print("%-3s  %4d  %6d     -       -     -" % ("256" if mode == MODE_256QAM else "64", len(values), 0))
+    echo_sweep(arguments)
     print("SWEEP %s (%d of %d runs lock within %d symbols)" % (
         "FAIL" if missing else "PASS", len(results) - missing, len(results), arguments.symbols))
     return 1 if missing else 0
+
+
+# Acquisition with an echo of 0.08 at 10 symbols (256-QAM, 38 dB), whose DFE tap must grow before
+# the MSE monitor restarts the channel, at large MU_FB. Reported, not judged: at MU_FB 15 no run
+# locks within the stream.
+ECHO_SWEEP_SEEDS = tuple(range(61, 71))
+ECHO_SWEEP_GAINS = ((10, 11), (10, 12), (10, 13), (10, 14), (10, 15))
+ECHO_SWEEP_SYMBOLS = 400000
+
+
+def echo_sweep_one(path, mu_ff, mu_fb):
+    config = bias_config(MODE_256QAM, mu_ff=mu_ff, mu_fb=mu_fb)
+    end = next(values for tag, values in parse_log(run_program(["--samples", path, "--every", "0"] + register_options(config)))
+               if tag == "end")
+    first_lock = int(end["first_lock"])
+    return (None if first_lock < 0 else first_lock), int(end["restarts"])
+
+
+def echo_sweep(arguments):
+    directory = os.path.join(BUILD, "echo_sweep")
+    os.makedirs(directory, exist_ok=True)
+    paths = {}
+    for seed in ECHO_SWEEP_SEEDS:
+        samples = echo_samples(MODE_256QAM, [(10.0, 0.08)], 38.0, ECHO_SWEEP_SYMBOLS + ECHO_MARGIN, seed)
+        paths[seed] = os.path.join(directory, "seed-%d.txt" % seed)
+        write_samples(paths[seed], zip(samples[:, 0].tolist(), samples[:, 1].tolist()))
+    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        futures = {(gains, seed): pool.submit(echo_sweep_one, paths[seed], *gains)
+                   for gains in ECHO_SWEEP_GAINS for seed in ECHO_SWEEP_SEEDS}
+        results = {key: future.result() for key, future in futures.items()}
+
+    print()
+    print("Echo of 0.08 at 10 symbols, 256-QAM, 38 dB, %d symbols: lock symbol (restarts) for seeds %s" % (
+        ECHO_SWEEP_SYMBOLS, ", ".join(str(seed) for seed in ECHO_SWEEP_SEEDS)))
+    print("MU_FF/MU_FB  locked  median  max     runs")
+    for gains in ECHO_SWEEP_GAINS:
+        runs = [results[(gains, seed)] for seed in ECHO_SWEEP_SEEDS]
+        locked = sorted(first_lock for first_lock, _ in runs if first_lock is not None)
+        print("%-11s  %6d  %6s  %6s  %s" % (
+            "%d/%d" % gains, len(locked), "%.0f" % statistics.median(locked) if locked else "-",
+            locked[-1] if locked else "-",
+            " ".join("%s(%d)" % ("none" if first_lock is None else first_lock, restarts) for first_lock, restarts in runs)))
+    print("Echo runs are reported, not judged.")
 
 
 # Cost of the coefficient leakage
@@ -493,6 +691,14 @@ ECHO_CHANNELS = (
     ("echo-d", MODE_64QAM, [(0.8, 0.12), (2.9, -0.06j)], 32.0, 54),
 )
 ECHO_STEP_STREAMS = ("echo-b", "echo-a")
+ECHO_STEP_GAINS = ((10, 12), (10, 13), (10, 14), (10, 15), (12, 11), (13, 11), (15, 11))
+
+# Step sizes above 12 on the 256-QAM noise streams of these sigmas
+NOISE_STEP_SIGMAS = (2, 4)
+NOISE_STEP_GAINS = ((13, 13), (15, 15))
+
+
+RESET_GAINS = Config()
 
 
 def bias_config(mode, **gains):
@@ -564,15 +770,18 @@ def bias_streams():
             source = ["--symbols", str(NOISE_SYMBOLS), "--rolloff", str(BIAS_ROLLOFF), "--instant", str(BIAS_INSTANT),
                       "--sigma", str(sigma), "--seed", str(seed)]
             name = "%s-sigma-%d" % ("256" if mode == MODE_256QAM else "64", sigma)
-            streams.append((name, noise_snr_db(mode, sigma), bias_config(mode), source,
-                            NOISE_SYMBOLS - NOISE_AVERAGED, NOISE_SYMBOLS))
+            gains = [(RESET_GAINS.mu_ff, RESET_GAINS.mu_fb)]
+            if mode == MODE_256QAM and sigma in NOISE_STEP_SIGMAS:
+                gains += list(NOISE_STEP_GAINS)
+            for mu_ff, mu_fb in gains:
+                streams.append((name, noise_snr_db(mode, sigma), bias_config(mode, mu_ff=mu_ff, mu_fb=mu_fb), source,
+                                NOISE_SYMBOLS - NOISE_AVERAGED, NOISE_SYMBOLS))
             seed += 1
 
-    reset = Config()
-    steps = [(reset.mu_ff, reset.mu_fb)]
+    steps = [(RESET_GAINS.mu_ff, RESET_GAINS.mu_fb)]
     for name, mode, _, snr_db, _ in ECHO_CHANNELS:
         source = ["--samples", os.path.join(BIAS_DIRECTORY, name + ".txt")]
-        variants = steps + [(reset.mu_ff, 12), (reset.mu_ff, 13), (12, reset.mu_fb)] if name in ECHO_STEP_STREAMS else steps
+        variants = steps + list(ECHO_STEP_GAINS) if name in ECHO_STEP_STREAMS else steps
         for mu_ff, mu_fb in variants:
             streams.append((name, snr_db, bias_config(mode, mu_ff=mu_ff, mu_fb=mu_fb), source,
                             ECHO_SYMBOLS - ECHO_AVERAGED, ECHO_SYMBOLS))
@@ -717,6 +926,10 @@ def main():
     sweep_parser.add_argument("-j", "--jobs", type=int, default=4)
     bias_parser = commands.add_parser("bias")
     bias_parser.add_argument("-j", "--jobs", type=int, default=4)
+    steps_parser = commands.add_parser("steps")
+    steps_parser.add_argument("--symbols", type=int, default=STEP_SYMBOLS)
+    steps_parser.add_argument("-j", "--jobs", type=int, default=4)
+    steps_parser.add_argument("--judge", action="store_true", help="judge the logs of the last run again")
     arguments = parser.parse_args()
     if arguments.command is None:
         parser.print_help()
@@ -729,6 +942,8 @@ def main():
         return long_run(arguments)
     if arguments.command == "bias":
         return bias(arguments)
+    if arguments.command == "steps":
+        return steps(arguments)
     return sweep(arguments)
 
 
