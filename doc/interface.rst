@@ -217,9 +217,11 @@ to a read-only register is answered OKAY and changes nothing. The reset
 values of GAIN, MSE_THR and SETTLE suit a 256-QAM channel. The errors of a
 64-QAM channel are twice as large. Its LOCK_THR is normally set four times
 higher and its RESTART_THR twice as high (640 and 2400). The step sizes
-MU_FF and MU_FB also set how often their taps leak, and a step size of 13 to
-15 turns the leakage of its taps off (release 1.6 on, see the specification,
-Coefficient leakage).
+MU_FF and MU_FB also set how often their taps leak (release 1.6 on). A step
+size of 13 to 15 updates its taps with the step size 12 in every second,
+fourth or eighth pass and holds them in the others, and its taps leak as
+those of any other step size (release 1.7 on; see the specification, LMS
+update and Coefficient leakage).
 
 A channel is active from its enable until it is disabled and its last symbol
 has retired. The registers marked RW* configure one channel and can be written

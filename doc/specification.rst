@@ -235,12 +235,17 @@ error ``eu(n-1)`` and the previous regressor entry ``o = x_{n-1}[k]`` (FF) or
 
 * ``g_i = eu_i * o_i + eu_q * o_q``
 * ``g_q = eu_q * o_i - eu_i * o_q``
-* ``c' = sat16(cl + rnd_even(g, MU))`` per rail,
+* ``c' = sat16(cl + rnd_even(g, m))`` per rail,
 
-with ``MU = MU_FF`` for FF taps and ``MU_FB`` for DFE taps, and ``cl`` the
-leaked coefficient below. Pass 0 after a start performs no update and writes
-the initial coefficients: FF tap 6 at ``16384 + j0`` (the reference tap), every
-other tap zero.
+with ``MU = MU_FF`` for FF taps and ``MU_FB`` for DFE taps, ``m = min(MU, 12)``,
+and ``cl`` the leaked coefficient below. A step size of 12 or less updates its
+taps in every pass. A step size above 12 updates them with ``m = 12`` in every
+pass n that is a multiple of ``2**(MU - 12)`` and holds them in the others:
+``c' = c``, with neither an update nor a leak. Its taps therefore move by
+``g / 2**MU`` per pass on average, as the step size says, without the dead
+zone of a shift above 12 (see `Coefficient leakage`_). Pass 0 after a start
+performs no update and writes the initial coefficients: FF tap 6 at
+``16384 + j0`` (the reference tap), every other tap zero.
 
 Coefficient leakage
 ~~~~~~~~~~~~~~~~~~~
@@ -254,11 +259,13 @@ along them with the rounding noise. On a clean channel the DFE taps then grow
 until a wrong decision, fed back through them, makes the channel restart.
 Every channel therefore leaks its coefficients towards their initial values.
 
-Each channel counts its passes from its start in a 12-bit pass counter, which
+Each channel counts its passes from its start in a 15-bit pass counter, which
 wraps and which a channel start clears (it is not ``count``, which stops at
-255). In pass n the FF taps leak when ``MU_FF <= 12`` and n is a multiple of
-``2**MU_FF``, and the DFE taps leak when ``MU_FB <= 12`` and n is a multiple of
-``2**max(MU_FB - 4, 0)``. A tap that leaks first moves each rail one LSB
+255). In pass n the FF taps leak when n is a multiple of ``2**MU_FF``, and the
+DFE taps leak when n is a multiple of ``2**max(MU_FB - 4, 0)``, at every step
+size. Every period of a leak or of a held pass divides ``2**15``, so the wrap
+changes none of them. A leak pass of a step size above 12 is one of its update
+passes. A tap that leaks first moves each rail one LSB
 towards its initial value ``c0``: ``cl = c - sgn(c - c0)``, with
 ``c0 = 16384`` on the I rail of the reference tap and 0 on every other rail.
 Otherwise ``cl = c``. Pass 0 updates nothing, so it never leaks, and a frozen
@@ -266,11 +273,11 @@ symbol does not leak (see `Adaptation freeze`_). A coefficient at its initial
 value does not move, and ``cl`` never leaves the 16-bit range. With the reset
 gains the FF taps leak every 1,024 passes and the DFE taps every 128.
 
-The update moves a coefficient by ``g / 2**MU`` per pass on average, so a tap
-that leaks every ``2**(MU - s)`` passes settles where its mean gradient is
-``2**s``. Because ``g = -4096 d(pw)/dc``, the leak acts like a penalty of
-``2**(s - 12)`` per LSB of ``|c - c0|`` added to the mse, whatever MU is:
-``2**-12`` for the FF taps and ``2**-8`` for the DFE taps. The DFE leak holds
+The update moves a coefficient by ``g / 2**MU`` per pass on average, at every
+step size, so a tap that leaks every ``2**(MU - s)`` passes settles where its
+mean gradient is ``2**s``. Because ``g = -4096 d(pw)/dc``, the leak acts like a
+penalty of ``2**(s - 12)`` per LSB of ``|c - c0|`` added to the mse, whatever
+MU is: ``2**-12`` for the FF taps and ``2**-8`` for the DFE taps. The DFE leak holds
 the direction that trades an FF post-cursor against the DFE taps, and the FF
 leak holds the FF response outside the signal band. Both are as weak as the
 model allows. With the DFE taps leaking every ``2**(MU_FB - 2)`` passes, clean
@@ -283,10 +290,13 @@ micro-reflections at 32 to 38 dB. The cost is therefore largest where the
 margin is largest, and 0.1 dB or less near the SNR at which 256-QAM starts to
 make errors.
 
-Above MU 12, ``rnd_even(g, MU)`` is zero for ``|g| <= 2**(MU-1)``, which
-covers most right decisions, so a tap hardly moves once the channel has
-converged and has no drift to hold. A leak there would act alone and pull the
-tap away until errors grew, so such taps do not leak.
+This holds above MU 12 only because such a step size updates with ``m = 12``
+in fewer passes. A shift above 12 would round ``g`` to zero for
+``|g| <= 2**(MU-1)``, which covers most right decisions on a clean channel but
+not on a noisy one. The taps would then move only on large errors, a leak
+would act alone against that dead zone and pull them away until errors grew,
+and without a leak they drift along the directions above as the taps of a
+smaller step size do.
 
 Channel start
 ~~~~~~~~~~~~~

@@ -154,9 +154,10 @@ run                 case      what it does and checks                       revi
                               lock and the issue window
 ``dropped_read``    steady    a read dropped by a fabric reset, followed    DR-28
                               by three kinds of access
-``leak``            leak      coefficient leakage and ties-to-even
-                              rounding on seven channels, random
-                              back-pressure, freezes over leak passes
+``leak``            leak      coefficient leakage, held passes and
+                              ties-to-even rounding on eight channels,
+                              random back-pressure, freezes over leak
+                              and held passes
 ==================  ========  ============================================  =====================
 
 Only ``workload`` runs the long ``mixed`` case. The runs with eight channels
@@ -182,20 +183,28 @@ always offered, random back-pressure and all 48 taps read back.
 
 ``leak`` joins ``burst``. Its case sets MU_FF and MU_FB per channel, so that
 FF taps leak from every fourth to every 512th pass and DFE taps from every
-pass to every 256th. Channel 1 has MU_FB 13 and channel 5 MU_FF 13, and those
-taps must never leak. The model check shows that the case reaches each corner
-of the leak and of the ties-to-even rounding (see ``model/README.rst``). Note
-that an FF tap at MU_FF 13 would first leak in pass 8192, far beyond this run,
-so only the model check covers that pass, while the bench sees the DFE taps of
-channel 1 held in pass 512. No bench run reaches pass 4096, where the pass
-counter wraps. Channel 2 is frozen over leak passes, so the run uses the freeze
-schedule, and its held set is read while frozen and again at the first clear.
-Channel 7 takes an MSE restart at symbol 184 and then runs 1,142 symbols at
-MU_FF 9, so its FF taps leak in passes 512 and 1024 counted from the restart
-before all its taps are read back. A pass counter that goes wrong in bit 8
-after a restart moves these leaks to passes 256 and 768, and only this channel
-shows it. The run takes about 244,000 cycles at two lanes and 208,000 at
-three, so its entry raises the watchdog to 400 us (``+limit_ns=400000``).
+pass to every 2048th. Channels 1, 5, 6 and 7 have step sizes of 13 to 15, and
+between them the bench sees held and update passes of both kinds of tap at
+MU 13, 14 and 15, passes in which the FF taps hold while the DFE taps update
+(channels 1 and 5) and the reverse (channel 7), and the DFE leaks of MU_FB 13
+in pass 512 (channel 1), of MU_FB 14 in pass 1024 after a restart (channel 7)
+and of MU_FB 15 in pass 2048 (channel 6). Channel 1 is frozen over held
+passes, and its held set is read at the clear. The model check shows that the
+case reaches each corner of the leak, of the held passes and of the
+ties-to-even rounding (see ``model/README.rst``). Note that an FF tap at
+MU_FF 13, 14 or 15 first leaks in pass 8192, 16384 or 32768, far beyond this
+run, so only the model check covers those leaks, on longer streams of
+channels 5, 1 and 6 in the model alone. No bench run reaches pass 4096 either,
+so the bench cannot tell the 15-bit pass counter from a 12-bit one. Channel 2
+is frozen over leak passes, so the run uses the freeze schedule, and its held
+set is read while frozen and again at the first clear. Channel 7 takes an MSE
+restart at symbol 184 and then runs 1,142 symbols at MU_FF 9, so its FF taps
+leak in passes 512 and 1024 counted from the restart before all its taps are
+read back. A pass counter that goes wrong in bit 8 after a restart moves these
+leaks to passes 256 and 768, and only this channel shows it. Channel 6 decides
+2,057 symbols, 730 more than any other channel, so the run takes about 318,000
+cycles at two lanes and 271,000 at three, and its entry raises the watchdog to
+400 us (``+limit_ns=400000``).
 
 Back-pressure and posted readback
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -400,17 +409,26 @@ Long runs
 ~~~~~~~~~
 
 A clean channel must stay locked for good, which a bench run cannot show.
-``make long-run`` (outside CI, about five minutes) runs the model's arithmetic
+``make long-run`` (outside CI) runs the model's arithmetic
 in C (``model/long_run.c``), after checking it symbol by symbol against
 ``orsay_model.py`` on streams with echoes, noise, restarts, freezes and
 saturation. Ten clean and noisy streams of both modes (roll-off 0.12 to 0.18,
 first instant 0 to 0.75 symbol, noise of sigma 2 sample units on four of them)
 run for 50 million symbols each. A stream fails when it restarts or loses lock
-after its first lock, when the decision delay slips, or when its feedback
-energy or FF ripple passes a ceiling or rises from the first half of the run
-to the second. The run also sweeps acquisition over 72 clean channels and
-measures what the leakage costs on noisy channels and on channels with
-micro-reflections. ``runs/long-1.rst`` has the figures.
+after its first lock, when the decision delay slips, when its feedback energy
+or FF ripple passes a ceiling or rises from the first half of the run to the
+second, when its mean pw rises, or when its sampling instant or the centre of
+its FF response moves too far. The run also sweeps acquisition over 72 clean
+channels and measures what the leakage costs on noisy channels and on channels
+with micro-reflections.
+
+``make long-run`` then runs every step size from 12 to 15, for MU_FF and MU_FB
+together and for each with the other at its reset value, on clean streams and
+with noise of sigma 2 to 5 sample units, in both modes (``steps``, 124 streams
+of 200 million symbols, about 20 minutes on 14 cores). Noise moves the
+coefficients more and more slowly at these step sizes, so the limits are
+wider than those of the ten streams above. ``runs/long-1.rst`` and
+``runs/long-2.rst`` have the figures.
 
 Dropped read
 ~~~~~~~~~~~~

@@ -20,7 +20,7 @@ import numpy as np
 import gen_table
 import gen_vectors
 import orsay_model
-from channel_sim import PULSE_SPAN, raised_cosine
+from channel_sim import PULSE_SPAN, Link, raised_cosine
 from orsay_model import (FF_TAPS, FRACTION_BITS, FRACTION_MASK, MODE_256QAM, NCO_MASK,
                          REFERENCE_TAP, Channel, Config, clamp, coefficient_words, expect_word,
                          initial_coefficients, rnd, run_channel, sat, wrap)
@@ -242,23 +242,44 @@ def check_clamp(case):
           % (case.name, "yes" if high else "no", "yes" if low else "no"))
 
 
-# Coefficient leakage and ties-to-even rounding
+# Coefficient leakage, held passes and ties-to-even rounding
 #
 # The leak case is run again one symbol at a time. From the channel's state
 # before each pass, the coefficient update and the loop filter are worked out
 # afresh, with round() on fractions for the ties and with the pass count and
 # the frozen symbols kept here, from the starts and the case's freeze ranges.
-# Every result must be the model's, and every event below must occur.
+# Every result must be the model's. Every event below must occur in the case's
+# own runs, except the FF leaks above MU 12, which only the longer streams in
+# the model alone reach. A held or update pass counts only when the error
+# would move a tap of its kind.
+BANKS = ("FF", "DFE")
+REGISTERS = {"FF": "MU_FF", "DFE": "MU_FB"}
+HIGH_MUS = (13, 14, 15)
 LEAK_EVENTS = (
     ("FF leak", "FF leak passes"),
     ("FF leak, MU_FF <= 4", "FF leak passes at an MU_FF of 4 or less"),
     ("DFE leak, MU_FB <= 4", "DFE leak passes at an MU_FB of 4 or less, where every pass leaks"),
     ("DFE leak, MU_FB 5-12", "DFE leak passes at an MU_FB of 5 to 12"),
+    ("DFE leak, MU_FB 13", "DFE leak passes at MU_FB 13, every 512 passes"),
+    ("DFE leak, MU_FB 14", "DFE leak passes at MU_FB 14, every 1024 passes"),
+    ("DFE leak, MU_FB 15", "DFE leak passes at MU_FB 15, every 2048 passes"),
     ("FF leak alone", "passes in which the FF taps leak and the DFE taps do not"),
     ("DFE leak alone", "passes in which the DFE taps leak and the FF taps do not"),
     ("FF and DFE leak", "passes in which both kinds of tap leak"),
-    ("FF held, MU_FF >= 13", "passes at a multiple of 2**MU_FF with MU_FF above 12, where the FF taps must not leak"),
-    ("DFE held, MU_FB >= 13", "passes at a multiple of 2**(MU_FB - 4) with MU_FB above 12, where the DFE taps must not leak"),
+    ("FF held, MU_FF 13", "held FF passes at MU_FF 13 in which the error would move a tap"),
+    ("FF update, MU_FF 13", "FF update passes at MU_FF 13 in which the error moves a tap"),
+    ("FF held, MU_FF 14", "held FF passes at MU_FF 14 in which the error would move a tap"),
+    ("FF update, MU_FF 14", "FF update passes at MU_FF 14 in which the error moves a tap"),
+    ("FF held, MU_FF 15", "held FF passes at MU_FF 15 in which the error would move a tap"),
+    ("FF update, MU_FF 15", "FF update passes at MU_FF 15 in which the error moves a tap"),
+    ("DFE held, MU_FB 13", "held DFE passes at MU_FB 13 in which the error would move a tap"),
+    ("DFE update, MU_FB 13", "DFE update passes at MU_FB 13 in which the error moves a tap"),
+    ("DFE held, MU_FB 14", "held DFE passes at MU_FB 14 in which the error would move a tap"),
+    ("DFE update, MU_FB 14", "DFE update passes at MU_FB 14 in which the error moves a tap"),
+    ("DFE held, MU_FB 15", "held DFE passes at MU_FB 15 in which the error would move a tap"),
+    ("DFE update, MU_FB 15", "DFE update passes at MU_FB 15 in which the error moves a tap"),
+    ("FF held, DFE update", "passes in which the FF taps hold and the DFE taps update"),
+    ("DFE held, FF update", "passes in which the DFE taps hold and the FF taps update"),
     ("reference above", "reference I rail above 16384 in an FF leak pass"),
     ("reference at", "reference I rail at 16384 in an FF leak pass"),
     ("reference below", "reference I rail below 16384 in an FF leak pass"),
@@ -271,6 +292,7 @@ LEAK_EVENTS = (
     ("leak from a limit", "leak passes with a leaking rail at a 16-bit limit"),
     ("leak clipped", "leak passes with a leaking rail saturated after the update"),
     ("frozen leak pass", "frozen symbols on a leak pass, which must not leak"),
+    ("frozen held pass", "frozen symbols on a held pass"),
     ("leak after a freeze", "leak passes right after a frozen range"),
     ("leak after a restart", "leak passes counted from an MSE restart that a count from the enable would not give"),
     ("FF tie even", "FF ties with an even quotient"),
@@ -282,15 +304,18 @@ LEAK_EVENTS = (
     ("KI tie even", "KI ties with an even quotient"),
     ("KI tie odd", "KI ties with an odd quotient"),
 )
+MODEL_ONLY_EVENTS = tuple(
+    ("FF leak, MU_FF %d" % mu, "FF leak passes at MU_FF %d, every %d passes" % (mu, 1 << mu)) for mu in HIGH_MUS)
 COEF_HIGH = (1 << 15) - 1
 COEF_LOW = -(1 << 15)
-LEAK_MU_LIMIT = 12
+STEP_MU_LIMIT = 12
 DFE_PERIOD_SHIFT = 4
 SHORT_FF_MU = 4
+PASS_MASK = (1 << 15) - 1
 
-# An FF tap at MU_FF 13 would first leak in pass 8192, which no bench run can
-# reach, so such a channel is also run on a longer stream of the same settings,
-# in the model alone, for this many passes past its first multiple
+# An FF tap above MU 12 first leaks in pass 8192 or later, which no bench run
+# can reach, so such a channel is also run on a longer stream of the same
+# settings, in the model alone, for this many passes past its first FF leak
 LONG_LEAK_MARGIN = 64
 
 
@@ -306,8 +331,13 @@ def nearest_even(value, shift):
 
 
 def leak_periods(config):
-    """Passes from one leak to the next for the FF and the DFE taps, ignoring the MU limit."""
+    """Passes from one leak to the next for the FF and the DFE taps."""
     return {"FF": 1 << config.mu_ff, "DFE": 1 << max(config.mu_fb - DFE_PERIOD_SHIFT, 0)}
+
+
+def update_periods(config):
+    """Passes from one update to the next: 1 up to MU 12, then 2, 4 or 8."""
+    return {bank: 1 << max(mu - STEP_MU_LIMIT, 0) for bank, mu in (("FF", config.mu_ff), ("DFE", config.mu_fb))}
 
 
 def leak_trace(plan, samples):
@@ -318,9 +348,10 @@ def leak_trace(plan, samples):
     initial = initial_coefficients()
     mus = {"FF": config.mu_ff, "DFE": config.mu_fb}
     periods = leak_periods(config)
+    update_every = update_periods(config)
     channel = Channel(config, samples)
     symbols = []
-    events = {name: 0 for name, _ in LEAK_EVENTS}
+    events = {name: 0 for name, _ in LEAK_EVENTS + MODEL_ONLY_EVENTS}
     differences = []
     passes = 0
     integ = 0
@@ -336,38 +367,49 @@ def leak_trace(plan, samples):
         symbol = channel.step()
         symbols.append(symbol)
 
-        # Leak passes of each kind of tap
+        # Update, hold and leak of each kind of tap, from the 15-bit pass counter
         expected = initial
         if passes > 0:
-            due = {bank: passes % periods[bank] == 0 for bank in periods}
-            allowed = {bank: mus[bank] <= LEAK_MU_LIMIT for bank in periods}
-            leak = {bank: due[bank] and allowed[bank] and not frozen for bank in periods}
-            if frozen and any(due[bank] and allowed[bank] for bank in periods):
-                events["frozen leak pass"] += 1
-            if not frozen:
-                events["FF held, MU_FF >= 13"] += due["FF"] and not allowed["FF"]
-                events["DFE held, MU_FB >= 13"] += due["DFE"] and not allowed["DFE"]
+            count = passes & PASS_MASK
+            update = {bank: count % update_every[bank] == 0 for bank in BANKS}
+            due = {bank: count % periods[bank] == 0 for bank in BANKS}
+            leak = {bank: due[bank] and not frozen for bank in BANKS}
+            if frozen:
+                events["frozen leak pass"] += any(due.values())
+                events["frozen held pass"] += not all(update.values())
+            else:
+                events["FF held, DFE update"] += update["DFE"] and not update["FF"]
+                events["DFE held, FF update"] += update["FF"] and not update["DFE"]
+            for bank in BANKS:
+                if leak[bank] and mus[bank] > STEP_MU_LIMIT:
+                    events["%s leak, %s %d" % (bank, REGISTERS[bank], mus[bank])] += 1
             events["FF leak"] += leak["FF"]
             events["FF leak, MU_FF <= 4"] += leak["FF"] and config.mu_ff <= SHORT_FF_MU
             events["DFE leak, MU_FB <= 4"] += leak["DFE"] and periods["DFE"] == 1
-            events["DFE leak, MU_FB 5-12"] += leak["DFE"] and periods["DFE"] > 1
+            events["DFE leak, MU_FB 5-12"] += leak["DFE"] and 1 < periods["DFE"] and mus["DFE"] <= STEP_MU_LIMIT
             events["FF leak alone"] += leak["FF"] and not leak["DFE"]
             events["DFE leak alone"] += leak["DFE"] and not leak["FF"]
             events["FF and DFE leak"] += leak["FF"] and leak["DFE"]
             if any(leak.values()):
                 if number > 0 and any(first <= number - 1 < end for first, end in ranges):
                     events["leak after a freeze"] += 1
-                if restarted and any(leak[bank] and number % periods[bank] for bank in periods):
+                if restarted and any(leak[bank] and number % periods[bank] for bank in BANKS):
                     events["leak after a restart"] += 1
 
-            # Coefficient update
+            # Coefficient update, or the old coefficient where its kind holds
             from_limit = False
             clipped = False
+            moved = {bank: False for bank in BANKS}
             expected = []
             for tap, (coefficient, start, (operand_i, operand_q)) in enumerate(zip(before, initial, operands)):
                 bank = "FF" if tap < FF_TAPS else "DFE"
-                shift = mus[bank]
+                shift = min(mus[bank], STEP_MU_LIMIT)
                 gradient = (error_i * operand_i + error_q * operand_q, error_q * operand_i - error_i * operand_q)
+                steps = [nearest_even(value, shift) for value in gradient]
+                moved[bank] = moved[bank] or any(steps)
+                if not update[bank]:
+                    expected.append(coefficient)
+                    continue
                 rails = []
                 for rail in (0, 1):
                     value = coefficient[rail]
@@ -380,12 +422,16 @@ def leak_trace(plan, samples):
                         events["%s %s" % (place, side)] += 1
                         from_limit = from_limit or value in (COEF_LOW, COEF_HIGH)
                         value -= (value > start[rail]) - (value < start[rail])
-                    value += nearest_even(gradient[rail], shift)
+                    value += steps[rail]
                     clipped = clipped or (leak[bank] and not COEF_LOW <= value <= COEF_HIGH)
                     rails.append(clamp(value, COEF_LOW, COEF_HIGH))
                 expected.append(tuple(rails))
             events["leak from a limit"] += from_limit
             events["leak clipped"] += clipped
+            for bank in BANKS:
+                if mus[bank] > STEP_MU_LIMIT and moved[bank]:
+                    kind = "update" if update[bank] else "held"
+                    events["%s %s, %s %d" % (bank, kind, REGISTERS[bank], mus[bank])] += 1
         if expected != symbol.coef:
             differences.append("coefficients at symbol %d" % number)
 
@@ -410,17 +456,26 @@ def leak_trace(plan, samples):
     return symbols, events, differences
 
 
-def long_leak_plan(plan, decided):
-    """The plan on a stream that reaches the first pass at which a tap above the MU limit
-    would leak, or None when the case's own run already does."""
-    periods = leak_periods(plan.config)
-    held = [periods[bank] for bank, mu in (("FF", plan.config.mu_ff), ("DFE", plan.config.mu_fb))
-            if mu > LEAK_MU_LIMIT]
-    if not held or max(held) < decided:
+def long_leak_plan(plan, symbols):
+    """The plan on a stream that passes the first FF leak above the MU limit, counted from
+    the last start of the case's run, or None when there is none or the case reaches it."""
+    if plan.config.mu_ff <= STEP_MU_LIMIT:
+        return None
+    start = max([number + 1 for number, symbol in enumerate(symbols) if symbol.restart], default=0)
+    first_leak = start + leak_periods(plan.config)["FF"]
+    if first_leak < len(symbols):
         return None
     link = copy.copy(plan.link)
-    link.symbols = max(held) + LONG_LEAK_MARGIN
+    link.symbols = first_leak + LONG_LEAK_MARGIN
     return gen_vectors.Plan(link, plan.config, plan.frozen, plan.burst)
+
+
+def plan_stream(plan):
+    """The plan's samples from pulse_stream, with its noise burst."""
+    samples = pulse_stream(plan.link)
+    if plan.burst is not None:
+        samples = gen_vectors.noise_burst(samples, *plan.burst)
+    return samples
 
 
 def channel_results(symbols, channel):
@@ -444,6 +499,39 @@ def leak_variant(runs, **changes):
     return changed
 
 
+# Rules that the leak case must tell from the model's
+MODEL_LEAK_PASS = orsay_model.leak_pass
+MODEL_UPDATE_PASS = orsay_model.update_pass
+
+
+def leak_never(pass_index, mu, shift=0):
+    return False
+
+
+def leak_up_to_limit(pass_index, mu, shift=0):
+    return mu <= STEP_MU_LIMIT and MODEL_LEAK_PASS(pass_index, mu, shift)
+
+
+def update_always(pass_index, mu):
+    return True
+
+
+def update_as_specified(pass_index, mu):
+    return mu <= STEP_MU_LIMIT or pass_index % (1 << (mu - STEP_MU_LIMIT)) == 0
+
+
+def leak_12_bit_count(pass_index, mu, shift=0):
+    return MODEL_LEAK_PASS(pass_index % 4096, mu, shift)
+
+
+def update_12_bit_count(pass_index, mu):
+    return MODEL_UPDATE_PASS(pass_index % 4096, mu)
+
+
+def labels_with(counts, labels, names):
+    return [label for label in labels if any(counts[label][name] for name in names)]
+
+
 def check_leak(case):
     columns = []
     counts = {}
@@ -460,38 +548,55 @@ def check_leak(case):
               "leak channel %d: the traced run decides differently from the case" % number)
         check(not differences, "leak channel %d: the re-run arithmetic differs from the model at %s"
               % (number, ", ".join(differences[:3])))
+    labels = list(columns)
 
     # Longer streams in the model alone
     long_runs = []
     for number, plan in enumerate(case.plans):
-        long_plan = None if plan is None else long_leak_plan(plan, len(case.symbols[number]))
+        long_plan = None if plan is None else long_leak_plan(plan, case.symbols[number])
         if long_plan is None:
             continue
-        samples = long_plan.samples()
+        samples = plan_stream(long_plan)
         traced, events, differences = leak_trace(long_plan, samples)
         label = "%d long" % number
         columns.append(label)
         counts[label] = events
         long_runs.append((label, long_plan, samples,
                           channel_results(*run_channel(long_plan.config, samples, long_plan.symbol_ranges()))))
-        print("  channel %d on a stream of %d symbols in the model alone: %d decided" % (number, long_plan.link.symbols, len(traced)))
+        print("  channel %d on a stream of %d symbols in the model alone: %d decided, restarts at %s"
+              % (number, long_plan.link.symbols, len(traced),
+                 [n for n, symbol in enumerate(traced) if symbol.restart] or "none"))
         check(not differences, "leak channel %d on the long stream: the re-run arithmetic differs from the model at %s"
               % (number, ", ".join(differences[:3])))
+        check(events["FF leak, MU_FF %d" % plan.config.mu_ff] > 0,
+              "leak channel %d on the long stream: no FF leak at MU_FF %d" % (number, plan.config.mu_ff))
+    long_labels = columns[len(labels):]
 
+    # The totals count the case's own runs, and for the FF leaks above MU 12 the longer streams
     print("  event                  " + "".join("%8s" % label for label in columns) + "    total")
-    for name, meaning in LEAK_EVENTS:
-        total = sum(counts[label][name] for label in columns)
-        print("  %-22s " % name + "".join("%8d" % counts[label][name] for label in columns) + "%9d" % total)
-        check(total > 0, "leak: no %s" % meaning)
+    for events, owners, where in ((LEAK_EVENTS, labels, "in the case"), (MODEL_ONLY_EVENTS, long_labels, "in the model alone")):
+        for name, meaning in events:
+            total = sum(counts[label][name] for label in owners)
+            print("  %-22s " % name + "".join("%8d" % counts[label][name] for label in columns) + "%9d" % total)
+            check(total > 0, "leak: no %s %s" % (meaning, where))
 
-    # The results must show the ties, the leak and the MU limit
-    labels = [label for label, _, _, _ in runs]
-    held = [label for label in columns
-            if counts[label]["FF held, MU_FF >= 13"] or counts[label]["DFE held, MU_FB >= 13"]]
+    # The results must show the ties, the leakage, the held passes and both limits
+    held = ["%s held, %s %d" % (bank, REGISTERS[bank], mu) for bank in BANKS for mu in HIGH_MUS]
+    leaks_above = (["DFE leak, MU_FB %d" % mu for mu in HIGH_MUS] + [name for name, _ in MODEL_ONLY_EVENTS])
     variants = (
         ("ties rounded up", {"rnd_even": rnd}, runs, labels),
-        ("no leakage", {"LEAK_MAX_MU": -1}, runs, labels),
-        ("leakage up to MU 13", {"LEAK_MAX_MU": LEAK_MU_LIMIT + 1}, runs + long_runs, held),
+        ("no leakage", {"leak_pass": leak_never}, runs, labels),
+        ("no leakage above MU 12", {"leak_pass": leak_up_to_limit}, runs + long_runs,
+         labels_with(counts, columns, leaks_above)),
+        ("DFE leakage twice as often", {"LEAK_FB_SHIFT": DFE_PERIOD_SHIFT + 1}, runs,
+         labels_with(counts, labels, ["DFE leak, MU_FB 5-12"] + leaks_above[:3])),
+        ("an update in every pass above MU 12", {"update_pass": update_always}, runs,
+         labels_with(counts, labels, held)),
+        ("the held passes without the limit to 12", {"UPDATE_MAX_MU": 15, "update_pass": update_as_specified}, runs,
+         labels_with(counts, labels, held)),
+        ("no held passes and no limit to 12", {"UPDATE_MAX_MU": 15}, runs, labels_with(counts, labels, held)),
+        ("a 12-bit pass counter", {"leak_pass": leak_12_bit_count, "update_pass": update_12_bit_count},
+         runs + long_runs, labels_with(counts, columns, leaks_above[3:])),
     )
     for name, changes, variant_runs, expected in variants:
         changed = leak_variant(variant_runs, **changes)
@@ -557,33 +662,44 @@ def check_steady(case):
               % (channel, np.abs(walk).max(), STEADY_WALK_LIMIT))
 
 
-def clean_stream(symbols, seed, phase, rate=2.4, rolloff=0.12):
-    """channel_sim's Link with one path and no noise, summed per pulse offset so that a
-    long stream takes seconds; on equal lengths it gives Link's samples."""
-    generator = np.random.RandomState(seed)
-    levels = 16
-    unit = 16
+def pulse_stream(link):
+    """Link.run's samples, with the pulses summed per offset from the nearest symbol so
+    that a long stream takes seconds. The draws and the arithmetic are Link's, and only
+    the order of the sums differs."""
+    generator = np.random.RandomState(link.seed)
     lead = PULSE_SPAN + 4
-    total = symbols + 2 * lead
-    codes_i = generator.randint(0, levels, total)
-    codes_q = generator.randint(0, levels, total)
-    values = (2 * codes_i - (levels - 1)) + 1j * (2 * codes_q - (levels - 1))
+    total = link.symbols + 2 * lead
+    codes_i = generator.randint(0, link.levels, total)
+    codes_q = generator.randint(0, link.levels, total)
+    values = (2 * codes_i - (link.levels - 1)) + 1j * (2 * codes_q - (link.levels - 1))
 
-    count = int(symbols * rate)
-    times = lead + phase + np.arange(count) / rate
-    nearest = np.floor(times).astype(int)
+    count = int(link.symbols * link.samples_per_symbol)
+    times = lead + link.phase + np.arange(count) / link.samples_per_symbol
     signal = np.zeros(count, dtype=complex)
-    for offset in range(-PULSE_SPAN - 1, PULSE_SPAN + 2):
-        index = nearest + offset
-        inside = (index >= 0) & (index < total)
-        pulse = raised_cosine(np.where(inside, times - index, 2.0 * PULSE_SPAN), rolloff)
-        signal += np.where(inside, values[np.clip(index, 0, total - 1)], 0.0) * pulse
+    for delay, gain in link.echoes:
+        shifted = times - delay
+        nearest = np.floor(shifted).astype(int)
+        for offset in range(-PULSE_SPAN - 1, PULSE_SPAN + 2):
+            index = nearest + offset
+            inside = (index >= 0) & (index < total)
+            pulse = raised_cosine(np.where(inside, shifted - index, 2.0 * PULSE_SPAN), link.rolloff)
+            signal += gain * np.where(inside, values[np.clip(index, 0, total - 1)], 0.0) * pulse
+    signal *= link.carrier
 
-    nominal = 2.0 * (levels ** 2 - 1) / 3.0
-    signal *= unit * np.sqrt(nominal / np.mean(np.abs(signal) ** 2))
+    nominal = 2.0 * (link.levels ** 2 - 1) / 3.0
+    signal *= link.unit * np.sqrt(nominal / np.mean(np.abs(signal) ** 2))
+    sigma = link.unit * np.sqrt(nominal / 2.0 / 10.0 ** (link.snr_db / 10.0))
+    signal += sigma * (generator.standard_normal(count) + 1j * generator.standard_normal(count))
+    signal *= link.gain
     samples_i = np.clip(np.floor(signal.real + 0.5), -512, 511).astype(int)
     samples_q = np.clip(np.floor(signal.imag + 0.5), -512, 511).astype(int)
     return [(int(a), int(b)) for a, b in zip(samples_i, samples_q)]
+
+
+def clean_stream(symbols, seed, phase, rate=2.4, rolloff=0.12):
+    """A 256-QAM Link with one path and no noise."""
+    return pulse_stream(Link(mode=MODE_256QAM, symbols=symbols, samples_per_symbol=rate, phase=phase,
+                             rolloff=rolloff, snr_db=np.inf, seed=seed))
 
 
 def check_long_walk():

@@ -1,7 +1,8 @@
 // Coefficient update after the error product: round by the step size, add the old
 // coefficient and saturate to 16 bits. The old coefficient is delayed here to meet
 // the gradient, three stages behind the multiplier input, and when its tap leaks in the
-// pass it is moved one LSB towards its initial value on the way.
+// pass it is moved one LSB towards its initial value on the way. A held tap adds no
+// gradient.
 module lane_update (
   input  wire               clk,
   input  wire               rst,
@@ -11,6 +12,7 @@ module lane_update (
   input  wire               load_third,
   input  wire               load_sum,
   input  wire               leak,
+  input  wire               hold,
   input  wire               reference,
   input  wire [31:0]        coefficient,
   input  wire signed [18:0] gradient_i,
@@ -82,7 +84,7 @@ module lane_update (
     .rst     (rst),
     .scan_en (scan_en),
     .enable  (load_third),
-    .d       ({shifted_i[19:1], round_up_i, shifted_q[19:1], round_up_q}),
+    .d       ({shifted_i[19:1], round_up_i, shifted_q[19:1], round_up_q} & {40{~hold}}),
     .q       (scaled)
   );
 

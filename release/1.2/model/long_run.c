@@ -22,7 +22,7 @@
 #define NCO_MASK ((INT64_C(1) << NCO_BITS) - 1)
 #define FRACTION_MASK ((INT64_C(1) << FRACTION_BITS) - 1)
 #define RING_BITS 4
-#define LEAK_MAX_MU 12
+#define UPDATE_MAX_MU 12
 #define LEAK_FB_SHIFT 4
 
 #define MODE_256QAM 1
@@ -252,11 +252,23 @@ static void lms_update_taps(struct channel *channel, const struct operands *old,
     }
 }
 
-/* An FF tap leaks every 2^MU_FF passes, a DFE tap every 2^(MU_FB - 4), neither above MU 12 */
+/* An FF tap leaks every 2^MU_FF passes, a DFE tap every 2^max(MU_FB - 4, 0), at every MU */
 static int leak_pass(int64_t pass, int mu, int shift)
 {
     int bits = mu > shift ? mu - shift : 0;
-    return mu <= LEAK_MAX_MU && (pass & ((INT64_C(1) << bits) - 1)) == 0;
+    return (pass & ((INT64_C(1) << bits) - 1)) == 0;
+}
+
+/* A step size above 12 updates with the step size 12 in every 2^(MU - 12)-th pass and holds the taps otherwise */
+static void update_kind(struct channel *channel, const struct operands *old, int first, int end, int mu,
+                        int32_t e_i, int32_t e_q, int leak)
+{
+    if (mu > UPDATE_MAX_MU) {
+        if ((channel->pass_index & ((INT64_C(1) << (mu - UPDATE_MAX_MU)) - 1)) != 0)
+            return;
+        mu = UPDATE_MAX_MU;
+    }
+    lms_update_taps(channel, old, first, end, mu, e_i, e_q, leak);
 }
 
 static void lms_update(struct channel *channel, const struct operands *old, int32_t e_i, int32_t e_q, int leak)
@@ -265,8 +277,8 @@ static void lms_update(struct channel *channel, const struct operands *old, int3
     int leak_fb = leak && leak_pass(channel->pass_index, channel->config.mu_fb, LEAK_FB_SHIFT);
     if (e_i == 0 && e_q == 0 && !leak_ff && !leak_fb)
         return;
-    lms_update_taps(channel, old, 0, FF_TAPS, channel->config.mu_ff, e_i, e_q, leak_ff);
-    lms_update_taps(channel, old, FF_TAPS, TAPS, channel->config.mu_fb, e_i, e_q, leak_fb);
+    update_kind(channel, old, 0, FF_TAPS, channel->config.mu_ff, e_i, e_q, leak_ff);
+    update_kind(channel, old, FF_TAPS, TAPS, channel->config.mu_fb, e_i, e_q, leak_fb);
 }
 
 /* Slicer */

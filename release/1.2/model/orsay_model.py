@@ -33,9 +33,11 @@ RESET_LOCK_THR = 160
 RESET_RESTART_THR = 1200
 RESET_SETTLE = 160
 
-# Coefficient leakage: an FF tap leaks one LSB towards its initial value every 2**MU_FF passes,
-# a DFE tap every 2**(MU_FB - 4), and neither above MU 12
-LEAK_MAX_MU = 12
+# Step sizes above 12 update with the step size 12 in every 2**(MU - 12)-th pass and hold the
+# taps in the other passes. Coefficient leakage: an FF tap leaks one LSB towards its initial value
+# every 2**MU_FF passes and a DFE tap every 2**max(MU_FB - 4, 0), at every step size. The pass
+# counter has 15 bits, and every period divides 2**15, so counting without a wrap is the same.
+UPDATE_MAX_MU = 12
 LEAK_FB_SHIFT = 4
 
 
@@ -57,8 +59,12 @@ def rnd_even(value, shift):
     return quotient
 
 
+def update_pass(pass_index, mu):
+    return mu <= UPDATE_MAX_MU or pass_index % (1 << (mu - UPDATE_MAX_MU)) == 0
+
+
 def leak_pass(pass_index, mu, shift=0):
-    return mu <= LEAK_MAX_MU and pass_index % (1 << max(mu - shift, 0)) == 0
+    return pass_index % (1 << max(mu - shift, 0)) == 0
 
 
 def sign(value):
@@ -212,17 +218,22 @@ class Channel:
         y_q = sat(rnd(wrap(acc_q, 24), 8), 12)
 
         # A frozen symbol issues with a zero error and no leakage, so every coefficient is
-        # written back unchanged
+        # written back unchanged, and so is every tap of a kind that holds in this pass
         if self.pass_index > 0:
             e_i, e_q = (0, 0) if self.frozen else self.stored_error
             leak_ff = leak_pass(self.pass_index, config.mu_ff) and not self.frozen
             leak_fb = leak_pass(self.pass_index, config.mu_fb, LEAK_FB_SHIFT) and not self.frozen
+            update_ff = update_pass(self.pass_index, config.mu_ff)
+            update_fb = update_pass(self.pass_index, config.mu_fb)
             old_operands = old_x + old_d
             initial = initial_coefficients()
             updated = []
             for tap, ((c_i, c_q), (o_i, o_q)) in enumerate(zip(self.coef, old_operands)):
-                mu = config.mu_ff if tap < FF_TAPS else config.mu_fb
+                mu = min(config.mu_ff if tap < FF_TAPS else config.mu_fb, UPDATE_MAX_MU)
                 leak = leak_ff if tap < FF_TAPS else leak_fb
+                if not (update_ff if tap < FF_TAPS else update_fb):
+                    updated.append((c_i, c_q))
+                    continue
                 g_i = e_i * o_i + e_q * o_q
                 g_q = e_q * o_i - e_i * o_q
                 if leak:

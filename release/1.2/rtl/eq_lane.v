@@ -207,6 +207,8 @@ module eq_lane #(
   reg [3:0]  accumulate_step_fb;
   reg        product_leak_ff;
   reg        product_leak_fb;
+  reg        product_hold_ff;
+  reg        product_hold_fb;
   reg [2:0]  write_chan;
   wire       history_bank;
 
@@ -229,6 +231,8 @@ module eq_lane #(
     if (advance & multiply_valid & (multiply_tap == 4'd0)) begin
       product_leak_ff <= leak_ff;
       product_leak_fb <= leak_fb;
+      product_hold_ff <= &step_ff;
+      product_hold_fb <= &step_fb;
     end
   end
 
@@ -239,13 +243,17 @@ module eq_lane #(
     end
   end
 
-  // Leak of the tap entering the accumulate stage. It is picked by tap kind a stage early so
-  // that the leak adder in the update starts from a register.
+  // Leak and hold of the tap entering the accumulate stage. They are picked by tap kind a
+  // stage early so that the leak adder and the gradient's clear in the update start from
+  // registers. Step code 15 holds the taps of its kind: the pass adds no gradient to them.
   reg accumulate_leak;
+  reg accumulate_hold;
 
   always @(posedge clk) begin
-    if (advance & product_valid)
+    if (advance & product_valid) begin
       accumulate_leak <= (product_tap >= R) ? product_leak_fb : product_leak_ff;
+      accumulate_hold <= (product_tap >= R) ? product_hold_fb : product_hold_ff;
+    end
   end
 
   always @(posedge clk) begin
@@ -446,6 +454,7 @@ module eq_lane #(
     .load_third  (advance & accumulate_valid),
     .load_sum    (advance & add_valid),
     .leak        (accumulate_leak),
+    .hold        (accumulate_hold),
     .reference   (accumulate_reference),
     .coefficient (coefficient),
     .gradient_i  (gradient_i),

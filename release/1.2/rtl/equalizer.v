@@ -14,8 +14,8 @@ module equalizer #(
   input  wire               pass_start,
   input  wire [7:0]         pass_count,
   input  wire               pass_mode,
-  input  wire [3:0]         pass_mu_ff,
-  input  wire [3:0]         pass_mu_fb,
+  input  wire [3:0]         pass_step_ff,
+  input  wire [3:0]         pass_step_fb,
   input  wire signed [7:0]  pass_err_i,
   input  wire signed [7:0]  pass_err_q,
   input  wire               pass_leak_ff,
@@ -94,7 +94,7 @@ module equalizer #(
   reg  [5:0]            readback_address;
 
   assign chain_valid[0] = take;
-  assign chain_pass[44:0] = {pass_chan, pass_start, pass_count, pass_mode, pass_mu_ff, pass_mu_fb,
+  assign chain_pass[44:0] = {pass_chan, pass_start, pass_count, pass_mode, pass_step_ff, pass_step_fb,
                              pass_err_i, pass_err_q, pass_leak_ff, pass_leak_fb, sample_head, decision_head};
   assign chain_entries[47:0] = {pass_b_i, pass_b_q, pass_a_i, pass_a_q, pass_dec_i, pass_dec_q};
 

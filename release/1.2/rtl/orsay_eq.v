@@ -170,8 +170,8 @@ module orsay_eq #(
   wire [20:0]  issue_half_step;
   wire [7:0]   issue_count;
   wire         issue_mode;
-  wire [3:0]   issue_mu_ff;
-  wire [3:0]   issue_mu_fb;
+  wire [3:0]   issue_step_ff;
+  wire [3:0]   issue_step_fb;
   wire [7:0]   issue_error_i;
   wire [7:0]   issue_error_q;
   wire         issue_leak_ff;
@@ -245,8 +245,8 @@ module orsay_eq #(
     .issue_half_step    (issue_half_step),
     .issue_count        (issue_count),
     .issue_mode         (issue_mode),
-    .issue_mu_ff        (issue_mu_ff),
-    .issue_mu_fb        (issue_mu_fb),
+    .issue_step_ff        (issue_step_ff),
+    .issue_step_fb        (issue_step_fb),
     .issue_error_i      (issue_error_i),
     .issue_error_q      (issue_error_q),
     .issue_leak_ff      (issue_leak_ff),
@@ -320,8 +320,8 @@ module orsay_eq #(
   wire        pass_start;
   wire [7:0]  pass_count;
   wire        pass_mode;
-  wire [3:0]  pass_mu_ff;
-  wire [3:0]  pass_mu_fb;
+  wire [3:0]  pass_step_ff;
+  wire [3:0]  pass_step_fb;
   wire [7:0]  pass_err_i;
   wire [7:0]  pass_err_q;
   wire        pass_leak_ff;
@@ -344,8 +344,8 @@ module orsay_eq #(
     .issue_half_step (issue_half_step),
     .issue_count     (issue_count),
     .issue_mode      (issue_mode),
-    .issue_mu_ff     (issue_mu_ff),
-    .issue_mu_fb     (issue_mu_fb),
+    .issue_step_ff     (issue_step_ff),
+    .issue_step_fb     (issue_step_fb),
     .issue_error_i   (issue_error_i),
     .issue_error_q   (issue_error_q),
     .issue_leak_ff   (issue_leak_ff),
@@ -361,8 +361,8 @@ module orsay_eq #(
     .pass_start      (pass_start),
     .pass_count      (pass_count),
     .pass_mode       (pass_mode),
-    .pass_mu_ff      (pass_mu_ff),
-    .pass_mu_fb      (pass_mu_fb),
+    .pass_step_ff      (pass_step_ff),
+    .pass_step_fb      (pass_step_fb),
     .pass_err_i      (pass_err_i),
     .pass_err_q      (pass_err_q),
     .pass_leak_ff    (pass_leak_ff),
@@ -386,8 +386,8 @@ module orsay_eq #(
     .pass_start   (pass_start),
     .pass_count   (pass_count),
     .pass_mode    (pass_mode),
-    .pass_mu_ff   (pass_mu_ff),
-    .pass_mu_fb   (pass_mu_fb),
+    .pass_step_ff   (pass_step_ff),
+    .pass_step_fb   (pass_step_fb),
     .pass_err_i   (pass_err_i),
     .pass_err_q   (pass_err_q),
     .pass_leak_ff (pass_leak_ff),

@@ -16,8 +16,8 @@ module resampler (
   input  wire [20:0] issue_half_step,
   input  wire [7:0]  issue_count,
   input  wire        issue_mode,
-  input  wire [3:0]  issue_mu_ff,
-  input  wire [3:0]  issue_mu_fb,
+  input  wire [3:0]  issue_step_ff,
+  input  wire [3:0]  issue_step_fb,
   input  wire [7:0]  issue_error_i,
   input  wire [7:0]  issue_error_q,
   input  wire        issue_leak_ff,
@@ -37,8 +37,8 @@ module resampler (
   output wire        pass_start,
   output wire [7:0]  pass_count,
   output wire        pass_mode,
-  output wire [3:0]  pass_mu_ff,
-  output wire [3:0]  pass_mu_fb,
+  output wire [3:0]  pass_step_ff,
+  output wire [3:0]  pass_step_fb,
   output wire [7:0]  pass_err_i,
   output wire [7:0]  pass_err_q,
   output wire        pass_leak_ff,
@@ -361,8 +361,8 @@ module resampler (
   reg [2:0] field_chan;
   reg [7:0] field_count;
   reg       field_mode;
-  reg [3:0] field_mu_ff;
-  reg [3:0] field_mu_fb;
+  reg [3:0] field_step_ff;
+  reg [3:0] field_step_fb;
   reg [7:0] field_error_i;
   reg [7:0] field_error_q;
   reg       field_leak_ff;
@@ -381,8 +381,8 @@ module resampler (
     field_chan <= issue_chan;
     field_count <= issue_count;
     field_mode <= issue_mode;
-    field_mu_ff <= issue_mu_ff;
-    field_mu_fb <= issue_mu_fb;
+    field_step_ff <= issue_step_ff;
+    field_step_fb <= issue_step_fb;
     field_error_i <= issue_error_i;
     field_error_q <= issue_error_q;
     field_leak_ff <= issue_leak_ff;
@@ -435,8 +435,8 @@ module resampler (
       field_chan,
       field_count,
       field_mode,
-      field_mu_ff,
-      field_mu_fb,
+      field_step_ff,
+      field_step_fb,
       field_error_i,
       field_error_q,
       field_leak_ff,
@@ -450,8 +450,8 @@ module resampler (
     pass_chan,
     pass_count,
     pass_mode,
-    pass_mu_ff,
-    pass_mu_fb,
+    pass_step_ff,
+    pass_step_fb,
     pass_err_i,
     pass_err_q,
     pass_leak_ff,

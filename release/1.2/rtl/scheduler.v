@@ -42,8 +42,8 @@ module scheduler #(
   output wire [20:0]  issue_half_step,
   output wire [7:0]   issue_count,
   output wire         issue_mode,
-  output wire [3:0]   issue_mu_ff,
-  output wire [3:0]   issue_mu_fb,
+  output wire [3:0]   issue_step_ff,
+  output wire [3:0]   issue_step_fb,
   output wire [7:0]   issue_error_i,
   output wire [7:0]   issue_error_q,
   output wire         issue_leak_ff,
@@ -266,7 +266,7 @@ module scheduler #(
       reg  [15:0] mse;
       reg  [7:0]  count;
       reg         lock;
-      reg  [11:0] pass_number;
+      reg  [14:0] pass_number;
 
       clock_gate u_gate_monitor (
         .clk         (clk),
@@ -280,12 +280,12 @@ module scheduler #(
           mse <= 16'd0;
           count <= 8'd0;
           lock <= 1'b0;
-          pass_number <= 12'd0;
+          pass_number <= 15'd0;
         end else begin
           mse <= monitor_mse;
           count <= monitor_count;
           lock <= monitor_lock;
-          pass_number <= monitor_restart ? 12'd0 : pass_number + 12'd1;
+          pass_number <= monitor_restart ? 15'd0 : pass_number + 15'd1;
         end
       end
 
@@ -308,23 +308,31 @@ module scheduler #(
       assign ring_pointer[c * 4 +: 4] = pointer;
       assign chan_mse[c * 16 +: 16] = mse;
 
-      // Leak flags of the next pass. The feedback mask is the MU_FB mask moved down four bits,
-      // which also floors its shift at zero. Pass 0 leaks as well, which is harmless because it
-      // writes the initial coefficients.
+      // Step codes and leak flags of the next pass. A step size above 12 updates with the
+      // step size 12 in the passes that are multiples of 2**(MU - 12) and sends step code 15,
+      // which adds no gradient, in the others: bits 14:12 of its mask select the pass number's
+      // low bits that must be zero. The FF taps leak every 2**MU_FF passes and the DFE taps
+      // every 2**max(MU_FB - 4, 0), at every step size; the feedback mask is the MU_FB mask
+      // moved down four bits, which also floors its shift at zero. A leak pass is never a held
+      // one. Pass 0 leaks as well, which is harmless because it writes the initial coefficients.
       wire [3:0]  mu_ff = cfg_gain[c * 16 +: 4];
       wire [3:0]  mu_fb = cfg_gain[c * 16 + 4 +: 4];
-      wire [11:0] ff_mask = ~(12'hFFF << mu_ff);
-      wire [15:0] fb_mask = ~(16'hFFFF << mu_fb);
-      wire        leak_ff = (mu_ff <= 4'd12) & ((pass_number & ff_mask) == 12'd0);
-      wire        leak_fb = (mu_fb <= 4'd12) & ((pass_number & fb_mask[15:4]) == 12'd0);
+      wire [14:0] ff_mask = ~(15'h7FFF << mu_ff);
+      wire [18:0] fb_mask = ~(19'h7FFFF << mu_fb);
+      wire        leak_ff = (pass_number & ff_mask) == 15'd0;
+      wire        leak_fb = (pass_number & fb_mask[18:4]) == 15'd0;
+      wire        hold_ff = |(pass_number[2:0] & ff_mask[14:12]);
+      wire        hold_fb = |(pass_number[2:0] & fb_mask[14:12]);
+      wire [3:0]  step_ff = hold_ff ? 4'd15 : (mu_ff > 4'd12) ? 4'd12 : mu_ff;
+      wire [3:0]  step_fb = hold_fb ? 4'd15 : (mu_fb > 4'd12) ? 4'd12 : mu_fb;
 
       assign issue_fields_of[c] = {
         tau,
         cfg_step[c * 22 + 1 +: 21],
         count,
         cfg_mode[c],
-        mu_ff,
-        mu_fb,
+        step_ff,
+        step_fb,
         error_i,
         error_q,
         leak_ff,
@@ -433,8 +441,8 @@ module scheduler #(
     issue_half_step,
     issue_count,
     issue_mode,
-    issue_mu_ff,
-    issue_mu_fb,
+    issue_step_ff,
+    issue_step_fb,
     issued_error_i,
     issued_error_q,
     issued_leak_ff,

@@ -20,8 +20,10 @@ module equalizer_tb;
   logic        pass_start = 1'b0;
   logic [7:0]  pass_count = 8'd0;
   logic        pass_mode = 1'b0;
-  logic [3:0]  pass_mu_ff = 4'd0;
-  logic [3:0]  pass_mu_fb = 4'd0;
+  logic [3:0]  pass_step_ff = 4'd0;
+  logic [3:0]  pass_step_fb = 4'd0;
+  logic        pass_leak_ff = 1'b0;
+  logic        pass_leak_fb = 1'b0;
   logic [7:0]  pass_err_i = 8'd0;
   logic [7:0]  pass_err_q = 8'd0;
   logic [3:0]  pass_dec_i = 4'd0;
@@ -53,10 +55,12 @@ module equalizer_tb;
     .pass_start (pass_start),
     .pass_count (pass_count),
     .pass_mode  (pass_mode),
-    .pass_mu_ff (pass_mu_ff),
-    .pass_mu_fb (pass_mu_fb),
+    .pass_step_ff (pass_step_ff),
+    .pass_step_fb (pass_step_fb),
     .pass_err_i (pass_err_i),
     .pass_err_q (pass_err_q),
+    .pass_leak_ff (pass_leak_ff),
+    .pass_leak_fb (pass_leak_fb),
     .pass_dec_i (pass_dec_i),
     .pass_dec_q (pass_dec_q),
     .pass_a_i   (pass_a_i),
@@ -113,6 +117,29 @@ module equalizer_tb;
     if (shift == 0)
       return value;
     return (value + (longint'(1) <<< (shift - 1))) >>> shift;
+  endfunction
+
+  // Ties to even, for the coefficient update
+  function automatic longint rnd_even(input longint value, input int shift);
+    longint quotient;
+    longint remainder;
+    longint half;
+    if (shift == 0)
+      return value;
+    quotient = value >>> shift;
+    remainder = value - (quotient <<< shift);
+    half = longint'(1) <<< (shift - 1);
+    if (remainder > half || (remainder == half && quotient[0]))
+      quotient = quotient + 1;
+    return quotient;
+  endfunction
+
+  function automatic longint toward(input longint value, input longint target);
+    if (value > target)
+      return value - 1;
+    if (value < target)
+      return value + 1;
+    return value;
   endfunction
 
   function automatic longint saturate(input longint value, input int bits);
@@ -184,7 +211,8 @@ module equalizer_tb;
   endfunction
 
   function automatic void reference_pass(input int chan, input int start, input int count, input int mode,
-                                         input int mu_ff, input int mu_fb, input int e_i, input int e_q,
+                                         input int step_ff, input int step_fb, input int leak_ff, input int leak_fb,
+                                         input int e_i, input int e_q,
                                          input int dec_i, input int dec_q, input int a_i, input int a_q,
                                          input int b_i, input int b_q, input longint issue);
     int new_x_i [24];
@@ -199,7 +227,8 @@ module equalizer_tb;
     longint c12_q;
     longint g_i;
     longint g_q;
-    int mu;
+    int step;
+    int leak;
     int k;
     int t;
     if (start != 0) begin
@@ -256,13 +285,15 @@ module equalizer_tb;
     expect_q.push_back(int'(saturate(rnd(wrap24(acc_q), 8), 12)));
     expect_issue.push_back(issue);
 
-    // Delayed update with the previous error and regressor
+    // Delayed update with the previous error and regressor, after the leak. Step code 15
+    // holds the taps of its kind, so it adds no gradient, but a leak flag still applies.
     if (start == 0) begin
       for (t = 0; t < 48; t++) begin
         if (t < 24) begin
           o_i = x_i[chan][t];
           o_q = x_q[chan][t];
-          mu = mu_ff;
+          step = step_ff;
+          leak = leak_ff;
         end else begin
           if (t - 24 < count - 1) begin
             o_i = level(d_i[chan][t-24], mode);
@@ -271,12 +302,21 @@ module equalizer_tb;
             o_i = 0;
             o_q = 0;
           end
-          mu = mu_fb;
+          step = step_fb;
+          leak = leak_fb;
         end
-        g_i = e_i * o_i + e_q * o_q;
-        g_q = e_q * o_i - e_i * o_q;
-        c_i[chan][t] = int'(saturate(c_i[chan][t] + rnd(g_i, mu), 16));
-        c_q[chan][t] = int'(saturate(c_q[chan][t] + rnd(g_q, mu), 16));
+        g_i = 0;
+        g_q = 0;
+        if (step != 15) begin
+          g_i = e_i * o_i + e_q * o_q;
+          g_q = e_q * o_i - e_i * o_q;
+        end
+        if (leak != 0) begin
+          c_i[chan][t] = int'(toward(c_i[chan][t], t == 6 ? 16384 : 0));
+          c_q[chan][t] = int'(toward(c_q[chan][t], 0));
+        end
+        c_i[chan][t] = int'(saturate(c_i[chan][t] + rnd_even(g_i, step), 16));
+        c_q[chan][t] = int'(saturate(c_q[chan][t] + rnd_even(g_q, step), 16));
       end
     end
 
@@ -409,8 +449,10 @@ module equalizer_tb;
     pass_start <= start[0];
     pass_count <= (passes_since_start[chan] > 255) ? 8'd255 : passes_since_start[chan][7:0];
     pass_mode <= mode_of[chan][0];
-    pass_mu_ff <= mu_ff_of[chan][3:0];
-    pass_mu_fb <= mu_fb_of[chan][3:0];
+    pass_step_ff <= (pick(0, 3) == 0) ? 4'd15 : mu_ff_of[chan][3:0];
+    pass_step_fb <= (pick(0, 3) == 0) ? 4'd15 : mu_fb_of[chan][3:0];
+    pass_leak_ff <= (pick(0, 3) == 0);
+    pass_leak_fb <= (pick(0, 3) == 0);
     pass_err_i <= (start != 0) ? 8'd0 : 8'(error_value());
     pass_err_q <= (start != 0) ? 8'd0 : 8'(error_value());
     pass_dec_i <= 4'(pick(0, mode_of[chan] != 0 ? 15 : 7));
@@ -429,8 +471,10 @@ module equalizer_tb;
     pass_start <= entry[105];
     pass_count <= entry[104:97];
     pass_mode <= entry[96];
-    pass_mu_ff <= entry[95:92];
-    pass_mu_fb <= entry[91:88];
+    pass_step_ff <= entry[95:92];
+    pass_step_fb <= entry[91:88];
+    pass_leak_ff <= entry[110];
+    pass_leak_fb <= entry[109];
     pass_err_i <= entry[87:80];
     pass_err_q <= entry[79:72];
     pass_dec_i <= entry[71:68];
@@ -583,8 +627,8 @@ module equalizer_tb;
         snapshot_total[edge_chan] = 0;
         passes_since_start[edge_chan] = 0;
       end
-      reference_pass(edge_chan, pass_start, pass_count, pass_mode, pass_mu_ff, pass_mu_fb,
-                     $signed(pass_err_i), $signed(pass_err_q), pass_dec_i, pass_dec_q,
+      reference_pass(edge_chan, pass_start, pass_count, pass_mode, pass_step_ff, pass_step_fb,
+                     pass_leak_ff, pass_leak_fb, $signed(pass_err_i), $signed(pass_err_q), pass_dec_i, pass_dec_q,
                      $signed(pass_a_i), $signed(pass_a_q), $signed(pass_b_i), $signed(pass_b_q), advanced);
       push_snapshot(edge_chan, advanced, 1);
       if (replay != 0) begin

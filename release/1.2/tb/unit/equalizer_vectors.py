@@ -15,7 +15,8 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
 from channel_sim import Link  # noqa: E402
-from orsay_model import MODE_64QAM, MODE_256QAM, Channel, Config, interpolate  # noqa: E402
+from orsay_model import (LEAK_FB_SHIFT, MODE_64QAM, MODE_256QAM, UPDATE_MAX_MU, Channel, Config,  # noqa: E402
+                         interpolate, leak_pass, update_pass)
 
 SYMBOLS = 300
 
@@ -32,6 +33,11 @@ CHANNELS = [
 ]
 
 
+def step_code(pass_index, mu):
+    """The step field of a pass: the update's shift, or 15 where the taps hold."""
+    return min(mu, UPDATE_MAX_MU) if update_pass(pass_index, mu) else 15
+
+
 def passes_of(index, settings):
     mode, echoes, mu_ff, mu_fb, lock_thr, restart_thr, settle = settings
     link = Link(mode=mode, symbols=SYMBOLS + 20, echoes=echoes, offset_ppm=150.0 * (index - 3),
@@ -46,19 +52,21 @@ def passes_of(index, settings):
         phase_a, offset_b, phase_b = channel.windows()
         sample_a = interpolate(samples, channel.window, phase_a)
         sample_b = interpolate(samples, channel.window + offset_b, phase_b)
-        start = channel.pass_index == 0
-        count = min(channel.pass_index, 255)
+        pass_index = channel.pass_index
+        steps = (step_code(pass_index, mu_ff), step_code(pass_index, mu_fb))
+        leaks = (int(leak_pass(pass_index, mu_ff)), int(leak_pass(pass_index, mu_fb, LEAK_FB_SHIFT)))
         error = channel.stored_error
         symbol = channel.step()
-        passes.append((index, int(start), count, mode, mu_ff, mu_fb, error, codes if not start else (0, 0),
-                       sample_a, sample_b, symbol.y))
+        passes.append((index, int(pass_index == 0), min(pass_index, 255), mode, steps, leaks, error,
+                       codes if pass_index else (0, 0), sample_a, sample_b, symbol.y))
         codes = (symbol.code_i, symbol.code_q)
     return passes
 
 
 def word(entry):
-    chan, start, count, mode, mu_ff, mu_fb, error, codes, sample_a, sample_b, y = entry
-    fields = [(chan, 3), (start, 1), (count, 8), (mode, 1), (mu_ff, 4), (mu_fb, 4),
+    chan, start, count, mode, steps, leaks, error, codes, sample_a, sample_b, y = entry
+    fields = [(leaks[0], 1), (leaks[1], 1), (chan, 3), (start, 1), (count, 8), (mode, 1),
+              (steps[0], 4), (steps[1], 4),
               (error[0], 8), (error[1], 8), (codes[0], 4), (codes[1], 4),
               (sample_a[0], 10), (sample_a[1], 10), (sample_b[0], 10), (sample_b[1], 10),
               (y[0], 12), (y[1], 12)]
