@@ -208,21 +208,70 @@ DR-30   While decisions are right, an FF              high      ``rnd_even`` in 
         256-QAM channel the DFE taps grow until                                                                  model check of the ``leak`` case
         a wrong decision restarts the channel,
         first near symbol 7.9 million.
-DR-31   A leak every 64 passes at any MU: at          high      The leak period follows MU (``2**MU_FF``          ``make long-run`` (``bias``: MU_FB
-        MU_FB 13 or 14 a channel with a                         passes for FF taps, ``2**max(MU_FB - 4, 0)``     12 and 13, MU_FF 12); ``leak``
-        10-symbol echo no longer locks, because                 for DFE taps), and taps above MU 12 do not      (channels at MU 13 whose taps of
-        the rounding dead zone leaves the leak                  leak.                                            that kind never leak)
+DR-31   A leak every 64 passes at any MU: at          high      The leak period follows MU (``2**MU_FF``         ``make long-run`` (``bias`` at MU_FB
+        MU_FB 13 or 14 a channel with a                         passes for FF taps, ``2**max(MU_FB - 4, 0)``     of 12 and 13, MU_FF of 12); ``leak``
+        10-symbol echo no longer locks, because                 for DFE taps). Release 1.6 let no tap above
+        the rounding dead zone leaves the leak                  MU 12 leak; release 1.7 replaces that (DR-35).
         unopposed.
 DR-32   The leak's cost was derived per tap, but      medium    The FF taps leak 16 times more slowly than       ``make long-run`` (``bias``: mse
         the T/2 taps are correlated: with a leak                the DFE taps, and the specification derives      with and without leakage, white
         every 64 passes the mse rose about 60%                  the cost as a penalty and quotes the measured    noise at 28 to 37 dB and four
         at 37 dB SNR.                                           rise (10 to 12% at 37 dB, 2% at 28 dB).          channels with micro-reflections)
-DR-33   The pass number that selects leak passes      medium    A 12-bit pass counter per channel, which wraps   ``leak`` (an MSE restart followed
-        had no defined state, and ``count``                     and which a channel start clears.                by a leak pass counted from the
-        stops at 255, so an implementation on it                                                                 restart); ``make long-run``
+DR-33   The pass number that selects leak passes      medium    A pass counter per channel (15 bits from         ``leak`` (an MSE restart followed
+        had no defined state, and ``count``                     release 1.7), which wraps and which a channel    by a leak pass counted from the
+        stops at 255, so an implementation on it                start clears.                                    restart); ``make long-run``
         stops leaking after pass 192.
 DR-34   "The pull is 1/64 LSB per pass whatever       low       The sentence is gone.                            none needed
         the distance" is false for a post-cursor
         within FF reach, whose split between FF
         and DFE taps the leak does not set.
+======  ============================================  ========  ===============================================  ===================================
+
+Release 1.7
+-----------
+
+Above MU 12 the taps of release 1.6 neither leaked nor rounded without a dead
+zone, and noisy channels drifted there. Release 1.7 changes the update at
+large step sizes and lets every step size leak. The change was reviewed in
+the same way as release 1.6's, on its first form, which updated a step size
+above 12 with a shift of 12 in every ``2**(MU - 12)``-th pass. The reviewer's
+channel model reproduced the drift of release 1.6 before judging the change.
+DR-35 is the fault that the change repairs, and DR-36 to DR-40 are the
+review's findings.
+
+======  ============================================  ========  ===============================================  ===================================
+id      failing case                                  severity  fix                                              covered by
+======  ============================================  ========  ===============================================  ===================================
+DR-35   MU_FF or MU_FB of 13 to 15 on a noisy         high      A step size above 11 updates with a shift of     ``make long-run`` (``steps``: 154
+        channel: no leak, and a shift of MU                     11 in every ``2**(MU - 11)``-th pass and holds   streams of 200 million symbols,
+        rounds most right decisions to zero but                 its taps in the others, and every step size      clean, noisy and with an echo,
+        not all. The DFE energy reached 0.8, the                leaks. The pass counter has 15 bits.             MU 12 to 15); ``leak`` (held and
+        instant moved 3 symbols and channels                                                                     update passes, DFE leaks at MU_FB
+        restarted after lock.                                                                                    13 to 15)
+DR-36   With a shift of 12, on a channel with an      high      The shift is at most 11, so a step size of 12    ``steps`` (``echo-`` streams at no
+        echo of 0.08 at 10 symbols at 45 dB,                    is held in every second pass too. With a shift   noise, 45 and 38 dB); ``sweep``
+        ``rnd_even(g, 12)`` zeroes 97 to 99% of                 of 11 the echo stays in its DFE tap over 200     (echo acquisition at MU_FB 11 to 15)
+        the updates. At MU_FB 12 to 15 the                      million symbols at every MU from 12 to 15 in
+        echo moved from the DFE into the last                   the model. The reset gains (10 and 11) are
+        FF taps within a few million symbols                    unchanged.
+        (main response three taps earlier,
+        instant 1.5 symbols earlier); release
+        1.6 does so at MU_FB 12 too. At MU 13/13
+        the reviewer's model walked the FF main
+        response to tap 23 in 500 million.
+DR-37   The leak's penalty was derived for an         medium    The specification now says where the             ``bias`` (cost at MU 13/13 and
+        update that moves ``g / 2**MU`` on                      derivation holds, how the dead zone raises a     15/15)
+        average. Under the dead zone a DFE tap                  tap's equilibrium gradient, and why no shift
+        settles at a gradient 3 to 14 times                     exceeds 11.
+        ``2**s`` at a shift of 12.
+DR-38   At MU_FF 15 the counter reads 0 in pass       medium    The specification defines pass 0 as the first    ``leak`` model check (FF leak in
+        32768, its only FF leak pass; "pass 0                   pass after a start and names pass 32768 as an    pass 32768 of a model-only run)
+        never leaks" can be read as counter                     ordinary leak pass.
+        value 0.
+DR-39   MU_FF or MU_FB of 6 or less never locks,      high      Not changed in the RTL. The interface states     ``runs/long-2.rst`` (MU 0 to 8 on
+        and 7 loses lock again (the LMS step is                 that step sizes below 8 do not converge and      a 37 dB channel); open
+        too large). This predates release 1.6.                  that 8 to 15 are the usable range.
+DR-40   The freeze text said ``rnd_even(0, MU)``      low       Written with ``m``, and resumption at the        none needed
+        and that adaptation resumes with the                    next update pass for taps above MU 11.
+        next symbol.
 ======  ============================================  ========  ===============================================  ===================================

@@ -218,10 +218,13 @@ values of GAIN, MSE_THR and SETTLE suit a 256-QAM channel. The errors of a
 64-QAM channel are twice as large. Its LOCK_THR is normally set four times
 higher and its RESTART_THR twice as high (640 and 2400). The step sizes
 MU_FF and MU_FB also set how often their taps leak (release 1.6 on). A step
-size of 13 to 15 updates its taps with the step size 12 in every second,
-fourth or eighth pass and holds them in the others, and its taps leak as
-those of any other step size (release 1.7 on; see the specification, LMS
-update and Coefficient leakage).
+size of 12 to 15 updates its taps with the step size 11 in every second,
+fourth, eighth or sixteenth pass and holds them in the others, and its taps
+leak as those of any other step size (release 1.7 on; see the specification,
+LMS update and Coefficient leakage). GAIN accepts every step size, but below 8
+the LMS steps are too large to converge: in the model a 256-QAM channel at
+37 dB SNR never locks with MU_FF or MU_FB at 6 or less, and loses lock again
+at 7 (``runs/long-2.rst``). Use 8 to 15.
 
 A channel is active from its enable until it is disabled and its last symbol
 has retired. The registers marked RW* configure one channel and can be written

@@ -237,15 +237,15 @@ error ``eu(n-1)`` and the previous regressor entry ``o = x_{n-1}[k]`` (FF) or
 * ``g_q = eu_q * o_i - eu_i * o_q``
 * ``c' = sat16(cl + rnd_even(g, m))`` per rail,
 
-with ``MU = MU_FF`` for FF taps and ``MU_FB`` for DFE taps, ``m = min(MU, 12)``,
-and ``cl`` the leaked coefficient below. A step size of 12 or less updates its
-taps in every pass. A step size above 12 updates them with ``m = 12`` in every
-pass n that is a multiple of ``2**(MU - 12)`` and holds them in the others:
+with ``MU = MU_FF`` for FF taps and ``MU_FB`` for DFE taps, ``m = min(MU, 11)``,
+and ``cl`` the leaked coefficient below. A step size of 11 or less updates its
+taps in every pass. A step size above 11 updates them with ``m = 11`` in every
+pass n that is a multiple of ``2**(MU - 11)`` and holds them in the others:
 ``c' = c``, with neither an update nor a leak. Its taps therefore move by
-``g / 2**MU`` per pass on average, as the step size says, without the dead
-zone of a shift above 12 (see `Coefficient leakage`_). Pass 0 after a start
-performs no update and writes the initial coefficients: FF tap 6 at
-``16384 + j0`` (the reference tap), every other tap zero.
+``g / 2**MU`` per pass on average, as the step size says, and its rounding
+stays that of a shift of 11 (see `Coefficient leakage`_). Pass 0, the first
+pass after a start, performs no update and writes the initial coefficients:
+FF tap 6 at ``16384 + j0`` (the reference tap), every other tap zero.
 
 Coefficient leakage
 ~~~~~~~~~~~~~~~~~~~
@@ -264,8 +264,10 @@ wraps and which a channel start clears (it is not ``count``, which stops at
 255). In pass n the FF taps leak when n is a multiple of ``2**MU_FF``, and the
 DFE taps leak when n is a multiple of ``2**max(MU_FB - 4, 0)``, at every step
 size. Every period of a leak or of a held pass divides ``2**15``, so the wrap
-changes none of them. A leak pass of a step size above 12 is one of its update
-passes. A tap that leaks first moves each rail one LSB
+changes none of them: at MU_FF 15 the FF taps leak in passes 32768, 65536 and
+so on, where the counter reads 0, and these are ordinary passes, not pass 0. A
+leak pass of a step size above 11 is one of its update passes. A tap that
+leaks first moves each rail one LSB
 towards its initial value ``c0``: ``cl = c - sgn(c - c0)``, with
 ``c0 = 16384`` on the I rail of the reference tap and 0 on every other rail.
 Otherwise ``cl = c``. Pass 0 updates nothing, so it never leaks, and a frozen
@@ -273,11 +275,12 @@ symbol does not leak (see `Adaptation freeze`_). A coefficient at its initial
 value does not move, and ``cl`` never leaves the 16-bit range. With the reset
 gains the FF taps leak every 1,024 passes and the DFE taps every 128.
 
-The update moves a coefficient by ``g / 2**MU`` per pass on average, at every
-step size, so a tap that leaks every ``2**(MU - s)`` passes settles where its
-mean gradient is ``2**s``. Because ``g = -4096 d(pw)/dc``, the leak acts like a
-penalty of ``2**(s - 12)`` per LSB of ``|c - c0|`` added to the mse, whatever
-MU is: ``2**-12`` for the FF taps and ``2**-8`` for the DFE taps. The DFE leak holds
+Where noise spreads ``g`` over several units of ``2**m``, the update moves a
+coefficient by ``g / 2**MU`` per pass on average, so a tap that leaks every
+``2**(MU - s)`` passes settles where its mean gradient is ``2**s``. Because
+``g = -4096 d(pw)/dc``, the leak then acts like a penalty of ``2**(s - 12)``
+per LSB of ``|c - c0|`` added to the mse, whatever MU is: ``2**-12`` for the
+FF taps and ``2**-8`` for the DFE taps. The DFE leak holds
 the direction that trades an FF post-cursor against the DFE taps, and the FF
 leak holds the FF response outside the signal band. Both are as weak as the
 model allows. With the DFE taps leaking every ``2**(MU_FB - 2)`` passes, clean
@@ -290,13 +293,19 @@ micro-reflections at 32 to 38 dB. The cost is therefore largest where the
 margin is largest, and 0.1 dB or less near the SNR at which 256-QAM starts to
 make errors.
 
-This holds above MU 12 only because such a step size updates with ``m = 12``
-in fewer passes. A shift above 12 would round ``g`` to zero for
-``|g| <= 2**(MU-1)``, which covers most right decisions on a clean channel but
-not on a noisy one. The taps would then move only on large errors, a leak
-would act alone against that dead zone and pull them away until errors grew,
-and without a leak they drift along the directions above as the taps of a
-smaller step size do.
+The rounding, however, gives zero for ``|g| <= 2**(m-1)``. On a clean channel
+most right decisions fall in that dead zone, the mean move is then smaller
+than ``g / 2**m``, and a tap settles only where its gradient is larger than
+``2**s``, so the leak pulls harder than the penalty above says. The dead zone
+grows with the shift, which is why no update shifts by more than 11. With a
+shift of 12, a DFE tap that holds an echo of 0.08 at 10 symbols settled where
+its gradient was three to fourteen times ``2**s`` at 37 to 45 dB SNR, and at
+MU_FB 12 to 15 the echo then moved from the DFE taps into the last FF taps
+within a few million symbols, taking the FF main response three taps earlier
+and the sampling instant 1.5 symbols earlier. A shift of 11 holds it there
+(``runs/long-2.rst``). A shift of MU itself above 12 would be worse again: its
+taps move only on large errors, and without a leak they drift along the
+directions above as release 1.6's did.
 
 Channel start
 ~~~~~~~~~~~~~
@@ -330,7 +339,7 @@ no such bit, and their ``CONFIG`` bit 16 reads 0.
 
 While the bit of channel c is set, every symbol of c that issues carries
 ``eu = 0`` on both rails in its broadcast and no leak, so its pass writes
-every coefficient back unchanged (``c' = sat16(c + rnd_even(0, MU)) = c``). The freeze
+every coefficient back unchanged (``c' = sat16(c + rnd_even(0, m)) = c``). The freeze
 acts at the issue, because the next pass of a channel can issue any time later
 under input starvation or a stall. The stored error itself, the filter, the
 decisions, the phase error, the timing loop and the MSE monitor go on as
@@ -353,7 +362,8 @@ fixed wait:
 
 A symbol that is in flight when the bit is cleared completes frozen, and
 adaptation resumes with the next symbol of c that issues, from the frozen
-coefficients and the latest stored error.
+coefficients and the latest stored error (for taps whose step size is above
+11, with their next update pass).
 
 An MSE restart of a frozen channel is not taken: a symbol that is decided
 while the bit is set skips step 4 of the MSE monitor, whenever it issued, and

@@ -183,28 +183,29 @@ always offered, random back-pressure and all 48 taps read back.
 
 ``leak`` joins ``burst``. Its case sets MU_FF and MU_FB per channel, so that
 FF taps leak from every fourth to every 512th pass and DFE taps from every
-pass to every 2048th. Channels 1, 5, 6 and 7 have step sizes of 13 to 15, and
-between them the bench sees held and update passes of both kinds of tap at
-MU 13, 14 and 15, passes in which the FF taps hold while the DFE taps update
-(channels 1 and 5) and the reverse (channel 7), and the DFE leaks of MU_FB 13
-in pass 512 (channel 1), of MU_FB 14 in pass 1024 after a restart (channel 7)
-and of MU_FB 15 in pass 2048 (channel 6). Channel 1 is frozen over held
-passes, and its held set is read at the clear. The model check shows that the
-case reaches each corner of the leak, of the held passes and of the
-ties-to-even rounding (see ``model/README.rst``). Note that an FF tap at
-MU_FF 13, 14 or 15 first leaks in pass 8192, 16384 or 32768, far beyond this
-run, so only the model check covers those leaks, on longer streams of
-channels 5, 1 and 6 in the model alone. No bench run reaches pass 4096 either,
-so the bench cannot tell the 15-bit pass counter from a 12-bit one. Channel 2
-is frozen over leak passes, so the run uses the freeze schedule, and its held
-set is read while frozen and again at the first clear. Channel 7 takes an MSE
-restart at symbol 184 and then runs 1,142 symbols at MU_FF 9, so its FF taps
-leak in passes 512 and 1024 counted from the restart before all its taps are
-read back. A pass counter that goes wrong in bit 8 after a restart moves these
-leaks to passes 256 and 768, and only this channel shows it. Channel 6 decides
-2,057 symbols, 730 more than any other channel, so the run takes about 318,000
-cycles at two lanes and 271,000 at three, and its entry raises the watchdog to
-400 us (``+limit_ns=400000``).
+pass to every 2048th. Channels 0, 1, 2, 5, 6 and 7 have step sizes of 12 to
+15, and between them the bench sees held and update passes of both kinds of
+tap at MU 12, 13, 14 and 15, passes in which the FF taps hold while the DFE
+taps update (channels 1, 2 and 5) and the reverse (channels 0 and 7), and the
+DFE leaks of MU_FB 12 in pass 256 (channel 0), of MU_FB 13 in pass 512
+(channel 1), of MU_FB 14 in pass 1024 after a restart (channel 7) and of MU_FB
+15 in pass 2048 (channel 6). Channel 1 is frozen over held passes, and its
+held set is read at the clear. The model check shows that the case reaches
+each corner of the leak, of the held passes and of the ties-to-even rounding
+(see ``model/README.rst``). Note that an FF tap at MU_FF 12 to 15 first leaks
+in pass 4096, 8192, 16384 or 32768, beyond this run, so only the model check
+covers those leaks, on longer streams of channels 2, 5, 1 and 6 in the model
+alone. Because no bench run reaches pass 4096, the bench cannot tell the
+15-bit pass counter from a 12-bit one. Channel 2 is frozen over leak passes,
+so the run uses the freeze schedule, and its held set is read while frozen and
+again at the first clear. Channel 7 takes an MSE restart at symbol 184 and
+then runs 1,142 symbols at MU_FF 9, so its FF taps leak in passes 512 and 1024
+counted from the restart before all its taps are read back. A pass counter
+that goes wrong in bit 8 after a restart moves these leaks to passes 256 and
+768, and only this channel shows it. Channel 6 decides 2,057 symbols, 730 more
+than any other channel, so the run takes about 315,000 cycles at two lanes and
+269,000 at three, and its entry raises the watchdog to 400 us
+(``+limit_ns=400000``).
 
 Back-pressure and posted readback
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -34,6 +34,7 @@ SOURCE = os.path.join(MODEL_DIRECTORY, "long_run.c")
 
 # The C source numbers sample k at LEAD_SYMBOLS + instant + k / 2.4 symbols
 LEAD_SYMBOLS = PULSE_SPAN + 4
+REFERENCE_TAP = 6
 
 CHECK_INTERVAL = 1000000
 DEFAULT_SYMBOLS = 50000000
@@ -48,8 +49,11 @@ class Limits:
     """What a stream may show from the start of its trend on."""
 
     def __init__(self, energy_ceiling, energy_rise, energy_ratio, ripple_ceiling, ripple_rise, instant_move,
-                 center_move, power_ratio):
+                 center_move, power_ratio, instant_offset=0.5, center_offset=1.5, energy_floor=0.0):
         self.energy_ceiling = energy_ceiling
+        self.energy_floor = energy_floor
+        self.instant_offset = instant_offset
+        self.center_offset = center_offset
         self.energy_rise = energy_rise
         self.energy_ratio = energy_ratio
         self.ripple_ceiling = ripple_ceiling
@@ -63,7 +67,8 @@ class Limits:
 # and its FF ripple over |f| <= 0.5/T is 0.1 to 0.2 dB, whose mean over half a run moves by less
 # than 0.03 dB. The sampling instant and the centre of the FF response (its taps' energy-weighted
 # mean index) may move only as far as a drift of the FF response's delay against the instant
-# never stays: half a symbol and one tap.
+# never stays: half a symbol and one tap from the start of the trend, and half a symbol from the
+# first lock and one and a half taps from the reference tap at any time after it.
 LONG_LIMITS = Limits(energy_ceiling=1e-3, energy_rise=1e-5, energy_ratio=1.0, ripple_ceiling=1.0, ripple_rise=0.05,
                      instant_move=0.5, center_move=1.0, power_ratio=1.03)
 
@@ -388,8 +393,18 @@ def judge(name, status, text, trend_from=TREND_FROM, limits=LONG_LIMITS):
     result["ripple_max"] = max(ripple)
     result["instant_move"] = max(abs(value - instant[0]) for value in instant)
     result["center_move"] = max(abs(value - center[0]) for value in center)
+    after_lock = [values for values in checks if int(values["symbol"]) > first_lock]
+    result["instant_offset"] = max(abs(float(values["instant"])) for values in after_lock)
+    result["center_offset"] = max(abs(float(values["ff_center"]) - REFERENCE_TAP) for values in after_lock)
+    result["energy_min"] = min(energy)
     if result["energy_max"] > limits.energy_ceiling:
         reasons.append("feedback energy reaches %.2e" % result["energy_max"])
+    if result["energy_min"] < limits.energy_floor:
+        reasons.append("feedback energy falls to %.2e" % result["energy_min"])
+    if result["instant_offset"] > limits.instant_offset:
+        reasons.append("sampling instant lies %.3f T from its value at the first lock" % result["instant_offset"])
+    if result["center_offset"] > limits.center_offset:
+        reasons.append("FF response centre lies %.2f taps from the reference tap" % result["center_offset"])
     if result["ripple_max"] > limits.ripple_ceiling:
         reasons.append("FF ripple reaches %.2f dB" % result["ripple_max"])
     if result["instant_move"] > limits.instant_move:
@@ -475,6 +490,14 @@ STEP_TREND_FROM = 20000000
 # release 1.6 had too, comes near.
 STEP_LIMITS = Limits(energy_ceiling=2e-3, energy_rise=1e-5, energy_ratio=1.5, ripple_ceiling=1.5, ripple_rise=0.2,
                      instant_move=0.5, center_move=1.0, power_ratio=1.05)
+
+# An echo of 0.08 at 10 symbols (phase 0.7 rad) on a 256-QAM channel at no noise, 45 dB and 38 dB
+# SNR. Its DFE tap must keep the echo, whose energy is 6.4e-3, and not hand it to the last FF taps.
+STEP_ECHO = ["--echo-delay", "10", "--echo-i", "0.0612", "--echo-q", "0.0515"]
+STEP_ECHO_SIGMAS = (0, 0.83, 1.85)
+STEP_ECHO_GAINS = ((10, 11), (10, 12), (10, 13), (10, 14), (10, 15), (12, 11), (15, 11), (12, 12), (13, 13), (15, 15))
+STEP_ECHO_LIMITS = Limits(energy_ceiling=1.3e-2, energy_rise=1e-5, energy_ratio=1.5, ripple_ceiling=1.5,
+                          ripple_rise=0.2, instant_move=0.5, center_move=1.0, power_ratio=1.05, energy_floor=3.2e-3)
 STEP_SIZES = (12, 13, 14, 15)
 STEP_SIGMAS = (0, 2, 3, 4, 5)
 STEP_ROLLOFFS = (0.12, 0.15, 0.18)
@@ -483,7 +506,8 @@ STEP_INSTANTS = (0.1, 0.35, 0.6)
 
 def step_streams():
     """Every step size from 12 to 15 for MU_FF and MU_FB together and for each alone with the other at
-    its reset value, clean and with noise, in both modes; then streams named by their settings."""
+    its reset value, clean and with noise, in both modes; then streams named by their settings, and
+    a channel with an echo at large step sizes."""
     reset = Config()
     qam64 = ["--mode", str(MODE_64QAM), "--lock-thr", "640", "--restart-thr", "2400"]
     streams = []
@@ -506,6 +530,12 @@ def step_streams():
         streams.append((name, ["--mu-ff", str(mu_ff), "--mu-fb", str(mu_fb), "--sigma", str(sigma),
                                "--rolloff", str(rolloff), "--instant", str(instant), "--seed", str(1000 + index)]))
         index += 1
+    for mu_ff, mu_fb in STEP_ECHO_GAINS:
+        for sigma in STEP_ECHO_SIGMAS:
+            name = "echo-%d/%d-s%g" % (mu_ff, mu_fb, sigma)
+            streams.append((name, STEP_ECHO + ["--mu-ff", str(mu_ff), "--mu-fb", str(mu_fb), "--sigma", str(sigma),
+                                               "--rolloff", "0.12", "--instant", "0.3", "--seed", str(1000 + index)]))
+            index += 1
     return streams
 
 
@@ -534,7 +564,8 @@ def steps(arguments):
         rows = []
         for name, future in futures:
             status, text = future.result()
-            result, reasons = judge(name, status, text, trend_from, STEP_LIMITS)
+            limits = STEP_ECHO_LIMITS if name.startswith("echo-") else STEP_LIMITS
+            result, reasons = judge(name, status, text, trend_from, limits)
             if result.get("symbols", arguments.symbols) != arguments.symbols:
                 reasons.append("%d symbols run, %d asked" % (result["symbols"], arguments.symbols))
             rows.append((result, reasons))

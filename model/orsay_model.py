@@ -33,11 +33,11 @@ RESET_LOCK_THR = 160
 RESET_RESTART_THR = 1200
 RESET_SETTLE = 160
 
-# Step sizes above 12 update with the step size 12 in every 2**(MU - 12)-th pass and hold the
+# Step sizes above 11 update with the step size 11 in every 2**(MU - 11)-th pass and hold the
 # taps in the other passes. Coefficient leakage: an FF tap leaks one LSB towards its initial value
 # every 2**MU_FF passes and a DFE tap every 2**max(MU_FB - 4, 0), at every step size. The pass
 # counter has 15 bits, and every period divides 2**15, so counting without a wrap is the same.
-UPDATE_MAX_MU = 12
+UPDATE_MAX_MU = 11
 LEAK_FB_SHIFT = 4
 
 

@@ -229,29 +229,34 @@ def check_freeze(case):
 # afresh, with round() on fractions for the ties and with the pass count and
 # the frozen symbols kept here, from the starts and the case's freeze ranges.
 # Every result must be the model's. Every event below must occur in the case's
-# own runs, except the FF leaks above MU 12, which only the longer streams in
+# own runs, except the FF leaks above MU 11, which only the longer streams in
 # the model alone reach. A held or update pass counts only when the error
 # would move a tap of its kind.
 BANKS = ("FF", "DFE")
 REGISTERS = {"FF": "MU_FF", "DFE": "MU_FB"}
-HIGH_MUS = (13, 14, 15)
+HELD_MUS = (12, 13, 14, 15)
 LEAK_EVENTS = (
     ("FF leak", "FF leak passes"),
     ("FF leak, MU_FF <= 4", "FF leak passes at an MU_FF of 4 or less"),
     ("DFE leak, MU_FB <= 4", "DFE leak passes at an MU_FB of 4 or less, where every pass leaks"),
-    ("DFE leak, MU_FB 5-12", "DFE leak passes at an MU_FB of 5 to 12"),
+    ("DFE leak, MU_FB 5-11", "DFE leak passes at an MU_FB of 5 to 11"),
+    ("DFE leak, MU_FB 12", "DFE leak passes at MU_FB 12, every 256 passes"),
     ("DFE leak, MU_FB 13", "DFE leak passes at MU_FB 13, every 512 passes"),
     ("DFE leak, MU_FB 14", "DFE leak passes at MU_FB 14, every 1024 passes"),
     ("DFE leak, MU_FB 15", "DFE leak passes at MU_FB 15, every 2048 passes"),
     ("FF leak alone", "passes in which the FF taps leak and the DFE taps do not"),
     ("DFE leak alone", "passes in which the DFE taps leak and the FF taps do not"),
     ("FF and DFE leak", "passes in which both kinds of tap leak"),
+    ("FF held, MU_FF 12", "held FF passes at MU_FF 12 in which the error would move a tap"),
+    ("FF update, MU_FF 12", "FF update passes at MU_FF 12 in which the error moves a tap"),
     ("FF held, MU_FF 13", "held FF passes at MU_FF 13 in which the error would move a tap"),
     ("FF update, MU_FF 13", "FF update passes at MU_FF 13 in which the error moves a tap"),
     ("FF held, MU_FF 14", "held FF passes at MU_FF 14 in which the error would move a tap"),
     ("FF update, MU_FF 14", "FF update passes at MU_FF 14 in which the error moves a tap"),
     ("FF held, MU_FF 15", "held FF passes at MU_FF 15 in which the error would move a tap"),
     ("FF update, MU_FF 15", "FF update passes at MU_FF 15 in which the error moves a tap"),
+    ("DFE held, MU_FB 12", "held DFE passes at MU_FB 12 in which the error would move a tap"),
+    ("DFE update, MU_FB 12", "DFE update passes at MU_FB 12 in which the error moves a tap"),
     ("DFE held, MU_FB 13", "held DFE passes at MU_FB 13 in which the error would move a tap"),
     ("DFE update, MU_FB 13", "DFE update passes at MU_FB 13 in which the error moves a tap"),
     ("DFE held, MU_FB 14", "held DFE passes at MU_FB 14 in which the error would move a tap"),
@@ -285,15 +290,15 @@ LEAK_EVENTS = (
     ("KI tie odd", "KI ties with an odd quotient"),
 )
 MODEL_ONLY_EVENTS = tuple(
-    ("FF leak, MU_FF %d" % mu, "FF leak passes at MU_FF %d, every %d passes" % (mu, 1 << mu)) for mu in HIGH_MUS)
+    ("FF leak, MU_FF %d" % mu, "FF leak passes at MU_FF %d, every %d passes" % (mu, 1 << mu)) for mu in HELD_MUS)
 COEF_HIGH = (1 << 15) - 1
 COEF_LOW = -(1 << 15)
-STEP_MU_LIMIT = 12
+STEP_MU_LIMIT = 11
 DFE_PERIOD_SHIFT = 4
 SHORT_FF_MU = 4
 PASS_MASK = (1 << 15) - 1
 
-# An FF tap above MU 12 first leaks in pass 8192 or later, which no bench run
+# An FF tap above MU 11 first leaks in pass 4096 or later, which no bench run
 # can reach, so such a channel is also run on a longer stream of the same
 # settings, in the model alone, for this many passes past its first FF leak
 LONG_LEAK_MARGIN = 64
@@ -316,7 +321,7 @@ def leak_periods(config):
 
 
 def update_periods(config):
-    """Passes from one update to the next: 1 up to MU 12, then 2, 4 or 8."""
+    """Passes from one update to the next: 1 up to MU 11, then 2, 4, 8 or 16."""
     return {bank: 1 << max(mu - STEP_MU_LIMIT, 0) for bank, mu in (("FF", config.mu_ff), ("DFE", config.mu_fb))}
 
 
@@ -366,7 +371,7 @@ def leak_trace(plan, samples):
             events["FF leak"] += leak["FF"]
             events["FF leak, MU_FF <= 4"] += leak["FF"] and config.mu_ff <= SHORT_FF_MU
             events["DFE leak, MU_FB <= 4"] += leak["DFE"] and periods["DFE"] == 1
-            events["DFE leak, MU_FB 5-12"] += leak["DFE"] and 1 < periods["DFE"] and mus["DFE"] <= STEP_MU_LIMIT
+            events["DFE leak, MU_FB 5-11"] += leak["DFE"] and 1 < periods["DFE"] and mus["DFE"] <= STEP_MU_LIMIT
             events["FF leak alone"] += leak["FF"] and not leak["DFE"]
             events["DFE leak alone"] += leak["DFE"] and not leak["FF"]
             events["FF and DFE leak"] += leak["FF"] and leak["DFE"]
@@ -488,8 +493,8 @@ def leak_never(pass_index, mu, shift=0):
     return False
 
 
-def leak_up_to_limit(pass_index, mu, shift=0):
-    return mu <= STEP_MU_LIMIT and MODEL_LEAK_PASS(pass_index, mu, shift)
+def leak_up_to_12(pass_index, mu, shift=0):
+    return mu <= 12 and MODEL_LEAK_PASS(pass_index, mu, shift)
 
 
 def update_always(pass_index, mu):
@@ -552,7 +557,7 @@ def check_leak(case):
               "leak channel %d on the long stream: no FF leak at MU_FF %d" % (number, plan.config.mu_ff))
     long_labels = columns[len(labels):]
 
-    # The totals count the case's own runs, and for the FF leaks above MU 12 the longer streams
+    # The totals count the case's own runs, and for the FF leaks above MU 11 the longer streams
     print("  event                  " + "".join("%8s" % label for label in columns) + "    total")
     for events, owners, where in ((LEAK_EVENTS, labels, "in the case"), (MODEL_ONLY_EVENTS, long_labels, "in the model alone")):
         for name, meaning in events:
@@ -561,22 +566,25 @@ def check_leak(case):
             check(total > 0, "leak: no %s %s" % (meaning, where))
 
     # The results must show the ties, the leakage, the held passes and both limits
-    held = ["%s held, %s %d" % (bank, REGISTERS[bank], mu) for bank in BANKS for mu in HIGH_MUS]
-    leaks_above = (["DFE leak, MU_FB %d" % mu for mu in HIGH_MUS] + [name for name, _ in MODEL_ONLY_EVENTS])
+    held = ["%s held, %s %d" % (bank, REGISTERS[bank], mu) for bank in BANKS for mu in HELD_MUS]
+    leaks_above_12 = ["%s leak, %s %d" % (bank, REGISTERS[bank], mu) for bank in BANKS for mu in HELD_MUS if mu > 12]
+    dfe_leaks_above_11 = ["DFE leak, MU_FB %d" % mu for mu in HELD_MUS]
+    ff_leaks_above_12 = ["FF leak, MU_FF %d" % mu for mu in HELD_MUS if mu > 12]
     variants = (
         ("ties rounded up", {"rnd_even": rnd}, runs, labels),
         ("no leakage", {"leak_pass": leak_never}, runs, labels),
-        ("no leakage above MU 12", {"leak_pass": leak_up_to_limit}, runs + long_runs,
-         labels_with(counts, columns, leaks_above)),
+        ("no leakage above MU 12", {"leak_pass": leak_up_to_12}, runs + long_runs,
+         labels_with(counts, columns, leaks_above_12)),
         ("DFE leakage twice as often", {"LEAK_FB_SHIFT": DFE_PERIOD_SHIFT + 1}, runs,
-         labels_with(counts, labels, ["DFE leak, MU_FB 5-12"] + leaks_above[:3])),
-        ("an update in every pass above MU 12", {"update_pass": update_always}, runs,
+         labels_with(counts, labels, ["DFE leak, MU_FB 5-11"] + dfe_leaks_above_11)),
+        ("an update in every pass above MU 11", {"update_pass": update_always}, runs,
          labels_with(counts, labels, held)),
-        ("the held passes without the limit to 12", {"UPDATE_MAX_MU": 15, "update_pass": update_as_specified}, runs,
+        ("the held passes without the limit to 11", {"UPDATE_MAX_MU": 15, "update_pass": update_as_specified}, runs,
          labels_with(counts, labels, held)),
-        ("no held passes and no limit to 12", {"UPDATE_MAX_MU": 15}, runs, labels_with(counts, labels, held)),
+        ("no held passes and no limit to 11", {"UPDATE_MAX_MU": 15}, runs, labels_with(counts, labels, held)),
+        ("the step limit at 12", {"UPDATE_MAX_MU": 12}, runs, labels_with(counts, labels, held)),
         ("a 12-bit pass counter", {"leak_pass": leak_12_bit_count, "update_pass": update_12_bit_count},
-         runs + long_runs, labels_with(counts, columns, leaks_above[3:])),
+         runs + long_runs, labels_with(counts, columns, ff_leaks_above_12)),
     )
     for name, changes, variant_runs, expected in variants:
         changed = leak_variant(variant_runs, **changes)

@@ -145,37 +145,40 @@ def freeze():
 
 # Coefficient leakage, held passes and ties-to-even rounding. FF taps leak
 # every 2**MU_FF passes and DFE taps every 2**max(MU_FB - 4, 0), and a step
-# size above 12 updates its taps only in every 2**(MU - 12)-th pass, so the
+# size above 11 updates its taps only in every 2**(MU - 11)-th pass, so the
 # step sizes below place each channel's leak and held passes. Channel 0 (MU_FF
 # 7, MU_FB 12) comes in 0.3 dB low, so its reference tap's I rail lies on both
 # sides of 16384 in its FF leak passes, and its FF taps leak alone in passes
-# 128 and 384. Channels 1 (KP 5, KI 8) and 5 (64-QAM, KP 6) have loop shifts at
-# which the timing error can be a tie. Channel 1 (MU_FF 14, MU_FB 13) updates
-# its DFE taps in the even passes and its FF taps in every fourth, so in passes
-# 2, 6, 10 and so on only the DFE taps move. It is frozen over passes 301 to
-# 305, which hold one kind or both in all but pass 304, and its DFE taps leak
-# in pass 512. Channel 5 (MU_FF 13, MU_FB 9) holds its FF taps in the odd
-# passes while its DFE taps update. Channel 6 (64-QAM, MU_FF and MU_FB 15)
-# updates in every eighth pass, and its DFE taps leak in pass 2048. Channel 7
-# (MU_FF 9, MU_FB 14) holds its DFE taps in three passes of four while its FF
-# taps update. The FF taps of channels 5, 1 and 6 first leak in passes 8192,
-# 16384 and 32768, which only the model check reaches. Channel 2 is frozen over
-# leak pass 128, up to leak pass 192 and from leak pass 256. Channel 3 is
-# overdriven by 7 dB with MU_FF 2 and MU_FB 3, so its FF taps leak every fourth
-# pass and its DFE taps in every pass, often from a 16-bit limit. Its reference
-# rail is still at 16384 in pass 4, because no sample reaches tap 6 before that
-# pass. A noise burst takes channel 4 from lock to an MSE restart at symbol
-# 182, and its next DFE leak is pass 32 after that, at symbol 215. Channel 7
-# restarts from lock at symbol 184 and then runs 1,142 symbols without another
-# restart, so its FF taps leak in passes 512 and 1024 counted from the restart,
-# at symbols 697 and 1209, and its DFE taps in pass 1024 as well. A pass count
-# that goes wrong above its low eight bits after a restart moves these leaks.
+# 128 and 384. It holds its DFE taps in the odd passes while its FF taps
+# update, and its DFE taps leak in pass 256. Channels 1 (KP 5, KI 8) and 5
+# (64-QAM, KP 6) have loop shifts at which the timing error can be a tie.
+# Channel 1 (MU_FF 14, MU_FB 13) updates its DFE taps in every fourth pass and
+# its FF taps in every eighth, so in passes 4, 12, 20 and so on only the DFE
+# taps move. It is frozen over passes 301 to 305, which hold both kinds in all
+# but pass 304, and its DFE taps leak in pass 512. Channel 2 (MU_FF 12, MU_FB
+# 9) and channel 5 (MU_FF 13, MU_FB 9) hold their FF taps in one pass of two
+# and three passes of four while their DFE taps update. Channel 6 (64-QAM,
+# MU_FF and MU_FB 15) updates in every sixteenth pass, and its DFE taps leak in
+# pass 2048. Channel 7 (MU_FF 9, MU_FB 14) holds its DFE taps in seven passes
+# of eight while its FF taps update. The FF taps of channels 2, 5, 1 and 6
+# first leak in passes 4096, 8192, 16384 and 32768, which only the model check
+# reaches. Channel 2 is frozen over leak pass 128, up to leak pass 192 and from
+# leak pass 256. Channel 3 is overdriven by 7 dB with MU_FF 2 and MU_FB 3, so
+# its FF taps leak every fourth pass and its DFE taps in every pass, often from
+# a 16-bit limit. Its reference rail is still at 16384 in pass 4, because no
+# sample reaches tap 6 before that pass. A noise burst takes channel 4 from
+# lock to an MSE restart at symbol 182, and its next DFE leak is pass 32 after
+# that, at symbol 215. Channel 7 restarts from lock at symbol 184 and then runs
+# 1,142 symbols without another restart, so its FF taps leak in passes 512 and
+# 1024 counted from the restart, at symbols 697 and 1209, and its DFE taps in
+# pass 1024 as well. A pass count that goes wrong above its low eight bits
+# after a restart moves these leaks.
 def leak():
     plans = [None] * CHANNELS
     plans[0] = qam256(420, 920, 0.25, 150, [(1.3, 0.05j), (4.2, -0.03)], gain_db=-0.3, mu_ff=7, mu_fb=12)
-    plans[1] = qam256(525, 912, 0.30, 30, [(2.1, 0.04 + 0.03j)], kp=5, ki=8, mu_ff=14, mu_fb=13,
+    plans[1] = qam256(525, 916, 0.30, 30, [(2.1, 0.04 + 0.03j)], kp=5, ki=8, mu_ff=14, mu_fb=13,
                       frozen=[(301, 306)])
-    plans[2] = qam256(300, 910, 0.28, 100, [(1.6, -0.06j)], mu_ff=8, mu_fb=9,
+    plans[2] = qam256(300, 910, 0.28, 100, [(1.6, -0.06j)], mu_ff=12, mu_fb=9,
                       frozen=[(124, 134), (186, 192), (256, 262)])
     plans[3] = qam256(300, 905, 0.30, -250, [(1.2, 0.06)], gain_db=7.0, mu_ff=2, mu_fb=3, kp=0, ki=0,
                       settle=255, restart_thr=65535)

@@ -22,7 +22,7 @@
 #define NCO_MASK ((INT64_C(1) << NCO_BITS) - 1)
 #define FRACTION_MASK ((INT64_C(1) << FRACTION_BITS) - 1)
 #define RING_BITS 4
-#define UPDATE_MAX_MU 12
+#define UPDATE_MAX_MU 11
 #define LEAK_FB_SHIFT 4
 
 #define MODE_256QAM 1
@@ -259,7 +259,7 @@ static int leak_pass(int64_t pass, int mu, int shift)
     return (pass & ((INT64_C(1) << bits) - 1)) == 0;
 }
 
-/* A step size above 12 updates with the step size 12 in every 2^(MU - 12)-th pass and holds the taps otherwise */
+/* A step size above 11 updates with the step size 11 in every 2^(MU - 11)-th pass and holds the taps otherwise */
 static void update_kind(struct channel *channel, const struct operands *old, int first, int end, int mu,
                         int32_t e_i, int32_t e_q, int leak)
 {
@@ -505,6 +505,9 @@ static double rng_gaussian(struct rng *rng)
 
 struct generator {
     int levels;
+    int echo_delay;
+    double echo_i;
+    double echo_q;
     double unit;
     double rolloff;
     double instant;
@@ -612,6 +615,21 @@ static void generator_sample(struct generator *generator, int64_t k, int32_t *sa
         int index = (int)((first + tap) & (SYMBOL_RING - 1));
         value_i += generator->value_i[index] * weight[tap];
         value_q += generator->value_q[index] * weight[tap];
+    }
+    /* An echo of whole symbols: the same pulse on symbols echo_delay older, times a complex gain */
+    if (generator->echo_delay > 0) {
+        double delayed_i = 0.0;
+        double delayed_q = 0.0;
+        for (int tap = 0; tap < PULSE_TAPS; tap++) {
+            int64_t symbol = first + tap - generator->echo_delay;
+            if (symbol < 0)
+                continue;
+            int index = (int)(symbol & (SYMBOL_RING - 1));
+            delayed_i += generator->value_i[index] * weight[tap];
+            delayed_q += generator->value_q[index] * weight[tap];
+        }
+        value_i += generator->echo_i * delayed_i - generator->echo_q * delayed_q;
+        value_q += generator->echo_i * delayed_q + generator->echo_q * delayed_i;
     }
     if (generator->sigma > 0.0) {
         value_i += generator->sigma * rng_gaussian(&generator->noise_rng);
@@ -891,6 +909,9 @@ struct options {
     double rolloff;
     double instant;
     double sigma;
+    int echo_delay;
+    double echo_i;
+    double echo_q;
     uint64_t seed;
     int freeze_count;
     int64_t freeze_first[MAX_FREEZE_RANGES];
@@ -902,6 +923,7 @@ static void usage(void)
     fprintf(stderr,
             "usage: long_run [--samples FILE [--trace]] [--freeze FIRST:END]... [--no-leak]\n"
             "                [--symbols N] [--every N] [--rolloff R] [--instant P] [--sigma S] [--seed N]\n"
+            "                [--echo-delay SYMBOLS --echo-i GAIN --echo-q GAIN]\n"
             "                [--dump FILE] [--dump-symbols FILE] [--mode M] [--step S] [--mu-ff M] [--mu-fb M] [--kp K] [--ki K]\n"
             "                [--lock-thr T] [--restart-thr T] [--settle S]\n");
     exit(2);
@@ -970,6 +992,12 @@ static void parse_options(int argc, char **argv, struct options *options)
             options->rolloff = real_argument(value);
         else if (strcmp(name, "--instant") == 0)
             options->instant = real_argument(value);
+        else if (strcmp(name, "--echo-delay") == 0)
+            options->echo_delay = (int)integer_argument(value);
+        else if (strcmp(name, "--echo-i") == 0)
+            options->echo_i = real_argument(value);
+        else if (strcmp(name, "--echo-q") == 0)
+            options->echo_q = real_argument(value);
         else if (strcmp(name, "--sigma") == 0)
             options->sigma = real_argument(value);
         else if (strcmp(name, "--seed") == 0)
@@ -1092,10 +1120,18 @@ int main(int argc, char **argv)
                options.samples_path, source.file_count);
     } else {
         generator_init(&generator, options.config.mode, options.rolloff, options.instant, options.sigma, options.seed);
+        if (options.echo_delay < 0 || options.echo_delay + PULSE_TAPS >= SYMBOL_RING) {
+            fprintf(stderr, "long_run: an echo delay of %d symbols is out of range\n", options.echo_delay);
+            return 2;
+        }
+        generator.echo_delay = options.echo_delay;
+        generator.echo_i = options.echo_i;
+        generator.echo_q = options.echo_q;
         source.generator = &generator;
-        printf("stream mode=%d leak=%d rolloff=%.4f instant=%.4f sigma=%.4f seed=%" PRIu64 " scale=%.6f symbols=%" PRId64
-               "\n", options.config.mode, options.config.leak, options.rolloff, options.instant, options.sigma, options.seed,
-               generator.scale, options.symbols);
+        printf("stream mode=%d leak=%d rolloff=%.4f instant=%.4f sigma=%.4f echo=%d:%.4f:%.4f seed=%" PRIu64
+               " scale=%.6f symbols=%" PRId64 "\n", options.config.mode, options.config.leak, options.rolloff, options.instant,
+               options.sigma, options.echo_delay, options.echo_i, options.echo_q, options.seed, generator.scale,
+               options.symbols);
     }
     if (options.dump_path) {
         source.dump = fopen(options.dump_path, "w");

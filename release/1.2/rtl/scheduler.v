@@ -308,9 +308,9 @@ module scheduler #(
       assign ring_pointer[c * 4 +: 4] = pointer;
       assign chan_mse[c * 16 +: 16] = mse;
 
-      // Step codes and leak flags of the next pass. A step size above 12 updates with the
-      // step size 12 in the passes that are multiples of 2**(MU - 12) and sends step code 15,
-      // which adds no gradient, in the others: bits 14:12 of its mask select the pass number's
+      // Step codes and leak flags of the next pass. A step size above 11 updates with the
+      // step size 11 in the passes that are multiples of 2**(MU - 11) and sends step code 15,
+      // which adds no gradient, in the others: bits 14:11 of its mask select the pass number's
       // low bits that must be zero. The FF taps leak every 2**MU_FF passes and the DFE taps
       // every 2**max(MU_FB - 4, 0), at every step size; the feedback mask is the MU_FB mask
       // moved down four bits, which also floors its shift at zero. A leak pass is never a held
@@ -321,10 +321,10 @@ module scheduler #(
       wire [18:0] fb_mask = ~(19'h7FFFF << mu_fb);
       wire        leak_ff = (pass_number & ff_mask) == 15'd0;
       wire        leak_fb = (pass_number & fb_mask[18:4]) == 15'd0;
-      wire        hold_ff = |(pass_number[2:0] & ff_mask[14:12]);
-      wire        hold_fb = |(pass_number[2:0] & fb_mask[14:12]);
-      wire [3:0]  step_ff = hold_ff ? 4'd15 : (mu_ff > 4'd12) ? 4'd12 : mu_ff;
-      wire [3:0]  step_fb = hold_fb ? 4'd15 : (mu_fb > 4'd12) ? 4'd12 : mu_fb;
+      wire        hold_ff = |(pass_number[3:0] & ff_mask[14:11]);
+      wire        hold_fb = |(pass_number[3:0] & fb_mask[14:11]);
+      wire [3:0]  step_ff = hold_ff ? 4'd15 : (mu_ff > 4'd11) ? 4'd11 : mu_ff;
+      wire [3:0]  step_fb = hold_fb ? 4'd15 : (mu_fb > 4'd11) ? 4'd11 : mu_fb;
 
       assign issue_fields_of[c] = {
         tau,

@@ -2184,20 +2184,20 @@ module orsay_eq_tb;
       y_q = saturate(round_shift(acc_q, 8), 12);
 
       // LMS update with the previous error and regressor, after the leak of its passes.
-      // Above MU 12 a kind of tap updates with the step size 12 in every 2**(MU - 12)-th
+      // Above MU 11 a kind of tap updates with the step size 11 in every 2**(MU - 11)-th
       // pass and holds in the others, leak included.
       if (pass > 0) begin
         for (int t = 0; t < TAPS; t++) begin
           mu = t < 24 ? mu_ff : mu_fb;
-          if (mu > 12 && pass % (1 << (mu - 12)) != 0) continue;
+          if (mu > 11 && pass % (1 << (mu - 11)) != 0) continue;
           gradient_i = stored_i * old_i[t] + stored_q * old_q[t];
           gradient_q = stored_q * old_i[t] - stored_i * old_q[t];
           if (pass % (1 << (t < 24 ? mu : (mu > 4 ? mu - 4 : 0))) == 0) begin
             coef_i[t] = toward(coef_i[t], t == 6 ? 16384 : 0);
             coef_q[t] = toward(coef_q[t], 0);
           end
-          coef_i[t] = saturate(coef_i[t] + round_even(gradient_i, mu > 12 ? 12 : mu), 16);
-          coef_q[t] = saturate(coef_q[t] + round_even(gradient_q, mu > 12 ? 12 : mu), 16);
+          coef_i[t] = saturate(coef_i[t] + round_even(gradient_i, mu > 11 ? 11 : mu), 16);
+          coef_q[t] = saturate(coef_q[t] + round_even(gradient_q, mu > 11 ? 11 : mu), 16);
         end
       end
 
