@@ -24,12 +24,13 @@ model-check:
 # step size from 12 to 15 for 200 million symbols. About half an hour on 14 cores, so not in CI.
 LONG_RUN_JOBS ?= 14
 
+# Every part runs, and the target fails if any part fails
 long-run:
-	$(PYTHON) model/long_run.py cross-check
-	$(PYTHON) model/long_run.py long -j 4
-	$(PYTHON) model/long_run.py sweep
-	$(PYTHON) model/long_run.py bias
-	$(PYTHON) model/long_run.py steps -j $(LONG_RUN_JOBS)
+	@status=0; \
+	for command in cross-check "long -j 4" sweep "steps -j $(LONG_RUN_JOBS)" bias; do \
+	  $(PYTHON) model/long_run.py $$command || status=1; \
+	done; \
+	exit $$status
 
 vectors:
 	$(PYTHON) model/gen_vectors.py
