@@ -35,16 +35,22 @@ path in these notes (``build/...``) lies in the part's own tree.
 through ``make -C release/1.2 signoff``. The root's RTL also elaborates at
 three lanes, but the product is built from its own tree only.
 
-Release 1.6 is both parts laid out again from these trees, and their views
-in ``release/1.2/views/`` and ``views/l2/`` are those of release 1.6. It
-changes the adaptation (unbiased rounding in the LMS update and the loop
-filter, and coefficient leakage, see the specification) so that a clean
-channel that has locked stays locked. Ports, registers, pin edges and
-outlines are those of release 1.5, and software needs no change. The pins
-keep their edges but not their positions along them, which the flow places
-for each netlist, so the chip must take the new abstract. The product is signed
-off in run ``signoff-15`` and the two-lane part in run ``signoff-16``. The
-releases before it were these:
+Release 1.7 is both parts laid out again from these trees, and their views
+in ``release/1.2/views/`` and ``views/l2/`` are those of release 1.7. It
+changes the LMS update at step sizes above 11 (a shift of 11 in every
+``2**(MU - 11)``-th pass) and lets every step size leak, so that a channel
+stays locked at every step size from 12 to 15 (see the specification). Ports,
+registers, pin edges and outlines are those of release 1.6, the reset step
+sizes keep their arithmetic, and software needs no change; step sizes below 8
+do not converge (see the interface). The pins keep their edges but not their
+positions along them, which the flow places for each netlist, so the chip must
+take the new abstract. The product is signed off in run ``signoff-17`` and the
+two-lane part in run ``signoff-18``. The releases before it were these:
+
+* Release 1.6 (``da21100``; product ``signoff-15``, two-lane part
+  ``signoff-16``; both SIGNOFF PASS) rounded ties to even in the LMS update
+  and the loop filter and leaked the coefficients, but not above MU 12, where
+  noisy channels drifted.
 
 * Release 1.5 (product ``82428b1``, ``signoff-14``; two-lane part
   ``047f9c9``, ``signoff-13``; both SIGNOFF PASS) had rounding with ties up
@@ -171,16 +177,15 @@ libraries hold the same cell with the same pins, so the netlist links to
 ``orsay_eq`` as before. ``make views`` reads the models this way in its empty
 top and holds every port against flat timing of the final database
 (clock-to-output times at the 10 fF load of the constraints), here the
-product's in ``signoff-15``:
+product's in ``signoff-17``:
 
 =========================================  ==========================  ==========================
 figure                                     SS                          FF
 =========================================  ==========================  ==========================
-output hold slack, largest difference      -1.12 ps (``hrdata[21]``)   -1.19 ps (``hrdata[21]``)
+output hold slack, largest difference      -1.08 ps (``hrdata[2]``)    -1.15 ps (``hrdata[2]``)
 input hold slack, largest difference       0.00 ps                     0.00 ps
-setup slack, largest difference            +1.12 ps (``hrdata[21]``)   +0.97 ps (``hrdata[21]``)
-``perr_valid`` earliest clock-to-output    447.5 ps                    273.2 ps
-``perr_valid`` latest clock-to-output      645.5 ps                    363.5 ps
+setup slack, largest difference            +1.09 ps (``hrdata[2]``)    +1.00 ps (``perr_valid``)
+early model ahead of the late, largest     77.7 ps (``cin_ready``)     45.1 ps (``cin_ready``)
 =========================================  ==========================  ==========================
 
 Release 1.1 shipped only the late models. A chip run that read them for min
@@ -215,15 +220,15 @@ flops (85 in release 1.2).
 =========  ======  ================  ==============  ==============  ===========================
 clock      corner  insertion (ps)    skew (ps)       levels          source
 =========  ======  ================  ==============  ==============  ===========================
-core_clk   SS      252.2 to 309.1    56.9            1,266 buffers   signoff-15, own check
-core_clk   SS      250.2 (mean)                                      signoff-15
-core_clk   TT      197.1 (mean)                                      signoff-15
-core_clk   FF      168.1 (mean)                                      signoff-15
-core_clk   SS      221.2 to 284.2                                    signoff-15 model, estimate
-core_clk   FF      151.7 to 193.6                                    signoff-15 model, estimate
-hclk       SS      130.0 (mean)                                      signoff-15
-hclk       SS      107.5 to 117.4                                    signoff-15 model, estimate
-hclk       FF      68.6 to 74.5                                      signoff-15 model, estimate
+core_clk   SS      251.1 to 307.1    56.0            1,260 buffers   signoff-17, own check
+core_clk   SS      249.0 (mean)                                      signoff-17
+core_clk   TT      195.9 (mean)                                      signoff-17
+core_clk   FF      166.9 (mean)                                      signoff-17
+core_clk   SS      221.6 to 282.3                                    signoff-17 model, estimate
+core_clk   FF      150.0 to 186.9                                    signoff-17 model, estimate
+hclk       SS      127.9 (mean)                                      signoff-17
+hclk       SS      107.3 to 117.9                                    signoff-17 model, estimate
+hclk       FF      68.3 to 74.9                                      signoff-17 model, estimate
 =========  ======  ================  ==============  ==============  ===========================
 
 The insertion is counted from the clock pin. The own check's figures
@@ -238,7 +243,7 @@ The specification's limits are 350 ps of insertion and 80 ps of skew at SS.
 The chip's clock spine must deliver ``core_clk`` to the pin with the block's
 insertion in its budget, that is with the min and max clock tree path of the
 timing model at each corner. Every port budget counts from the mean arrival of
-the clock at the block's registers (250.2 ps at SS in ``signoff-15``), and the
+the clock at the block's registers (249.0 ps at SS in ``signoff-17``), and the
 standalone constraints write that reference as a number for each corner. A
 chip register that talks to a port must therefore be clocked at the block's
 mean arrival, or its own skew against it comes out of the budget.
@@ -356,13 +361,15 @@ paths from the register on the final database (``make own-final``, into
 =====================================  ===============  ===============
 figure                                 ``orsay_eq``     ``orsay_eq_l2``
 =====================================  ===============  ===============
-worst setup slack at SS                +138.2 ps        +191.7 ps
-worst hold slack at FF                 +23.5 ps         +33.4 ps
+worst setup slack at SS                +41.3 ps         +53.2 ps
+worst hold slack at FF                 +44.0 ps         +37.4 ps
 =====================================  ===============  ===============
 
 The figures come from the own stall report on the extracted layouts of
-``signoff-15`` and ``signoff-16``. The product's worst setup path ends at the
-clock gates of lane 0's decision history.
+``signoff-17`` and ``signoff-18``. The product's worst setup path ends at the
+clock gate of lane 0's coefficient register in the update
+(``u_update.u_coefficient_third``), that of ``orsay_eq_l2`` at a register of
+the register file's applied freeze state.
 
 Supply
 ------
@@ -378,15 +385,15 @@ chip's grid has the rest.
 figure                      ``orsay_eq``            ``orsay_eq_l2``
 ==========================  ======================  ======================
 block's own drop, VDD       0.86% (5.4 mV)          1.04% (6.6 mV)
-block's own drop, VSS       1.06% (6.6 mV)          1.03% (6.5 mV)
+block's own drop, VSS       1.05% (6.6 mV)          1.03% (6.5 mV)
 share of the 2% limit       53%                     52%
-power on the workload       51.8 mW at SS           48.5 mW at SS
+power on the workload       51.8 mW at SS           48.8 mW at SS
 ==========================  ======================  ======================
 
-The figures come from ``signoff-15`` and ``signoff-16`` and are estimates,
+The figures come from ``signoff-17`` and ``signoff-18`` and are estimates,
 because the macros' power is what their views and the specification state.
-With the product's own drop at 1.06% at most, the chip's grid may take up to
-0.94% (5.9 mV at SS) between its bumps and the block's M9 pins.
+With the product's own drop at 1.05% at most, the chip's grid may take up to
+0.95% (6.0 mV at SS) between its bumps and the block's M9 pins.
 
 Spare cells
 -----------
@@ -435,7 +442,7 @@ A metal-only change goes as follows:
 
 A patch through one spare adds at most about 36 um of wire to the path it
 joins, which costs 10 to 25 ps at SS (``physical.rst``). A change on a path
-with less setup slack than that needs a second look. A change to release 1.6
+with less setup slack than that needs a second look. A change to release 1.7
 starts from that release's database of its part, on which every spare is
 free. ``physical.rst`` (Metal-only changes) lists what the change of release
 1.3 showed.
@@ -449,22 +456,22 @@ a ``fakeregfile_128x64`` and two ``fakeram7_64x28`` banks, which with the
 resampler's two ``fakeram7_64x21`` make its eight macros. Its views are
 committed in ``views/l2/``, the standalone constraints of every mode and
 corner included, and ``make handoff`` at the root builds them all in
-``build/flow/handoff``. The figures of release 1.6 come from ``signoff-16``:
+``build/flow/handoff``. The figures of release 1.7 come from ``signoff-18``:
 
 ======================================  ==============================================
-figure                                  ``signoff-16``
+figure                                  ``signoff-18``
 ======================================  ==============================================
-``core_clk`` insertion, skew at SS      244.8 to 280.3 ps, 35.5 ps (own check,
-                                        extracted), 1,115 buffers
-``core_clk`` mean arrival               241.0 ps at SS, 189.7 ps at TT, 161.8 ps at FF
-``core_clk`` in the models              216.9 to 257.0 ps at SS, 145.4 to 170.3 ps
+``core_clk`` insertion, skew at SS      249.4 to 307.1 ps, 57.7 ps (own check,
+                                        extracted), 1,129 buffers
+``core_clk`` mean arrival               249.3 ps at SS, 195.7 ps at TT, 166.4 ps at FF
+``core_clk`` in the models              219.7 to 282.5 ps at SS, 149.6 to 187.2 ps
                                         at FF (estimate)
-worst stall paths                       setup +191.7 ps at SS, hold +33.4 ps at FF
+worst stall paths                       setup +53.2 ps at SS, hold +37.4 ps at FF
 block's own drop, VDD and VSS           1.04%, 1.03% (estimate)
-power on the workload                   48.5 mW at SS, 36.2 mW in the macros
+power on the workload                   48.8 mW at SS, 36.2 mW in the macros
                                         (estimate)
 views against flat timing               25 of 25 items at SS and FF, output hold
-                                        within 1.35 ps
+                                        within 1.19 ps
 ======================================  ==============================================
 
 The drop and power are estimates, because the 2.4 mW of each

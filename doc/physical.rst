@@ -15,8 +15,8 @@ product, run from inside that tree (``make -C release/1.2 TARGET``), and
 `Two-lane part`_). The two copies differ where the part's top, lane count and
 macro set call for it. The sections before the two-lane part describe the
 product, and their figures name the run that gave them. Both parts are laid
-out again as release 1.6, the product in run ``signoff-15`` and the two-lane
-part in run ``signoff-16``.
+out again as release 1.7, the product in run ``signoff-17`` and the two-lane
+part in run ``signoff-18``.
 
 Flow
 ----
@@ -428,9 +428,9 @@ group gets a buffer of the same kind at its centre, fed from the same net, so
 every register stays at the same depth. On the release 1.5 placement this
 moved 17 leaf buffers and added 2, and the worst clock pin slew at TT on
 placement parasitics fell from 59.3 to 25.3 ps (a scratch TT session on the
-tree stage's database, before and after). On the release 1.6 placement it
-regrouped 12 leaf nets and added 3 buffers. The two-lane part's flow has no
-such step.
+tree stage's database, before and after). On the release 1.7 placement it
+split 9 leaf nets and added no buffer. The two-lane part's flow has no such
+step.
 
 Each macro then gets a leaf buffer of its own, placed beside its clock pins and
 fed from the net that feeds the nearest register leaf, so that its pins sit at
@@ -841,4 +841,6 @@ them. Release 1.5 is run ``signoff-12`` for the product (failed on clock slew
 at TT), ``signoff-14`` for the product with the regrouped leaves and
 ``signoff-13`` for the two-lane part (both SIGNOFF PASS). Release 1.6, the
 new adaptation arithmetic, is ``signoff-15`` for the product and
-``signoff-16`` for the two-lane part.
+``signoff-16`` for the two-lane part. Release 1.7, the step sizes above 11,
+is ``signoff-17`` for the product and ``signoff-18`` for the two-lane part
+(both SIGNOFF PASS).

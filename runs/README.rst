@@ -86,11 +86,18 @@ signoff-15 (11)   da21100    sign-off (4)          +18.6 ps        0            
 signoff-16        da21100    global route          +14.3 ps        0            +10.0 ps FF    0           n/a    n/a
 signoff-16        da21100    ECO, routed (7)       +21.6 ps        0            +5.2 ps FF     0           0      n/a
 signoff-16        da21100    sign-off (4)          +21.6 ps        0            +6.6 ps FF     0           0      7,840
+signoff-17 (11)   3b0c47c    global route          +13.5 ps        0            +10.0 ps FF    0           n/a    n/a
+signoff-17 (11)   3b0c47c    ECO, routed (7)       +18.0 ps        0            +4.8 ps FF     0           0      n/a
+signoff-17 (11)   3b0c47c    sign-off (4)          +18.0 ps        0            +6.3 ps FF     0           0      8,955
+signoff-18        3b0c47c    global route          +13.7 ps        0            +9.5 ps FF     0           n/a    n/a
+signoff-18        3b0c47c    ECO, routed (7)       +9.4 ps         0            +4.3 ps FF     0           0      n/a
+signoff-18        3b0c47c    sign-off (4)          +9.4 ps         0            +6.3 ps FF     0           0      7,967
 ================  =========  ====================  ==============  ===========  =============  ==========  =====  =============
 
 (9) The first floorplan, lane stacks facing inward. (10) Before repair. (11) The product,
-``orsay_eq``, release 1.5 (``signoff-14``: with the regrouped clock leaves) and release 1.6
-(``signoff-15``); the other ``signoff-12``, ``signoff-13`` and ``signoff-16`` rows are ``orsay_eq_l2``.
+``orsay_eq``, release 1.5 (``signoff-14``: with the regrouped clock leaves), release 1.6
+(``signoff-15``) and release 1.7 (``signoff-17``); the other ``signoff-12``, ``signoff-13``,
+``signoff-16`` and ``signoff-18`` rows are ``orsay_eq_l2``.
 
 Records: ``route-2.rst`` (clock tree, repair at global route, clean detailed routing),
 ``signoff-1.rst`` (first whole sign-off), ``eco-1.rst`` (ECO on the routed database, failed),
@@ -111,12 +118,15 @@ on ``scan_en``'s port buffer), ``signoff-13.rst`` (release 1.5 of the two-lane p
 ``signoff-14.rst`` (release 1.5 of the product with regrouped clock leaves, SIGNOFF PASS),
 ``long-1.rst`` (clean channels over 50 million symbols in the model: release 1.5 fails, the choice of
 the leak, release 1.6 passes), ``signoff-15.rst`` and ``signoff-16.rst`` (release 1.6 of the product
-and of the two-lane part, both SIGNOFF PASS).
-``signoff.csv`` holds the figures that the last whole runs recorded (``--record``): ``signoff-15``
-for ``orsay_eq``, ``signoff-16`` for ``orsay_eq_l2`` and ``signoff-9`` for ``orsay_eq_freeze`` (release
+and of the two-lane part, both SIGNOFF PASS), ``long-2.rst`` (step sizes 12 to 15 over 200 million
+symbols: release 1.6 fails, the first form of release 1.7 and its design review, release 1.7 with 5
+listed misses of 154), ``signoff-17.rst`` and ``signoff-18.rst`` (release 1.7 of the product and of
+the two-lane part, both SIGNOFF PASS).
+``signoff.csv`` holds the figures that the last whole runs recorded (``--record``): ``signoff-17``
+for ``orsay_eq``, ``signoff-18`` for ``orsay_eq_l2`` and ``signoff-9`` for ``orsay_eq_freeze`` (release
 1.3, kept as recorded), against which later runs are compared.
-``layout-l2.png`` is the final GDS of ``orsay_eq_l2`` in ``signoff-16``, drawn by ``flow/layout_image.py``
-(``make layout-image``); ``layout.png`` is the product's final GDS in ``signoff-15``, drawn by the release tree's copy of it
+``layout-l2.png`` is the final GDS of ``orsay_eq_l2`` in ``signoff-18``, drawn by ``flow/layout_image.py``
+(``make layout-image``); ``layout.png`` is the product's final GDS in ``signoff-17``, drawn by the release tree's copy of it
 (``make layout-image``); ``patch-1.3.png`` is the release 1.3 patch on the database of ``signoff-9``,
 drawn by ``eco/freeze/patch_image.py`` (``make freeze-patch-image`` at ``b170095``); ``placement.png`` is the placed
 design of ``place-1``.
