@@ -188,6 +188,8 @@ records, documents and this file.
   1.6, because its reference rounded ties up and it left the leak flags
   undriven; it now follows the specification and passes (54 runs at the
   root, 36 in the product's tree). It is not part of CI.
+* CI passed in a clean clone with an empty HOME at `3f1e08e` (17.7
+  minutes, alone); the commit after it changes this file only.
 * The specification and the interface state the step sizes above 11, the
   leak at every step size and the FF leaks at MU_FF 12 to 15 (first in pass
   4096, 8192, 16384 and 32768, which only the model check reaches).
@@ -270,7 +272,7 @@ channel) and the lane-count guard, and then runs side by side: the two-lane
 part's bench with mutants and coverage, the product's bench with mutants in
 its own tree, the product's early sign-off run on its synthesized netlist, and
 the two-lane part's flow through placement with its checks and its early run.
-A clean clone with an empty HOME took 13.6 minutes at `ef098cd` with nothing
+A clean clone with an empty HOME took 17.7 minutes at `3f1e08e` with nothing
 else running. What costs
 most is the two-lane part's global placement and the mutant runs.
 
