@@ -81,7 +81,9 @@ sample RAM's held address bit). The control survivor holds lane 2's
 ``load_partial`` (the gradient multiplier's partial products) on at every
 ``advance``. We read it as equivalent: a partial product loaded outside a
 valid tap reaches the product register only with ``product_valid``, which
-then is low, so it is overwritten before any use. It was not run by hand.
+then is low, so it is overwritten before any use. The mutation made by hand
+in a scratch copy of the product's tree, with lane 2's filter multiplier
+held on in the same way, passed every bench run.
 
 Not checked
 -----------
