@@ -189,7 +189,8 @@ records, documents and this file.
   undriven; it now follows the specification and passes (54 runs at the
   root, 36 in the product's tree). It is not part of CI.
 * CI passed in a clean clone with an empty HOME at `3f1e08e` (17.7
-  minutes, alone); the commit after it changes this file only.
+  minutes, alone); the commits after it change this file and a run
+  record only.
 * The specification and the interface state the step sizes above 11, the
   leak at every step size and the FF leaks at MU_FF 12 to 15 (first in pass
   4096, 8192, 16384 and 32768, which only the model check reaches).
