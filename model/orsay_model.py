@@ -37,8 +37,11 @@ RESET_SETTLE = 160
 # taps in the other passes. Coefficient leakage: an FF tap leaks one LSB towards its initial value
 # every 2**MU_FF passes and a DFE tap every 2**max(MU_FB - 4, 0), at every step size. The pass
 # counter has 15 bits, and every period divides 2**15, so counting without a wrap is the same.
+# The reference tap leaks every 2**min(MU_FF, 10) passes, so that above MU_FF 10 it holds the FF
+# response's delay against the sampling instant as firmly as at the reset step size.
 UPDATE_MAX_MU = 11
 LEAK_FB_SHIFT = 4
+REFERENCE_LEAK_MAX_MU = 10
 
 
 def rnd(value, shift):
@@ -223,6 +226,7 @@ class Channel:
             e_i, e_q = (0, 0) if self.frozen else self.stored_error
             leak_ff = leak_pass(self.pass_index, config.mu_ff) and not self.frozen
             leak_fb = leak_pass(self.pass_index, config.mu_fb, LEAK_FB_SHIFT) and not self.frozen
+            leak_reference = leak_pass(self.pass_index, min(config.mu_ff, REFERENCE_LEAK_MAX_MU)) and not self.frozen
             update_ff = update_pass(self.pass_index, config.mu_ff)
             update_fb = update_pass(self.pass_index, config.mu_fb)
             old_operands = old_x + old_d
@@ -230,7 +234,7 @@ class Channel:
             updated = []
             for tap, ((c_i, c_q), (o_i, o_q)) in enumerate(zip(self.coef, old_operands)):
                 mu = min(config.mu_ff if tap < FF_TAPS else config.mu_fb, UPDATE_MAX_MU)
-                leak = leak_ff if tap < FF_TAPS else leak_fb
+                leak = leak_reference if tap == REFERENCE_TAP else leak_ff if tap < FF_TAPS else leak_fb
                 if not (update_ff if tap < FF_TAPS else update_fb):
                     updated.append((c_i, c_q))
                     continue

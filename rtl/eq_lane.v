@@ -8,7 +8,7 @@ module eq_lane #(
   parameter LANES = 3,
   parameter INDEX = 0,
   parameter RING_BITS = $clog2(24 / LANES),
-  parameter PASS_BITS = 39 + 2 * RING_BITS,
+  parameter PASS_BITS = 40 + 2 * RING_BITS,
   parameter ADDRESS_BITS = $clog2(8 * (24 / LANES))
 ) (
   input  wire                    clk,
@@ -86,10 +86,12 @@ module eq_lane #(
   wire [7:0]           error_q;
   wire                 leak_ff;
   wire                 leak_fb;
+  wire                 leak_ref;
   wire [RING_BITS-1:0] sample_head;
   wire [RING_BITS-1:0] decision_head;
 
-  assign {chan, start, count, mode, step_ff, step_fb, error_i, error_q, leak_ff, leak_fb, sample_head, decision_head} = pass;
+  assign {chan, start, count, mode, step_ff, step_fb, error_i, error_q, leak_ff, leak_fb, leak_ref, sample_head,
+          decision_head} = pass;
 
   // Lane 0 keeps the new samples and decision with the pass. The other lanes take
   // theirs from the lane before when its buffers are complete.
@@ -239,6 +241,7 @@ module eq_lane #(
   reg [3:0]  accumulate_step_fb;
   reg        product_leak_ff;
   reg        product_leak_fb;
+  reg        product_leak_ref;
   reg        product_hold_ff;
   reg        product_hold_fb;
   reg [2:0]  write_chan;
@@ -263,6 +266,7 @@ module eq_lane #(
     if (advance & multiply_valid & (multiply_tap == 0)) begin
       product_leak_ff <= leak_ff;
       product_leak_fb <= leak_fb;
+      product_leak_ref <= leak_ref;
       product_hold_ff <= &step_ff;
       product_hold_fb <= &step_fb;
     end
@@ -278,12 +282,15 @@ module eq_lane #(
   // Leak and hold of the tap entering the accumulate stage. They are picked by tap kind a
   // stage early so that the leak adder and the gradient's clear in the update start from
   // registers. Step code 15 holds the taps of its kind: the pass adds no gradient to them.
-  reg accumulate_leak;
-  reg accumulate_hold;
+  // The reference tap takes its own leak flag, which is the FF one at MU_FF 10 and below.
+  reg  accumulate_leak;
+  reg  accumulate_hold;
+  wire product_reference = (INDEX == REFERENCE_LANE) && (product_tap == REFERENCE_TAP);
 
   always @(posedge clk) begin
     if (advance & product_valid) begin
-      accumulate_leak <= (product_tap >= R) ? product_leak_fb : product_leak_ff;
+      accumulate_leak <= (product_tap >= R) ? product_leak_fb :
+                         product_reference ? product_leak_ref : product_leak_ff;
       accumulate_hold <= (product_tap >= R) ? product_hold_fb : product_hold_ff;
     end
   end

@@ -20,6 +20,7 @@ module equalizer #(
   input  wire signed [7:0]  pass_err_q,
   input  wire               pass_leak_ff,
   input  wire               pass_leak_fb,
+  input  wire               pass_leak_ref,
   input  wire [3:0]         pass_dec_i,
   input  wire [3:0]         pass_dec_q,
   input  wire signed [9:0]  pass_a_i,
@@ -42,7 +43,7 @@ module equalizer #(
   localparam RING_BITS = $clog2(R);
   localparam WORD_BITS = $clog2(R);
   localparam ADDRESS_BITS = $clog2(8 * R);
-  localparam PASS_BITS = 39 + 2 * RING_BITS;
+  localparam PASS_BITS = 40 + 2 * RING_BITS;
 
   // The memory wrappers are written for 2, 3 and 4 lanes, so any other count names a
   // missing module
@@ -103,7 +104,8 @@ module equalizer #(
   assign chain_valid[0] = take;
   assign chain_kick[1:0] = 2'b00;
   assign chain_pass[PASS_BITS-1:0] = {pass_chan, pass_start, pass_count, pass_mode, pass_step_ff, pass_step_fb,
-                                      pass_err_i, pass_err_q, pass_leak_ff, pass_leak_fb, sample_head, decision_head};
+                                      pass_err_i, pass_err_q, pass_leak_ff, pass_leak_fb, pass_leak_ref,
+                                      sample_head, decision_head};
   assign chain_entries[47:0] = {pass_b_i, pass_b_q, pass_a_i, pass_a_q, pass_dec_i, pass_dec_q};
 
   genvar j;

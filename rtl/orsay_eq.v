@@ -176,6 +176,7 @@ module orsay_eq #(
   wire [7:0]   issue_error_q;
   wire         issue_leak_ff;
   wire         issue_leak_fb;
+  wire         issue_leak_ref;
   wire [3:0]   issue_code_i;
   wire [3:0]   issue_code_q;
 
@@ -251,6 +252,7 @@ module orsay_eq #(
     .issue_error_q      (issue_error_q),
     .issue_leak_ff      (issue_leak_ff),
     .issue_leak_fb      (issue_leak_fb),
+    .issue_leak_ref     (issue_leak_ref),
     .issue_code_i       (issue_code_i),
     .issue_code_q       (issue_code_q),
     .lookup_load        (y_valid & advance),
@@ -326,6 +328,7 @@ module orsay_eq #(
   wire [7:0]  pass_err_q;
   wire        pass_leak_ff;
   wire        pass_leak_fb;
+  wire        pass_leak_ref;
   wire [3:0]  pass_dec_i;
   wire [3:0]  pass_dec_q;
   wire [9:0]  pass_a_i;
@@ -350,6 +353,7 @@ module orsay_eq #(
     .issue_error_q   (issue_error_q),
     .issue_leak_ff   (issue_leak_ff),
     .issue_leak_fb   (issue_leak_fb),
+    .issue_leak_ref  (issue_leak_ref),
     .issue_code_i    (issue_code_i),
     .issue_code_q    (issue_code_q),
     .history_write   (history_write),
@@ -367,6 +371,7 @@ module orsay_eq #(
     .pass_err_q      (pass_err_q),
     .pass_leak_ff    (pass_leak_ff),
     .pass_leak_fb    (pass_leak_fb),
+    .pass_leak_ref   (pass_leak_ref),
     .pass_dec_i      (pass_dec_i),
     .pass_dec_q      (pass_dec_q),
     .pass_a_i        (pass_a_i),
@@ -392,6 +397,7 @@ module orsay_eq #(
     .pass_err_q   (pass_err_q),
     .pass_leak_ff (pass_leak_ff),
     .pass_leak_fb (pass_leak_fb),
+    .pass_leak_ref (pass_leak_ref),
     .pass_dec_i   (pass_dec_i),
     .pass_dec_q   (pass_dec_q),
     .pass_a_i     (pass_a_i),

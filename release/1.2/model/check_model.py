@@ -247,6 +247,7 @@ LEAK_EVENTS = (
     ("FF leak alone", "passes in which the FF taps leak and the DFE taps do not"),
     ("DFE leak alone", "passes in which the DFE taps leak and the FF taps do not"),
     ("FF and DFE leak", "passes in which both kinds of tap leak"),
+    ("reference leak alone", "passes above MU_FF 10 in which the reference tap leaks and the other FF taps do not"),
     ("FF held, MU_FF 12", "held FF passes at MU_FF 12 in which the error would move a tap"),
     ("FF update, MU_FF 12", "FF update passes at MU_FF 12 in which the error moves a tap"),
     ("FF held, MU_FF 13", "held FF passes at MU_FF 13 in which the error would move a tap"),
@@ -265,9 +266,9 @@ LEAK_EVENTS = (
     ("DFE update, MU_FB 15", "DFE update passes at MU_FB 15 in which the error moves a tap"),
     ("FF held, DFE update", "passes in which the FF taps hold and the DFE taps update"),
     ("DFE held, FF update", "passes in which the DFE taps hold and the FF taps update"),
-    ("reference above", "reference I rail above 16384 in an FF leak pass"),
-    ("reference at", "reference I rail at 16384 in an FF leak pass"),
-    ("reference below", "reference I rail below 16384 in an FF leak pass"),
+    ("reference above", "reference I rail above 16384 in a reference leak pass"),
+    ("reference at", "reference I rail at 16384 in a reference leak pass"),
+    ("reference below", "reference I rail below 16384 in a reference leak pass"),
     ("FF above", "other FF rails above their initial value in an FF leak pass"),
     ("FF at", "other FF rails at their initial value in an FF leak pass"),
     ("FF below", "other FF rails below their initial value in an FF leak pass"),
@@ -295,6 +296,7 @@ COEF_HIGH = (1 << 15) - 1
 COEF_LOW = -(1 << 15)
 STEP_MU_LIMIT = 11
 DFE_PERIOD_SHIFT = 4
+REFERENCE_MU_LIMIT = 10
 SHORT_FF_MU = 4
 PASS_MASK = (1 << 15) - 1
 
@@ -316,8 +318,9 @@ def nearest_even(value, shift):
 
 
 def leak_periods(config):
-    """Passes from one leak to the next for the FF and the DFE taps."""
-    return {"FF": 1 << config.mu_ff, "DFE": 1 << max(config.mu_fb - DFE_PERIOD_SHIFT, 0)}
+    """Passes from one leak to the next for the FF taps, the DFE taps and the reference tap."""
+    return {"FF": 1 << config.mu_ff, "DFE": 1 << max(config.mu_fb - DFE_PERIOD_SHIFT, 0),
+            "reference": 1 << min(config.mu_ff, REFERENCE_MU_LIMIT)}
 
 
 def update_periods(config):
@@ -359,6 +362,8 @@ def leak_trace(plan, samples):
             update = {bank: count % update_every[bank] == 0 for bank in BANKS}
             due = {bank: count % periods[bank] == 0 for bank in BANKS}
             leak = {bank: due[bank] and not frozen for bank in BANKS}
+            leak_reference = count % periods["reference"] == 0 and not frozen
+            events["reference leak alone"] += leak_reference and not leak["FF"]
             if frozen:
                 events["frozen leak pass"] += any(due.values())
                 events["frozen held pass"] += not all(update.values())
@@ -401,14 +406,15 @@ def leak_trace(plan, samples):
                     parity = tie_parity(gradient[rail], shift)
                     if parity:
                         events["%s tie %s" % (bank, parity)] += 1
-                    if leak[bank]:
+                    leaks = leak_reference if tap == REFERENCE_TAP else leak[bank]
+                    if leaks:
                         place = "reference" if tap == REFERENCE_TAP and rail == 0 else bank
                         side = "above" if value > start[rail] else "below" if value < start[rail] else "at"
                         events["%s %s" % (place, side)] += 1
                         from_limit = from_limit or value in (COEF_LOW, COEF_HIGH)
                         value -= (value > start[rail]) - (value < start[rail])
                     value += steps[rail]
-                    clipped = clipped or (leak[bank] and not COEF_LOW <= value <= COEF_HIGH)
+                    clipped = clipped or (leaks and not COEF_LOW <= value <= COEF_HIGH)
                     rails.append(clamp(value, COEF_LOW, COEF_HIGH))
                 expected.append(tuple(rails))
             events["leak from a limit"] += from_limit
@@ -585,6 +591,8 @@ def check_leak(case):
         ("the step limit at 12", {"UPDATE_MAX_MU": 12}, runs, labels_with(counts, labels, held)),
         ("a 12-bit pass counter", {"leak_pass": leak_12_bit_count, "update_pass": update_12_bit_count},
          runs + long_runs, labels_with(counts, columns, ff_leaks_above_12)),
+        ("the reference tap leaking with the other FF taps", {"REFERENCE_LEAK_MAX_MU": 15}, runs,
+         labels_with(counts, labels, ["reference leak alone"])),
     )
     for name, changes, variant_runs, expected in variants:
         changed = leak_variant(variant_runs, **changes)

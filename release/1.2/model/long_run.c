@@ -24,6 +24,7 @@
 #define RING_BITS 4
 #define UPDATE_MAX_MU 11
 #define LEAK_FB_SHIFT 4
+#define REFERENCE_LEAK_MAX_MU 10
 
 #define MODE_256QAM 1
 
@@ -271,13 +272,19 @@ static void update_kind(struct channel *channel, const struct operands *old, int
     lms_update_taps(channel, old, first, end, mu, e_i, e_q, leak);
 }
 
+/* The reference tap leaks every 2^min(MU_FF, 10) passes, which holds the FF response's delay
+   against the sampling instant; its leak passes are update passes at every MU_FF */
 static void lms_update(struct channel *channel, const struct operands *old, int32_t e_i, int32_t e_q, int leak)
 {
-    int leak_ff = leak && leak_pass(channel->pass_index, channel->config.mu_ff, 0);
+    int mu_ff = channel->config.mu_ff;
+    int leak_ff = leak && leak_pass(channel->pass_index, mu_ff, 0);
+    int leak_reference = leak && leak_pass(channel->pass_index, mu_ff < REFERENCE_LEAK_MAX_MU ? mu_ff : REFERENCE_LEAK_MAX_MU, 0);
     int leak_fb = leak && leak_pass(channel->pass_index, channel->config.mu_fb, LEAK_FB_SHIFT);
-    if (e_i == 0 && e_q == 0 && !leak_ff && !leak_fb)
+    if (e_i == 0 && e_q == 0 && !leak_reference && !leak_fb)
         return;
-    update_kind(channel, old, 0, FF_TAPS, channel->config.mu_ff, e_i, e_q, leak_ff);
+    update_kind(channel, old, 0, REFERENCE_TAP, mu_ff, e_i, e_q, leak_ff);
+    update_kind(channel, old, REFERENCE_TAP, REFERENCE_TAP + 1, mu_ff, e_i, e_q, leak_reference);
+    update_kind(channel, old, REFERENCE_TAP + 1, FF_TAPS, mu_ff, e_i, e_q, leak_ff);
     update_kind(channel, old, FF_TAPS, TAPS, channel->config.mu_fb, e_i, e_q, leak_fb);
 }
 

@@ -15,14 +15,14 @@ module eq_lane #(
 
   // Pass from the lane before, or from the unit's input at lane 0
   input  wire        pass_in_valid,
-  input  wire [44:0] pass_in,
+  input  wire [45:0] pass_in,
   input  wire [19:0] newer_sample_in,
   input  wire [19:0] older_sample_in,
   input  wire [7:0]  decision_in,
 
   // Pass to the lane after
   output wire        pass_out_valid,
-  output wire [44:0] pass_out,
+  output wire [45:0] pass_out,
   output wire [19:0] newer_sample_out,
   output wire [19:0] older_sample_out,
   output wire [7:0]  decision_out,
@@ -57,9 +57,9 @@ module eq_lane #(
   endfunction
 
   // Pass register
-  wire [44:0] pass;
+  wire [45:0] pass;
 
-  lane_register #(.WIDTH(45)) u_pass (
+  lane_register #(.WIDTH(46)) u_pass (
     .clk     (clk),
     .rst     (rst),
     .scan_en (scan_en),
@@ -68,16 +68,17 @@ module eq_lane #(
     .q       (pass)
   );
 
-  wire [2:0] chan = pass[44:42];
-  wire       start = pass[41];
-  wire [7:0] count = pass[40:33];
-  wire       mode = pass[32];
-  wire [3:0] step_ff = pass[31:28];
-  wire [3:0] step_fb = pass[27:24];
-  wire [7:0] error_i = pass[23:16];
-  wire [7:0] error_q = pass[15:8];
-  wire       leak_ff = pass[7];
-  wire       leak_fb = pass[6];
+  wire [2:0] chan = pass[45:43];
+  wire       start = pass[42];
+  wire [7:0] count = pass[41:34];
+  wire       mode = pass[33];
+  wire [3:0] step_ff = pass[32:29];
+  wire [3:0] step_fb = pass[28:25];
+  wire [7:0] error_i = pass[24:17];
+  wire [7:0] error_q = pass[16:9];
+  wire       leak_ff = pass[8];
+  wire       leak_fb = pass[7];
+  wire       leak_ref = pass[6];
   wire [2:0] sample_head = pass[5:3];
   wire [2:0] decision_head = pass[2:0];
 
@@ -207,6 +208,7 @@ module eq_lane #(
   reg [3:0]  accumulate_step_fb;
   reg        product_leak_ff;
   reg        product_leak_fb;
+  reg        product_leak_ref;
   reg        product_hold_ff;
   reg        product_hold_fb;
   reg [2:0]  write_chan;
@@ -231,6 +233,7 @@ module eq_lane #(
     if (advance & multiply_valid & (multiply_tap == 4'd0)) begin
       product_leak_ff <= leak_ff;
       product_leak_fb <= leak_fb;
+      product_leak_ref <= leak_ref;
       product_hold_ff <= &step_ff;
       product_hold_fb <= &step_fb;
     end
@@ -246,12 +249,15 @@ module eq_lane #(
   // Leak and hold of the tap entering the accumulate stage. They are picked by tap kind a
   // stage early so that the leak adder and the gradient's clear in the update start from
   // registers. Step code 15 holds the taps of its kind: the pass adds no gradient to them.
-  reg accumulate_leak;
-  reg accumulate_hold;
+  // The reference tap takes its own leak flag, which is the FF one at MU_FF 10 and below.
+  reg  accumulate_leak;
+  reg  accumulate_hold;
+  wire product_reference = (INDEX == REFERENCE_LANE) && (product_tap == REFERENCE_TAP);
 
   always @(posedge clk) begin
     if (advance & product_valid) begin
-      accumulate_leak <= (product_tap >= R) ? product_leak_fb : product_leak_ff;
+      accumulate_leak <= (product_tap >= R) ? product_leak_fb :
+                         product_reference ? product_leak_ref : product_leak_ff;
       accumulate_hold <= (product_tap >= R) ? product_hold_fb : product_hold_ff;
     end
   end

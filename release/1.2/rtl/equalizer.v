@@ -20,6 +20,7 @@ module equalizer #(
   input  wire signed [7:0]  pass_err_q,
   input  wire               pass_leak_ff,
   input  wire               pass_leak_fb,
+  input  wire               pass_leak_ref,
   input  wire [3:0]         pass_dec_i,
   input  wire [3:0]         pass_dec_q,
   input  wire signed [9:0]  pass_a_i,
@@ -81,7 +82,7 @@ module equalizer #(
 
   // Lane chain
   wire [LANES:0]        chain_valid;
-  wire [45*LANES+44:0]  chain_pass;
+  wire [46*LANES+45:0]  chain_pass;
   wire [48*LANES+47:0]  chain_entries;
   wire [LANES-1:0]      sum_valid;
   wire [24*LANES-1:0]   sum_i;
@@ -94,8 +95,9 @@ module equalizer #(
   reg  [5:0]            readback_address;
 
   assign chain_valid[0] = take;
-  assign chain_pass[44:0] = {pass_chan, pass_start, pass_count, pass_mode, pass_step_ff, pass_step_fb,
-                             pass_err_i, pass_err_q, pass_leak_ff, pass_leak_fb, sample_head, decision_head};
+  assign chain_pass[45:0] = {pass_chan, pass_start, pass_count, pass_mode, pass_step_ff, pass_step_fb,
+                             pass_err_i, pass_err_q, pass_leak_ff, pass_leak_fb, pass_leak_ref, sample_head,
+                             decision_head};
   assign chain_entries[47:0] = {pass_b_i, pass_b_q, pass_a_i, pass_a_q, pass_dec_i, pass_dec_q};
 
   genvar j;
@@ -108,12 +110,12 @@ module equalizer #(
         .advance          (advance),
         .scan_en          (scan_en),
         .pass_in_valid    (chain_valid[j]),
-        .pass_in          (chain_pass[45*j +: 45]),
+        .pass_in          (chain_pass[46*j +: 46]),
         .newer_sample_in  (chain_entries[48*j+28 +: 20]),
         .older_sample_in  (chain_entries[48*j+8 +: 20]),
         .decision_in      (chain_entries[48*j +: 8]),
         .pass_out_valid   (chain_valid[j+1]),
-        .pass_out         (chain_pass[45*(j+1) +: 45]),
+        .pass_out         (chain_pass[46*(j+1) +: 46]),
         .newer_sample_out (chain_entries[48*(j+1)+28 +: 20]),
         .older_sample_out (chain_entries[48*(j+1)+8 +: 20]),
         .decision_out     (chain_entries[48*(j+1) +: 8]),

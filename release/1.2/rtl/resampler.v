@@ -22,6 +22,7 @@ module resampler (
   input  wire [7:0]  issue_error_q,
   input  wire        issue_leak_ff,
   input  wire        issue_leak_fb,
+  input  wire        issue_leak_ref,
   input  wire [3:0]  issue_code_i,
   input  wire [3:0]  issue_code_q,
 
@@ -43,6 +44,7 @@ module resampler (
   output wire [7:0]  pass_err_q,
   output wire        pass_leak_ff,
   output wire        pass_leak_fb,
+  output wire        pass_leak_ref,
   output wire [3:0]  pass_dec_i,
   output wire [3:0]  pass_dec_q,
   output wire [9:0]  pass_a_i,
@@ -367,6 +369,7 @@ module resampler (
   reg [7:0] field_error_q;
   reg       field_leak_ff;
   reg       field_leak_fb;
+  reg       field_leak_ref;
   reg [3:0] field_code_i;
   reg [3:0] field_code_q;
 
@@ -387,6 +390,7 @@ module resampler (
     field_error_q <= issue_error_q;
     field_leak_ff <= issue_leak_ff;
     field_leak_fb <= issue_leak_fb;
+    field_leak_ref <= issue_leak_ref;
     field_code_i <= issue_code_i;
     field_code_q <= issue_code_q;
   end
@@ -407,7 +411,7 @@ module resampler (
   reg [9:0] pass_a_q_q;
   reg [9:0] pass_b_i_q;
   reg [9:0] pass_b_q_q;
-  reg [45:0] pass_fields;
+  reg [46:0] pass_fields;
 
   clock_gate u_gate_pass_samples (
     .clk         (clk),
@@ -441,6 +445,7 @@ module resampler (
       field_error_q,
       field_leak_ff,
       field_leak_fb,
+      field_leak_ref,
       field_code_i,
       field_code_q
     };
@@ -456,6 +461,7 @@ module resampler (
     pass_err_q,
     pass_leak_ff,
     pass_leak_fb,
+    pass_leak_ref,
     pass_dec_i,
     pass_dec_q
   } = pass_fields;

@@ -48,6 +48,7 @@ module scheduler #(
   output wire [7:0]   issue_error_q,
   output wire         issue_leak_ff,
   output wire         issue_leak_fb,
+  output wire         issue_leak_ref,
   output wire [3:0]   issue_code_i,
   output wire [3:0]   issue_code_q,
 
@@ -92,7 +93,7 @@ module scheduler #(
 );
 
   localparam P = 48 / LANES;
-  localparam ISSUE_FIELDS = 88;
+  localparam ISSUE_FIELDS = 89;
   localparam LOOKUP_FIELDS = 103;
 
   integer i;
@@ -315,12 +316,15 @@ module scheduler #(
       // every 2**max(MU_FB - 4, 0), at every step size; the feedback mask is the MU_FB mask
       // moved down four bits, which also floors its shift at zero. A leak pass is never a held
       // one. Pass 0 leaks as well, which is harmless because it writes the initial coefficients.
+      // The reference tap leaks every 2**min(MU_FF, 10) passes, so its flag is the FF one below
+      // MU_FF 11 and, above, a pass number that is a multiple of 1024, which is an update pass.
       wire [3:0]  mu_ff = cfg_gain[c * 16 +: 4];
       wire [3:0]  mu_fb = cfg_gain[c * 16 + 4 +: 4];
       wire [14:0] ff_mask = ~(15'h7FFF << mu_ff);
       wire [18:0] fb_mask = ~(19'h7FFFF << mu_fb);
       wire        leak_ff = (pass_number & ff_mask) == 15'd0;
       wire        leak_fb = (pass_number & fb_mask[18:4]) == 15'd0;
+      wire        leak_ref = (pass_number[9:0] & ff_mask[9:0]) == 10'd0;
       wire        hold_ff = |(pass_number[3:0] & ff_mask[14:11]);
       wire        hold_fb = |(pass_number[3:0] & fb_mask[14:11]);
       wire [3:0]  step_ff = hold_ff ? 4'd15 : (mu_ff > 4'd11) ? 4'd11 : mu_ff;
@@ -337,6 +341,7 @@ module scheduler #(
         error_q,
         leak_ff,
         leak_fb,
+        leak_ref,
         code_i,
         code_q
       };
@@ -434,6 +439,7 @@ module scheduler #(
   wire [7:0] issued_error_q;
   wire       issued_leak_ff;
   wire       issued_leak_fb;
+  wire       issued_leak_ref;
 
   assign issue_chan = issue_chan_q;
   assign {
@@ -447,6 +453,7 @@ module scheduler #(
     issued_error_q,
     issued_leak_ff,
     issued_leak_fb,
+    issued_leak_ref,
     issue_code_i,
     issue_code_q
   } = {issue_fields_high, issue_fields_low};
@@ -460,6 +467,7 @@ module scheduler #(
   assign issue_error_q = issued_error_q & {8{~issued_frozen}};
   assign issue_leak_ff = issued_leak_ff & ~issued_frozen;
   assign issue_leak_fb = issued_leak_fb & ~issued_frozen;
+  assign issue_leak_ref = issued_leak_ref & ~issued_frozen;
 
   // Lookup of the channel whose equalizer output has arrived
   wire        lookup_clock_timing;
