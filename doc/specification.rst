@@ -261,9 +261,11 @@ Every channel therefore leaks its coefficients towards their initial values.
 
 Each channel counts its passes from its start in a 15-bit pass counter, which
 wraps and which a channel start clears (it is not ``count``, which stops at
-255). In pass n the FF taps leak when n is a multiple of ``2**MU_FF``, and the
-DFE taps leak when n is a multiple of ``2**max(MU_FB - 4, 0)``, at every step
-size. Every period of a leak or of a held pass divides ``2**15``, so the wrap
+255). In pass n the FF taps leak when n is a multiple of ``2**MU_FF``, the
+reference tap (FF tap 6) when n is a multiple of ``2**min(MU_FF, 10)``, and the
+DFE taps when n is a multiple of ``2**max(MU_FB - 4, 0)``, at every step size.
+Up to MU_FF 10 the reference tap therefore leaks with the other FF taps, and
+above it keeps leaking every 1,024 passes. Every period of a leak or of a held pass divides ``2**15``, so the wrap
 changes none of them: at MU_FF 15 the FF taps leak in passes 32768, 65536 and
 so on, where the counter reads 0, and these are ordinary passes, not pass 0. A
 leak pass of a step size above 11 is one of its update passes. A tap that
@@ -279,10 +281,12 @@ Where noise spreads ``g`` over several units of ``2**m``, the update moves a
 coefficient by ``g / 2**MU`` per pass on average, so a tap that leaks every
 ``2**(MU - s)`` passes settles where its mean gradient is ``2**s``. Because
 ``g = -4096 d(pw)/dc``, the leak then acts like a penalty of ``2**(s - 12)``
-per LSB of ``|c - c0|`` added to the mse, whatever MU is: ``2**-12`` for the
-FF taps and ``2**-8`` for the DFE taps. The DFE leak holds
-the direction that trades an FF post-cursor against the DFE taps, and the FF
-leak holds the FF response outside the signal band. Both are as weak as the
+per LSB of ``|c - c0|`` added to the mse: ``2**-12`` for the FF taps and
+``2**-8`` for the DFE taps, whatever MU is, and ``2**(MU_FF - 22)`` for the
+reference tap above MU_FF 10 (``2**-7`` at MU_FF 15). The DFE leak holds the
+direction that trades an FF post-cursor against the DFE taps, the FF leak holds
+the FF response outside the signal band, and the reference tap's leak holds its
+delay (see below). Both are as weak as the
 model allows. With the DFE taps leaking every ``2**(MU_FB - 2)`` passes, clean
 channels still drifted over 50 million symbols, and with no FF leak their FF
 response rippled more and more. The cost of the leak is the mse that the
@@ -302,10 +306,32 @@ shift of 12, a DFE tap that holds an echo of 0.08 at 10 symbols settled where
 its gradient was three to fourteen times ``2**s`` at 37 to 45 dB SNR, and at
 MU_FB 12 to 15 the echo then moved from the DFE taps into the last FF taps
 within a few million symbols, taking the FF main response three taps earlier
-and the sampling instant 1.5 symbols earlier. A shift of 11 holds it there
-(``runs/long-2.rst``). A shift of MU itself above 12 would be worse again: its
-taps move only on large errors, and without a leak they drift along the
-directions above as release 1.6's did.
+and the sampling instant 1.5 symbols earlier (``runs/long-2.rst``). A shift of
+11 keeps the echo in its DFE tap only while the FF response stays where it is.
+A shift of MU itself above 12 would be worse again: its taps move only on large
+errors, and without a leak they drift along the directions above as release
+1.6's did.
+
+The FF response can also move as a whole. Delaying it by one tap and sampling
+half a symbol earlier gives the same outputs, so the error does not see this
+direction either, and the timing loop follows whatever delay the FF taps take.
+On a clean channel at MU_FF 11 and above most FF gradients fall in the dead zone
+of the shift of 11, so only the FF leak, one LSB every ``2**MU_FF`` passes,
+held the delay. In release 1.7 a clean channel with the echo above walked at
+MU_FF 11 and 12 until, after tens to hundreds of millions of symbols, its FF
+response and sampling instant had moved by 2 to 6 symbols. Where the response
+moved earlier, the echo passed from its DFE tap into the last FF taps, and the
+channel made bursts of about 2,000 wrong decisions without noise or a restart.
+At the reset MU_FF of 10 the same channels held.
+
+The reference tap therefore leaks every ``2**min(MU_FF, 10)`` passes. Its I rail
+carries most of the main response and loses the most when the response moves,
+so its leak pulls the delay back to tap 6 as firmly at every MU_FF above 10 as
+at the reset value. It is also the most strongly observed tap, so the extra
+leak costs little mse (``runs/long-3.rst``). Rounding with a uniform dither in
+place of ties to even removes the dead zone, and in the model it kept the echo
+in its DFE tap, but the FF response and instant still walked by up to 1.8
+symbols in 300 million symbols, so it was not taken.
 
 Channel start
 ~~~~~~~~~~~~~

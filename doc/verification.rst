@@ -189,7 +189,10 @@ tap at MU 12, 13, 14 and 15, passes in which the FF taps hold while the DFE
 taps update (channels 1, 2 and 5) and the reverse (channels 0 and 7), and the
 DFE leaks of MU_FB 12 in pass 256 (channel 0), of MU_FB 13 in pass 512
 (channel 1), of MU_FB 14 in pass 1024 after a restart (channel 7) and of MU_FB
-15 in pass 2048 (channel 6). Channel 1 is frozen over held passes, and its
+15 in pass 2048 (channel 6). Channel 6, at MU_FF 15, also leaks its reference
+tap alone in pass 1024 and with its DFE taps in pass 2048, and the model check
+shows that the case's results change when the reference tap leaks with the
+other FF taps instead. Channel 1 is frozen over held passes, and its
 held set is read at the clear. The model check shows that the case reaches
 each corner of the leak, of the held passes and of the ties-to-even rounding
 (see ``model/README.rst``). Note that an FF tap at MU_FF 12 to 15 first leaks
@@ -428,8 +431,15 @@ together and for each with the other at its reset value, on clean streams and
 with noise of sigma 2 to 5 sample units, in both modes (``steps``, 124 streams
 of 200 million symbols, about 20 minutes on 14 cores). Noise moves the
 coefficients more and more slowly at these step sizes, so the limits are
-wider than those of the ten streams above. ``runs/long-1.rst`` and
-``runs/long-2.rst`` have the figures.
+wider than those of the ten streams above. Last, ``echoes`` runs a clean
+256-QAM channel with an echo of 0.08 at 10 symbols for 1 billion symbols at
+MU_FF 11 to 15 with MU_FB 11, at MU_FB equal to MU_FF from 12 to 15 (three or
+four seeds, first instants and roll-offs each) and once at 8/11, 9/11, 10/8,
+10/9, 10/10 and the reset gains. Such a stream must make no wrong decision
+after symbol 10 million, keep the echo in its DFE tap (feedback energy at
+least 3.2e-3) and hold its instant within 0.2 symbol and its FF centre within
+0.25 tap. ``runs/long-1.rst``, ``runs/long-2.rst`` and ``runs/long-3.rst`` have
+the figures.
 
 Dropped read
 ~~~~~~~~~~~~

@@ -156,13 +156,14 @@ def clamp():
 
 
 # Coefficient leakage, held passes and ties-to-even rounding. FF taps leak
-# every 2**MU_FF passes and DFE taps every 2**max(MU_FB - 4, 0), and a step
-# size above 11 updates its taps only in every 2**(MU - 11)-th pass, so the
-# step sizes below place each channel's leak and held passes. Channel 0 (MU_FF
-# 7, MU_FB 12) comes in 0.3 dB low, so its reference tap's I rail lies on both
-# sides of 16384 in its FF leak passes, and its FF taps leak alone in passes
-# 128 and 384. It holds its DFE taps in the odd passes while its FF taps
-# update, and its DFE taps leak in pass 256. Channels 1 (KP 5, KI 8) and 5
+# every 2**MU_FF passes and DFE taps every 2**max(MU_FB - 4, 0). Above MU_FF 10
+# the reference tap leaks every 2**(MU_FF - 1) passes, and a step size above 11
+# updates its taps only in every 2**(MU - 11)-th pass, so the step sizes below
+# place each channel's leak and held passes. Channel 0 (MU_FF 11, MU_FB 12)
+# comes in 0.3 dB low, and its reference tap leaks alone in pass 1024, while
+# its other FF taps would first leak in pass 2048, after its last symbol. It
+# holds its DFE taps in the odd passes while its FF taps update, and its DFE
+# taps leak every 256 passes. Channels 1 (KP 5, KI 8) and 5
 # (64-QAM, KP 6) have loop shifts at which the timing error can be a tie.
 # Channel 1 (MU_FF 14, MU_FB 13) updates its DFE taps in every fourth pass and
 # its FF taps in every eighth, so in passes 4, 12, 20 and so on only the DFE
@@ -187,7 +188,7 @@ def clamp():
 # after a restart moves these leaks.
 def leak():
     plans = [None] * CHANNELS
-    plans[0] = qam256(420, 920, 0.25, 150, [(1.3, 0.05j), (4.2, -0.03)], gain_db=-0.3, mu_ff=7, mu_fb=12)
+    plans[0] = qam256(1100, 920, 0.25, 150, [(1.3, 0.05j), (4.2, -0.03)], gain_db=-0.3, mu_ff=11, mu_fb=12)
     plans[1] = qam256(525, 916, 0.30, 30, [(2.1, 0.04 + 0.03j)], kp=5, ki=8, mu_ff=14, mu_fb=13,
                       frozen=[(301, 306)])
     plans[2] = qam256(300, 910, 0.28, 100, [(1.6, -0.06j)], mu_ff=12, mu_fb=9,

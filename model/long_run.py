@@ -576,10 +576,21 @@ def echoes(arguments):
     every = ["--symbols", str(arguments.symbols), "--every", str(ECHO_EVERY)]
     trend_from = min(ECHO_TREND_FROM, arguments.symbols // 10)
     begin = time.time()
-    os.makedirs(os.path.join(BUILD, "echoes"), exist_ok=True)
+
+    # An experiment's logs go beside the specified arithmetic's, never over them
+    folder = "echoes"
+    if arguments.reference_leak_from is not None:
+        every += ["--reference-leak-from", str(arguments.reference_leak_from)]
+        folder += "-reference-%d" % arguments.reference_leak_from
+    if arguments.dither:
+        every += ["--dither"]
+        folder += "-dither"
+    if arguments.only:
+        streams = [(name, options) for name, options in streams if name in arguments.only.split(",")]
+    os.makedirs(os.path.join(BUILD, folder), exist_ok=True)
 
     def one(name, options):
-        log = os.path.join("echoes", name.replace("/", "-"))
+        log = os.path.join(folder, name.replace("/", "-"))
         return read_logged(log) if arguments.judge else run_logged(log, every + options)
 
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
@@ -625,7 +636,7 @@ def echoes(arguments):
                 "judged again from their logs" if arguments.judge else "%d at a time," % arguments.jobs,
                 elapsed, trend_from, trend_from))
     table = "\n".join(lines)
-    with open(os.path.join(BUILD, "echoes", "summary.txt"), "w") as handle:
+    with open(os.path.join(BUILD, folder, "summary.txt"), "w") as handle:
         handle.write(table + "\n" + note + "\n")
     print(table)
     print(note)
@@ -1060,6 +1071,10 @@ def main():
     echoes_parser.add_argument("--symbols", type=int, default=ECHO_SYMBOLS_LONG)
     echoes_parser.add_argument("-j", "--jobs", type=int, default=4)
     echoes_parser.add_argument("--judge", action="store_true", help="judge the logs of the last run again")
+    echoes_parser.add_argument("--only", help="the named streams alone, separated by commas")
+    echoes_parser.add_argument("--reference-leak-from", type=int,
+                               help="experiment: the MU_FF from which the reference tap leaks twice as often (16: never)")
+    echoes_parser.add_argument("--dither", action="store_true", help="experiment: dithered rounding")
     arguments = parser.parse_args()
     if arguments.command is None:
         parser.print_help()

@@ -37,11 +37,12 @@ RESET_SETTLE = 160
 # taps in the other passes. Coefficient leakage: an FF tap leaks one LSB towards its initial value
 # every 2**MU_FF passes and a DFE tap every 2**max(MU_FB - 4, 0), at every step size. The pass
 # counter has 15 bits, and every period divides 2**15, so counting without a wrap is the same.
-# The reference tap leaks every 2**min(MU_FF, 10) passes, so that above MU_FF 10 it holds the FF
-# response's delay against the sampling instant as firmly as at the reset step size.
+# Above MU_FF 10 the reference tap leaks every 2**(MU_FF - 1) passes, twice as often as the other
+# FF taps and once in 1024 update passes, so that it holds the FF response's delay against the
+# sampling instant as firmly as at the reset step size.
 UPDATE_MAX_MU = 11
 LEAK_FB_SHIFT = 4
-REFERENCE_LEAK_MAX_MU = 10
+REFERENCE_LEAK_FROM_MU = 11
 
 
 def rnd(value, shift):
@@ -226,7 +227,8 @@ class Channel:
             e_i, e_q = (0, 0) if self.frozen else self.stored_error
             leak_ff = leak_pass(self.pass_index, config.mu_ff) and not self.frozen
             leak_fb = leak_pass(self.pass_index, config.mu_fb, LEAK_FB_SHIFT) and not self.frozen
-            leak_reference = leak_pass(self.pass_index, min(config.mu_ff, REFERENCE_LEAK_MAX_MU)) and not self.frozen
+            reference_mu = config.mu_ff - 1 if config.mu_ff >= REFERENCE_LEAK_FROM_MU else config.mu_ff
+            leak_reference = leak_pass(self.pass_index, reference_mu) and not self.frozen
             update_ff = update_pass(self.pass_index, config.mu_ff)
             update_fb = update_pass(self.pass_index, config.mu_fb)
             old_operands = old_x + old_d

@@ -317,15 +317,16 @@ module scheduler #(
       // every 2**max(MU_FB - 4, 0), at every step size; the feedback mask is the MU_FB mask
       // moved down four bits, which also floors its shift at zero. A leak pass is never a held
       // one. Pass 0 leaks as well, which is harmless because it writes the initial coefficients.
-      // The reference tap leaks every 2**min(MU_FF, 10) passes, so its flag is the FF one below
-      // MU_FF 11 and, above, a pass number that is a multiple of 1024, which is an update pass.
+      // Above MU_FF 10 the reference tap leaks twice as often as the other FF taps, every
+      // 2**(MU_FF - 1) passes, which are update passes. Below, its flag is the FF one.
       wire [3:0]  mu_ff = cfg_gain[c * 16 +: 4];
       wire [3:0]  mu_fb = cfg_gain[c * 16 + 4 +: 4];
       wire [14:0] ff_mask = ~(15'h7FFF << mu_ff);
       wire [18:0] fb_mask = ~(19'h7FFFF << mu_fb);
       wire        leak_ff = (pass_number & ff_mask) == 15'd0;
       wire        leak_fb = (pass_number & fb_mask[18:4]) == 15'd0;
-      wire        leak_ref = (pass_number[9:0] & ff_mask[9:0]) == 10'd0;
+      wire [14:0] ref_mask = (mu_ff > 4'd10) ? {1'b0, ff_mask[14:1]} : ff_mask;
+      wire        leak_ref = (pass_number & ref_mask) == 15'd0;
       wire        hold_ff = |(pass_number[3:0] & ff_mask[14:11]);
       wire        hold_fb = |(pass_number[3:0] & fb_mask[14:11]);
       wire [3:0]  step_ff = hold_ff ? 4'd15 : (mu_ff > 4'd11) ? 4'd11 : mu_ff;

@@ -24,6 +24,7 @@ module equalizer_tb;
   logic [3:0]  pass_step_fb = 4'd0;
   logic        pass_leak_ff = 1'b0;
   logic        pass_leak_fb = 1'b0;
+  logic        pass_leak_ref = 1'b0;
   logic [7:0]  pass_err_i = 8'd0;
   logic [7:0]  pass_err_q = 8'd0;
   logic [3:0]  pass_dec_i = 4'd0;
@@ -61,6 +62,7 @@ module equalizer_tb;
     .pass_err_q (pass_err_q),
     .pass_leak_ff (pass_leak_ff),
     .pass_leak_fb (pass_leak_fb),
+    .pass_leak_ref (pass_leak_ref),
     .pass_dec_i (pass_dec_i),
     .pass_dec_q (pass_dec_q),
     .pass_a_i   (pass_a_i),
@@ -212,7 +214,7 @@ module equalizer_tb;
 
   function automatic void reference_pass(input int chan, input int start, input int count, input int mode,
                                          input int step_ff, input int step_fb, input int leak_ff, input int leak_fb,
-                                         input int e_i, input int e_q,
+                                         input int leak_ref, input int e_i, input int e_q,
                                          input int dec_i, input int dec_q, input int a_i, input int a_q,
                                          input int b_i, input int b_q, input longint issue);
     int new_x_i [24];
@@ -293,7 +295,7 @@ module equalizer_tb;
           o_i = x_i[chan][t];
           o_q = x_q[chan][t];
           step = step_ff;
-          leak = leak_ff;
+          leak = (t == 6) ? leak_ref : leak_ff;
         end else begin
           if (t - 24 < count - 1) begin
             o_i = level(d_i[chan][t-24], mode);
@@ -438,6 +440,7 @@ module equalizer_tb;
 
   task automatic present_pass(input int chan);
     int start;
+    int leak_ff;
     start = (started[chan] == 0) || (restart_per_mille > 0 && pick(0, 999) < restart_per_mille);
     if (start != 0) begin
       choose_config(chan);
@@ -451,8 +454,10 @@ module equalizer_tb;
     pass_mode <= mode_of[chan][0];
     pass_step_ff <= (pick(0, 3) == 0) ? 4'd15 : mu_ff_of[chan][3:0];
     pass_step_fb <= (pick(0, 3) == 0) ? 4'd15 : mu_fb_of[chan][3:0];
-    pass_leak_ff <= (pick(0, 3) == 0);
+    leak_ff = (pick(0, 3) == 0);
+    pass_leak_ff <= leak_ff[0];
     pass_leak_fb <= (pick(0, 3) == 0);
+    pass_leak_ref <= (leak_ff != 0) || (pick(0, 2) == 0);
     pass_err_i <= (start != 0) ? 8'd0 : 8'(error_value());
     pass_err_q <= (start != 0) ? 8'd0 : 8'(error_value());
     pass_dec_i <= 4'(pick(0, mode_of[chan] != 0 ? 15 : 7));
@@ -475,6 +480,7 @@ module equalizer_tb;
     pass_step_fb <= entry[91:88];
     pass_leak_ff <= entry[110];
     pass_leak_fb <= entry[109];
+    pass_leak_ref <= entry[111];
     pass_err_i <= entry[87:80];
     pass_err_q <= entry[79:72];
     pass_dec_i <= entry[71:68];
@@ -680,7 +686,7 @@ module equalizer_tb;
         passes_since_start[edge_chan] = 0;
       end
       reference_pass(edge_chan, pass_start, pass_count, pass_mode, pass_step_ff, pass_step_fb,
-                     pass_leak_ff, pass_leak_fb, $signed(pass_err_i), $signed(pass_err_q), pass_dec_i, pass_dec_q,
+                     pass_leak_ff, pass_leak_fb, pass_leak_ref, $signed(pass_err_i), $signed(pass_err_q), pass_dec_i, pass_dec_q,
                      $signed(pass_a_i), $signed(pass_a_q), $signed(pass_b_i), $signed(pass_b_q), advanced);
       push_snapshot(edge_chan, advanced, 1);
       if (replay != 0) begin

@@ -15,7 +15,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
 from channel_sim import Link  # noqa: E402
-from orsay_model import (LEAK_FB_SHIFT, MODE_64QAM, MODE_256QAM, UPDATE_MAX_MU, Channel, Config,  # noqa: E402
+from orsay_model import (LEAK_FB_SHIFT, MODE_64QAM, MODE_256QAM, REFERENCE_LEAK_FROM_MU, UPDATE_MAX_MU, Channel, Config,  # noqa: E402
                          interpolate, leak_pass, update_pass)
 
 SYMBOLS = 300
@@ -54,7 +54,8 @@ def passes_of(index, settings):
         sample_b = interpolate(samples, channel.window + offset_b, phase_b)
         pass_index = channel.pass_index
         steps = (step_code(pass_index, mu_ff), step_code(pass_index, mu_fb))
-        leaks = (int(leak_pass(pass_index, mu_ff)), int(leak_pass(pass_index, mu_fb, LEAK_FB_SHIFT)))
+        leaks = (int(leak_pass(pass_index, mu_ff)), int(leak_pass(pass_index, mu_fb, LEAK_FB_SHIFT)),
+                 int(leak_pass(pass_index, mu_ff - 1 if mu_ff >= REFERENCE_LEAK_FROM_MU else mu_ff)))
         error = channel.stored_error
         symbol = channel.step()
         passes.append((index, int(pass_index == 0), min(pass_index, 255), mode, steps, leaks, error,
@@ -65,7 +66,7 @@ def passes_of(index, settings):
 
 def word(entry):
     chan, start, count, mode, steps, leaks, error, codes, sample_a, sample_b, y = entry
-    fields = [(leaks[0], 1), (leaks[1], 1), (chan, 3), (start, 1), (count, 8), (mode, 1),
+    fields = [(leaks[2], 1), (leaks[0], 1), (leaks[1], 1), (chan, 3), (start, 1), (count, 8), (mode, 1),
               (steps[0], 4), (steps[1], 4),
               (error[0], 8), (error[1], 8), (codes[0], 4), (codes[1], 4),
               (sample_a[0], 10), (sample_a[1], 10), (sample_b[0], 10), (sample_b[1], 10),

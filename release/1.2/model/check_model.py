@@ -296,7 +296,7 @@ COEF_HIGH = (1 << 15) - 1
 COEF_LOW = -(1 << 15)
 STEP_MU_LIMIT = 11
 DFE_PERIOD_SHIFT = 4
-REFERENCE_MU_LIMIT = 10
+REFERENCE_FROM_MU = 11
 SHORT_FF_MU = 4
 PASS_MASK = (1 << 15) - 1
 
@@ -320,7 +320,7 @@ def nearest_even(value, shift):
 def leak_periods(config):
     """Passes from one leak to the next for the FF taps, the DFE taps and the reference tap."""
     return {"FF": 1 << config.mu_ff, "DFE": 1 << max(config.mu_fb - DFE_PERIOD_SHIFT, 0),
-            "reference": 1 << min(config.mu_ff, REFERENCE_MU_LIMIT)}
+            "reference": 1 << (config.mu_ff - (config.mu_ff >= REFERENCE_FROM_MU))}
 
 
 def update_periods(config):
@@ -591,7 +591,7 @@ def check_leak(case):
         ("the step limit at 12", {"UPDATE_MAX_MU": 12}, runs, labels_with(counts, labels, held)),
         ("a 12-bit pass counter", {"leak_pass": leak_12_bit_count, "update_pass": update_12_bit_count},
          runs + long_runs, labels_with(counts, columns, ff_leaks_above_12)),
-        ("the reference tap leaking with the other FF taps", {"REFERENCE_LEAK_MAX_MU": 15}, runs,
+        ("the reference tap leaking with the other FF taps", {"REFERENCE_LEAK_FROM_MU": 16}, runs,
          labels_with(counts, labels, ["reference leak alone"])),
     )
     for name, changes, variant_runs, expected in variants:

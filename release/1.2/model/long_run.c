@@ -24,7 +24,7 @@
 #define RING_BITS 4
 #define UPDATE_MAX_MU 11
 #define LEAK_FB_SHIFT 4
-#define REFERENCE_LEAK_MAX_MU 10
+#define REFERENCE_LEAK_FROM_MU 11
 
 #define MODE_256QAM 1
 
@@ -66,6 +66,22 @@ static int64_t rnd_even(int64_t value, int shift)
         return value;
     int64_t odd = (value >> shift) & 1;
     return (value + (INT64_C(1) << (shift - 1)) - 1 + odd) >> shift;
+}
+
+/* Experiments only: the MU_FF from which the reference tap leaks twice as often as the other FF
+   taps, and rounding with a uniform dither in place of ties to even. Neither is the specified
+   arithmetic unless left at its default. */
+static int reference_leak_from_mu = REFERENCE_LEAK_FROM_MU;
+static int dither_rounding = 0;
+static uint64_t dither_state = 0;
+
+static int64_t dithered(int64_t value, int shift)
+{
+    uint64_t z = (dither_state += UINT64_C(0x9E3779B97F4A7C15));
+    z = (z ^ (z >> 30)) * UINT64_C(0xBF58476D1CE4E5B9);
+    z = (z ^ (z >> 27)) * UINT64_C(0x94D049BB133111EB);
+    z ^= z >> 31;
+    return (value + (int64_t)(z & ((UINT64_C(1) << shift) - 1))) >> shift;
 }
 
 static int64_t clamp(int64_t value, int64_t low, int64_t high)
@@ -239,7 +255,8 @@ static int32_t adapt(int32_t coefficient, int32_t initial, int64_t gradient, int
     int64_t value = coefficient;
     if (leak)
         value -= sign(value - initial);
-    return (int32_t)sat(value + rnd_even(gradient, mu), 16);
+    int64_t step = dither_rounding && mu > 0 ? dithered(gradient, mu) : rnd_even(gradient, mu);
+    return (int32_t)sat(value + step, 16);
 }
 
 static void lms_update_taps(struct channel *channel, const struct operands *old, int first, int end, int mu,
@@ -272,13 +289,13 @@ static void update_kind(struct channel *channel, const struct operands *old, int
     lms_update_taps(channel, old, first, end, mu, e_i, e_q, leak);
 }
 
-/* The reference tap leaks every 2^min(MU_FF, 10) passes, which holds the FF response's delay
-   against the sampling instant; its leak passes are update passes at every MU_FF */
+/* Above MU_FF 10 the reference tap leaks every 2^(MU_FF - 1) passes, once in 1024 update passes,
+   which holds the FF response's delay against the sampling instant */
 static void lms_update(struct channel *channel, const struct operands *old, int32_t e_i, int32_t e_q, int leak)
 {
     int mu_ff = channel->config.mu_ff;
     int leak_ff = leak && leak_pass(channel->pass_index, mu_ff, 0);
-    int leak_reference = leak && leak_pass(channel->pass_index, mu_ff < REFERENCE_LEAK_MAX_MU ? mu_ff : REFERENCE_LEAK_MAX_MU, 0);
+    int leak_reference = leak && leak_pass(channel->pass_index, mu_ff >= reference_leak_from_mu ? mu_ff - 1 : mu_ff, 0);
     int leak_fb = leak && leak_pass(channel->pass_index, channel->config.mu_fb, LEAK_FB_SHIFT);
     if (e_i == 0 && e_q == 0 && !leak_reference && !leak_fb)
         return;
@@ -932,7 +949,8 @@ static void usage(void)
             "                [--symbols N] [--every N] [--rolloff R] [--instant P] [--sigma S] [--seed N]\n"
             "                [--echo-delay SYMBOLS --echo-i GAIN --echo-q GAIN]\n"
             "                [--dump FILE] [--dump-symbols FILE] [--mode M] [--step S] [--mu-ff M] [--mu-fb M] [--kp K] [--ki K]\n"
-            "                [--lock-thr T] [--restart-thr T] [--settle S]\n");
+            "                [--lock-thr T] [--restart-thr T] [--settle S]\n"
+            "  experiments:  [--reference-leak-from M] [--dither]\n");
     exit(2);
 }
 
@@ -976,6 +994,10 @@ static void parse_options(int argc, char **argv, struct options *options)
         const char *name = argv[k];
         if (strcmp(name, "--trace") == 0) {
             options->trace = 1;
+            continue;
+        }
+        if (strcmp(name, "--dither") == 0) {
+            dither_rounding = 1;
             continue;
         }
         if (strcmp(name, "--no-leak") == 0) {
@@ -1027,6 +1049,8 @@ static void parse_options(int argc, char **argv, struct options *options)
             options->config.restart_thr = integer_argument(value);
         else if (strcmp(name, "--settle") == 0)
             options->config.settle = integer_argument(value);
+        else if (strcmp(name, "--reference-leak-from") == 0)
+            reference_leak_from_mu = (int)integer_argument(value);
         else if (strcmp(name, "--freeze") == 0) {
             long long first, end;
             if (options->freeze_count == MAX_FREEZE_RANGES || sscanf(value, "%lld:%lld", &first, &end) != 2)
@@ -1136,9 +1160,10 @@ int main(int argc, char **argv)
         generator.echo_q = options.echo_q;
         source.generator = &generator;
         printf("stream mode=%d leak=%d rolloff=%.4f instant=%.4f sigma=%.4f echo=%d:%.4f:%.4f seed=%" PRIu64
-               " scale=%.6f symbols=%" PRId64 "\n", options.config.mode, options.config.leak, options.rolloff, options.instant,
-               options.sigma, options.echo_delay, options.echo_i, options.echo_q, options.seed, generator.scale,
-               options.symbols);
+               " scale=%.6f symbols=%" PRId64 " mu_ff=%d mu_fb=%d reference_leak_from=%d dither=%d\n", options.config.mode,
+               options.config.leak, options.rolloff, options.instant, options.sigma, options.echo_delay, options.echo_i,
+               options.echo_q, options.seed, generator.scale, options.symbols, options.config.mu_ff, options.config.mu_fb,
+               reference_leak_from_mu, dither_rounding);
     }
     if (options.dump_path) {
         source.dump = fopen(options.dump_path, "w");
