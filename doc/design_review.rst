@@ -275,3 +275,58 @@ DR-40   The freeze text said ``rnd_even(0, MU)``      low       Written with ``m
         and that adaptation resumes with the                    next update pass for taps above MU 11.
         next symbol.
 ======  ============================================  ========  ===============================================  ===================================
+
+Release 1.8
+-----------
+
+On a clean channel release 1.7 still let the FF response and the sampling
+instant walk at MU_FF 11 and 12. Release 1.8 makes the reference tap leak
+faster above MU_FF 10. The review saw the requirements and the specification
+of its first form, which leaked the reference tap every 1,024 passes at every
+MU_FF above 10, and worked its cases on the model's C program. DR-41 is the
+fault that the change repairs, and DR-42 to DR-46 are the review's findings.
+DR-44 and DR-45 predate release 1.8.
+
+======  ============================================  ========  ===============================================  ===================================
+id      failing case                                  severity  fix                                              covered by
+======  ============================================  ========  ===============================================  ===================================
+DR-41   A clean 256-QAM channel with an echo of 0.08  high      Above MU_FF 10 the reference tap leaks every     ``echoes`` (clean echo streams of 1
+        at 10 symbols at MU_FF 11 or 12. Most FF                2**(MU_FF - 1) passes, once in 1,024 update      billion symbols at MU_FF 8 to 15),
+        gradients fall in the dead zone of the shift            passes as at MU_FF 10. Nothing changes at MU_FF  ``steps``; ``leak`` (the reference
+        of 11, only the FF leak holds the FF                    10 and below.                                    tap leaks alone in pass 1024)
+        response's delay, and the response and the
+        instant walk by 2 to 6 symbols within 50 to
+        700 million symbols. Where they move earlier
+        the echo leaves its DFE tap and about 2,000
+        wrong decisions follow.
+DR-42   First form, with the reference tap leaking    high      The final rule's penalty on the reference tap    ``bias``; runs of 100 million
+        every 1,024 passes at every MU_FF above 10.             is 2**-11 at every MU_FF above 10. ``bias``      symbols at 37 and 43 dB in
+        On a noisy channel the leak holds that tap              gives +3.6% at 13/13 and +1.3% at 15/15. At 43   ``runs/long-3.rst``
+        at 16384 against the noise's pull, so the FF            dB the cost stays where the margin is largest
+        taps cannot band-limit the noise. At MU_FF              (see ``runs/long-3.rst``).
+        15, MU_FB 11 and 37 dB the mse settled at
+        40.6, against 25.5 at MU_FF 10, and ``bias``
+        gave +7.6% at 13/13 (release 1.7: +3.9%).
+DR-43   A clean echo channel rotated by 0.04 rad at   low       None in the block. Its input is                  none (the model has no carrier
+        MU_FF 15 (first form): mse 12.24 against                carrier-corrected, and the phase error output    loop)
+        11.24 with release 1.7's rule, with the                 drives the channelizer's carrier loop, which
+        reference tap held at 16384.                            removes a static phase.
+DR-44   At MU_FB 14 or 15 a clean echo channel        medium    Not changed. The interface states it. Open.      ``echoes`` (14/14 and 15/15 rows
+        passes LOCK_THR before its slow DFE has                                                                  count every wrong decision in lock)
+        cancelled the echo, and makes a few wrong
+        decisions just after lock (in 29 to 37 of 52
+        seeds at MU_FB 15, 75 decisions in all).
+        Release 1.7 does the same.
+DR-45   MU_FF 8 never locks on the clean echo         medium    Not changed in the RTL. The interface gives the  ``echoes`` (8/11, 9/11 and 10/8 to
+        channel (MU_FB 8, 11, 12 or 15, ten seeds, 2            step sizes at which such a channel locks.        10/10 rows)
+        million symbols), with or without the leak,
+        and MU_FF 9 with MU_FB 15 had not locked
+        after 1 million symbols. Without the echo
+        MU_FF 8 locks within 40,000 symbols. Release
+        1.7 does the same.
+DR-46   The specification still called both leaks as  low       Both texts corrected.                            none needed
+        weak as the model allows after naming three,
+        and the interface did not say that the
+        reference tap leaks faster above MU_FF 10,
+        which coefficient readback shows.
+======  ============================================  ========  ===============================================  ===================================

@@ -35,18 +35,22 @@ path in these notes (``build/...``) lies in the part's own tree.
 through ``make -C release/1.2 signoff``. The root's RTL also elaborates at
 three lanes, but the product is built from its own tree only.
 
-Release 1.7 is both parts laid out again from these trees, and their views
-in ``release/1.2/views/`` and ``views/l2/`` are those of release 1.7. It
-changes the LMS update at step sizes above 11 (a shift of 11 in every
-``2**(MU - 11)``-th pass) and lets every step size leak, so that a channel
-stays locked at every step size from 12 to 15 (see the specification). Ports,
-registers, pin edges and outlines are those of release 1.6, the reset step
-sizes keep their arithmetic, and software needs no change; step sizes below 8
-do not converge (see the interface). The pins keep their edges but not their
+Release 1.8 is both parts laid out again from these trees, and their views
+in ``release/1.2/views/`` and ``views/l2/`` are those of release 1.8. Above
+MU_FF 10 it makes the reference tap leak twice as often as the other FF taps,
+so that a clean channel holds its FF response and sampling instant at every
+step size (see the specification, Coefficient leakage). Ports, registers, pin
+edges and outlines are those of release 1.7, the arithmetic at MU_FF 10 and
+below is unchanged, and software needs no change; step sizes below 8 do not
+converge (see the interface). The pins keep their edges but not their
 positions along them, which the flow places for each netlist, so the chip must
-take the new abstract. The product is signed off in run ``signoff-17`` and the
-two-lane part in run ``signoff-18``. The releases before it were these:
+take the new abstract. The product is signed off in run ``signoff-19`` and the
+two-lane part in run ``signoff-20``. The releases before it were these:
 
+* Release 1.7 (``3b0c47c``; product ``signoff-17``, two-lane part
+  ``signoff-18``; both SIGNOFF PASS) updated a step size above 11 with the
+  step size 11 in every ``2**(MU - 11)``-th pass and let every step size
+  leak. A clean channel with an echo still walked at MU_FF 11 and 12.
 * Release 1.6 (``da21100``; product ``signoff-15``, two-lane part
   ``signoff-16``; both SIGNOFF PASS) rounded ties to even in the LMS update
   and the loop filter and leaked the coefficients, but not above MU 12, where

@@ -220,8 +220,9 @@ higher and its RESTART_THR twice as high (640 and 2400). The step sizes
 MU_FF and MU_FB also set how often their taps leak (release 1.6 on). A step
 size of 12 to 15 updates its taps with the step size 11 in every second,
 fourth, eighth or sixteenth pass and holds them in the others, and its taps
-leak as those of any other step size (release 1.7 on; see the specification,
-LMS update and Coefficient leakage). GAIN accepts every step size, but below 8
+leak as those of any other step size (release 1.7 on). Above MU_FF 10 the
+reference tap leaks twice as often as the other FF taps (release 1.8 on; see
+the specification, LMS update and Coefficient leakage). GAIN accepts every step size, but below 8
 the LMS steps are too large to converge: in the model a 256-QAM channel at
 37 dB SNR never locks with MU_FF or MU_FB at 6 or less, and loses lock again
 at 7 (``runs/long-2.rst``). Use 8 to 15.

@@ -261,38 +261,37 @@ Every channel therefore leaks its coefficients towards their initial values.
 
 Each channel counts its passes from its start in a 15-bit pass counter, which
 wraps and which a channel start clears (it is not ``count``, which stops at
-255). In pass n the FF taps leak when n is a multiple of ``2**MU_FF``, the
-reference tap (FF tap 6) when n is a multiple of ``2**min(MU_FF, 10)``, and the
+255). In pass n the FF taps leak when n is a multiple of ``2**MU_FF``, and the
 DFE taps when n is a multiple of ``2**max(MU_FB - 4, 0)``, at every step size.
-Up to MU_FF 10 the reference tap therefore leaks with the other FF taps, and
-above it keeps leaking every 1,024 passes. Every period of a leak or of a held pass divides ``2**15``, so the wrap
-changes none of them: at MU_FF 15 the FF taps leak in passes 32768, 65536 and
-so on, where the counter reads 0, and these are ordinary passes, not pass 0. A
-leak pass of a step size above 11 is one of its update passes. A tap that
-leaks first moves each rail one LSB
-towards its initial value ``c0``: ``cl = c - sgn(c - c0)``, with
-``c0 = 16384`` on the I rail of the reference tap and 0 on every other rail.
-Otherwise ``cl = c``. Pass 0 updates nothing, so it never leaks, and a frozen
-symbol does not leak (see `Adaptation freeze`_). A coefficient at its initial
-value does not move, and ``cl`` never leaves the 16-bit range. With the reset
-gains the FF taps leak every 1,024 passes and the DFE taps every 128.
+Up to MU_FF 10 the reference tap (FF tap 6) leaks with the other FF taps. Above
+MU_FF 10 it leaks twice as often, when n is a multiple of ``2**(MU_FF - 1)``,
+which is once in 1,024 update passes at every step size from 11 to 15. Every
+period of a leak or of a held pass divides ``2**15``, so the wrap changes none
+of them: at MU_FF 15 the FF taps leak in passes 32768, 65536 and so on, where
+the counter reads 0, and these are ordinary passes, not pass 0. A leak pass of
+a step size above 11 is one of its update passes. A tap that leaks first moves
+each rail one LSB towards its initial value ``c0``: ``cl = c - sgn(c - c0)``,
+with ``c0 = 16384`` on the I rail of the reference tap and 0 on every other
+rail. Otherwise ``cl = c``. Pass 0 updates nothing, so it never leaks, and a
+frozen symbol does not leak (see `Adaptation freeze`_). A coefficient at its
+initial value does not move, and ``cl`` never leaves the 16-bit range. With the
+reset gains the FF taps leak every 1,024 passes and the DFE taps every 128.
 
 Where noise spreads ``g`` over several units of ``2**m``, the update moves a
 coefficient by ``g / 2**MU`` per pass on average, so a tap that leaks every
 ``2**(MU - s)`` passes settles where its mean gradient is ``2**s``. Because
-``g = -4096 d(pw)/dc``, the leak then acts like a penalty of ``2**(s - 12)``
-per LSB of ``|c - c0|`` added to the mse: ``2**-12`` for the FF taps and
-``2**-8`` for the DFE taps, whatever MU is, and ``2**(MU_FF - 22)`` for the
-reference tap above MU_FF 10 (``2**-7`` at MU_FF 15). The DFE leak holds the
-direction that trades an FF post-cursor against the DFE taps, the FF leak holds
-the FF response outside the signal band, and the reference tap's leak holds its
-delay (see below). Both are as weak as the
-model allows. With the DFE taps leaking every ``2**(MU_FB - 2)`` passes, clean
-channels still drifted over 50 million symbols, and with no FF leak their FF
-response rippled more and more. The cost of the leak is the mse that the
-penalty adds on a channel that needs its coefficients away from ``c0``. In the
-model (``make long-run``, run ``long-1``) it is 10 to 12% with white noise at
-37 dB SNR, 3% at 31 dB, 2% at 28 dB and 5 to 8% on channels with
+``g = -4096 d(pw)/dc``, the leak then acts like a penalty of ``2**(s - 12)`` per
+LSB of ``|c - c0|`` added to the mse, whatever MU is: ``2**-12`` for the FF
+taps, ``2**-11`` for the reference tap above MU_FF 10 and ``2**-8`` for the DFE
+taps. The DFE leak holds the direction that trades an FF post-cursor against
+the DFE taps, the FF leak holds the FF response outside the signal band, and
+the reference tap's leak holds its delay (see below). The FF and DFE leaks are
+as weak as the model allows. With the DFE taps leaking every ``2**(MU_FB - 2)``
+passes, clean channels still drifted over 50 million symbols, and with no FF
+leak their FF response rippled more and more. The cost of the leak is the mse
+that the penalty adds on a channel that needs its coefficients away from
+``c0``. In the model (``make long-run``, run ``long-1``) it is 10 to 12% with
+white noise at 37 dB SNR, 3% at 31 dB, 2% at 28 dB and 5 to 8% on channels with
 micro-reflections at 32 to 38 dB. The cost is therefore largest where the
 margin is largest, and 0.1 dB or less near the SNR at which 256-QAM starts to
 make errors.
@@ -324,11 +323,14 @@ moved earlier, the echo passed from its DFE tap into the last FF taps, and the
 channel made bursts of about 2,000 wrong decisions without noise or a restart.
 At the reset MU_FF of 10 the same channels held.
 
-The reference tap therefore leaks every ``2**min(MU_FF, 10)`` passes. Its I rail
-carries most of the main response and loses the most when the response moves,
-so its leak pulls the delay back to tap 6 as firmly at every MU_FF above 10 as
-at the reset value. It is also the most strongly observed tap, so the extra
-leak costs little mse (``runs/long-3.rst``). Rounding with a uniform dither in
+Above MU_FF 10 the reference tap therefore leaks once in 1,024 update passes,
+as often per update as at the reset MU_FF of 10. Its I rail carries most of the
+main response and loses the most when the response moves, so its leak pulls the
+delay back to tap 6. It is also the most strongly observed tap, so the faster
+leak costs little mse. Leaking it every 1,024 passes at every MU_FF above 10
+held the delay as well, but at MU 13/13 and 15/15 it raised the mse of a 37 dB
+channel by 8% and 6% over no leak (release 1.7: 4% and 0.5%), and the rule
+above gives 4% and 1% (``runs/long-3.rst``). Rounding with a uniform dither in
 place of ties to even removes the dead zone, and in the model it kept the echo
 in its DFE tap, but the FF response and instant still walked by up to 1.8
 symbols in 300 million symbols, so it was not taken.

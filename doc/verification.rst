@@ -435,10 +435,10 @@ wider than those of the ten streams above. Last, ``echoes`` runs a clean
 256-QAM channel with an echo of 0.08 at 10 symbols for 1 billion symbols at
 MU_FF 11 to 15 with MU_FB 11, at MU_FB equal to MU_FF from 12 to 15 (three or
 four seeds, first instants and roll-offs each) and once at 8/11, 9/11, 10/8,
-10/9, 10/10 and the reset gains. Such a stream must make no wrong decision
-after symbol 10 million, keep the echo in its DFE tap (feedback energy at
-least 3.2e-3) and hold its instant within 0.2 symbol and its FF centre within
-0.25 tap. ``runs/long-1.rst``, ``runs/long-2.rst`` and ``runs/long-3.rst`` have
+10/9, 10/10 and the reset gains. Such a stream must lock, make no wrong
+decision in lock, never restart after its first lock, keep the echo in its DFE
+tap (feedback energy at least 3.2e-3) and, from symbol 10 million on, hold its
+instant within 0.2 symbol and its FF centre within 0.25 tap. ``runs/long-1.rst``, ``runs/long-2.rst`` and ``runs/long-3.rst`` have
 the figures.
 
 Dropped read

@@ -81,11 +81,16 @@ FIELDS = ("y_i", "y_q", "code_i", "code_q", "perr", "tau", "start", "integ", "te
 def build():
     os.makedirs(BUILD, exist_ok=True)
     rows = ",\n".join("    {%s}" % ", ".join(str(tap) for tap in row) for row in H)
+    # Both are written beside their place and renamed, so that commands started together never
+    # read a half-written header or run a half-written program
     header = os.path.join(BUILD, "resampler_table.h")
-    with open(header, "w") as handle:
+    with open("%s.%d" % (header, os.getpid()), "w") as handle:
         handle.write("static const int16_t resampler_table[32][8] = {\n%s\n};\n" % rows)
-    subprocess.run(["gcc", "-std=c99", "-O2", "-Wall", "-Wextra", "-Werror", "-I", BUILD, "-o", PROGRAM, SOURCE, "-lm"],
+    os.replace("%s.%d" % (header, os.getpid()), header)
+    building = "%s.%d" % (PROGRAM, os.getpid())
+    subprocess.run(["gcc", "-std=c99", "-O2", "-Wall", "-Wextra", "-Werror", "-I", BUILD, "-o", building, SOURCE, "-lm"],
                    check=True)
+    os.replace(building, PROGRAM)
 
 
 def register_options(config):
@@ -601,13 +606,15 @@ def echoes(arguments):
             result, reasons = judge(name, status, text, trend_from, ECHO_LONG_LIMITS)
             if result.get("symbols", arguments.symbols) != arguments.symbols:
                 reasons.append("%d symbols run, %d asked" % (result["symbols"], arguments.symbols))
-            # Wrong decisions are counted from the first checkpoint of the trend on
+            # Any wrong decision in lock fails; those after the first checkpoint of the trend are
+            # counted apart, since a slow DFE can still be cancelling the echo just after lock
             checks = [values for tag, values in parse_log(text) if tag == "check"
                       and int(values["symbol"]) >= trend_from and "wrong" in values]
             if checks:
                 result["late_wrong"] = int(checks[-1]["wrong"]) - int(checks[0]["wrong"])
-                if result["late_wrong"]:
-                    reasons.append("%d wrong decisions after symbol %d" % (result["late_wrong"], trend_from))
+                if result.get("wrong"):
+                    reasons.append("%d wrong decisions in lock, %d after symbol %d" % (
+                        result["wrong"], result["late_wrong"], trend_from))
             elif not reasons:
                 reasons.append("no checkpoint with decisions from symbol %d on" % trend_from)
             rows.append((result, reasons))

@@ -20,13 +20,14 @@ model-check:
 
 # Clean and noisy channels of both modes for 50 million symbols each, in the model's arithmetic
 # (C, checked against the model first), the acquisition sweep, the cost of the leakage, and every
-# step size from 12 to 15 for 200 million symbols. About half an hour on 14 cores, so not in CI.
+# step size from 12 to 15 for 200 million symbols, and a clean channel with an echo for 1 billion
+# symbols at every step size above the reset MU_FF. About 70 minutes on 14 cores, so not in CI.
 LONG_RUN_JOBS ?= 14
 
 # Every part runs, and the target fails if any part fails
 long-run:
 	@status=0; \
-	for command in cross-check "long -j 4" sweep "steps -j $(LONG_RUN_JOBS)" bias; do \
+	for command in cross-check "long -j 4" sweep "steps -j $(LONG_RUN_JOBS)" bias "echoes -j $(LONG_RUN_JOBS)"; do \
 	  $(PYTHON) model/long_run.py $$command || status=1; \
 	done; \
 	exit $$status

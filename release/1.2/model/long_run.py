@@ -6,6 +6,8 @@
     python3 model/long_run.py sweep [--symbols N] [-j J]
     python3 model/long_run.py bias [-j J]          mean pw with and without the coefficient leakage
     python3 model/long_run.py steps [--symbols N] [-j J]   step sizes 12 to 15, clean and noisy
+    python3 model/long_run.py echoes [--symbols N] [-j J]  a clean channel with an echo, 1 billion symbols
+                                                           at every step size above the reset MU_FF
 
 Exits with 1 when a check fails.
 """
@@ -79,11 +81,16 @@ FIELDS = ("y_i", "y_q", "code_i", "code_q", "perr", "tau", "start", "integ", "te
 def build():
     os.makedirs(BUILD, exist_ok=True)
     rows = ",\n".join("    {%s}" % ", ".join(str(tap) for tap in row) for row in H)
+    # Both are written beside their place and renamed, so that commands started together never
+    # read a half-written header or run a half-written program
     header = os.path.join(BUILD, "resampler_table.h")
-    with open(header, "w") as handle:
+    with open("%s.%d" % (header, os.getpid()), "w") as handle:
         handle.write("static const int16_t resampler_table[32][8] = {\n%s\n};\n" % rows)
-    subprocess.run(["gcc", "-std=c99", "-O2", "-Wall", "-Wextra", "-Werror", "-I", BUILD, "-o", PROGRAM, SOURCE, "-lm"],
+    os.replace("%s.%d" % (header, os.getpid()), header)
+    building = "%s.%d" % (PROGRAM, os.getpid())
+    subprocess.run(["gcc", "-std=c99", "-O2", "-Wall", "-Wextra", "-Werror", "-I", BUILD, "-o", building, SOURCE, "-lm"],
                    check=True)
+    os.replace(building, PROGRAM)
 
 
 def register_options(config):
@@ -539,6 +546,112 @@ def step_streams():
     return streams
 
 
+# Clean channels with the specification's echo of 0.08 at 10 symbols, for 1 billion symbols at every
+# step size above the reset MU_FF: MU_FF 11 to 15 with MU_FB 11, MU_FB equal to MU_FF from 12 to 15,
+# and, for comparison, the reset gains and the smallest usable step sizes. Each pair runs the stream
+# of the echo rows of steps with other seeds, sampling instants and roll-offs. Without noise the
+# channel must make no wrong decision once locked, keep the echo in its DFE tap and hold its FF
+# response and sampling instant: release 1.7 moved them by 3 to 6 symbols at MU_FF 11 and 12.
+ECHO_SYMBOLS_LONG = 1000000000
+ECHO_EVERY = 10000000
+ECHO_TREND_FROM = 10000000
+ECHO_LONG_LIMITS = Limits(energy_ceiling=1.3e-2, energy_rise=1e-5, energy_ratio=1.5, ripple_ceiling=1.5,
+                          ripple_rise=0.2, instant_move=0.2, center_move=0.25, power_ratio=1.05,
+                          energy_floor=3.2e-3)
+ECHO_LONG_STREAMS = (("a", 1, 0.3, 0.12), ("b", 3, 0.6, 0.15), ("c", 1139, 0.1, 0.18), ("d", 2, 0.3, 0.12))
+ECHO_LONG_GAINS = (((11, 11), "abcd"), ((12, 11), "abcd"), ((13, 11), "abc"), ((14, 11), "abc"), ((15, 11), "abc"),
+                   ((12, 12), "abc"), ((13, 13), "abc"), ((14, 14), "abc"), ((15, 15), "abc"),
+                   ((10, 11), "a"), ((8, 11), "a"), ((9, 11), "a"), ((10, 8), "a"), ((10, 9), "a"), ((10, 10), "a"))
+
+
+def echo_long_streams():
+    streams = []
+    for (mu_ff, mu_fb), letters in ECHO_LONG_GAINS:
+        for letter, seed, instant, rolloff in ECHO_LONG_STREAMS:
+            if letter not in letters:
+                continue
+            streams.append(("%d/%d-%s" % (mu_ff, mu_fb, letter),
+                            STEP_ECHO + ["--mu-ff", str(mu_ff), "--mu-fb", str(mu_fb), "--sigma", "0",
+                                         "--rolloff", str(rolloff), "--instant", str(instant), "--seed", str(seed)]))
+    return streams
+
+
+def echoes(arguments):
+    streams = echo_long_streams()
+    every = ["--symbols", str(arguments.symbols), "--every", str(ECHO_EVERY)]
+    trend_from = min(ECHO_TREND_FROM, arguments.symbols // 10)
+    begin = time.time()
+
+    # An experiment's logs go beside the specified arithmetic's, never over them
+    folder = "echoes"
+    if arguments.reference_leak_from is not None:
+        every += ["--reference-leak-from", str(arguments.reference_leak_from)]
+        folder += "-reference-%d" % arguments.reference_leak_from
+    if arguments.dither:
+        every += ["--dither"]
+        folder += "-dither"
+    if arguments.only:
+        streams = [(name, options) for name, options in streams if name in arguments.only.split(",")]
+    os.makedirs(os.path.join(BUILD, folder), exist_ok=True)
+
+    def one(name, options):
+        log = os.path.join(folder, name.replace("/", "-"))
+        return read_logged(log) if arguments.judge else run_logged(log, every + options)
+
+    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        futures = [(name, pool.submit(one, name, options)) for name, options in streams]
+        rows = []
+        for name, future in futures:
+            status, text = future.result()
+            result, reasons = judge(name, status, text, trend_from, ECHO_LONG_LIMITS)
+            if result.get("symbols", arguments.symbols) != arguments.symbols:
+                reasons.append("%d symbols run, %d asked" % (result["symbols"], arguments.symbols))
+            # Any wrong decision in lock fails; those after the first checkpoint of the trend are
+            # counted apart, since a slow DFE can still be cancelling the echo just after lock
+            checks = [values for tag, values in parse_log(text) if tag == "check"
+                      and int(values["symbol"]) >= trend_from and "wrong" in values]
+            if checks:
+                result["late_wrong"] = int(checks[-1]["wrong"]) - int(checks[0]["wrong"])
+                if result.get("wrong"):
+                    reasons.append("%d wrong decisions in lock, %d after symbol %d" % (
+                        result["wrong"], result["late_wrong"], trend_from))
+            elif not reasons:
+                reasons.append("no checkpoint with decisions from symbol %d on" % trend_from)
+            rows.append((result, reasons))
+    elapsed = time.time() - begin
+
+    lines = ["stream      roll-off  instant  lock at  restarts  wrong (late)  fb energy min / max   "
+             "instant first / last (move)  FF centre first / last (move)  mean pw first / last  result"]
+    for result, reasons in rows:
+        lines.append("%-10s  %8.2f  %7.2f  %7s  %8s  %12s  %19s  %27s  %30s  %20s  %s" % (
+            result["name"], result["rolloff"], result["instant"], result.get("first_lock", "-"),
+            "%d+%d" % (result["restarts_before"], result["restarts"] - result["restarts_before"])
+            if "restarts_before" in result else "-",
+            "%s (%s)" % (result.get("wrong", "-"), result.get("late_wrong", "-")),
+            "%.2e / %.2e" % (result["energy_min"], result["energy_max"]) if "energy_min" in result else "-",
+            "%+.3f / %+.3f (%.3f)" % (result["instant_halves"][0], result["instant_halves"][1], result["instant_move"])
+            if "instant_halves" in result else "-",
+            "%.2f / %.2f (%.2f)" % (result["center"][0], result["center"][1], result["center_move"])
+            if "center" in result else "-",
+            "%.2f / %.2f" % tuple(result["power"]) if "power" in result else "-",
+            "FAIL: " + "; ".join(reasons) if reasons else "pass"))
+    note = ("%d clean echo streams of %d symbols, %s in %.0f s. Restarts are counted before + after the first "
+            "lock, wrong decisions in lock in all and from symbol %d on. First and last are the means over the "
+            "halves of the checkpoints from symbol %d on, and a move is counted from the first of them; the "
+            "instant is in symbols." % (
+                len(streams), arguments.symbols,
+                "judged again from their logs" if arguments.judge else "%d at a time," % arguments.jobs,
+                elapsed, trend_from, trend_from))
+    table = "\n".join(lines)
+    with open(os.path.join(BUILD, folder, "summary.txt"), "w") as handle:
+        handle.write(table + "\n" + note + "\n")
+    print(table)
+    print(note)
+    failed = sum(1 for _, reasons in rows if reasons)
+    print("ECHOES %s (%d of %d streams fail)" % ("FAIL" if failed else "PASS", failed, len(rows)))
+    return 1 if failed else 0
+
+
 def read_logged(name):
     path = os.path.join(BUILD, name + ".log")
     if not os.path.exists(path):
@@ -961,6 +1074,14 @@ def main():
     steps_parser.add_argument("--symbols", type=int, default=STEP_SYMBOLS)
     steps_parser.add_argument("-j", "--jobs", type=int, default=4)
     steps_parser.add_argument("--judge", action="store_true", help="judge the logs of the last run again")
+    echoes_parser = commands.add_parser("echoes")
+    echoes_parser.add_argument("--symbols", type=int, default=ECHO_SYMBOLS_LONG)
+    echoes_parser.add_argument("-j", "--jobs", type=int, default=4)
+    echoes_parser.add_argument("--judge", action="store_true", help="judge the logs of the last run again")
+    echoes_parser.add_argument("--only", help="the named streams alone, separated by commas")
+    echoes_parser.add_argument("--reference-leak-from", type=int,
+                               help="experiment: the MU_FF from which the reference tap leaks twice as often (16: never)")
+    echoes_parser.add_argument("--dither", action="store_true", help="experiment: dithered rounding")
     arguments = parser.parse_args()
     if arguments.command is None:
         parser.print_help()
@@ -975,6 +1096,8 @@ def main():
         return bias(arguments)
     if arguments.command == "steps":
         return steps(arguments)
+    if arguments.command == "echoes":
+        return echoes(arguments)
     return sweep(arguments)
 
 
