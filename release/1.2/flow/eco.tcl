@@ -50,6 +50,10 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -start_incremental
+
+# Drivers over the slew limit on these wires are sized up or buffered first (signoff-19: two
+# INVx1 on the pass word from lane 1 to lane 2 reached 330 ps against 320 ps at SS)
+repair_design -slew_margin 5
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
