@@ -553,11 +553,12 @@ module equalizer_tb;
       int accessed_bank;
       int accessed_word;
 
+      // Non-blocking, because the access check below reads it at the same edge
       always @(posedge clk) begin
         if (rst)
-          pass_chan_in_lane = -1;
+          pass_chan_in_lane <= -1;
         else if (advance && dut.lane[lane].u_lane.pass_in_valid)
-          pass_chan_in_lane = int'(dut.lane[lane].u_lane.pass_in[$bits(dut.lane[lane].u_lane.pass_in)-1 -: 3]);
+          pass_chan_in_lane <= int'(dut.lane[lane].u_lane.pass_in[$bits(dut.lane[lane].u_lane.pass_in)-1 -: 3]);
       end
 
       // History word of a channel: chan*8 + slot in one bank, or chan[1:0]*16 + slot in the
