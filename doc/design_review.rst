@@ -301,10 +301,10 @@ DR-41   A clean 256-QAM channel with an echo of 0.08  high      Above MU_FF 10 t
         wrong decisions follow.
 DR-42   First form, with the reference tap leaking    high      The final rule's penalty on the reference tap    ``bias``; runs of 100 million
         every 1,024 passes at every MU_FF above 10.             is 2**-11 at every MU_FF above 10. ``bias``      symbols at 37 and 43 dB in
-        On a noisy channel the leak holds that tap              gives +3.6% at 13/13 and +1.3% at 15/15. At 43   ``runs/long-3.rst``
-        at 16384 against the noise's pull, so the FF            dB the cost stays where the margin is largest
-        taps cannot band-limit the noise. At MU_FF              (see ``runs/long-3.rst``).
-        15, MU_FB 11 and 37 dB the mse settled at
+        On a noisy channel the leak holds that tap              gives +3.6% at 13/13 and +1.3% at 15/15. After   ``runs/long-3.rst``
+        at 16384 against the noise's pull, so the FF            100 million symbols at 37 dB MU_FF 12 and 15
+        taps cannot band-limit the noise. At MU_FF              stay below the reset gains' mse, and at 43 dB
+        15, MU_FB 11 and 37 dB the mse settled at               they lose 9 to 16% against release 1.7.
         40.6, against 25.5 at MU_FF 10, and ``bias``
         gave +7.6% at 13/13 (release 1.7: +3.9%).
 DR-43   A clean echo channel rotated by 0.04 rad at   low       None in the block. Its input is                  none (the model has no carrier
@@ -317,13 +317,15 @@ DR-44   At MU_FB 14 or 15 a clean echo channel        medium    Not changed. The
         decisions just after lock (in 29 to 37 of 52
         seeds at MU_FB 15, 75 decisions in all).
         Release 1.7 does the same.
-DR-45   MU_FF 8 never locks on the clean echo         medium    Not changed in the RTL. The interface gives the  ``echoes`` (8/11, 9/11 and 10/8 to
-        channel (MU_FB 8, 11, 12 or 15, ten seeds, 2            step sizes at which such a channel locks.        10/10 rows)
-        million symbols), with or without the leak,
-        and MU_FF 9 with MU_FB 15 had not locked
-        after 1 million symbols. Without the echo
-        MU_FF 8 locks within 40,000 symbols. Release
-        1.7 does the same.
+DR-45   MU_FF 8 hardly locks on the clean echo        medium    Not changed in the RTL: a reference leak twice   ``echoes`` (8/11 and 9/11 fail)
+        channel (none of ten seeds in 2 million                 as fast at MU_FF 8 and 9 halved the walk but
+        symbols at MU_FB 8, 11, 12 or 15, with or               did not stop it. The interface gives MU_FF 10
+        without the leak), and MU_FF 9 with MU_FB 15            to 15 as the usable range. Open.
+        had not locked after 1 million symbols. Once
+        locked at MU_FF 8 or 9, the FF response and
+        the instant walk late by 1.7 to 5.5 symbols
+        (``echoes`` 8/11 and 9/11). Release 1.7 does
+        the same.
 DR-46   The specification still called both leaks as  low       Both texts corrected.                            none needed
         weak as the model allows after naming three,
         and the interface did not say that the

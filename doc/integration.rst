@@ -181,16 +181,16 @@ libraries hold the same cell with the same pins, so the netlist links to
 ``orsay_eq`` as before. ``make views`` reads the models this way in its empty
 top and holds every port against flat timing of the final database
 (clock-to-output times at the 10 fF load of the constraints), here the
-product's in ``signoff-17``:
+product's in ``signoff-21``:
 
-=========================================  ==========================  ==========================
-figure                                     SS                          FF
-=========================================  ==========================  ==========================
-output hold slack, largest difference      -1.08 ps (``hrdata[2]``)    -1.15 ps (``hrdata[2]``)
-input hold slack, largest difference       0.00 ps                     0.00 ps
-setup slack, largest difference            +1.09 ps (``hrdata[2]``)    +1.00 ps (``perr_valid``)
-early model ahead of the late, largest     77.7 ps (``cin_ready``)     45.1 ps (``cin_ready``)
-=========================================  ==========================  ==========================
+=========================================  ==============================  ==============================
+figure                                     SS                              FF
+=========================================  ==============================  ==============================
+output hold slack, largest difference      -1.02 ps (``perr_phase[9]``)    -1.12 ps (``perr_phase[9]``)
+input hold slack, largest difference       0.00 ps                         0.00 ps
+setup slack, largest difference            +1.03 ps (``perr_phase[9]``)    +0.97 ps (``perr_phase[9]``)
+early model ahead of the late, largest     221.8 ps (``perr_valid``)       118.9 ps (``perr_valid``)
+=========================================  ==============================  ==============================
 
 Release 1.1 shipped only the late models. A chip run that read them for min
 analysis too saw the outputs' hold slack better than flat timing by these
@@ -224,15 +224,15 @@ flops (85 in release 1.2).
 =========  ======  ================  ==============  ==============  ===========================
 clock      corner  insertion (ps)    skew (ps)       levels          source
 =========  ======  ================  ==============  ==============  ===========================
-core_clk   SS      251.1 to 307.1    56.0            1,260 buffers   signoff-17, own check
-core_clk   SS      249.0 (mean)                                      signoff-17
-core_clk   TT      195.9 (mean)                                      signoff-17
-core_clk   FF      166.9 (mean)                                      signoff-17
-core_clk   SS      221.6 to 282.3                                    signoff-17 model, estimate
-core_clk   FF      150.0 to 186.9                                    signoff-17 model, estimate
-hclk       SS      127.9 (mean)                                      signoff-17
-hclk       SS      107.3 to 117.9                                    signoff-17 model, estimate
-hclk       FF      68.3 to 74.9                                      signoff-17 model, estimate
+core_clk   SS      251.7 to 309.6    57.9            1,262 buffers   signoff-21, own check
+core_clk   SS      252.7 (mean)                                      signoff-21
+core_clk   TT      198.3 (mean)                                      signoff-21
+core_clk   FF      168.6 (mean)                                      signoff-21
+core_clk   SS      222.1 to 284.6                                    signoff-21 model, estimate
+core_clk   FF      150.4 to 194.8                                    signoff-21 model, estimate
+hclk       SS      128.5 (mean)                                      signoff-21
+hclk       SS      105.9 to 117.6                                    signoff-21 model, estimate
+hclk       FF      67.6 to 74.6                                      signoff-21 model, estimate
 =========  ======  ================  ==============  ==============  ===========================
 
 The insertion is counted from the clock pin. The own check's figures
@@ -247,7 +247,7 @@ The specification's limits are 350 ps of insertion and 80 ps of skew at SS.
 The chip's clock spine must deliver ``core_clk`` to the pin with the block's
 insertion in its budget, that is with the min and max clock tree path of the
 timing model at each corner. Every port budget counts from the mean arrival of
-the clock at the block's registers (249.0 ps at SS in ``signoff-17``), and the
+the clock at the block's registers (252.7 ps at SS in ``signoff-21``), and the
 standalone constraints write that reference as a number for each corner. A
 chip register that talks to a port must therefore be clocked at the block's
 mean arrival, or its own skew against it comes out of the budget.
@@ -365,15 +365,15 @@ paths from the register on the final database (``make own-final``, into
 =====================================  ===============  ===============
 figure                                 ``orsay_eq``     ``orsay_eq_l2``
 =====================================  ===============  ===============
-worst setup slack at SS                +41.3 ps         +53.2 ps
-worst hold slack at FF                 +44.0 ps         +37.4 ps
+worst setup slack at SS                +177.2 ps        +133.4 ps
+worst hold slack at FF                 +30.9 ps         +37.6 ps
 =====================================  ===============  ===============
 
 The figures come from the own stall report on the extracted layouts of
-``signoff-17`` and ``signoff-18``. The product's worst setup path ends at the
-clock gate of lane 0's coefficient register in the update
-(``u_update.u_coefficient_third``), that of ``orsay_eq_l2`` at a register of
-the register file's applied freeze state.
+``signoff-21`` and ``signoff-20``. The product's worst setup path ends at lane
+2's error register of the multiply stage (``multiply_error``), that of
+``orsay_eq_l2`` at the enable of the resampler's clock gate
+``u_gate_later``.
 
 Supply
 ------
@@ -389,15 +389,15 @@ chip's grid has the rest.
 figure                      ``orsay_eq``            ``orsay_eq_l2``
 ==========================  ======================  ======================
 block's own drop, VDD       0.86% (5.4 mV)          1.04% (6.6 mV)
-block's own drop, VSS       1.05% (6.6 mV)          1.03% (6.5 mV)
-share of the 2% limit       53%                     52%
-power on the workload       51.8 mW at SS           48.8 mW at SS
+block's own drop, VSS       0.96% (6.0 mV)          1.03% (6.5 mV)
+share of the 2% limit       48%                     52%
+power on the workload       51.9 mW at SS           48.9 mW at SS
 ==========================  ======================  ======================
 
-The figures come from ``signoff-17`` and ``signoff-18`` and are estimates,
+The figures come from ``signoff-21`` and ``signoff-20`` and are estimates,
 because the macros' power is what their views and the specification state.
-With the product's own drop at 1.05% at most, the chip's grid may take up to
-0.95% (6.0 mV at SS) between its bumps and the block's M9 pins.
+With the product's own drop at 0.96% at most, the chip's grid may take up to
+1.04% (6.6 mV at SS) between its bumps and the block's M9 pins.
 
 Spare cells
 -----------
@@ -446,7 +446,7 @@ A metal-only change goes as follows:
 
 A patch through one spare adds at most about 36 um of wire to the path it
 joins, which costs 10 to 25 ps at SS (``physical.rst``). A change on a path
-with less setup slack than that needs a second look. A change to release 1.7
+with less setup slack than that needs a second look. A change to release 1.8
 starts from that release's database of its part, on which every spare is
 free. ``physical.rst`` (Metal-only changes) lists what the change of release
 1.3 showed.
@@ -460,22 +460,22 @@ a ``fakeregfile_128x64`` and two ``fakeram7_64x28`` banks, which with the
 resampler's two ``fakeram7_64x21`` make its eight macros. Its views are
 committed in ``views/l2/``, the standalone constraints of every mode and
 corner included, and ``make handoff`` at the root builds them all in
-``build/flow/handoff``. The figures of release 1.7 come from ``signoff-18``:
+``build/flow/handoff``. The figures of release 1.8 come from ``signoff-20``:
 
 ======================================  ==============================================
-figure                                  ``signoff-18``
+figure                                  ``signoff-20``
 ======================================  ==============================================
-``core_clk`` insertion, skew at SS      249.4 to 307.1 ps, 57.7 ps (own check,
-                                        extracted), 1,129 buffers
-``core_clk`` mean arrival               249.3 ps at SS, 195.7 ps at TT, 166.4 ps at FF
-``core_clk`` in the models              219.7 to 282.5 ps at SS, 149.6 to 187.2 ps
+``core_clk`` insertion, skew at SS      257.4 to 309.2 ps, 51.8 ps (own check,
+                                        extracted), 1,126 buffers
+``core_clk`` mean arrival               256.1 ps at SS, 202.0 ps at TT, 172.5 ps at FF
+``core_clk`` in the models              227.9 to 283.6 ps at SS, 154.1 to 189.7 ps
                                         at FF (estimate)
-worst stall paths                       setup +53.2 ps at SS, hold +37.4 ps at FF
+worst stall paths                       setup +133.4 ps at SS, hold +37.6 ps at FF
 block's own drop, VDD and VSS           1.04%, 1.03% (estimate)
-power on the workload                   48.8 mW at SS, 36.2 mW in the macros
+power on the workload                   48.9 mW at SS, 36.2 mW in the macros
                                         (estimate)
 views against flat timing               25 of 25 items at SS and FF, output hold
-                                        within 1.19 ps
+                                        within 1.09 ps
 ======================================  ==============================================
 
 The drop and power are estimates, because the 2.4 mW of each

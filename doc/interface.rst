@@ -225,7 +225,12 @@ reference tap leaks twice as often as the other FF taps (release 1.8 on; see
 the specification, LMS update and Coefficient leakage). GAIN accepts every step size, but below 8
 the LMS steps are too large to converge: in the model a 256-QAM channel at
 37 dB SNR never locks with MU_FF or MU_FB at 6 or less, and loses lock again
-at 7 (``runs/long-2.rst``). Use 8 to 15.
+at 7 (``runs/long-2.rst``). Use MU_FF 10 to 15 and MU_FB 8 to 15. At MU_FF 8
+and 9 a clean channel with an echo of 0.08 at 10 symbols let its FF response
+and sampling instant walk late by 1.7 to 5.5 symbols in the model, and at
+MU_FF 8 it locked only after millions of symbols. At MU_FB 14 and 15 such a
+channel locks slowly and can make a few wrong decisions just after lock
+(``runs/long-3.rst``).
 
 A channel is active from its enable until it is disabled and its last symbol
 has retired. The registers marked RW* configure one channel and can be written

@@ -15,8 +15,8 @@ product, run from inside that tree (``make -C release/1.2 TARGET``), and
 `Two-lane part`_). The two copies differ where the part's top, lane count and
 macro set call for it. The sections before the two-lane part describe the
 product, and their figures name the run that gave them. Both parts are laid
-out again as release 1.7, the product in run ``signoff-17`` and the two-lane
-part in run ``signoff-18``.
+out again as release 1.8, the product in run ``signoff-21`` and the two-lane
+part in run ``signoff-20``.
 
 Flow
 ----
@@ -545,8 +545,12 @@ rules and the per-cut via resistances that sign-off sets, and reads the
 constraints after the parasitics, so that the port budgets count from the
 same mean clock arrival as at sign-off. On the routed database of the
 signoff-2 flow it reads -15.3 ps of setup slack and -62.4 ps of total, as
-sign-off did. It then repairs setup with a margin of 3 ps and hold with 5 ps,
-and legalizes the new and resized cells with every other cell locked.
+sign-off did. In the product's flow it first sizes up or buffers every driver
+whose slew on these wires lies within 5% of the limit (``repair_design``),
+because the placement's estimate had let two ``INVx1`` drivers of a long net
+reach 330 ps against 320 ps at sign-off (``signoff-19``). It then repairs
+setup with a margin of 3 ps and hold with 5 ps, and legalizes the new and
+resized cells with every other cell locked.
 Incremental global routing gives the nets of those cells new guides. The
 detailed router does not keep untouched wires beside new routes (``eco-1``,
 and the first try of ``eco-2``: over 600,000 markers in its first pass), so
@@ -843,4 +847,7 @@ at TT), ``signoff-14`` for the product with the regrouped leaves and
 new adaptation arithmetic, is ``signoff-15`` for the product and
 ``signoff-16`` for the two-lane part. Release 1.7, the step sizes above 11,
 is ``signoff-17`` for the product and ``signoff-18`` for the two-lane part
-(both SIGNOFF PASS).
+(both SIGNOFF PASS). Release 1.8, the reference tap's leak, is ``signoff-19``
+for the product (failed on slew at two drivers of the pass word, which the
+ECO stage now repairs), ``signoff-21`` for the product after that ECO and
+``signoff-20`` for the two-lane part (both SIGNOFF PASS).

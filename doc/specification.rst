@@ -326,14 +326,24 @@ At the reset MU_FF of 10 the same channels held.
 Above MU_FF 10 the reference tap therefore leaks once in 1,024 update passes,
 as often per update as at the reset MU_FF of 10. Its I rail carries most of the
 main response and loses the most when the response moves, so its leak pulls the
-delay back to tap 6. It is also the most strongly observed tap, so the faster
-leak costs little mse. Leaking it every 1,024 passes at every MU_FF above 10
-held the delay as well, but at MU 13/13 and 15/15 it raised the mse of a 37 dB
-channel by 8% and 6% over no leak (release 1.7: 4% and 0.5%), and the rule
-above gives 4% and 1% (``runs/long-3.rst``). Rounding with a uniform dither in
-place of ties to even removes the dead zone, and in the model it kept the echo
-in its DFE tap, but the FF response and instant still walked by up to 1.8
-symbols in 300 million symbols, so it was not taken.
+delay back to tap 6. It is also the most strongly observed tap, so on a noisy
+channel the faster leak costs little mse. Leaking it every 1,024 passes at
+every MU_FF above 10 held the delay as well, but at MU 13/13 and 15/15 it
+raised the mse of a 37 dB channel by 8% and 6% over no leak (release 1.7: 4%
+and 0.5%), and the rule above gives 4% and 1% (``runs/long-3.rst``). On a
+cleaner channel the noise pulls that tap less against its penalty: with the
+echo at 43 dB, after 100 million symbols, MU_FF 12 and 15 end 16% and 9% above
+release 1.7's mse and 5% and 15% above that of the reset gains. Rounding with a
+uniform dither in place of ties to even removes the dead zone, and in the model
+it kept the echo in its DFE tap, but with release 1.7's leak the FF response
+and instant still walked by up to 3.3 symbols in 300 million symbols, so it was
+not taken.
+
+Below the reset MU_FF the FF response walks too, the other way. At MU_FF 8 and
+9 a clean channel with the echo above locked and then let its FF response and
+sampling instant move late by 1.7 to 5.5 symbols within 100 million symbols,
+without a wrong decision. A reference leak twice as fast halved that walk but
+did not stop it, so the interface gives MU_FF 10 to 15 as the usable range.
 
 Channel start
 ~~~~~~~~~~~~~

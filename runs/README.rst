@@ -92,12 +92,21 @@ signoff-17 (11)   3b0c47c    sign-off (4)          +18.0 ps        0            
 signoff-18        3b0c47c    global route          +13.7 ps        0            +9.5 ps FF     0           n/a    n/a
 signoff-18        3b0c47c    ECO, routed (7)       +9.4 ps         0            +4.3 ps FF     0           0      n/a
 signoff-18        3b0c47c    sign-off (4)          +9.4 ps         0            +6.3 ps FF     0           0      7,967
+signoff-19 (11)   27eb6ce    global route          +15.6 ps        0            +10.0 ps FF    0           n/a    n/a
+signoff-19 (11)   27eb6ce    ECO, routed (7)       +13.0 ps        0            +4.2 ps FF     0           0      n/a
+signoff-19 (11)   27eb6ce    sign-off (4)          +13.0 ps        0            +5.3 ps FF     0           0      8,984
+signoff-20        27eb6ce    global route          +14.6 ps        0            +10.0 ps FF    0           n/a    n/a
+signoff-20        27eb6ce    ECO, routed (7)       +8.4 ps         0            +5.7 ps FF     0           0      n/a
+signoff-20        27eb6ce    sign-off (4)          +8.4 ps         0            +6.1 ps FF     0           0      7,962
+signoff-21 (11)   3013ecd    ECO, routed (7)       +17.4 ps        0            +4.1 ps FF     0           0      n/a
+signoff-21 (11)   3013ecd    sign-off (4)          +17.4 ps        0            +4.8 ps FF     0           0      8,984
 ================  =========  ====================  ==============  ===========  =============  ==========  =====  =============
 
 (9) The first floorplan, lane stacks facing inward. (10) Before repair. (11) The product,
 ``orsay_eq``, release 1.5 (``signoff-14``: with the regrouped clock leaves), release 1.6
-(``signoff-15``) and release 1.7 (``signoff-17``); the other ``signoff-12``, ``signoff-13``,
-``signoff-16`` and ``signoff-18`` rows are ``orsay_eq_l2``.
+(``signoff-15``), release 1.7 (``signoff-17``) and release 1.8 (``signoff-19``, failed on slew,
+and ``signoff-21`` after the ECO's slew repair); the other ``signoff-12``, ``signoff-13``,
+``signoff-16``, ``signoff-18`` and ``signoff-20`` rows are ``orsay_eq_l2``.
 
 Records: ``route-2.rst`` (clock tree, repair at global route, clean detailed routing),
 ``signoff-1.rst`` (first whole sign-off), ``eco-1.rst`` (ECO on the routed database, failed),
@@ -121,12 +130,16 @@ the leak, release 1.6 passes), ``signoff-15.rst`` and ``signoff-16.rst`` (releas
 and of the two-lane part, both SIGNOFF PASS), ``long-2.rst`` (step sizes 12 to 15 over 200 million
 symbols: release 1.6 fails, the first form of release 1.7 and its design review, release 1.7 with 5
 listed misses of 154), ``signoff-17.rst`` and ``signoff-18.rst`` (release 1.7 of the product and of
-the two-lane part, both SIGNOFF PASS).
-``signoff.csv`` holds the figures that the last whole runs recorded (``--record``): ``signoff-17``
-for ``orsay_eq``, ``signoff-18`` for ``orsay_eq_l2`` and ``signoff-9`` for ``orsay_eq_freeze`` (release
+the two-lane part, both SIGNOFF PASS), ``long-3.rst`` (a clean channel with an echo over 1 billion
+symbols: release 1.7 fails at MU_FF 11 and 12, the first form of release 1.8 and its cost, release
+1.8 with 4 listed misses of 35, and ``steps`` again), ``signoff-19.rst`` (release 1.8 of the product,
+FAIL on slew), ``signoff-20.rst`` (release 1.8 of the two-lane part, SIGNOFF PASS) and
+``signoff-21.rst`` (release 1.8 of the product after the ECO's slew repair, SIGNOFF PASS).
+``signoff.csv`` holds the figures that the last whole runs recorded (``--record``): ``signoff-21``
+for ``orsay_eq``, ``signoff-20`` for ``orsay_eq_l2`` and ``signoff-9`` for ``orsay_eq_freeze`` (release
 1.3, kept as recorded), against which later runs are compared.
-``layout-l2.png`` is the final GDS of ``orsay_eq_l2`` in ``signoff-18``, drawn by ``flow/layout_image.py``
-(``make layout-image``); ``layout.png`` is the product's final GDS in ``signoff-17``, drawn by the release tree's copy of it
+``layout-l2.png`` is the final GDS of ``orsay_eq_l2`` in ``signoff-20``, drawn by ``flow/layout_image.py``
+(``make layout-image``); ``layout.png`` is the product's final GDS in ``signoff-21``, drawn by the release tree's copy of it
 (``make layout-image``); ``patch-1.3.png`` is the release 1.3 patch on the database of ``signoff-9``,
 drawn by ``eco/freeze/patch_image.py`` (``make freeze-patch-image`` at ``b170095``); ``placement.png`` is the placed
 design of ``place-1``.
