@@ -162,7 +162,8 @@ Release 1.8 is signed off for both parts.
 A clean channel with an echo now holds at MU_FF 11 to 15 over 1 billion
 symbols, but the model's long runs still miss streams (see Open): two echo
 streams make a few wrong decisions just after lock at MU_FB 14 and 15, MU_FF 8
-and 9 walk, and one noisy `steps` stream passes a feedback energy limit at one checkpoint. The figures of both parts in this file come from
+and 9 walk, and one noisy `steps` stream passes a feedback energy limit at
+one checkpoint. The figures of both parts in this file come from
 `signoff-21` at `3013ecd` and `signoff-20` at `27eb6ce` (the same RTL and the
 same two-lane layout; `3013ecd` adds the product's slew repair), and those of
 the model from `long-1` at `018b572` and `long-3` at `89af247` and
@@ -272,6 +273,12 @@ equalizer unit bench's fix and this file.
 * A static carrier phase offset costs mse at MU_FF 15 with the faster
   reference leak in the model (DR-43, first form); the block's input is
   carrier-corrected.
+* The product's clock slew at TT rose from 28.3 ps to 55.1 ps with its new
+  clock tree, 4.9 ps under the 60 ps limit, at a register of lane 0's
+  coefficient write word (`signoff-21`; `signoff-19` read 54.5 ps on the same
+  tree).
+* The product's draw of 30 mutants left three survivors (27 of 30, 90%), all
+  in logic that earlier runs also left and that `doc/verification.rst` argues.
 
 ## Using it
 
