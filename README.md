@@ -204,9 +204,9 @@ equalizer unit bench's fix and this file.
   lane's pass with a blocking assignment from another process at the same
   edge, so Icarus failed 16 of its 18 four-lane runs while Verilator passed;
   it now uses a non-blocking assignment (108 runs, Verilator and Icarus at 2, 3 and 4 lanes, 0 failed; it is not part of CI).
-* CI passed in a clean clone with an empty HOME at `3013ecd` (22.3 minutes, beside the product's sign-off run and the
-  model's `steps`); the commits after it change the equalizer unit bench, run
-  records, documents and this file only.
+* CI passed in a clean clone with an empty HOME at `3013ecd` (22.3 minutes,
+  beside the product's sign-off run and the model's `steps`) and again at
+  `38aea97` (22.6 minutes, alone); the commits after it change this file only.
 
 ### Open
 
@@ -297,8 +297,7 @@ part's bench with mutants and coverage, the product's bench with mutants in
 its own tree, the product's early sign-off run on its synthesized netlist, and
 the two-lane part's flow through placement with its checks and its early run.
 A clean clone with an empty HOME took 17.7 minutes at `3f1e08e` with nothing
-else running, and 22.3 minutes at `3013ecd` beside a sign-off run and the
-model's long runs. What costs most is the two-lane part's global placement and
+else running, and 22.6 minutes at `38aea97`. What costs most is the two-lane part's global placement and
 the mutant runs.
 
 `make long-run` (outside CI, gcc, about 70 minutes on 14 cores) checks the
